@@ -1,0 +1,204 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had only the requirements and the
+plan. They worked concrete cases through it and reported the faults they
+could show. Each row gives the failing case, its severity, the fix that went
+into the specification and the test or run that covers it. The status column
+says whether that test or run exists and passes on the current design; the
+README's results table gives the run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - high
+     - The delay line plays stale words as valid: unwritten words after reset
+       (all ones in gate simulation), the March background after BIST, and
+       the previous dwell after an idle gap.
+     - The line runs while targets arrive and for 256 cycles after, then
+       stops. A fill counter masks every word that was written before the
+       current run.
+     - bench ``sparse`` (case idle_gap_d200), ``mbist`` (D = 200 after
+       BIST), ``limits`` (D = 0 and 254); gate simulation from all ones
+     - see README
+   * - R2
+     - high
+     - D = 255 reads the word written in the same cycle, which the macro
+       does not handle.
+     - D is clamped to 254 when applied.
+     - bench ``limits`` (case limits_d255)
+     - see README
+   * - R3
+     - medium
+     - The reflection coefficient switched two to three cycles after the
+       rest of a scenario step, and a host table access in that cycle could
+       not be stalled.
+     - The coefficient is read when the angle is written and copied at the
+       apply with every other parameter. Every bus access is acknowledged,
+       and the bus carries one access at a time.
+     - bench ``scenario`` (step switch in one cycle, host access meeting an
+       update)
+     - see README
+   * - R4
+     - high
+     - BIST_EN edges broke the datasheet rule on MEN, and after BIST the
+       sequencer would play the March background.
+     - BIST stops the sequencer and holds the channels. MEN and BIST_MEN are
+       low for one cycle on each side of every BIST_EN edge.
+     - assertions in the SRAM wrappers during bench ``mbist``; sequencer
+       state after BIST in ``mbist``
+     - see README
+   * - R5
+     - medium
+     - Valid-enabled clock gates froze data, so a stale direct sample was
+       summed into the image tail, and a gated tap chain counted valid
+       samples instead of cycles.
+     - Gated groups are enabled by incoming or held valid, so they flush.
+       Each scatterer is masked by its own valid, and the tap chain counts
+       cycles.
+     - bench ``sparse`` (alternate cycles, bursts), ``limits`` (tap offsets
+       1 and 16)
+     - see README
+   * - R6
+     - high
+     - Toggle handshakes between ``axi_clk`` and ``clk`` misfired on a reset
+       of one domain alone.
+     - Replaced by four-phase level handshakes whose levels change only on
+       clock edges, because both resets are synchronous (see the second
+       review, cases 1 and 2).
+     - bench ``resets``
+     - see README
+   * - R7
+     - medium
+     - A 10 ns budget on the scan ports also bound in ``func``.
+     - The scan outputs are gated by ``test_mode`` in the RTL, so they are
+       constant in ``func``. The shift budget applies in ``shift`` only.
+     - ``signoff run --early`` on both levels
+     - see README
+   * - R8
+     - medium
+     - TDO is launched on the falling edge, so a 25 ns output delay against
+       the rising edge left the block nothing.
+     - The TDO delay is stated against the falling edge.
+     - bench ``jtag`` (TDO changes only after falling edges); sign-off
+       timing of ``jtag_tdo``
+     - see README
+   * - R9
+     - medium
+     - A synchronizer on TRST release swallowed the first TCK edges, so
+       IDCODE read nothing.
+     - TRST clears the TAP directly and is timed against TCK.
+     - bench ``jtag`` (IDCODE from the first TCK edge after release)
+     - see README
+   * - R10
+     - high
+     - The north strip was too small for the top's own area.
+     - Strip of 240 um, die about 3,700 x 1,480 um, scenario banks at both
+       ends of the strip; the outline is redone from the first synthesis.
+     - placement run of the top, utilization check, congestion map and
+       layout picture
+     - see README
+   * - R11
+     - high
+     - The channel size was understated (19 multipliers without a full-adder
+       cell).
+     - Planned at 22,000 to 25,000 cells, corrected from the first
+       synthesis, never padded or cut.
+     - first synthesis, cell counts by unit in the run records
+     - see README
+   * - R12
+     - high
+     - Flat skew over 0.7 ns between the top's capture registers and the
+       partitions' output registers.
+     - Arrival targets for every part of the tree, and the top's tree is
+       given the partition's insertion.
+     - flat insertion and skew script on the routed levels
+     - open (no routed level yet)
+   * - R13
+     - medium
+     - The partition's ``clk`` and ``rst_n`` were on the south edge, far from
+       the clock root.
+     - Both on the north edge at its centre.
+     - floorplan check in CI (pin sides)
+     - see README
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - S1
+     - high
+     - A core reset alone left the AXI master waiting, because both ends of
+       the handshake were cleared, and the asynchronous clear of READY let
+       the master see READY = 1 while the slave saw 0.
+     - The core reset is synchronized at assertion too, and the slave lowers
+       READY on an ``axi_clk`` edge before the reset takes effect. State
+       that only ``axi_aresetn`` clears keeps each owed response, and a
+       cancelled transfer is answered SLVERR.
+     - bench ``resets`` (rst_n in every cycle of a transfer)
+     - see README
+   * - S2
+     - high
+     - An AXI reset alone could clear the request toggle just before the
+       history register and so create a configuration write.
+     - Four-phase level handshake. Both resets act on clock edges, so no
+       level changes between edges, and a request is acted on only once.
+     - bench ``resets`` (axi_aresetn in every cycle of a transfer, registers
+       read back)
+     - see README
+   * - S3
+     - medium
+     - Port budgets left out the clock insertion delay, so a chip that clocks
+       the neighbours at the block's pin would miss output setup.
+     - Budgets count from the mean clock arrival at the block's registers,
+       and the integration notes require the neighbours to be clocked at
+       that arrival.
+     - sign-off ``sdc`` and ``clocks`` checks
+     - see README
+   * - S4
+     - high
+     - A closed clock gate kept a random value in an idle channel's output
+       register through the synchronous reset, which the coherent sum added.
+     - Every datapath clock gate is open while the reset is asserted, and
+       the minimum reset (32 cycles) covers the pipeline.
+     - gate simulation from random starts and all ones, on cases with idle
+       channels
+     - see README
+   * - S5
+     - medium
+     - At D = 254 and tap offset 16, the end of the diffuse return was cut
+       off when the line stopped.
+     - The fill mask is applied to each word at its read, and the tap chain
+       shifts until it holds no valid sample.
+     - bench ``limits`` (case limits_tap16)
+     - see README
+   * - S6
+     - medium
+     - ``cfg_ack`` named no requester, so a sequencer write could answer a
+       waiting host read, and an early acknowledge let the apply copy the
+       previous coefficient.
+     - One access at a time on the bus. An angle write is acknowledged only
+       when its coefficient is in the shadow copy, and the apply follows the
+       last acknowledge.
+     - bench ``scenario`` (host access meeting an update)
+     - see README

@@ -1,0 +1,473 @@
+Newberg-MGI specification
+=========================
+
+Newberg-MGI adds specular multipath and glint to four radar targets. It sits
+between the range/Doppler generator and the DAC interface of the radar test
+set. Each of the four channels takes one target stream and builds a direct
+scatterer, a specular image behind a programmed delay and diffuse taps behind
+the image. A monopulse former turns them into sum, azimuth-difference and
+elevation-difference contributions. The top sums the four channels
+coherently, corrects the receiver imbalance on both difference outputs and
+drives three 16-bit I/Q streams. Every stream moves one sample per cycle at
+140 MHz.
+
+The block is built in IHP SG13G2 as two levels. The channel partition
+``mgi_channel`` is hardened once and placed four times (``u_ch0`` to
+``u_ch3``). The top ``newberg_mgi`` holds the adder trees, the imbalance
+correction, the scenario sequencer with its two SRAM banks, the AXI4-Lite
+slave, the memory BIST controller and the JTAG TAP.
+
+Ports, registers and the address map are in the interface specification.
+This document gives the function, the timing of every stream, the resets, the
+modes and the physical plan.
+
+Numbers and notation
+--------------------
+
+All samples are two's-complement integers. ``x >>> k`` is an arithmetic
+shift right by ``k`` bits, which rounds towards minus infinity.
+``sat16(v)`` clamps ``v`` to the range -32768 to 32767. A complex value
+``a`` has parts ``a.i`` and ``a.q``, and a product of two complex values is
+the usual one, ``(a.i*b.i - a.q*b.q, a.i*b.q + a.q*b.i)``, computed exactly
+before any shift. A real coefficient scales both parts.
+
+=================  ========  ===============================================
+quantity           format    meaning
+=================  ========  ===============================================
+target I, Q        12 bits   input sample, integer
+amplitude          Q1.15     direct scatterer amplitude, signed
+reflection         Q1.15     complex reflection coefficient, both parts
+fading entry       Q1.15     complex fading table entry, both parts
+sine, cosine       Q1.15     phase ramp rotation
+slopes             Q2.14     azimuth and elevation slopes, real
+gain correction    Q2.14     complex, on each difference output
+phase rate         32 bits   phase step per cycle, unsigned, 2^32 = one turn
+fade rate          16 bits   table entries per cycle times 2^16, unsigned
+=================  ========  ===============================================
+
+Time base
+---------
+
+Every stream is indexed by the cycle ``n`` in which a target sample is
+present at the channel's input ports (the input time). The channel output
+for input time ``n`` appears at the partition's ``chout_*`` ports in cycle
+``n + 12``, and at the top's ``out_*`` ports in cycle ``n + 20``. The latency
+is the same in every channel, so the coherent sum lines up. The image and
+the taps add their programmed delays to this, as defined below. The
+requirement of at most 24 cycles beyond the image delay is met with 4 cycles
+to spare.
+
+Channel function
+----------------
+
+Input
+~~~~~
+
+``x(n)`` is the target sample ``(tgt_i, tgt_q)`` when ``tgt_valid`` is 1 and
+zero otherwise. ``xv(n)`` is ``tgt_valid``.
+
+Parameters
+~~~~~~~~~~
+
+Every channel parameter has a shadow copy, written over the configuration
+bus, and an active copy, which the datapath uses. The apply strobe copies all
+shadow parameters of all four channels and the top's gain correction to the
+active copies at once. The active value for input time ``n`` is the one
+copied by the last apply strobe in or before cycle ``n``. A whole scenario
+step therefore takes effect on one input sample in every channel, and every
+later stage sees the parameters that travelled with that sample.
+
+==============  ========================================================
+parameter       use
+==============  ========================================================
+``D``           image delay, 0 to 254 (255 is clamped to 254 when applied)
+``A``           direct amplitude
+``rho``         reflection coefficient, read from the reflection table
+``R``           phase rate
+``k_az``        azimuth slope
+``k_eld``       elevation slope of the direct scatterer
+``k_eli``       elevation slope of the image and the taps
+``o_t``         offset of tap ``t`` behind the image, 1 to 16
+``e_t``         enable of tap ``t``
+``r_t``         fade rate of tap ``t``, 0 to 0x4000 (larger values are
+                clamped to 0x4000 when applied)
+==============  ========================================================
+
+``t`` runs over the diffuse taps, 0 to ``DIFFUSE_TAPS - 1``.
+
+The reflection coefficient is read from the reflection table when the
+grazing angle is written into the shadow parameters, and is held in the
+shadow copy from then on. A later write of the table entry does not change
+it until the angle is written again.
+
+Direct scatterer
+~~~~~~~~~~~~~~~~
+
+``d(n) = (x(n) * A) >>> 12``, on each part. It is valid when ``xv(n)`` is 1
+and zero otherwise. The result has 16 bits.
+
+Delay line
+~~~~~~~~~~
+
+The delay line is the two-port SRAM. It holds the last 256 input samples with
+their valid bits. The line runs at input time ``n`` when a valid target sample
+arrived in one of the cycles ``n - 256`` to ``n``, and is stopped otherwise. A
+run starts with the first valid sample after a stop, at input time ``s``.
+While the line runs, every cycle writes one word (``valid``, I, Q), with
+zeros when there is no target. A stopped line neither writes nor reads.
+
+The image word for input time ``n`` is
+
+``y(n) = x(n - D)``, valid when ``xv(n - D)`` is 1 and ``n - D >= s``,
+
+where ``s`` is the start of the run that contains ``n``. A stopped line gives
+no valid word. The condition on ``s`` means that a word written before the
+current run began, whether after reset, after BIST or before an idle gap, is
+never played. In the hardware a fill counter, cleared when the line stops,
+masks each word as it is read, so the condition is applied at the read and
+travels with the word.
+
+Because the read for delay ``D`` addresses the word written ``D + 1`` cycles
+earlier, a read never meets the write of the same address in the same cycle.
+A delay of 255 would do exactly that, hence the clamp.
+
+The specular image
+~~~~~~~~~~~~~~~~~~
+
+``u(n) = (y(n) * rho) >>> 12`` (18 bits), then
+
+``v(n) = (u(n) * w(n)) >>> 15`` (18 bits), with ``w(n) = (cos, sin)`` of the
+phase ramp. ``v(n)`` is valid when ``y(n)`` is valid.
+
+The phase ramp is a 32-bit accumulator ``P``. ``P(n) = P(n - 1) + R(n)``
+modulo 2^32, where ``R(n)`` is the active phase rate for input time ``n``.
+``P`` steps in every cycle, whether or not a target is present. It is cleared
+by reset and restarts at zero on a restart (below). The rotation uses the top
+ten bits ``theta = P(n)[31:22]``, split into a quadrant ``q = theta[9:8]`` and
+an index ``k = theta[7:0]``. The quarter-wave table is
+
+``Q[k] = round(32767 * sin(2 * pi * (k + 0.5) / 1024))``, ``k`` = 0 to 255,
+
+and the rotation is
+
+==========  ===============  ===============
+``q``       ``sin``          ``cos``
+==========  ===============  ===============
+0           ``Q[k]``         ``Q[255 - k]``
+1           ``Q[255 - k]``   ``-Q[k]``
+2           ``-Q[k]``        ``-Q[255 - k]``
+3           ``-Q[255 - k]``  ``Q[k]``
+==========  ===============  ===============
+
+Diffuse taps
+~~~~~~~~~~~~
+
+The image words pass through a chain of 16 registers. Tap ``t`` takes the
+word ``y(n - o_t)`` and scales it by its fading coefficient:
+
+``z_t(n) = (y(n - o_t) * c_t(n)) >>> 12`` (18 bits), valid when ``e_t`` is 1
+and ``y(n - o_t)`` is valid.
+
+Each tap has a 24-bit fade accumulator ``F_t`` (8-bit table index, 16-bit
+fraction) with ``F_t(n) = F_t(n - 1) + r_t(n)`` modulo 2^24. Like ``P`` it
+steps in every cycle, is cleared by reset and restarts at zero on a restart.
+With ``i = F_t(n)[23:16]``, ``f = F_t(n)[15:0]`` and the fading table ``T``,
+each part of the coefficient is
+
+``c_t(n) = T[i] + (((T[i + 1] - T[i]) * f) >>> 16)``,
+
+with ``i + 1`` taken modulo 256. All taps of a channel share its fading
+table, so a tap's sequence is set by its rate and by where the table is
+entered.
+
+The fading table is read in a fixed frame of four cycles: slot 0 serves tap
+0, slot 1 serves tap 1 and slots 2 and 3 serve host accesses. Each tap keeps
+four table entries in registers, indexed by the two low bits of the entry
+number, and fetches eight cycles ahead of its accumulator. The rate limit of
+a quarter of an entry per cycle means that the index moves at most once in
+four cycles, so one read per frame keeps the four entries ahead of the
+interpolation. While a restart is armed, the tap fetches entries 0 to 3
+instead, so that they are in place at the first sample.
+
+The formula above holds exactly at every input time, with two exceptions.
+For 16 cycles after a change of the fade rate or a write of the fading
+table, the coefficient is taken from the entries held at the time and is
+not specified. After a restart is armed, the first valid target sample must
+come at least 32 cycles later, or the first coefficients are not specified
+either. Host software therefore programs fade rates and tables while the
+channel is idle.
+
+Restart
+~~~~~~~
+
+A host apply with the restart flag arms the channel's restart. The first
+valid target sample after that, at input time ``n0``, restarts ``P`` and every
+``F_t``: ``P(n0) = 0`` and ``F_t(n0) = 0``, and the accumulators step from
+there. Reset leaves the restart armed. The sequencer's applies never restart,
+so the phase ramp and the fading run on continuously through a scenario.
+
+Monopulse former
+~~~~~~~~~~~~~~~~
+
+Each scatterer is masked by its own valid (an invalid one counts as zero).
+With ``m(n) = v(n) + sum over t of z_t(n)``:
+
+=================  ==========================================================
+output             value for input time ``n``
+=================  ==========================================================
+``chout_sum``      ``sat16(d + m)``
+``chout_az``       ``sat16(((d + m) * k_az + 2^13) >>> 14)``
+``chout_el``       ``sat16((d * k_eld + m * k_eli + 2^13) >>> 14)``
+``chout_valid``    1 when any of the direct, image or enabled tap words is valid
+=================  ==========================================================
+
+Each part is computed on its own. When ``chout_valid`` is 0 every output
+part is zero. Separate elevation slopes on the direct and on the reflected
+return are what produce the glint.
+
+Top function
+------------
+
+The top adds the three outputs of the four channels, each part on its own,
+in 18 bits. With the sums ``S``, ``AZ`` and ``EL`` for input time ``n``:
+
+=================  ==========================================================
+output             value in cycle ``n + 20``
+=================  ==========================================================
+``out_sum``        ``sat16(S)``
+``out_az``         ``sat16((AZ * G_az + 2^13) >>> 14)``, complex product
+``out_el``         ``sat16((EL * G_el + 2^13) >>> 14)``, complex product
+``out_valid``      1 when any channel output is valid
+=================  ==========================================================
+
+``G_az`` and ``G_el`` are the complex gain and phase corrections (Q2.14). The
+sum output is delayed to match the difference outputs. All data outputs are
+zero when ``out_valid`` is 0. Throughput is one sample per cycle on all four
+inputs and all three outputs, with no stall.
+
+Scenario playback
+-----------------
+
+The scenario table holds geometry steps in two 256x64 SRAM banks used
+ping-pong. Each 64-bit word serves one channel in one step, so a bank holds
+up to 64 steps of four words (word address ``4 * step + channel``). The word
+carries ``D``, the grazing angle, ``A`` and ``R`` (the interface
+specification gives the bit fields).
+
+When the sequencer runs, it makes an update every ``UPDATE_PERIOD`` cycles.
+At an update it reads the four words of the current step from the active
+bank, writes each into its channel's shadow parameters over the configuration
+bus, waits for every write to be acknowledged and then sends one apply
+strobe, which reaches all four channels in the same cycle. The step number
+then advances, and wraps to 0 after ``SEQ_LENGTH`` steps. A bank swap
+requested by the host takes effect at the next update, which then plays step
+0 of the other bank. While the sequencer runs, the host can write only the
+idle bank. A write to the active bank is refused (SLVERR). Reset and BIST
+leave the sequencer stopped, and both banks can be written while it is
+stopped.
+
+The configuration bus carries one access at a time. The sequencer has
+priority over the host at the bus, and a host access that is under way when
+an update falls due is completed first. The angle write is acknowledged only
+when the reflection coefficient is in the shadow copy, so the apply that
+follows can never copy the previous step's coefficient.
+
+Memory BIST
+-----------
+
+The BIST controller tests all 14 SRAMs in parallel with a March C- algorithm,
+``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, first on a
+solid background (0 is all zeros) and then on a checkerboard (0 is
+0x5555... at even addresses and 0xAAAA... at odd ones). The two-port delay
+line is written through port A and read through port B. A collar beside each
+SRAM compares the read data two cycles after the read and keeps a sticky fail
+flag. The test takes at most 5,200 cycles of ``clk`` and runs in functional mode.
+
+BIST is started through the TAP and its status is read through the TAP or
+over AXI. Starting it stops the sequencer and holds the channels, whose
+outputs are then invalid and whose delay lines are stopped. Every SRAM port's
+memory enable (MEN and BIST_MEN) is held low for one cycle before
+``*_BIST_EN`` rises and for one cycle after it falls, as the SRAM datasheets
+require. BIST destroys the contents of all tables, and the host reloads them
+afterwards. The delay lines restart with empty fill counters.
+
+Resets
+------
+
+=================  ==========  =====================================  ===========
+reset              domain      effect                                 minimum
+=================  ==========  =====================================  ===========
+``rst_n``          ``clk``     channels, top datapath, registers,     32 cycles
+                               sequencer, BIST controller             of ``clk``
+``axi_aresetn``    ``axi_clk`` AXI4-Lite slave                        16 cycles of
+                                                                      ``axi_clk``
+``jtag_trst_n``    ``tck``     TAP (to Test-Logic-Reset, IDCODE)      100 ns
+=================  ==========  =====================================  ===========
+
+``rst_n`` and ``axi_aresetn`` are sampled by their clocks through two-stage
+synchronizers, both at assertion and at release. The core reset reaches all
+four partitions after the same number of register stages, so all channels
+leave reset in the same cycle. Inside the partitions it is a synchronous
+reset, and every datapath clock gate is open while it is asserted, so that
+every pipeline register is cleared (32 cycles covers the 20-stage pipeline,
+the synchronizers and the bus stages). SRAM contents are not changed by any
+reset.
+
+A reset of one domain alone behaves as follows.
+
+- ``rst_n`` alone: the AXI slave lowers its ready outputs on the first
+  ``axi_clk`` edge at which it sees the core reset, which is before the core
+  reset takes effect. A transfer already accepted is answered with SLVERR,
+  or with OKAY if the core completed it first. No transfer is accepted while
+  the core is in reset, and every accepted transfer gets exactly one
+  response.
+- ``axi_aresetn`` alone: the slave drops any response it owes and accepts
+  nothing until the reset ends. A configuration access already passed to the
+  core completes there. The reset can neither create nor repeat an access.
+- ``jtag_trst_n`` alone: the TAP returns to Test-Logic-Reset and the BIST
+  start bit clears. A running BIST goes on, and its result stays readable.
+
+The first access in the cycle after a reset ends is served normally.
+
+Clock-domain transfers
+~~~~~~~~~~~~~~~~~~~~~~
+
+``axi_clk`` is ``clk`` divided by two outside the block, phase-aligned at its
+boundary, so the two clocks are synchronous and every transfer between them
+is timed. Requests and their answers cross as four-phase level handshakes:
+the request stays high until the answer is seen, and the answer stays high
+until the request falls. Both levels change only on clock edges, because both
+resets act synchronously, so neither reset can make a request appear. The
+receiving side acts on a request once, even though ``clk`` samples each
+``axi_clk`` register twice.
+
+``tck`` is asynchronous. The BIST start level crosses to ``clk`` through a
+two-stage synchronizer (``mgi_sync``), and ``clk`` starts BIST on its rising
+edge. The edge detector's history register samples the synchronized level in
+every cycle, including during reset, so a reset does not create an edge. The
+BIST done flag crosses back to ``tck`` the same way, and the fail flags cross
+as held data, read only while the synchronized done flag is set.
+
+Modes
+-----
+
+==========  =============  ==========  =======================================
+mode        ``test_mode``  ``scan_en`` clocks
+==========  =============  ==========  =======================================
+``func``    0              0           ``clk`` 7.14 ns, ``axi_clk`` 14.28 ns,
+                                       ``tck`` 50 ns
+``shift``   1              1           ``clk`` and ``axi_clk`` 40 ns,
+                                       ``tck`` 50 ns
+==========  =============  ==========  =======================================
+
+BIST runs in ``func``. In test mode the reset synchronizers are bypassed, so
+that scan controls the resets, and the clock gates are opened by their test
+enable. The scan outputs are gated by ``test_mode`` in the RTL, so in
+``func`` they are constant.
+
+Scan has four chains in each partition. Top chains 0 to 3 run through the
+partitions' chains of the same number and then through the top's ``clk``
+registers. Chain 4 holds the ``axi_clk`` registers. TAP registers and the
+first stages of synchronizers are not scanned.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the block's registers. The
+neighbouring blocks (the range/Doppler generator, the DAC interface and the
+host bus) must therefore be clocked at the block's mean register arrival,
+which the timing reports give for each corner. This is a requirement on chip
+integration, listed in the integration notes.
+
+==========  ======  ========================================================
+ports       mode    budget
+==========  ======  ========================================================
+``tgt*``    func    2.9 ns input against ``clk``
+``out*``    func    3.6 ns output against ``clk``, 20 fF load
+``axi_*``   func    6.4 ns input and output against ``axi_clk``
+``jtag_*``  both    25 ns input against the rising edge of ``tck``
+TDO         both    25 ns output against the falling edge of ``tck``
+all         shift   10 ns input and output
+==========  ======  ========================================================
+
+TDO and its enable change on the falling edge of TCK and are sampled by the
+test equipment on the next rising edge, so the whole window is half a
+period. The block must drive TDO within that half period, and the test
+equipment keeps the rest. Drivers are sg13g2_buf_4 and loads 10 fF unless
+stated. Uncertainty is 0.21 ns for setup and 50 ps for hold, with 5%
+on-chip variation on cells and nets.
+
+The partition's own budgets follow from the top's placement. Its target
+inputs arrive 2.9 ns after the clock at the top's pins plus up to 0.3 ns of
+wire across the south band, so they get 3.2 ns. Every other partition port
+meets a register of the top placed beside the partition's north edge, which
+leaves a budget of 2.5 ns on each side of the boundary.
+
+Physical plan
+-------------
+
+The figures below are the plan's. They are redone from the first synthesis
+and locked at RTL freeze.
+
+- A partition holds about 22,000 to 25,000 cells and about 370,000 um2 of
+  cells, plus 195,000 um2 of SRAM. At 52% utilization it needs about
+  1.09 mm2, which gives an outline of about 900 x 1,215 um.
+- The top's own 250,000 um2 of cells and 186,000 um2 of SRAM at 54% need
+  about 0.81 mm2. Only a north strip can hold them, because the partitions
+  fill the south. A 2.5:1 rectangle with a strip of 240 um gives a die of
+  about 3,700 x 1,480 um, with the partitions in one row along the south edge,
+  30 um channels between them and a band of about 25 um under them for the
+  target input buffers.
+- In the strip, the adder trees, the correction and the output registers sit
+  at the centre under the output pins. AXI, registers, sequencer, BIST
+  controller and TAP sit at the east end next to their pins. Scenario bank 0
+  lies at the west end and bank 1 at the east end of the north edge.
+- In a partition, from south to north: the input band (input registers under
+  the target pins, direct path, delay-line write), the delay SRAM (mirrored so
+  that its pins face north), the image multiplier band, the reflection and
+  fading SRAMs staggered west and east with their pins facing the image band,
+  and the monopulse band with the output registers under the north pins. The
+  96-bit output bus never crosses a multiplier band.
+- SRAM halos start at 20 um. Macros are not rotated, because their supply
+  pins run north-south on Metal4 and must be crossed by Metal5.
+
+Power grid
+~~~~~~~~~~
+
+The requirement is a static drop of at most 2% per rail at 1.25 times the
+power-virus power, with the drops of the two levels added. At the virus power
+itself this is 1.6%, which we split as 0.5% inside the partition and 1.1% at
+the top.
+
+- Partition: Metal1 rails, TopMetal1 straps north-south as the partition's
+  supply pins (pitch 50 um or finer over the multiplier bands), and Metal5
+  straps east-west over each SRAM to cross its Metal4 supply pins.
+- Top: TopMetal2 straps east-west across the die, and TopMetal1 straps
+  north-south in the strip and the channels, re-drawn over each partition's
+  TopMetal1 pins. TopMetal2 lines wider than 5 um keep 5 um apart where they
+  run side by side for over 50 um.
+- Supply taps: five per rail on TopMetal2, fixed by the chip grid. Three are
+  on the north edge at 1/6, 1/2 and 5/6 of the width, and two on the south
+  edge at 1/4 and 3/4.
+
+Clock tree
+~~~~~~~~~~
+
+The root is the ``clk`` pin at the centre of the north edge. A trunk in the
+strip feeds the four partition clock pins, the top's registers and its SRAMs,
+and each partition builds its own tree from its pin. Skew is judged flat over
+every core register of both levels, so the budgets are arrival targets.
+
+==============================================  ==============================
+item                                            target
+==============================================  ==============================
+insertion inside a partition (d)                1.4 ns +/- 0.15 ns, skew 0.3 ns
+arrival at the four partition clock pins        within 0.1 ns, at most 3.0 ns
+top registers and SRAMs                         pin arrival + d +/- 0.3 ns
+``axi_clk`` registers                           balanced to ``clk``
+end to end                                      at most 4.55 ns, skew 0.7 ns
+==============================================  ==============================
+
+The requirement allows 5.1 ns of insertion and 0.7 ns of skew. Clock gates
+sit at register groups of the datapath, enabled from the valid pipeline,
+never at the clock root of a partition.
