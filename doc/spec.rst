@@ -75,7 +75,9 @@ shadow parameters of all four channels and the top's gain correction to the
 active copies at once. The active value for input time ``n`` is the one
 copied by the last apply strobe in or before cycle ``n``. A whole scenario
 step therefore takes effect on one input sample in every channel, and every
-later stage sees the parameters that travelled with that sample.
+later stage sees the parameters that travelled with that sample. Two apply
+strobes must be at least 16 cycles apart. The sequencer's are at least 256
+apart, and a host apply over AXI takes longer than that to issue.
 
 ==============  ========================================================
 parameter       use
@@ -285,7 +287,10 @@ flag. The test takes at most 5,200 cycles of ``clk`` and runs in functional mode
 
 BIST is started through the TAP and its status is read through the TAP or
 over AXI. Starting it stops the sequencer and holds the channels, whose
-outputs are then invalid and whose delay lines are stopped. Every SRAM port's
+delay lines stop at once. Target samples are dropped from then on, and the
+outputs are invalid once the pipeline has emptied. Samples that arrive in
+the last two cycles before the hold may lose their image and taps, because
+their reads fall under it. Every SRAM port's
 memory enable (MEN and BIST_MEN) is held low for one cycle before
 ``*_BIST_EN`` rises and for one cycle after it falls, as the SRAM datasheets
 require. BIST destroys the contents of all tables, and the host reloads them
