@@ -250,4 +250,12 @@ BYPASS       0b1111  1          bypass; every other code selects it too
 
 BIST starts on the rising edge of the start bit as seen by ``clk``, so the
 bit must return to 0 before the next start. The start bit reads back in
-Capture-DR. TDO and ``jtag_tdo_en`` change only on falling edges of TCK.
+Capture-DR. The instruction and the start bit take their new values on the
+rising edge of TCK that leaves Update-IR or Update-DR, half a cycle after
+the standard's falling edge. No state reads them in between, and a register
+on the falling edge that TRST clears would leave no recovery time against
+the TRST budget.
+
+TDO and ``jtag_tdo_en`` change only on falling edges of TCK. TRST clears the
+TAP controller at once, and TDO and its enable follow at the next falling
+edge.

@@ -50,7 +50,10 @@ module mgi_tap (
       ir_shift <= {tdi, ir_shift[3:1]};
   end
 
-  always_ff @(negedge tck or negedge trst_n) begin
+  // The instruction and the start bit load on the rising edge that leaves the update state, half a
+  // cycle after the standard's falling edge. Nothing reads them earlier, and a falling-edge register
+  // cleared by TRST would leave no recovery time against the 25 ns TRST budget.
+  always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n)
       instruction <= IDCODE;
     else if (test_logic_reset)
@@ -117,7 +120,7 @@ module mgi_tap (
   end
 
   // BIST START BIT
-  always_ff @(negedge tck or negedge trst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n)
       bist_start <= 1'b0;
     else if (test_logic_reset)
@@ -127,14 +130,11 @@ module mgi_tap (
   end
 
   // TEST DATA OUT
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      tdo <= 1'b0;
-      tdo_en <= 1'b0;
-    end else begin
-      tdo <= (shift_ir && ir_shift[0]) || (shift_dr && dr[0]);
-      tdo_en <= shift_ir || shift_dr;
-    end
+  // TRST clears the controller at once, and TDO follows at the next falling edge, so that TDO never
+  // changes between falling edges.
+  always_ff @(negedge tck) begin
+    tdo <= (shift_ir && ir_shift[0]) || (shift_dr && dr[0]);
+    tdo_en <= shift_ir || shift_dr;
   end
 
 endmodule
