@@ -1,0 +1,117 @@
+PROJECT_ROOT := $(CURDIR)
+export PROJECT_ROOT
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR = /tmp
+
+# Each flow run uses four threads, so two levels or a flow and a check fit in eight.
+NUM_CORES ?= 4
+WORK = build/flow
+DESIGNS ?= designs
+export DESIGNS
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(PROJECT_ROOT)/$(WORK) NUM_CORES=$(NUM_CORES)
+results = $(WORK)/results/ihp-sg13g2/$(1)/base
+stage = python3 scripts/flow_stage.py --work $(WORK) --level $(1)
+rtl_files = $(DESIGNS)/$(1).json $(shell python3 scripts/design_files.py $(DESIGNS)/$(1).json 2>/dev/null)
+config_files = flow/$(1)/config.mk flow/common/ihp.mk flow/common/outline.mk constraints/$(1)_func.sdc
+floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl,$(wildcard flow/$(1)/*.tcl)) $(wildcard flow/common/*.tcl)
+
+# Views of the placed partition that the top reads until the partition is routed
+ABSTRACT = $(call results,mgi_channel)
+ABSTRACT_FILES = $(ABSTRACT)/mgi_channel.lef $(ABSTRACT)/mgi_channel_slow.lib \
+  $(ABSTRACT)/mgi_channel_fast.lib $(ABSTRACT)/mgi_channel_typ.lib
+
+.PHONY: all ci signoff-early check-floorplan check-placed test-checks
+all: place-mgi_channel place-newberg_mgi
+
+# FLOW STAGES
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) timing-$(1) cells-$(1) \
+  check-floorplan-$(1) check-placed-$(1)
+
+synth-$(1):
+	$$(call stage,$(1)) --stage synth --inputs $$(call rtl_files,$(1)) $$(call config_files,$(1)) \
+	  $$(wildcard flow/$(1)/blackbox.tcl) \
+	  --outputs $$(call results,$(1))/1_2_yosys.v -- \
+	  $$(call orfs,$(1)) do-yosys-canonicalize do-yosys
+
+# The scan flops are new instances, so the constraints are read again from the
+# committed SDC at the floorplan rather than from the copy written before the swap.
+floorplan-$(1): synth-$(1) $(2)
+	$$(call stage,$(1)) --stage floorplan --after synth --inputs $$(call config_files,$(1)) \
+	  $$(call floorplan_files,$(1)) $(3) --outputs $$(call results,$(1))/2_floorplan.odb -- \
+	  sh -c '$$(call orfs,$(1)) do-1_synth && cp constraints/$(1)_func.sdc $$(call results,$(1))/1_synth.sdc && \
+	    $$(call orfs,$(1)) do-floorplan'
+
+gpl-$(1): floorplan-$(1)
+	$$(call stage,$(1)) --stage gpl --after floorplan --inputs $$(call config_files,$(1)) \
+	  flow/common/scan.tcl flow/common/scan_stitch.tcl --outputs $$(call results,$(1))/3_3_place_gp.odb -- \
+	  $$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place-$(1): gpl-$(1)
+	$$(call stage,$(1)) --stage place --after gpl --inputs $$(call config_files,$(1)) \
+	  --outputs $$(call results,$(1))/3_place.odb -- \
+	  $$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+timing-$(1): place-$(1)
+	LEVEL=$(1) ODB=$$(call results,$(1))/3_place.odb openroad -no_init -threads $(NUM_CORES) -exit \
+	  scripts/report_placed_timing.tcl
+
+cells-$(1): floorplan-$(1)
+	ODB=$$(call results,$(1))/1_synth.odb openroad -no_init -exit scripts/count_cells.tcl
+
+check-floorplan-$(1): place-$(1)
+	openroad -no_init -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
+	  $(1) $$(call results,$(1))/3_place.odb
+
+check-placed-$(1): place-$(1)
+	LEVEL=$(1) ODB=$$(call results,$(1))/3_place.odb SDC=constraints/$(1)_func.sdc \
+	  openroad -no_init -threads $(NUM_CORES) -exit scripts/check_placed.tcl
+	LEVEL=$(1) ODB=$$(call results,$(1))/3_place.odb SDC=constraints/$(1)_shift.sdc \
+	  openroad -no_init -threads $(NUM_CORES) -exit scripts/check_placed.tcl
+endef
+
+$(eval $(call level_rules,mgi_channel,,))
+$(eval $(call level_rules,newberg_mgi,abstract-mgi_channel,$(ABSTRACT_FILES)))
+
+# PARTITION VIEWS
+# The top reads the placed partition's views until the partition is routed.
+.PHONY: abstract-mgi_channel
+abstract-mgi_channel: place-mgi_channel
+	$(call stage,mgi_channel) --stage abstract --after place --inputs flow/mgi_channel/abstract.tcl \
+	  scripts/abstract_lef.py constraints/mgi_channel_func.sdc --outputs $(ABSTRACT_FILES) -- \
+	  sh -c 'for corner in slow fast typ; do \
+	    CORNER=$$corner ODB=$(ABSTRACT)/3_place.odb VIEWS=$(ABSTRACT) \
+	      openroad -no_init -threads $(NUM_CORES) -exit flow/mgi_channel/abstract.tcl || exit 1; \
+	  done && python3 scripts/abstract_lef.py $(ABSTRACT)/mgi_channel.lef'
+
+# EARLY SIGN-OFF
+# The partition is judged on its placed database, the top on its netlist.
+.PHONY: signoff-early-mgi_channel signoff-early-newberg_mgi
+signoff-early: signoff-early-mgi_channel signoff-early-newberg_mgi
+
+signoff-early-mgi_channel: place-mgi_channel
+	signoff run signoff/mgi_channel.toml -j $(NUM_CORES) --out build/signoff/mgi_channel.early \
+	  --early $(call results,mgi_channel)/3_place.odb
+
+signoff-early-newberg_mgi: synth-newberg_mgi
+	signoff run signoff/newberg_mgi.toml -j $(NUM_CORES) --out build/signoff/newberg_mgi.early \
+	  --early $(call results,newberg_mgi)/1_2_yosys.v
+
+# CHECKS
+check-floorplan: check-floorplan-mgi_channel check-floorplan-newberg_mgi
+check-placed: check-placed-mgi_channel check-placed-newberg_mgi
+
+# Each own check must reject a known bad input.
+test-checks: place-mgi_channel
+	openroad -no_init -exit tests/cases/floorplan_faults.tcl
+	! openroad -no_init -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
+	  mgi_channel $(WORK)/tests/floorplan_faults.odb
+	! LEVEL=mgi_channel ODB=$(WORK)/tests/floorplan_faults.odb SDC=constraints/mgi_channel_func.sdc \
+	  openroad -no_init -threads $(NUM_CORES) -exit scripts/check_placed.tcl
+	! LEVEL=mgi_channel ODB=$(call results,mgi_channel)/3_place.odb SDC=tests/cases/unmatched_name.sdc \
+	  openroad -no_init -threads $(NUM_CORES) -exit scripts/check_placed.tcl
+
+ci: check-placed-mgi_channel check-floorplan-mgi_channel signoff-early-mgi_channel \
+  signoff-early-newberg_mgi test-checks

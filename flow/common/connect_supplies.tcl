@@ -1,0 +1,2 @@
+# Buffers added by placement and repair get their supply pins on the grid.
+global_connect

@@ -1,0 +1,58 @@
+# PLATFORM
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 4
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+SRAM_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_SLOW_LIBS += $(SRAM_SLOW_LIBS)
+export ADDITIONAL_FAST_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS += $(SRAM_SLOW_LIBS)
+
+# The platform adds its pad views whenever FOOTPRINT_TCL is set. Our FOOTPRINT_TCL
+# places the outline and pins of a block without pads, so keep them out.
+export LOAD_ADDITIONAL_FILES = 0
+
+# Both corners are repaired. Synthesis maps against the slow corner, where setup
+# binds, and never reads a partition's timing view: a hardened block stays a
+# black box of its RTL.
+export CORNERS = slow fast
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+
+# SCAN
+# Scan flops replace the plain ones as the netlist is first read into OpenROAD.
+export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
+
+# FLOORPLAN
+export REMOVE_ABC_BUFFERS = 1
+export CORE_UTILIZATION = $(UTILIZATION_TARGET)
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 2
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/keepout.tcl
+export MACRO_PLACE_HALO = 20 20
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,21 @@
+# SOURCES
+DESIGNS ?= designs
+export DESIGN_NAME = mgi_channel
+export DESIGN_NICKNAME = mgi_channel
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 $(PROJECT_ROOT)/scripts/design_files.py $(PROJECT_ROOT)/$(DESIGNS)/mgi_channel.json))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mgi_channel_func.sdc
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# SCAN
+export SCAN_CLOCKS = clk clk clk clk
+# The first stage of every synchronizer stays plain and out of the chains.
+export SCAN_SKIP = */first_stage*
+
+# FLOORPLAN
+export UTILIZATION_TARGET = 52
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/mgi_channel/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/mgi_channel/macros.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/mgi_channel/pdn.tcl
+
+include $(PROJECT_ROOT)/flow/common/outline.mk
+include $(PROJECT_ROOT)/flow/common/ihp.mk

@@ -1,0 +1,37 @@
+# SOURCES
+DESIGNS ?= designs
+export DESIGN_NAME = newberg_mgi
+export DESIGN_NICKNAME = newberg_mgi
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 $(PROJECT_ROOT)/scripts/design_files.py $(PROJECT_ROOT)/$(DESIGNS)/newberg_mgi.json))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/newberg_mgi_func.sdc
+# The partition's SRAMs are listed too: synthesis reads every RTL file, and the
+# partition's wrappers name them even though the partition stays a black box.
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# PARTITION
+# The hardened channel is read through its abstract. Synthesis keeps it a black
+# box, so the netlist does not wait for the partition's views.
+export SYNTH_BLACKBOXES = mgi_channel
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/blackbox.tcl
+PARTITION_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/mgi_channel/base
+export ADDITIONAL_LEFS += $(wildcard $(PARTITION_VIEWS)/mgi_channel.lef)
+export ADDITIONAL_SLOW_LIBS += $(wildcard $(PARTITION_VIEWS)/mgi_channel_slow.lib)
+export ADDITIONAL_FAST_LIBS += $(wildcard $(PARTITION_VIEWS)/mgi_channel_fast.lib)
+export ADDITIONAL_TYP_LIBS += $(wildcard $(PARTITION_VIEWS)/mgi_channel_typ.lib)
+
+# SCAN
+# Chains 0 to 3 continue the partitions' chains through the top's clk registers,
+# and chain 4 holds the axi_clk registers.
+export SCAN_CLOCKS = clk clk clk clk axi_clk
+# The first stage of every synchronizer stays plain and out of the chains.
+export SCAN_SKIP = */first_stage*
+
+# FLOORPLAN
+export UTILIZATION_TARGET = 54
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/macros.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/partition_straps.tcl
+
+include $(PROJECT_ROOT)/flow/common/outline.mk
+include $(PROJECT_ROOT)/flow/common/ihp.mk

@@ -1,0 +1,9 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+mgi_channel_synthesis_1,ca0b3bf,mgi_channel,synth,,,,,,662610,52053,logic cells with scan flops and without ABC buffers; SRAMs add 195244 um2
+mgi_channel_place_1,ca0b3bf,mgi_channel,place,-0.429,-7.699,-0.384,,,715604,,rst_n fanout; chains hung behind the split scan_out gate
+mgi_channel_place_2,ca0b3bf,mgi_channel,place,-1.101,-18.878,-0.420,,,723385,,monopulse elevation product and sum in one cycle
+mgi_channel_place_3,836a946,mgi_channel,place,-0.287,-0.701,-0.413,,,707736,58449,rst_n fanout and sine table; chains 792/793/792/793
+newberg_mgi_synthesis_1,836a946,newberg_mgi,synth,,,,,,325177,19710,top RTL uncommitted; logic cells with scan flops and without ABC buffers; SRAMs add 186361 um2
+newberg_mgi_place_1,836a946,newberg_mgi,place,-11.022,-617.334,-1.434,,,,,strip logic spread into the band and channels
+newberg_mgi_place_2,836a946,newberg_mgi,place,-1.487,-57.668,-1.434,,,,,blockages over band and channels; correction product and rounding stages; TAP trst_n recovery
+newberg_mgi_place_3,836a946,newberg_mgi,place,-3.361,-50.406,-1.423,,,402757,28001,top RTL uncommitted; correction four-term sum and rounding in one cycle; TAP trst_n recovery

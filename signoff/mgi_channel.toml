@@ -1,0 +1,51 @@
+include = "signoff/mgi_channel.limits.toml"
+design = "designs/mgi_channel.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/mgi_channel/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/mgi_channel/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mgi_channel/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mgi_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mgi_channel_shift.sdc"]
+
+# Partition budgets from the specification's port timing: the top's 2.9 ns on
+# the targets plus the south band, and 2.5 ns on each side of the north edge.
+[[timing.port]]
+name = ["tgt*"]
+modes = ["func"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops as the netlist is read and stitches the four chains after global placement, between scan_in and the test_mode gates in front of scan_out"

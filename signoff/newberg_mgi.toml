@@ -1,0 +1,77 @@
+include = "signoff/newberg_mgi.limits.toml"
+design = "designs/newberg_mgi.json"
+
+# axi_clk is clk divided by two outside the block, phase-aligned at the pins.
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/newberg_mgi/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/newberg_mgi/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/newberg_mgi/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "mgi_channel"
+lef = "build/flow/results/ihp-sg13g2/mgi_channel/base/mgi_channel.lef"
+gds = "build/flow/results/ihp-sg13g2/mgi_channel/base/6_final.gds"
+lib = { slow = "build/flow/results/ihp-sg13g2/mgi_channel/base/mgi_channel_slow.lib", typical = "build/flow/results/ihp-sg13g2/mgi_channel/base/mgi_channel_typ.lib", fast = "build/flow/results/ihp-sg13g2/mgi_channel/base/mgi_channel_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/newberg_mgi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/newberg_mgi_shift.sdc"]
+
+# The core reset is sampled by clk like a target input. The scan ports have no
+# functional budget, and their delays in func only give them a clock.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start"]
+to = ["u_mbist.u_start_sync.first_stage"]
+reason = "BIST start level from the TAP on tck, taken into clk by a two-stage mgi_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+to = ["u_tap.u_done_sync.first_stage"]
+reason = "BIST done level from clk, taken into tck by a two-stage mgi_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+gated_by = ["u_tap.u_done_sync.sync_out"]
+reason = "fail flags held in clk from done until the next start, read by the TAP only while its synchronized done is set"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops as the netlist is read and stitches chains 0 to 3 after the partitions' chains and chain 4 through the axi_clk registers, ahead of the test_mode gates in front of scan_out"
+
+# The chip grid's five taps of each rail on TopMetal2, three on the north edge
+# and two on the south. scripts/supply_taps.tcl prints them from the floorplan,
+# and they move with the outline until it is locked.
+[power]
+sources.VDD = [["TopMetal2", 743.19, 1733.78], ["TopMetal2", 2229.12, 1733.78], ["TopMetal2", 3715.05, 1733.78], ["TopMetal2", 1114.56, 33.78], ["TopMetal2", 3343.68, 33.78]]
+sources.VSS = [["TopMetal2", 743.19, 1758.78], ["TopMetal2", 2229.12, 1758.78], ["TopMetal2", 3715.05, 1758.78], ["TopMetal2", 1114.56, 8.78], ["TopMetal2", 3343.68, 8.78]]
