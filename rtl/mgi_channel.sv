@@ -119,10 +119,19 @@ module mgi_channel #(
   logic signed [DIFFUSE_TAPS-1:0][17:0] tap_re_9;
   logic signed [DIFFUSE_TAPS-1:0][17:0] tap_im_9;
 
+  logic                          reset_n;
+
   // TEST
   // The flow stitches the scan chains ahead of this gate. It holds scan_out at 0 in func mode.
   assign test_enable = test_mode | scan_en;
   assign scan_out    = scan_in & {4{test_mode}};
+
+  // RESET REGISTER
+  // The reset is registered at the pin, so that its tree to some 3,300 registers gets a whole cycle
+  // instead of the port budget.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // INPUT REGISTER
   // Samples are dropped while BIST holds the channel.
@@ -130,13 +139,13 @@ module mgi_channel #(
 
   mgi_clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (sample_valid | valid_1 | ~rst_n),
+    .enable      (sample_valid | valid_1 | ~reset_n),
     .test_enable (test_enable),
     .gated_clk   (input_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       valid_1 <= 1'b0;
     end else begin
       valid_1 <= sample_valid;
@@ -144,7 +153,7 @@ module mgi_channel #(
   end
 
   always_ff @(posedge input_clk) begin
-    if (!rst_n || !sample_valid) begin
+    if (!reset_n || !sample_valid) begin
       sample_i_1 <= '0;
       sample_q_1 <= '0;
     end else begin
@@ -157,7 +166,7 @@ module mgi_channel #(
   // Each unit copies its late parameters from the active registers of stage 1 when the
   // strobe reaches its stage. This holds while two applies are at least 9 cycles apart.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       apply_stage <= '0;
       armed       <= 1'b1;
     end else begin
@@ -173,7 +182,7 @@ module mgi_channel #(
     .DIFFUSE_TAPS (DIFFUSE_TAPS)
   ) u_regs (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n             (reset_n),
     .test_enable     (test_enable),
     .cfg_sel         (cfg_sel),
     .cfg_write       (cfg_write),
@@ -205,7 +214,7 @@ module mgi_channel #(
   // REFLECTION TABLE
   mgi_sram_1p_256x32 u_refl_ram (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n           (reset_n),
     .en            (refl_en),
     .write         (table_write),
     .addr          (table_addr),
@@ -228,7 +237,7 @@ module mgi_channel #(
     .DIFFUSE_TAPS (DIFFUSE_TAPS)
   ) u_fade_port (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n          (reset_n),
     .mbist_hold   (mbist_hold),
     .frame        (frame),
     .fetch_entry  (fetch_entry),
@@ -245,7 +254,7 @@ module mgi_channel #(
 
   mgi_sram_1p_256x32 u_fade_ram (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n           (reset_n),
     .en            (fade_en),
     .write         (fade_write),
     .addr          (fade_addr),
@@ -266,7 +275,7 @@ module mgi_channel #(
   // DELAY LINE
   mgi_delay_line u_delay_line (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n           (reset_n),
     .test_enable   (test_enable),
     .mbist_hold    (mbist_hold),
     .valid_1       (valid_1),
@@ -289,7 +298,7 @@ module mgi_channel #(
 
   mgi_sram_2p_256x32 u_delay_ram (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n           (reset_n),
     .a_en          (delay_write_en),
     .a_addr        (delay_write_addr),
     .a_wdata       (delay_write_data),
@@ -310,12 +319,12 @@ module mgi_channel #(
 
   // COEFFICIENT PIPELINES
   // The phase and fading coefficient stages clock only while an image word may still need them.
-  assign coef_enable = line_busy | (|tap_busy) | ~rst_n;
+  assign coef_enable = line_busy | (|tap_busy) | ~reset_n;
 
   // DIRECT SCATTERER
   mgi_direct_path u_direct_path (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n            (reset_n),
     .test_enable    (test_enable),
     .valid_1        (valid_1),
     .sample_i_1     (sample_i_1),
@@ -329,7 +338,7 @@ module mgi_channel #(
   // SPECULAR IMAGE
   mgi_phase_ramp u_phase_ramp (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n             (reset_n),
     .test_enable     (test_enable),
     .restart         (restart),
     .phase_rate      (phase_rate),
@@ -341,7 +350,7 @@ module mgi_channel #(
 
   mgi_specular_image u_image (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n             (reset_n),
     .test_enable     (test_enable),
     .param_load      (apply_stage[4]),
     .refl_coef       (refl_coef),
@@ -367,7 +376,7 @@ module mgi_channel #(
       .SLOT (t)
     ) u_tap (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n         (reset_n),
       .test_enable (test_enable),
       .restart     (restart),
       .armed       (armed),
@@ -394,7 +403,7 @@ module mgi_channel #(
     .DIFFUSE_TAPS (DIFFUSE_TAPS)
   ) u_monopulse (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n             (reset_n),
     .test_enable     (test_enable),
     .param_load      (apply_stage[9]),
     .slope_az        (slope_az),
