@@ -113,5 +113,34 @@ test-checks: place-mgi_channel
 	! LEVEL=mgi_channel ODB=$(call results,mgi_channel)/3_place.odb SDC=tests/cases/unmatched_name.sdc \
 	  openroad -no_init -threads $(NUM_CORES) -exit scripts/check_placed.tcl
 
-ci: check-placed-mgi_channel check-floorplan-mgi_channel signoff-early-mgi_channel \
+# MODEL AND BENCH
+.PHONY: model-test bench bench-mgi_channel bench-newberg_mgi
+model-test:
+	cd model && python3 -m pytest -q
+	python3 model/generate_cases.py --check
+
+bench: bench-newberg_mgi bench-mgi_channel
+
+bench-%:
+	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/$*.bench
+
+# CONTINUOUS INTEGRATION
+ci: model-test bench check-placed-mgi_channel check-floorplan-mgi_channel signoff-early-mgi_channel \
   signoff-early-newberg_mgi test-checks
+
+# LAYOUT PICTURES
+# doc/images holds the committed pictures that this target draws.
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+.PHONY: picture
+picture: place-mgi_channel place-newberg_mgi
+	mkdir -p build/picture
+	for level in mgi_channel newberg_mgi; do \
+	  ODB=$(call results,$$level)/3_place.odb DEF=build/picture/$$level.def \
+	    openroad -no_init -exit scripts/write_def.tcl || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/newberg_mgi.def doc/images/newberg_mgi_placed.png \
+	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(ABSTRACT)/mgi_channel.lef
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/mgi_channel.def doc/images/mgi_channel_placed.png --width 500 \
+	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	  $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
