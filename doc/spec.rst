@@ -76,8 +76,9 @@ active copies at once. The active value for input time ``n`` is the one
 copied by the last apply strobe in or before cycle ``n``. A whole scenario
 step therefore takes effect on one input sample in every channel, and every
 later stage sees the parameters that travelled with that sample. Two apply
-strobes must be at least 16 cycles apart. The sequencer's are at least 256
-apart, and a host apply over AXI takes longer than that to issue.
+strobes are always at least 16 cycles apart. The sequencer's are at least
+256 apart, and the AXI slave holds back the response to a host apply until
+16 cycles have passed since the previous one.
 
 ==============  ========================================================
 parameter       use
