@@ -12,6 +12,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The partition is tested where it stands in the top's bench, which also
+# holds the top's scenario SRAMs.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mgi_channel_func.sdc"]

@@ -1,0 +1,2544 @@
+module newberg_mgi_tb;
+
+  import newberg_mgi_tb_pkg::*;
+
+  // DUT PORTS
+  logic        clk = 1'b0;
+  logic        axi_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        axi_aresetn = 1'b0;
+
+  logic        tgt_valid [4] = '{default: 1'b0};
+  logic [11:0] tgt_i [4] = '{default: 12'h000};
+  logic [11:0] tgt_q [4] = '{default: 12'h000};
+
+  wire         out_valid;
+  wire  [15:0] out_sum_i;
+  wire  [15:0] out_sum_q;
+  wire  [15:0] out_az_i;
+  wire  [15:0] out_az_q;
+  wire  [15:0] out_el_i;
+  wire  [15:0] out_el_q;
+
+  logic        axi_awvalid = 1'b0;
+  wire         axi_awready;
+  logic [15:0] axi_awaddr = 16'h0000;
+  logic        axi_wvalid = 1'b0;
+  wire         axi_wready;
+  logic [31:0] axi_wdata = 32'h0;
+  logic [3:0]  axi_wstrb = 4'h0;
+  wire         axi_bvalid;
+  logic        axi_bready = 1'b0;
+  wire  [1:0]  axi_bresp;
+  logic        axi_arvalid = 1'b0;
+  wire         axi_arready;
+  logic [15:0] axi_araddr = 16'h0000;
+  wire         axi_rvalid;
+  logic        axi_rready = 1'b0;
+  wire  [31:0] axi_rdata;
+  wire  [1:0]  axi_rresp;
+
+  logic        jtag_tck = 1'b0;
+  logic        jtag_tms = 1'b1;
+  logic        jtag_tdi = 1'b0;
+  logic        jtag_trst_n = 1'b1;
+  wire         jtag_tdo;
+  wire         jtag_tdo_en;
+
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [4:0]  scan_in = 5'h00;
+  wire  [4:0]  scan_out;
+
+  newberg_mgi dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .tgt0_valid  (tgt_valid[0]),
+    .tgt0_i      (tgt_i[0]),
+    .tgt0_q      (tgt_q[0]),
+    .tgt1_valid  (tgt_valid[1]),
+    .tgt1_i      (tgt_i[1]),
+    .tgt1_q      (tgt_q[1]),
+    .tgt2_valid  (tgt_valid[2]),
+    .tgt2_i      (tgt_i[2]),
+    .tgt2_q      (tgt_q[2]),
+    .tgt3_valid  (tgt_valid[3]),
+    .tgt3_i      (tgt_i[3]),
+    .tgt3_q      (tgt_q[3]),
+    .out_valid   (out_valid),
+    .out_sum_i   (out_sum_i),
+    .out_sum_q   (out_sum_q),
+    .out_az_i    (out_az_i),
+    .out_az_q    (out_az_q),
+    .out_el_i    (out_el_i),
+    .out_el_q    (out_el_q),
+    .axi_clk     (axi_clk),
+    .axi_aresetn (axi_aresetn),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .jtag_tck    (jtag_tck),
+    .jtag_tms    (jtag_tms),
+    .jtag_tdi    (jtag_tdi),
+    .jtag_trst_n (jtag_trst_n),
+    .jtag_tdo    (jtag_tdo),
+    .jtag_tdo_en (jtag_tdo_en),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  sample_t dut_sample;
+  assign dut_sample = {out_valid, out_sum_i, out_sum_q, out_az_i, out_az_q, out_el_i, out_el_q};
+
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+  // RUN CONTROL
+  string  test_name = "";
+  real    period_ns = 7.14;
+  longint cycle = 0;
+  longint watchdog_cycles = 200000;
+  int     max_failures = 10;
+
+  event drive_event;     // 1 ns after every rising edge of clk
+  event sample_event;    // 0.2 ns before every rising edge of clk
+
+  // CLOCKS
+  // axi_clk toggles on every rising clk edge from the same process, so both
+  // clocks rise in the same time step and no clk register is seen early.
+  initial begin : clock_generator
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
+    #(3.0ns);
+    forever begin
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      cycle = cycle + 1;
+      #(1.0ns);
+      -> drive_event;
+      #((period_ns / 2.0 - 1.0) * 1ns);
+      clk = 1'b0;
+      #((period_ns / 2.0 - 0.2) * 1ns);
+      -> sample_event;
+      #(0.2ns);
+    end
+  end
+
+  // axi_clk is high during odd cycles, so an odd cycle starts with an axi_clk edge
+  function automatic longint next_axi_edge_after(longint c);
+    return (c % 2 == 1) ? c + 2 : c + 1;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(drive_event);
+  endtask
+
+  // Returns at the drive point of cycle c, or at once if that has passed
+  task automatic wait_until(longint c);
+    while (cycle < c) @(drive_event);
+  endtask
+
+  task automatic axi_drive_point();
+    do @(drive_event); while (axi_clk != 1'b1);
+  endtask
+
+  task automatic axi_sample_point();
+    do @(sample_event); while (axi_clk != 1'b0);
+  endtask
+
+  // CHECK BOOKKEEPING
+  int    checks_total = 0;
+  int    failures_total = 0;
+  string group_order [$];
+  int    group_checks [string];
+  int    group_failures [string];
+
+  function automatic void note_group(string group);
+    if (!group_checks.exists(group)) begin
+      group_order.push_back(group);
+      group_checks[group] = 0;
+      group_failures[group] = 0;
+    end
+  endfunction
+
+  bit finished = 1'b0;
+
+  // $finish takes effect only at the end of the time step, so later checks are ignored
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    foreach (group_order[i])
+      $display("group %s: %0d checks, %0d failed", group_order[i], group_checks[group_order[i]],
+               group_failures[group_order[i]]);
+    $display("%s: %0d checks, %0d failed", test_name, checks_total, failures_total);
+    if (failures_total == 0 && checks_total > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d of %0d checks failed", failures_total, checks_total);
+    $finish;
+  endfunction
+
+  function automatic void pass(string group);
+    if (finished) return;
+    note_group(group);
+    group_checks[group]++;
+    checks_total++;
+  endfunction
+
+  function automatic void fail(string group, string message);
+    if (finished) return;
+    note_group(group);
+    group_checks[group]++;
+    group_failures[group]++;
+    checks_total++;
+    failures_total++;
+    $display("BENCH FAIL %s: %s (cycle %0d, %0t)", group, message, cycle, $realtime);
+    if (failures_total >= max_failures) finish_run();
+  endfunction
+
+  function automatic void check(string group, bit ok, string message);
+    if (ok) pass(group);
+    else fail(group, message);
+  endfunction
+
+  initial begin : watchdog
+    forever begin
+      @(drive_event);
+      if (cycle > watchdog_cycles) begin
+        fail("watchdog", $sformatf("run %s did not finish within %0d cycles", test_name, watchdog_cycles));
+        finish_run();
+      end
+    end
+  end
+
+  // TARGET DRIVER
+  typedef enum int {TRAFFIC_MANUAL, TRAFFIC_IDLE, TRAFFIC_RANDOM, TRAFFIC_CONSTANT} traffic_t;
+
+  traffic_t    traffic = TRAFFIC_MANUAL;
+  logic [11:0] constant_i [4] = '{default: 12'h000};
+  logic [11:0] constant_q [4] = '{default: 12'h000};
+  int          random_valid_pct = 70;
+
+  always @(drive_event) begin
+    case (traffic)
+      TRAFFIC_IDLE: begin
+        for (int t = 0; t < 4; t++) begin
+          tgt_valid[t] = 1'b0;
+          tgt_i[t] = 12'h000;
+          tgt_q[t] = 12'h000;
+        end
+      end
+      TRAFFIC_RANDOM: begin
+        for (int t = 0; t < 4; t++) begin
+          tgt_valid[t] = ($urandom_range(99) < random_valid_pct);
+          tgt_i[t] = 12'($urandom);
+          tgt_q[t] = 12'($urandom);
+        end
+      end
+      TRAFFIC_CONSTANT: begin
+        for (int t = 0; t < 4; t++) begin
+          tgt_valid[t] = 1'b1;
+          tgt_i[t] = constant_i[t];
+          tgt_q[t] = constant_q[t];
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  function automatic void drive_targets(logic [100:0] line);
+    for (int t = 0; t < 4; t++) begin
+      tgt_valid[t] = line[25 * t + 24];
+      tgt_i[t] = line[25 * t + 12 +: 12];
+      tgt_q[t] = line[25 * t +: 12];
+    end
+  endfunction
+
+  // QUIET OUTPUT MONITOR
+  // Every sample in cycles quiet_from to quiet_to must be invalid and zero.
+  longint quiet_from = NEVER;
+  longint quiet_to = NEVER;
+  string  quiet_group = "quiet outputs";
+
+  always @(sample_event) begin
+    if (cycle >= quiet_from && cycle <= quiet_to) begin
+      if (dut_sample == '0) pass(quiet_group);
+      else fail(quiet_group, $sformatf("output not invalid and zero: %s", sample_text(dut_sample)));
+    end
+  end
+
+  // STEADY OUTPUT MONITOR
+  longint  steady_from = NEVER;
+  longint  steady_to = NEVER;
+  sample_t steady_expected = '0;
+  string   steady_group = "steady outputs";
+
+  always @(sample_event) begin
+    if (cycle >= steady_from && cycle <= steady_to) begin
+      if (dut_sample == steady_expected) pass(steady_group);
+      else fail(steady_group, $sformatf("expected %s, got %s", sample_text(steady_expected), sample_text(dut_sample)));
+    end
+  end
+
+  // RESET DRIVERS
+  longint core_assert_cycle = NEVER;
+  longint core_release_cycle = NEVER;
+  longint core_ready_low_from = NEVER;
+  longint core_ready_low_to = NEVER;
+  longint axi_assert_cycle = NEVER;
+  longint axi_release_cycle = NEVER;
+  longint axi_quiet_from = NEVER;
+  longint axi_quiet_to = NEVER;
+  bit     reset_monitor_armed = 1'b0;
+
+  // READY must be low from the first axi_clk edge three clk cycles after
+  // rst_n falls, where the slave sees the core reset behind its synchronizer.
+  // It may rise again two cycles after release.
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    core_assert_cycle = cycle;
+    core_release_cycle = NEVER;
+    core_ready_low_from = (cycle + 3) % 2 == 1 ? cycle + 3 : cycle + 4;
+    core_ready_low_to = NEVER;
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    core_ready_low_to = cycle + 2;
+  endtask
+
+  // The slave registers see the synchronized AXI reset at the third axi_clk
+  // edge after assertion, and may leave it at the second edge after release.
+  task automatic assert_axi_reset();
+    axi_aresetn = 1'b0;
+    axi_assert_cycle = cycle;
+    axi_release_cycle = NEVER;
+    axi_quiet_from = next_axi_edge_after(cycle) + 4;
+    axi_quiet_to = NEVER;
+  endtask
+
+  task automatic release_axi_reset();
+    axi_aresetn = 1'b1;
+    axi_release_cycle = cycle;
+    axi_quiet_to = next_axi_edge_after(cycle) + 1;
+  endtask
+
+  // Both pulses start at the next drive point and last exactly 32 clk cycles
+  task automatic pulse_core_reset();
+    @(drive_event);
+    assert_core_reset();
+    repeat (32) @(drive_event);
+    release_core_reset();
+  endtask
+
+  task automatic pulse_axi_reset();
+    @(drive_event);
+    assert_axi_reset();
+    repeat (32) @(drive_event);
+    release_axi_reset();
+  endtask
+
+  task automatic pulse_trst();
+    jtag_trst_n = 1'b0;
+    #(100ns);
+    jtag_trst_n = 1'b1;
+  endtask
+
+  task automatic pulse_all_resets();
+    @(drive_event);
+    assert_core_reset();
+    assert_axi_reset();
+    fork
+      pulse_trst();
+    join_none
+    repeat (32) @(drive_event);
+    release_core_reset();
+    release_axi_reset();
+  endtask
+
+  // Full reset of every domain, longer than the minimum
+  task automatic reset_everything(int cycles = 40);
+    traffic = TRAFFIC_IDLE;
+    jtag_tms = 1'b1;
+    @(drive_event);
+    assert_core_reset();
+    assert_axi_reset();
+    jtag_trst_n = 1'b0;
+    repeat (cycles) @(drive_event);
+    release_core_reset();
+    release_axi_reset();
+    jtag_trst_n = 1'b1;
+    reset_monitor_armed = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // AXI MONITOR
+  int       pending_writes = 0;
+  int       pending_reads = 0;
+  logic     last_bvalid = 1'b0;
+  logic     last_bready = 1'b0;
+  logic [1:0] last_bresp = 2'b00;
+  logic     last_rvalid = 1'b0;
+  logic     last_rready = 1'b0;
+  logic [1:0] last_rresp = 2'b00;
+  logic [31:0] last_rdata = 32'h0;
+
+  function automatic bit in_core_reset_window(longint c);
+    return c >= core_ready_low_from && c <= core_ready_low_to;
+  endfunction
+
+  function automatic bit in_axi_reset_window(longint c);
+    return c >= axi_quiet_from && c <= axi_quiet_to;
+  endfunction
+
+  always @(sample_event) begin
+    if (reset_monitor_armed) begin
+      if (in_core_reset_window(cycle)) begin
+        if (!axi_awready && !axi_wready && !axi_arready) pass("ready low in core reset");
+        else fail("ready low in core reset", $sformatf("ready aw %b w %b ar %b, rst_n asserted in cycle %0d",
+                  axi_awready, axi_wready, axi_arready, core_assert_cycle));
+      end
+      if (in_axi_reset_window(cycle)) begin
+        if (!axi_awready && !axi_wready && !axi_arready && !axi_bvalid && !axi_rvalid)
+          pass("ready low in axi reset");
+        else fail("ready low in axi reset", $sformatf("ready aw %b w %b ar %b valid b %b r %b, axi_aresetn asserted in cycle %0d",
+                  axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_assert_cycle));
+      end
+    end
+  end
+
+  // Handshakes at the coming axi_clk edge
+  always @(sample_event) begin
+    if (reset_monitor_armed && axi_clk == 1'b0) begin
+      bit aw_now;
+      bit w_now;
+      bit b_now;
+      bit ar_now;
+      bit r_now;
+      aw_now = axi_awvalid && axi_awready;
+      w_now = axi_wvalid && axi_wready;
+      b_now = axi_bvalid && axi_bready;
+      ar_now = axi_arvalid && axi_arready;
+      r_now = axi_rvalid && axi_rready;
+      if (in_axi_reset_window(cycle + 1) || !axi_aresetn) begin
+        pending_writes = 0;
+        pending_reads = 0;
+      end else begin
+        check("axi protocol", aw_now == w_now, "write address and data not taken in the same cycle");
+        check("axi protocol", axi_awready == axi_wready, "AWREADY and WREADY differ");
+        if (b_now) begin
+          check("one response per transfer", pending_writes == 1, "write response without an accepted write");
+          pending_writes = 0;
+        end
+        if (r_now) begin
+          check("one response per transfer", pending_reads == 1, "read response without an accepted read");
+          pending_reads = 0;
+        end
+        if (aw_now) pending_writes++;
+        if (ar_now) pending_reads++;
+        if (last_bvalid && !last_bready)
+          check("response held", axi_bvalid && axi_bresp == last_bresp, "BVALID or BRESP changed before BREADY");
+        if (last_rvalid && !last_rready)
+          check("response held", axi_rvalid && axi_rresp == last_rresp && axi_rdata == last_rdata,
+                "RVALID, RRESP or RDATA changed before RREADY");
+      end
+      last_bvalid = axi_bvalid;
+      last_bready = axi_bready;
+      last_bresp = axi_bresp;
+      last_rvalid = axi_rvalid;
+      last_rready = axi_rready;
+      last_rresp = axi_rresp;
+      last_rdata = axi_rdata;
+    end
+  end
+
+  // AXI MASTER
+  longint write_accept_cycle = NEVER;
+  longint write_response_cycle = NEVER;
+  longint read_accept_cycle = NEVER;
+  longint read_response_cycle = NEVER;
+  longint access_start_cycle = NEVER;
+  int     axi_timeout = 3000;  // axi_clk cycles
+
+  task automatic axi_drop(input bit do_write, input bit do_read);
+    if (do_write) begin
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_bready = 1'b0;
+    end
+    if (do_read) begin
+      axi_arvalid = 1'b0;
+      axi_rready = 1'b0;
+    end
+  endtask
+
+  // Offers a write, a read or both in the same cycle and waits for every
+  // response. WVALID follows AWVALID by lag axi_clk cycles, or leads it when
+  // lag is negative. A write-only and a read-only call may run side by side.
+  // An AXI reset abandons the access, as a master in reset must.
+  task automatic axi_access(input bit do_write, input logic [15:0] waddr, input logic [31:0] wdata,
+                            input logic [3:0] wstrb, input bit do_read, input logic [15:0] raddr,
+                            input int ready_delay,
+                            output logic [1:0] bresp, output logic [1:0] rresp, output logic [31:0] rdata,
+                            output bit write_done, output bit read_done, input int lag = 0);
+    int aw_wait;
+    int w_wait;
+    bit write_open;
+    bit read_open;
+    bit write_accepted;
+    bit read_accepted;
+    bit aw_taken;
+    bit w_taken;
+    int b_held;
+    int r_held;
+    int waited;
+    bit aw_now;
+    bit w_now;
+    bit ar_now;
+    bit b_now;
+    bit r_now;
+    bresp = 2'b00;
+    rresp = 2'b00;
+    rdata = 32'h0;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    write_open = do_write;
+    read_open = do_read;
+    write_accepted = 1'b0;
+    read_accepted = 1'b0;
+    aw_taken = 1'b0;
+    w_taken = 1'b0;
+    b_held = 0;
+    r_held = 0;
+    waited = 0;
+    aw_wait = lag < 0 ? -lag : 0;
+    w_wait = lag > 0 ? lag : 0;
+    if (do_write) begin
+      write_accept_cycle = NEVER;
+      write_response_cycle = NEVER;
+    end
+    if (do_read) begin
+      read_accept_cycle = NEVER;
+      read_response_cycle = NEVER;
+    end
+
+    axi_drive_point();
+    while (!axi_aresetn) axi_drive_point();
+    access_start_cycle = cycle;
+    if (do_write) begin
+      axi_awaddr = waddr;
+      axi_awvalid = (aw_wait == 0);
+      axi_wdata = wdata;
+      axi_wstrb = wstrb;
+      axi_wvalid = (w_wait == 0);
+      axi_bready = (ready_delay == 0);
+    end
+    if (do_read) begin
+      axi_araddr = raddr;
+      axi_arvalid = 1'b1;
+      axi_rready = (ready_delay == 0);
+    end
+
+    while (write_open || read_open) begin
+      axi_sample_point();
+      if (!axi_aresetn) begin
+        axi_drive_point();
+        axi_drop(do_write, do_read);
+        return;
+      end
+      aw_now = do_write && axi_awvalid && axi_awready;
+      w_now = do_write && axi_wvalid && axi_wready;
+      ar_now = do_read && axi_arvalid && axi_arready;
+      b_now = write_accepted && axi_bvalid && axi_bready;
+      r_now = read_accepted && axi_rvalid && axi_rready;
+      if (b_now) bresp = axi_bresp;
+      if (r_now) begin
+        rresp = axi_rresp;
+        rdata = axi_rdata;
+      end
+      if (write_accepted && axi_bvalid && !axi_bready) b_held++;
+      if (read_accepted && axi_rvalid && !axi_rready) r_held++;
+      waited++;
+      if (waited > axi_timeout) begin
+        string missing;
+        missing = (write_accepted || read_accepted) ? "response" : "READY";
+        fail("axi timeout", $sformatf("write %b %h, read %b %h: no %s after %0d axi_clk cycles", do_write, waddr,
+             do_read, raddr, missing, axi_timeout));
+        axi_drive_point();
+        axi_drop(do_write, do_read);
+        return;
+      end
+
+      axi_drive_point();
+      if (do_write && aw_wait > 0) begin
+        aw_wait--;
+        axi_awvalid = (aw_wait == 0);
+      end
+      if (do_write && w_wait > 0) begin
+        w_wait--;
+        axi_wvalid = (w_wait == 0);
+      end
+      if (aw_now) begin
+        axi_awvalid = 1'b0;
+        aw_taken = 1'b1;
+      end
+      if (w_now) begin
+        axi_wvalid = 1'b0;
+        w_taken = 1'b1;
+      end
+      if (do_write && aw_taken && w_taken && !write_accepted) begin
+        write_accepted = 1'b1;
+        write_accept_cycle = cycle;
+      end
+      if (ar_now) begin
+        axi_arvalid = 1'b0;
+        read_accepted = 1'b1;
+        read_accept_cycle = cycle;
+      end
+      if (b_now) begin
+        axi_bready = 1'b0;
+        write_open = 1'b0;
+        write_done = 1'b1;
+        write_response_cycle = cycle;
+      end
+      if (r_now) begin
+        axi_rready = 1'b0;
+        read_open = 1'b0;
+        read_done = 1'b1;
+        read_response_cycle = cycle;
+      end
+      if (write_accepted && write_open && b_held >= ready_delay) axi_bready = 1'b1;
+      if (read_accepted && read_open && r_held >= ready_delay) axi_rready = 1'b1;
+    end
+  endtask
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, output logic [1:0] resp,
+                           output bit done, input logic [3:0] strb = 4'hF, input int ready_delay = 0);
+    logic [1:0] unused_resp;
+    logic [31:0] unused_data;
+    bit unused_done;
+    axi_access(1'b1, addr, data, strb, 1'b0, 16'h0, ready_delay, resp, unused_resp, unused_data, done, unused_done);
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          output bit done, input int ready_delay = 0);
+    logic [1:0] unused_resp;
+    bit unused_done;
+    axi_access(1'b0, 16'h0, 32'h0, 4'h0, 1'b1, addr, ready_delay, unused_resp, resp, data, unused_done, done);
+  endtask
+
+  function automatic string answer(bit done, logic [1:0] resp);
+    return done ? resp_name(resp) : "nothing";
+  endfunction
+
+  // REGISTER AND TABLE MODEL
+  logic [31:0] model_value [logic [15:0]];
+  logic [31:0] model_alternative [logic [15:0]];
+  logic [31:0] table_value [logic [15:0]];
+  logic [15:0] written_tables [$];
+  logic [31:0] refl_table [4][256];
+  logic [31:0] refl_shadow [4] = '{default: 32'h0};
+  bit          bank_active = 1'b0;
+  bit          sequencer_running = 1'b0;
+  int          diffuse_taps = 1;
+
+  initial begin
+    for (int c = 0; c < 4; c++)
+      for (int a = 0; a < 256; a++) refl_table[c][a] = 32'h0;
+  end
+
+  function automatic bit is_channel_address(logic [15:0] addr);
+    return addr >= 16'h4000 && addr <= 16'h7FFF;
+  endfunction
+
+  function automatic bit is_table_address(logic [15:0] addr);
+    if (addr >= 16'h1000 && addr <= 16'h1FFF) return 1'b1;
+    return is_channel_address(addr) && addr[11:0] >= 12'h400;
+  endfunction
+
+  function automatic logic [31:0] reset_value(logic [15:0] addr);
+    case (addr)
+      ADDR_ID:            return ID_VALUE;
+      ADDR_UPDATE_PERIOD: return 32'h100;
+      ADDR_SEQ_LENGTH:    return 32'h1;
+      ADDR_GAIN_AZ:       return 32'h4000;
+      ADDR_GAIN_EL:       return 32'h4000;
+      default:            return 32'h0;
+    endcase
+  endfunction
+
+  // Registers read back after a reset
+  logic [15:0] checked_registers [$];
+
+  initial begin
+    checked_registers = '{ADDR_ID, ADDR_CONTROL, ADDR_COMMAND, ADDR_STATUS, ADDR_UPDATE_PERIOD, ADDR_SEQ_LENGTH,
+                          ADDR_GAIN_AZ, ADDR_GAIN_EL, ADDR_BIST_STATUS};
+    for (int c = 0; c < 4; c++) begin
+      checked_registers.push_back(channel_address(c, CH_SCEN_LO));
+      checked_registers.push_back(channel_address(c, CH_SCEN_HI));
+      checked_registers.push_back(channel_address(c, CH_SLOPE_AZ));
+      checked_registers.push_back(channel_address(c, CH_SLOPE_EL));
+      checked_registers.push_back(channel_address(c, CH_TAP0));
+      checked_registers.push_back(channel_address(c, CH_TAP1));
+      checked_registers.push_back(channel_address(c, CH_REFL));
+    end
+  end
+
+  function automatic void model_reset();
+    model_value.delete();
+    model_alternative.delete();
+    foreach (checked_registers[i]) model_value[checked_registers[i]] = reset_value(checked_registers[i]);
+    for (int c = 0; c < 4; c++) refl_shadow[c] = 32'h0;
+    bank_active = 1'b0;
+    sequencer_running = 1'b0;
+  endfunction
+
+  // Effect of a write that was answered OKAY
+  function automatic void model_write(logic [15:0] addr, logic [31:0] data);
+    int channel;
+    channel = int'(addr[13:12]);
+    if (addr == ADDR_COMMAND) begin
+      if (data[2] && !sequencer_running) bank_active = !bank_active;
+      return;
+    end
+    if (is_table_address(addr)) begin
+      if (is_channel_address(addr) && addr[11:10] == 2'b01) refl_table[channel][addr[9:2]] = data;
+      if (!table_value.exists(addr)) written_tables.push_back(addr);
+      table_value[addr] = data;
+      return;
+    end
+    if (addr == ADDR_CONTROL) sequencer_running = data[0];
+    if (is_channel_address(addr) && addr[11:0] == CH_SCEN_LO) refl_shadow[channel] = refl_table[channel][data[15:8]];
+    if (is_channel_address(addr) && addr[11:0] == CH_TAP1 && diffuse_taps == 1) data = 32'h0;
+    model_value[addr] = data;
+  endfunction
+
+  function automatic logic [31:0] model_read(logic [15:0] addr);
+    if (addr == ADDR_STATUS) return {30'h0, bank_active, sequencer_running};
+    if (addr == ADDR_COMMAND) return 32'h0;
+    if (is_channel_address(addr) && addr[11:0] == CH_REFL) return refl_shadow[int'(addr[13:12])];
+    if (table_value.exists(addr)) return table_value[addr];
+    if (model_value.exists(addr)) return model_value[addr];
+    return reset_value(addr);
+  endfunction
+
+  task automatic host_write(input logic [15:0] addr, input logic [31:0] data, input string group = "host writes");
+    logic [1:0] resp;
+    bit done;
+    axi_write(addr, data, resp, done);
+    if (done && resp == RESP_OKAY) begin
+      pass(group);
+      model_write(addr, data);
+    end else fail(group, $sformatf("write %h = %h answered %s", addr, data, answer(done, resp)));
+  endtask
+
+  task automatic host_read(input logic [15:0] addr, output logic [31:0] data, input string group = "host reads");
+    logic [1:0] resp;
+    bit done;
+    axi_read(addr, data, resp, done);
+    check(group, done && resp == RESP_OKAY, $sformatf("read %h answered %s", addr, answer(done, resp)));
+  endtask
+
+  task automatic host_expect(input logic [15:0] addr, input logic [31:0] expected, input string group,
+                             input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    axi_read(addr, data, resp, done);
+    check(group, done && resp == RESP_OKAY && (data & mask) == (expected & mask),
+          $sformatf("read %h: expected %h, got %h (%s)", addr, expected & mask, data & mask,
+                    answer(done, resp)));
+  endtask
+
+  task automatic expect_write_response(input logic [15:0] addr, input logic [31:0] data, input logic [1:0] expected,
+                                       input string group, input logic [3:0] strb = 4'hF);
+    logic [1:0] resp;
+    bit done;
+    axi_write(addr, data, resp, done, strb);
+    check(group, done && resp == expected, $sformatf("write %h = %h strobe %h: expected %s, got %s",
+          addr, data, strb, resp_name(expected), answer(done, resp)));
+    if (done && resp == RESP_OKAY && expected == RESP_OKAY) model_write(addr, data);
+  endtask
+
+  task automatic expect_read_response(input logic [15:0] addr, input logic [1:0] expected, input string group,
+                                      input bit check_zero = 1'b0);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    axi_read(addr, data, resp, done);
+    check(group, done && resp == expected, $sformatf("read %h: expected %s, got %s", addr,
+          resp_name(expected), answer(done, resp)));
+    if (check_zero) check(group, data == 32'h0, $sformatf("read %h with %s returned %h, not 0", addr,
+                          resp_name(expected), data));
+  endtask
+
+  // Reads every register and compares it with the model, which an access cut
+  // by a reset may have left at either of two values.
+  task automatic check_registers(input string group);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [15:0] addr;
+    foreach (checked_registers[i]) begin
+      addr = checked_registers[i];
+      host_read(addr, data, group);
+      expected = model_read(addr);
+      if (addr == ADDR_STATUS) data = data & 32'h0000_FF3F;
+      if (model_alternative.exists(addr) && data == model_alternative[addr]) begin
+        expected = data;
+        model_value[addr] = data;
+      end
+      check(group, data == expected, $sformatf("register %h: expected %h, got %h", addr, expected, data));
+    end
+    model_alternative.delete();
+  endtask
+
+  task automatic detect_taps();
+    logic [31:0] data;
+    host_write(channel_address(0, CH_TAP1), 32'h0123_010A, "tap count");
+    host_read(channel_address(0, CH_TAP1), data, "tap count");
+    if (data == 32'h0) diffuse_taps = 1;
+    else if (data == 32'h0123_010A) diffuse_taps = 2;
+    else fail("tap count", $sformatf("TAP1 read %h, neither 0 nor the written value", data));
+    model_value.delete(channel_address(0, CH_TAP1));
+    host_write(channel_address(0, CH_TAP1), 32'h0, "tap count");
+    $display("diffuse taps per channel: %0d", diffuse_taps);
+  endtask
+
+  // TAP DRIVER AND MONITORS
+  real        tck_half_ns = 25.0;
+  bit         tck_running = 1'b0;
+  bit         tap_monitor_armed = 1'b0;
+  tap_state_t tap_state = TAP_RESET;
+  bit         trst_since_fall = 1'b1;
+  realtime    last_trst_edge = 0;
+
+  initial begin : tck_generator
+    wait (tck_running);
+    forever begin
+      #(tck_half_ns * 1ns);
+      jtag_tck = 1'b1;
+      #(tck_half_ns * 1ns);
+      jtag_tck = 1'b0;
+    end
+  end
+
+  always @(jtag_trst_n) begin
+    last_trst_edge = $realtime;
+    if (!jtag_trst_n) begin
+      tap_state = TAP_RESET;
+      trst_since_fall = 1'b1;
+    end
+  end
+
+  always @(negedge jtag_tck) begin
+    trst_since_fall = !jtag_trst_n;
+  end
+
+  // TDO enable follows the state, sampled at the rising edge before the state moves
+  always @(posedge jtag_tck) begin
+    if (!jtag_trst_n) begin
+      tap_state = TAP_RESET;
+    end else begin
+      if (tap_monitor_armed && !trst_since_fall) begin
+        if (jtag_tdo_en == (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR)) pass("tdo enable");
+        else fail("tdo enable", $sformatf("jtag_tdo_en %b in TAP state %s", jtag_tdo_en, tap_state.name()));
+      end
+      tap_state = tap_next(tap_state, jtag_tms);
+    end
+  end
+
+  // TDO and its enable may change only while TCK is low
+  always @(jtag_tdo or jtag_tdo_en) begin
+    if (tap_monitor_armed && jtag_trst_n && $realtime != last_trst_edge) begin
+      if (!jtag_tck) pass("tdo timing");
+      else fail("tdo timing", $sformatf("jtag_tdo %b, jtag_tdo_en %b changed while TCK was high", jtag_tdo, jtag_tdo_en));
+    end
+  end
+
+  task automatic jtag_step(input logic tms, input logic tdi, output logic tdo);
+    @(negedge jtag_tck);
+    #(2ns);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    #((tck_half_ns - 3.0) * 1ns);
+    tdo = jtag_tdo;
+    @(posedge jtag_tck);
+  endtask
+
+  task automatic jtag_idle(int count);
+    logic tdo;
+    repeat (count) jtag_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle
+  task automatic jtag_shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    logic tdo;
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      jtag_step(i == 3, instruction[i], tdo);
+      captured[i] = tdo;
+    end
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+  endtask
+
+  longint jtag_update_cycle = NEVER;
+
+  task automatic jtag_shift_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    logic tdo;
+    data_out = 32'h0;
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      jtag_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_update_cycle = cycle;
+  endtask
+
+  // TRST whose release comes just after a falling TCK edge, with TMS already
+  // at 0, so that the next rising edge is the first one the TAP sees.
+  task automatic jtag_reset_aligned();
+    realtime start;
+    @(negedge jtag_tck);
+    #(2ns);
+    jtag_tms = 1'b0;
+    jtag_trst_n = 1'b0;
+    start = $realtime;
+    do @(negedge jtag_tck); while ($realtime - start < 98ns);
+    #(2ns);
+    jtag_trst_n = 1'b1;
+  endtask
+
+  // IDCODE scan whose first TMS value is taken on the first rising edge after TRST release
+  task automatic jtag_idcode_after_trst(input string group);
+    logic [31:0] idcode;
+    jtag_tms = 1'b0;
+    @(posedge jtag_tck);
+    jtag_shift_dr(32, 32'h0, idcode);
+    check(group, idcode == IDCODE_VALUE, $sformatf("IDCODE %h after TRST, expected %h", idcode, IDCODE_VALUE));
+  endtask
+
+  task automatic jtag_start(real half_ns);
+    tck_half_ns = half_ns;
+    tck_running = 1'b1;
+    repeat (2) @(negedge jtag_tck);
+    tap_monitor_armed = 1'b1;
+  endtask
+
+  // SCENARIO SETUP
+  // Constant targets and tap-free channel settings
+  localparam logic [11:0] STEADY_I [4] = '{12'd400, -12'sd350, 12'd250, -12'sd500};
+  localparam logic [11:0] STEADY_Q [4] = '{-12'sd300, 12'd450, 12'd520, -12'sd200};
+  localparam logic [15:0] SLOPE_AZ_VALUE [4] = '{16'h1800, 16'hE800, 16'h0C00, 16'hF400};
+  localparam logic [15:0] SLOPE_ELD_VALUE [4] = '{16'h2000, 16'h1000, 16'hF000, 16'h0800};
+  localparam logic [15:0] SLOPE_ELI_VALUE [4] = '{16'hE000, 16'h3000, 16'h1800, 16'hD000};
+  localparam logic [31:0] GAIN_AZ_VALUE = 32'h0400_3C00;
+  localparam logic [31:0] GAIN_EL_VALUE = 32'hFC00_4400;
+  localparam int SEQUENCE_STEPS = 3;
+
+  logic [15:0] slope_az_setting [4];
+  logic [31:0] slope_el_setting [4];
+  logic [31:0] gain_az_setting = GAIN_AZ_VALUE;
+  logic [31:0] gain_el_setting = GAIN_EL_VALUE;
+
+  function automatic void default_settings();
+    for (int c = 0; c < 4; c++) begin
+      slope_az_setting[c] = SLOPE_AZ_VALUE[c];
+      slope_el_setting[c] = {SLOPE_ELI_VALUE[c], SLOPE_ELD_VALUE[c]};
+      constant_i[c] = STEADY_I[c];
+      constant_q[c] = STEADY_Q[c];
+    end
+    gain_az_setting = GAIN_AZ_VALUE;
+    gain_el_setting = GAIN_EL_VALUE;
+  endfunction
+
+  initial default_settings();
+
+  function automatic channel_param_t channel_setting(int c, logic [31:0] scen_lo);
+    channel_param_t p;
+    logic [31:0] rho;
+    rho = refl_table[c][scen_lo[15:8]];
+    p.a = signed16(scen_lo[31:16]);
+    p.rho_i = signed16(rho[15:0]);
+    p.rho_q = signed16(rho[31:16]);
+    p.k_az = signed16(slope_az_setting[c]);
+    p.k_eld = signed16(slope_el_setting[c][15:0]);
+    p.k_eli = signed16(slope_el_setting[c][31:16]);
+    return p;
+  endfunction
+
+  function automatic longint target_value(logic [11:0] value);
+    return signed16({{4{value[11]}}, value});
+  endfunction
+
+  function automatic logic [31:0] refl_entry(int channel, int angle);
+    logic [15:0] re;
+    logic [15:0] im;
+    re = 16'(16'h3000 - 16'h0050 * angle + 16'h0123 * channel);
+    im = 16'(16'h0040 * angle - 16'h1800 + 16'h0077 * channel);
+    return {im, re};
+  endfunction
+
+  function automatic logic [31:0] step_word(int bank, int step, int channel);
+    int index;
+    logic [15:0] amplitude;
+    logic [7:0] angle;
+    index = 3 * bank + step;
+    amplitude = 16'(16'h1800 + 16'h0A00 * index + 16'h0180 * channel);
+    angle = 8'(16 * (index + 1) + channel);
+    return {amplitude, angle, 8'h00};
+  endfunction
+
+  function automatic logic [31:0] initial_word(int channel);
+    return {16'(16'h1000 + 16'h0100 * channel), 8'(8 + channel), 8'h00};
+  endfunction
+
+  // Output for constant targets with the phase at 0
+  function automatic sample_t steady_value(logic [31:0] scen_lo [4]);
+    channel_out_t channel [4];
+    longint w_i;
+    longint w_q;
+    phase_rotation(32'h0, w_i, w_q);
+    for (int c = 0; c < 4; c++)
+      channel[c] = channel_model(channel_setting(c, scen_lo[c]), 1'b1, target_value(constant_i[c]),
+                                 target_value(constant_q[c]), 1'b1, target_value(constant_i[c]),
+                                 target_value(constant_q[c]), w_i, w_q);
+    return top_model(channel, gain_az_setting, gain_el_setting);
+  endfunction
+
+  // Tap-free parameters, applied with restart
+  task automatic configure_steady(input logic [31:0] scen_lo [4], input int delay, input string group);
+    for (int c = 0; c < 4; c++) begin
+      host_write(refl_address(c, scen_lo[c][15:8]), refl_entry(c, int'(scen_lo[c][15:8])), group);
+      host_write(channel_address(c, CH_SCEN_LO), {scen_lo[c][31:8], 8'(delay)}, group);
+      host_write(channel_address(c, CH_SCEN_HI), 32'h0, group);
+      host_write(channel_address(c, CH_SLOPE_AZ), {16'h0, slope_az_setting[c]}, group);
+      host_write(channel_address(c, CH_SLOPE_EL), slope_el_setting[c], group);
+      host_write(channel_address(c, CH_TAP0), 32'h0, group);
+      host_write(channel_address(c, CH_TAP1), 32'h0, group);
+    end
+    host_write(ADDR_GAIN_AZ, gain_az_setting, group);
+    host_write(ADDR_GAIN_EL, gain_el_setting, group);
+    host_write(ADDR_COMMAND, CMD_APPLY | CMD_RESTART, group);
+  endtask
+
+
+  // VECTOR CASES
+  localparam int CONFIG_DEPTH = 4096;
+  localparam int STIM_DEPTH = 16384;
+
+  typedef enum int {WINDOW_NONE, WINDOW_SUSTAINED, WINDOW_WHOLE} power_window_t;
+
+  logic [47:0]  config_memory [CONFIG_DEPTH];
+  logic [100:0] stim_memory [STIM_DEPTH];
+  logic [99:0]  expect_memory [STIM_DEPTH];
+
+  function automatic bit all_targets_valid(logic [100:0] line);
+    return line[24] && line[49] && line[74] && line[99];
+  endfunction
+
+  function automatic bit any_target_valid(logic [100:0] line);
+    return line[24] || line[49] || line[74] || line[99];
+  endfunction
+
+  task automatic run_case(input string name, input bit measure, input power_window_t window);
+    string directory;
+    string group;
+    int config_lines;
+    int stim_lines;
+    int first_input;
+    int first_output;
+    int run_start;
+    int run_length;
+    int best_start;
+    int best_length;
+    int input_count [4];
+    int output_count;
+    int mismatches;
+    logic [1:0] resp;
+    bit done;
+    sample_t expected;
+    sample_t got;
+    real lowest_rate;
+    realtime stimulus_time;
+
+    directory = {"tests/cases/vectors/", name};
+    group = {"case ", name};
+    for (int i = 0; i < CONFIG_DEPTH; i++) config_memory[i] = '0;
+    for (int i = 0; i < STIM_DEPTH; i++) begin
+      stim_memory[i] = '0;
+      expect_memory[i] = {3'b111, 97'h0};
+    end
+    $readmemh({directory, "/config.hex"}, config_memory);
+    $readmemh({directory, "/stim.hex"}, stim_memory);
+    $readmemh({directory, "/expect.hex"}, expect_memory);
+
+    config_lines = -1;
+    for (int i = 0; i < CONFIG_DEPTH; i++)
+      if (config_memory[i] == 48'hFFFF_0000_0000) begin
+        config_lines = i;
+        break;
+      end
+    stim_lines = 0;
+    while (stim_lines < STIM_DEPTH && stim_memory[stim_lines][100]) stim_lines++;
+    check("vector files", config_lines >= 0, $sformatf("%s/config.hex is missing or has no end marker", directory));
+    check("vector files", stim_lines > 0 && stim_lines < STIM_DEPTH,
+          $sformatf("%s/stim.hex is missing or too long", directory));
+    for (int k = 0; k < stim_lines; k++)
+      if (expect_memory[k][99:97] != 3'b000) begin
+        fail("vector files", $sformatf("%s/expect.hex line %0d is missing or malformed", directory, k));
+        break;
+      end
+    if (config_lines < 0 || stim_lines == 0) return;
+
+    // Reset and configuration
+    reset_everything(40);
+    traffic = TRAFFIC_MANUAL;
+    drive_targets('0);
+    quiet_group = "quiet before stimulus";
+    quiet_from = cycle;
+    quiet_to = NEVER;
+    for (int k = 0; k < config_lines; k++) begin
+      axi_write(config_memory[k][47:32], config_memory[k][31:0], resp, done);
+      if (done && resp == RESP_OKAY) pass(group);
+      else fail(group, $sformatf("config line %0d, write %h = %h answered %s", k, config_memory[k][47:32],
+                config_memory[k][31:0], answer(done, resp)));
+    end
+    axi_write(ADDR_COMMAND, CMD_APPLY | CMD_RESTART, resp, done);
+    check(group, done && resp == RESP_OKAY, $sformatf("COMMAND apply answered %s", answer(done, resp)));
+    wait_cycles(64);
+    quiet_to = cycle + LATENCY;
+
+    // Stimulus and comparison
+    mismatches = 0;
+    first_input = -1;
+    first_output = -1;
+    stimulus_time = 0;
+    for (int c = 0; c < stim_lines + LATENCY; c++) begin
+      @(drive_event);
+      if (c == 0) stimulus_time = $realtime;
+      if (c < stim_lines) drive_targets(stim_memory[c]);
+      else drive_targets('0);
+      if (c < stim_lines && first_input < 0 && any_target_valid(stim_memory[c])) first_input = c;
+      @(sample_event);
+      if (c < LATENCY) continue;
+      got = dut_sample;
+      expected = expect_memory[c - LATENCY][96:0];
+      if (got.valid && first_output < 0) first_output = c;
+      if (got == expected) pass(group);
+      else begin
+        mismatches++;
+        if (mismatches <= 5)
+          fail(group, $sformatf("stimulus line %0d: expected %s, got %s", c - LATENCY, sample_text(expected),
+               sample_text(got)));
+        else begin
+          group_checks[group]++;
+          group_failures[group]++;
+          checks_total++;
+          failures_total++;
+        end
+      end
+    end
+    if (mismatches > 5) $display("case %s: %0d mismatching samples in all", name, mismatches);
+    quiet_from = NEVER;
+
+    // Longest window in which every target is valid
+    best_start = 0;
+    best_length = 0;
+    run_start = 0;
+    run_length = 0;
+    for (int k = 0; k < stim_lines; k++) begin
+      if (all_targets_valid(stim_memory[k])) begin
+        if (run_length == 0) run_start = k;
+        run_length++;
+        if (run_length > best_length) begin
+          best_length = run_length;
+          best_start = run_start;
+        end
+      end else run_length = 0;
+    end
+
+    if (window == WINDOW_SUSTAINED && best_length > LATENCY) begin
+      $display("FIGURE power_from_ns %0d", $rtoi((stimulus_time + (best_start + LATENCY) * period_ns * 1ns) / 1ns));
+      $display("FIGURE power_to_ns %0d", $rtoi((stimulus_time + (best_start + best_length) * period_ns * 1ns) / 1ns));
+    end
+    if (window == WINDOW_WHOLE) begin
+      $display("FIGURE power_from_ns %0d", $rtoi(stimulus_time / 1ns));
+      $display("FIGURE power_to_ns %0d", $rtoi((stimulus_time + stim_lines * period_ns * 1ns) / 1ns));
+    end
+    if (!measure) return;
+
+    // Throughput and latency, from what the ports did
+    check("throughput", best_length >= 1000, $sformatf("case %s has only %0d cycles of sustained traffic", name,
+          best_length));
+    for (int t = 0; t < 4; t++) input_count[t] = 0;
+    output_count = 0;
+    for (int k = best_start; k < best_start + best_length; k++) begin
+      for (int t = 0; t < 4; t++) input_count[t] += int'(stim_memory[k][25 * t + 24]);
+      output_count += int'(expect_memory[k][96]);
+    end
+    lowest_rate = 1.0;
+    for (int t = 0; t < 4; t++)
+      if (real'(input_count[t]) / real'(best_length) < lowest_rate)
+        lowest_rate = real'(input_count[t]) / real'(best_length);
+    if (real'(output_count) / real'(best_length) < lowest_rate) lowest_rate = real'(output_count) / real'(best_length);
+    check("throughput", mismatches == 0, "outputs differ from the expected samples, so the output rate is not measured");
+    if (mismatches == 0 && best_length > 0) $display("FIGURE throughput_pct %0d", $rtoi(100.0 * lowest_rate + 1.0e-6));
+    check("latency", first_input >= 0 && first_output >= 0 && first_output - first_input == LATENCY,
+          $sformatf("first valid input in cycle %0d, first valid output in cycle %0d", first_input, first_output));
+    if (first_input >= 0 && first_output >= 0) $display("FIGURE latency_cycles %0d", first_output - first_input);
+  endtask
+
+  task automatic run_cases(input string names [$]);
+    foreach (names[i]) run_case(names[i], 1'b0, WINDOW_NONE);
+  endtask
+
+  // RANDOM REGISTER TRAFFIC
+  localparam int KNOWN_ANGLES = 8;
+
+  function automatic logic [31:0] known_refl(int channel, int index);
+    return {16'(16'h0300 * index + 16'h0100 * channel), 16'(16'h2000 - 16'h0200 * index)};
+  endfunction
+
+  task automatic load_known_tables(input string group);
+    for (int c = 0; c < 4; c++)
+      for (int a = 0; a < KNOWN_ANGLES; a++) host_write(refl_address(c, 8'h20 + a), known_refl(c, a), group);
+  endtask
+
+  function automatic logic [15:0] random_shadow_register();
+    int channel;
+    channel = $urandom_range(3);
+    case ($urandom_range(7))
+      0: return ADDR_GAIN_AZ;
+      1: return ADDR_GAIN_EL;
+      2: return ADDR_UPDATE_PERIOD;
+      3: return ADDR_SEQ_LENGTH;
+      4: return channel_address(channel, CH_SCEN_HI);
+      5: return channel_address(channel, CH_SLOPE_AZ);
+      6: return channel_address(channel, CH_SLOPE_EL);
+      default: return channel_address(channel, CH_TAP0);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] random_value(logic [15:0] addr);
+    logic [31:0] value;
+    value = $urandom;
+    if (addr == ADDR_UPDATE_PERIOD) return {8'h0, 24'(value[11:0]) + 24'h100};
+    if (addr == ADDR_SEQ_LENGTH) return 32'($urandom_range(64, 1));
+    if (is_channel_address(addr)) begin
+      case (addr[11:0])
+        CH_SCEN_LO: return {value[31:16], 8'h20 + 8'($urandom_range(KNOWN_ANGLES - 1)), 8'($urandom_range(254))};
+        CH_SLOPE_AZ: return {16'h0, value[15:0]};
+        CH_TAP0, CH_TAP1: return {16'($urandom_range(16'h4000)), 7'h0, value[8], 4'h0, value[3:0]};
+        default: return value;
+      endcase
+    end
+    return value;
+  endfunction
+
+  // One random write with the sequencer stopped, followed by the model
+  task automatic random_register_write(input bit allow_commands, input string group);
+    logic [15:0] addr;
+    int channel;
+    channel = $urandom_range(3);
+    case ($urandom_range(allow_commands ? 11 : 9))
+      0, 1, 2, 3, 9: addr = random_shadow_register();
+      4: addr = channel_address(channel, CH_SCEN_LO);
+      5: addr = channel_address(channel, CH_TAP1);
+      6: addr = refl_address(channel, 8'h40 + 8'($urandom_range(15)));
+      7: addr = fade_address(channel, $urandom_range(255));
+      8: addr = scenario_address($urandom_range(1), $urandom_range(255)) + 16'($urandom_range(1) * 4);
+      10: begin
+        host_write(ADDR_COMMAND, CMD_APPLY | ($urandom_range(1) ? CMD_RESTART : 32'h0), group);
+        return;
+      end
+      default: begin
+        host_write(ADDR_COMMAND, CMD_SWAP, group);
+        return;
+      end
+    endcase
+    host_write(addr, random_value(addr), group);
+  endtask
+
+  task automatic random_phase(input int writes, input bit allow_commands, input string group);
+    traffic = TRAFFIC_RANDOM;
+    repeat (writes) begin
+      random_register_write(allow_commands, group);
+      wait_cycles($urandom_range(12));
+    end
+  endtask
+
+  task automatic check_known_tables(input string group);
+    for (int c = 0; c < 4; c++) host_expect(refl_address(c, 8'h20 + c), known_refl(c, c), group);
+  endtask
+
+  // One access of a random kind, checked against the model
+  task automatic random_access(input string group);
+    logic [15:0] addr;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    int channel;
+    logic [15:0] read_only [4];
+    logic [3:0] strobe;
+    channel = $urandom_range(3);
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_BIST_STATUS, channel_address(channel, CH_REFL)};
+    case ($urandom_range(11))
+      0, 1: begin
+        addr = random_shadow_register();
+        host_write(addr, random_value(addr), group);
+      end
+      2: begin
+        addr = channel_address(channel, $urandom_range(1) ? CH_SCEN_LO : CH_TAP1);
+        host_write(addr, random_value(addr), group);
+      end
+      3: host_write(refl_address(channel, $urandom_range(255)), $urandom, group);
+      4: host_write(fade_address(channel, $urandom_range(255)), $urandom, group);
+      5: host_write(scenario_address($urandom_range(1), $urandom_range(255)) + 16'($urandom_range(1) * 4), $urandom,
+                    group);
+      6, 7: begin
+        addr = checked_registers[$urandom_range(checked_registers.size() - 1)];
+        host_expect(addr, model_read(addr), group, addr == ADDR_STATUS ? 32'h0000_FF3F : 32'hFFFF_FFFF);
+      end
+      8: begin
+        if (written_tables.size() > 0) begin
+          addr = written_tables[$urandom_range(written_tables.size() - 1)];
+          host_expect(addr, model_read(addr), group);
+        end
+      end
+      9: expect_write_response(read_only[$urandom_range(3)], $urandom, RESP_SLVERR, group);
+      10: begin
+        addr = $urandom_range(1) ? random_shadow_register() :
+               (written_tables.size() > 0 ? written_tables[$urandom_range(written_tables.size() - 1)] : ADDR_GAIN_AZ);
+        strobe = 4'($urandom_range(14));
+        expect_write_response(addr, $urandom, RESP_SLVERR, group, strobe);
+      end
+      default: begin
+        addr = 16'($urandom_range(16'hFFFF));
+        if ((addr >= 16'h0040 && addr < 16'h1000) || (addr >= 16'h2000 && addr < 16'h4000) || addr >= 16'h8000) begin
+          if (addr[1:0] == 2'b00) expect_read_response(addr, RESP_DECERR, group, 1'b1);
+        end else if (addr[1:0] != 2'b00) begin
+          expect_read_response(addr, RESP_SLVERR, group);
+        end
+      end
+    endcase
+  endtask
+
+  // RUN: AXI
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [1:0] resp;
+    logic [31:0] rdata;
+    bit write_done;
+    bit read_done;
+    bit done;
+    logic [15:0] addr;
+    int entries [5] = '{0, 1, 127, 128, 255};
+    logic [3:0] strobes [5] = '{4'h0, 4'h1, 4'h7, 4'hE, 4'h8};
+    logic [15:0] outside [7] = '{16'h0040, 16'h0FFC, 16'h2000, 16'h3FFC, 16'h8000, 16'hC000, 16'hFFFC};
+    int delays [3] = '{3, 17, 40};
+    int lags [4] = '{1, 5, -1, -6};
+
+    reset_everything(40);
+    model_reset();
+
+    // Reset values
+    foreach (checked_registers[i])
+      host_expect(checked_registers[i], reset_value(checked_registers[i]), "reset values");
+
+    detect_taps();
+
+    // Read-write registers
+    host_write(ADDR_CONTROL, 32'h0, "register read-back");
+    host_write(ADDR_UPDATE_PERIOD, 32'h00AB_CDEF, "register read-back");
+    host_write(ADDR_SEQ_LENGTH, 32'h0000_002A, "register read-back");
+    host_write(ADDR_GAIN_AZ, 32'h9ABC_1357, "register read-back");
+    host_write(ADDR_GAIN_EL, 32'h2468_FDB9, "register read-back");
+    for (int c = 0; c < 4; c++) begin
+      host_write(refl_address(c, 8'h5A), 32'h1111_2222 * (c + 1), "register read-back");
+      host_write(channel_address(c, CH_SCEN_LO), {16'(16'h7A00 + c), 8'h5A, 8'(200 + c)}, "register read-back");
+      host_write(channel_address(c, CH_SCEN_HI), 32'h8765_4321 + c, "register read-back");
+      host_write(channel_address(c, CH_SLOPE_AZ), {16'h0, 16'(16'hC123 + c)}, "register read-back");
+      host_write(channel_address(c, CH_SLOPE_EL), 32'h5A5A_A5A5 ^ c, "register read-back");
+      host_write(channel_address(c, CH_TAP0), {16'(16'h3FF0 + c), 7'h0, 1'b1, 4'h0, 4'(c + 12)}, "register read-back");
+      host_write(channel_address(c, CH_TAP1), {16'(16'h0100 + c), 7'h0, 1'b1, 4'h0, 4'(c)}, "register read-back");
+    end
+    foreach (checked_registers[i])
+      host_expect(checked_registers[i], model_read(checked_registers[i]), "register read-back");
+
+    // REFL takes the table entry when the angle is written, and only then
+    for (int c = 0; c < 4; c++) host_write(refl_address(c, 8'h5A), 32'hDEAD_0000 + c, "reflection shadow");
+    for (int c = 0; c < 4; c++) host_expect(channel_address(c, CH_REFL), 32'h1111_2222 * (c + 1), "reflection shadow");
+    for (int c = 0; c < 4; c++) host_write(channel_address(c, CH_SCEN_LO), {16'h1234, 8'h5A, 8'h10}, "reflection shadow");
+    for (int c = 0; c < 4; c++) host_expect(channel_address(c, CH_REFL), 32'hDEAD_0000 + c, "reflection shadow");
+
+    // Tables of every channel and both banks
+    for (int c = 0; c < 4; c++)
+      foreach (entries[e]) begin
+        host_write(refl_address(c, entries[e]), {8'(c), 8'(entries[e]), 16'hA5C3 ^ 16'(entries[e] * 77)}, "table read-back");
+        host_write(fade_address(c, entries[e]), {8'(entries[e]), 8'(c), 16'h3C5A ^ 16'(entries[e] * 131)}, "table read-back");
+      end
+    for (int b = 0; b < 2; b++)
+      foreach (entries[e]) begin
+        host_write(scenario_address(b, entries[e]), {8'(b), 8'(entries[e]), 16'h0F1E}, "table read-back");
+        host_write(scenario_address(b, entries[e]) + 4, {16'h2D3C, 8'(entries[e]), 8'(b)}, "table read-back");
+      end
+    for (int c = 0; c < 4; c++)
+      foreach (entries[e]) begin
+        host_expect(refl_address(c, entries[e]), {8'(c), 8'(entries[e]), 16'hA5C3 ^ 16'(entries[e] * 77)}, "table read-back");
+        host_expect(fade_address(c, entries[e]), {8'(entries[e]), 8'(c), 16'h3C5A ^ 16'(entries[e] * 131)}, "table read-back");
+      end
+    for (int b = 0; b < 2; b++)
+      foreach (entries[e]) begin
+        host_expect(scenario_address(b, entries[e]), {8'(b), 8'(entries[e]), 16'h0F1E}, "table read-back");
+        host_expect(scenario_address(b, entries[e]) + 4, {16'h2D3C, 8'(entries[e]), 8'(b)}, "table read-back");
+      end
+
+    // Write strobes other than 0xF write nothing
+    foreach (strobes[s]) begin
+      expect_write_response(ADDR_GAIN_AZ, 32'h5555_5555, RESP_SLVERR, "partial strobe", strobes[s]);
+      expect_write_response(refl_address(2, 127), 32'h5555_5555, RESP_SLVERR, "partial strobe", strobes[s]);
+      expect_write_response(scenario_address(1, 1) + 4, 32'h5555_5555, RESP_SLVERR, "partial strobe", strobes[s]);
+    end
+    host_expect(ADDR_GAIN_AZ, 32'h9ABC_1357, "partial strobe");
+    host_expect(refl_address(2, 127), {8'd2, 8'd127, 16'hA5C3 ^ 16'(127 * 77)}, "partial strobe");
+    host_expect(scenario_address(1, 1) + 4, {16'h2D3C, 8'd1, 8'd1}, "partial strobe");
+
+    // Unaligned addresses
+    for (int k = 1; k < 4; k++) begin
+      expect_write_response(ADDR_GAIN_EL + 16'(k), 32'h0, RESP_SLVERR, "unaligned address");
+      expect_write_response(channel_address(1, CH_SLOPE_EL) + 16'(k), 32'h0, RESP_SLVERR, "unaligned address");
+      expect_write_response(fade_address(3, 128) + 16'(k), 32'h0, RESP_SLVERR, "unaligned address");
+      expect_read_response(ADDR_ID + 16'(k), RESP_SLVERR, "unaligned address");
+      expect_read_response(refl_address(0, 1) + 16'(k), RESP_SLVERR, "unaligned address");
+    end
+    host_expect(ADDR_GAIN_EL, 32'h2468_FDB9, "unaligned address");
+    host_expect(channel_address(1, CH_SLOPE_EL), 32'h5A5A_A5A5 ^ 1, "unaligned address");
+    host_expect(fade_address(3, 128), {8'd128, 8'd3, 16'h3C5A ^ 16'(128 * 131)}, "unaligned address");
+
+    // Addresses outside the map
+    foreach (outside[k]) begin
+      expect_read_response(outside[k], RESP_DECERR, "outside the map", 1'b1);
+      expect_write_response(outside[k], 32'hFFFF_FFFF, RESP_DECERR, "outside the map");
+    end
+
+    // Read-only registers
+    expect_write_response(ADDR_ID, 32'h0, RESP_SLVERR, "read-only registers");
+    expect_write_response(ADDR_STATUS, 32'hFFFF_FFFF, RESP_SLVERR, "read-only registers");
+    expect_write_response(ADDR_BIST_STATUS, 32'hFFFF_FFFF, RESP_SLVERR, "read-only registers");
+    for (int c = 0; c < 4; c++)
+      expect_write_response(channel_address(c, CH_REFL), 32'h0, RESP_SLVERR, "read-only registers");
+    host_expect(ADDR_ID, ID_VALUE, "read-only registers");
+    host_expect(ADDR_STATUS, 32'h0, "read-only registers", 32'h0000_FF3F);
+    host_expect(ADDR_BIST_STATUS, 32'h0, "read-only registers");
+    for (int c = 0; c < 4; c++) host_expect(channel_address(c, CH_REFL), 32'hDEAD_0000 + c, "read-only registers");
+
+    // COMMAND reads 0, and SWAP acts at once while the sequencer is stopped
+    host_write(ADDR_COMMAND, CMD_APPLY, "command");
+    host_expect(ADDR_COMMAND, 32'h0, "command");
+    host_write(ADDR_COMMAND, CMD_SWAP, "command");
+    host_expect(ADDR_STATUS, 32'h2, "command", 32'h0000_003F);
+    host_write(ADDR_COMMAND, CMD_SWAP, "command");
+    host_expect(ADDR_STATUS, 32'h0, "command", 32'h0000_003F);
+
+    // Write and read of one address in the same cycle
+    for (int k = 0; k < 3; k++) begin
+      addr = k == 0 ? ADDR_GAIN_EL : (k == 1 ? channel_address(2, CH_SLOPE_EL) : refl_address(1, 8'h77));
+      value = 32'hC0DE_0000 + 32'(k);
+      axi_access(1'b1, addr, value, 4'hF, 1'b1, addr, 0, bresp, rresp, rdata, write_done, read_done);
+      check("write before read", write_done && read_done && bresp == RESP_OKAY && rresp == RESP_OKAY,
+            $sformatf("write and read of %h answered %s and %s", addr, resp_name(bresp), resp_name(rresp)));
+      check("write before read", rdata == value, $sformatf("read of %h returned %h, not the new value %h", addr,
+            rdata, value));
+      if (write_done && bresp == RESP_OKAY) model_write(addr, value);
+    end
+
+    // A transfer offered while another is in flight waits for it
+    host_write(fade_address(1, 40), 32'h0101_0101, "overlapping transfers");
+    fork
+      begin
+        axi_write(fade_address(1, 40), 32'h0202_0202, bresp, write_done);
+        if (write_done && bresp == RESP_OKAY) model_write(fade_address(1, 40), 32'h0202_0202);
+      end
+      begin
+        longint deadline;
+        deadline = cycle + 200;
+        wait_cycles(1);
+        while (write_accept_cycle == NEVER && cycle < deadline) @(drive_event);
+        axi_read(fade_address(1, 40), rdata, rresp, read_done);
+      end
+    join
+    check("overlapping transfers", write_done && read_done && bresp == RESP_OKAY && rresp == RESP_OKAY,
+          $sformatf("write and later read answered %s and %s", answer(write_done, bresp), answer(read_done, rresp)));
+    check("overlapping transfers", rdata == 32'h0202_0202, $sformatf("read behind a write returned %h", rdata));
+    check("overlapping transfers", write_response_cycle < read_response_cycle, "read answered before the earlier write");
+    fork
+      begin
+        axi_read(fade_address(1, 40), rdata, rresp, read_done);
+      end
+      begin
+        longint deadline;
+        deadline = cycle + 200;
+        wait_cycles(1);
+        while (read_accept_cycle == NEVER && cycle < deadline) @(drive_event);
+        axi_write(fade_address(1, 40), 32'h0303_0303, bresp, write_done);
+        if (write_done && bresp == RESP_OKAY) model_write(fade_address(1, 40), 32'h0303_0303);
+      end
+    join
+    check("overlapping transfers", write_done && read_done && bresp == RESP_OKAY && rresp == RESP_OKAY,
+          $sformatf("read and later write answered %s and %s", answer(read_done, rresp), answer(write_done, bresp)));
+    check("overlapping transfers", rdata == 32'h0202_0202, $sformatf("read ahead of a write returned %h", rdata));
+    check("overlapping transfers", read_response_cycle < write_response_cycle, "write answered before the earlier read");
+    host_expect(fade_address(1, 40), 32'h0303_0303, "overlapping transfers");
+    fork
+      begin
+        axi_write(refl_address(2, 41), 32'h0404_0404, bresp, write_done);
+        if (write_done && bresp == RESP_OKAY) model_write(refl_address(2, 41), 32'h0404_0404);
+      end
+      begin
+        longint deadline;
+        deadline = cycle + 200;
+        wait_cycles(1);
+        while (write_accept_cycle == NEVER && cycle < deadline) @(drive_event);
+        axi_read(ADDR_GAIN_EL, rdata, rresp, read_done);
+      end
+    join
+    check("overlapping transfers", write_done && read_done && bresp == RESP_OKAY && rresp == RESP_OKAY &&
+          rdata == model_read(ADDR_GAIN_EL), $sformatf("register read behind a table write returned %h (%s)", rdata,
+          answer(read_done, rresp)));
+    host_expect(refl_address(2, 41), 32'h0404_0404, "overlapping transfers");
+
+    // Address and data offered apart are taken together
+    foreach (lags[k]) begin
+      value = 32'h0A1B_0000 + 32'(k);
+      axi_access(1'b1, ADDR_GAIN_EL, value, 4'hF, 1'b0, 16'h0, 0, bresp, rresp, rdata, write_done, read_done, lags[k]);
+      check("address and data apart", write_done && bresp == RESP_OKAY, $sformatf("write with lag %0d answered %s",
+            lags[k], answer(write_done, bresp)));
+      check("address and data apart", write_accept_cycle - access_start_cycle >= 2 * (lags[k] < 0 ? -lags[k] : lags[k]),
+            $sformatf("write with lag %0d accepted %0d cycles after the start", lags[k],
+            write_accept_cycle - access_start_cycle));
+      if (write_done && bresp == RESP_OKAY) model_write(ADDR_GAIN_EL, value);
+      host_expect(ADDR_GAIN_EL, value, "address and data apart");
+    end
+
+    // Back-pressure on both response channels
+    foreach (delays[k]) begin
+      axi_write(ADDR_GAIN_AZ, 32'h0BAD_F00D + delays[k], resp, done, 4'hF, delays[k]);
+      check("back-pressure", done && resp == RESP_OKAY, $sformatf("held write answered %s", answer(done, resp)));
+      check("back-pressure", write_response_cycle - write_accept_cycle > 2 * delays[k],
+            "write response taken before BREADY was raised");
+      if (done && resp == RESP_OKAY) model_write(ADDR_GAIN_AZ, 32'h0BAD_F00D + delays[k]);
+      axi_write(ADDR_UPDATE_PERIOD, 32'h7, resp, done, 4'h7, delays[k]);
+      check("back-pressure", done && resp == RESP_SLVERR, $sformatf("held refused write answered %s", answer(done, resp)));
+      axi_read(ADDR_GAIN_AZ, data, resp, done, delays[k]);
+      check("back-pressure", done && resp == RESP_OKAY && data == 32'h0BAD_F00D + delays[k],
+            $sformatf("held read returned %h (%s)", data, answer(done, resp)));
+      check("back-pressure", read_response_cycle - read_accept_cycle > 2 * delays[k],
+            "read response taken before RREADY was raised");
+      axi_read(fade_address(0, 255), data, resp, done, delays[k]);
+      check("back-pressure", done && resp == RESP_OKAY && data == {8'd255, 8'd0, 16'h3C5A ^ 16'(255 * 131)},
+            $sformatf("held table read returned %h (%s)", data, answer(done, resp)));
+      axi_read(16'h9000, data, resp, done, delays[k]);
+      check("back-pressure", done && resp == RESP_DECERR && data == 32'h0,
+            $sformatf("held read outside the map returned %h (%s)", data, answer(done, resp)));
+    end
+
+    // Random accesses against the model
+    repeat (400) random_access("random accesses");
+
+    foreach (checked_registers[i])
+      host_expect(checked_registers[i], model_read(checked_registers[i]), "register read-back");
+    foreach (written_tables[i]) host_expect(written_tables[i], model_read(written_tables[i]), "table read-back");
+    check("one response per transfer", pending_writes == 0 && pending_reads == 0, "transfers left without a response");
+  endtask
+
+  // RUN: SCENARIO
+  logic [31:0] bank_word [2][256];
+  int          play_bank = -1;
+  int          play_step = -1;
+  bit          swap_armed = 1'b0;
+  bit          switch_allowed = 1'b0;
+  bit          scenario_checking = 1'b0;
+  longint      switch_cycle [$];
+  int          switch_bank [$];
+  int          switch_step [$];
+  sample_t     initial_value = '0;
+  int          step_offset = -1;
+
+  initial begin
+    for (int b = 0; b < 2; b++)
+      for (int w = 0; w < 256; w++) bank_word[b][w] = 32'h0;
+  end
+
+  function automatic sample_t bank_step_value(int bank, int step);
+    logic [31:0] words [4];
+    for (int c = 0; c < 4; c++) words[c] = bank_word[bank][4 * step + c];
+    return steady_value(words);
+  endfunction
+
+  function automatic void following_step(output int bank, output int step);
+    if (play_bank < 0) begin
+      bank = int'(bank_active);
+      step = 0;
+    end else if (swap_armed) begin
+      bank = 1 - play_bank;
+      step = 0;
+    end else begin
+      bank = play_bank;
+      step = (play_step + 1) % SEQUENCE_STEPS;
+    end
+  endfunction
+
+  // Every sample is the current step's value or the next step's
+  always @(sample_event) begin
+    if (scenario_checking) begin
+      sample_t current;
+      sample_t next;
+      int next_bank;
+      int next_step;
+      current = play_bank < 0 ? initial_value : bank_step_value(play_bank, play_step);
+      following_step(next_bank, next_step);
+      next = bank_step_value(next_bank, next_step);
+      if (dut_sample == current) pass("scenario samples");
+      else if (dut_sample == next) begin
+        if (switch_allowed) pass("scenario samples");
+        else fail("scenario samples", $sformatf("step changed while the sequencer was stopped: %s", sample_text(dut_sample)));
+        switch_cycle.push_back(cycle);
+        switch_bank.push_back(next_bank);
+        switch_step.push_back(next_step);
+        if (play_bank >= 0 && next_bank != play_bank) swap_armed = 1'b0;
+        play_bank = next_bank;
+        play_step = next_step;
+      end else begin
+        fail("scenario samples", $sformatf("bank %0d step %0d: expected %s or %s, got %s", play_bank, play_step,
+             sample_text(current), sample_text(next), sample_text(dut_sample)));
+      end
+    end
+  end
+
+  task automatic wait_switches(input int count, input int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (switch_cycle.size() < count && cycle < deadline) @(drive_event);
+    check("scenario steps", switch_cycle.size() >= count, $sformatf("step %0d did not start within %0d cycles", count, limit));
+  endtask
+
+  // The step number in STATUS may name the step played or the next one, but
+  // it must keep the same offset throughout.
+  task automatic check_status_running(input bit swap_pending);
+    logic [31:0] data;
+    int field;
+    int offset;
+    host_read(ADDR_STATUS, data, "status");
+    check("status", data[5:0] == {3'b000, swap_pending, bank_active, 1'b1},
+          $sformatf("STATUS %h while bank %0d plays, swap pending %b", data, play_bank, swap_pending));
+    field = int'(data[15:8]);
+    offset = (field - play_step + SEQUENCE_STEPS) % SEQUENCE_STEPS;
+    if (step_offset < 0) begin
+      check("status", field < SEQUENCE_STEPS && (offset == 0 || offset == 1),
+            $sformatf("STATUS step %0d while step %0d plays", field, play_step));
+      step_offset = offset;
+    end else begin
+      check("status", field < SEQUENCE_STEPS && offset == step_offset,
+            $sformatf("STATUS step %0d while step %0d plays, offset was %0d", field, play_step, step_offset));
+    end
+  endtask
+
+  task automatic check_step_lengths(input int first, input int last, input int period, input int tolerance);
+    for (int i = first; i <= last && i < switch_cycle.size(); i++) begin
+      longint length;
+      length = switch_cycle[i] - switch_cycle[i - 1];
+      if (tolerance == 0)
+        check("step length", length == period, $sformatf("step %0d of bank %0d lasted %0d cycles, not %0d",
+              switch_step[i - 1], switch_bank[i - 1], length, period));
+      else
+        check("step length", length >= period - tolerance && length <= period + tolerance,
+              $sformatf("step %0d of bank %0d lasted %0d cycles, not %0d +/- %0d", switch_step[i - 1],
+              switch_bank[i - 1], length, period, tolerance));
+    end
+  endtask
+
+  function automatic logic [31:0] fade_entry(int channel, int entry);
+    return {16'(16'h1357 * (entry + 1)), 16'(16'h2468 + 16'h0111 * channel)};
+  endfunction
+
+  task automatic configure_sequencer(input string group);
+    logic [31:0] words [4];
+    for (int c = 0; c < 4; c++) words[c] = initial_word(c);
+    configure_steady(words, 0, group);
+    initial_value = steady_value(words);
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < SEQUENCE_STEPS; s++)
+        for (int c = 0; c < 4; c++) begin
+          logic [31:0] word;
+          word = step_word(b, s, c);
+          host_write(refl_address(c, word[15:8]), refl_entry(c, int'(word[15:8])), group);
+          host_write(scenario_address(b, 4 * s + c), word, group);
+          host_write(scenario_address(b, 4 * s + c) + 4, 32'h0, group);
+          bank_word[b][4 * s + c] = word;
+        end
+    host_write(ADDR_SEQ_LENGTH, SEQUENCE_STEPS, group);
+    host_write(ADDR_UPDATE_PERIOD, 300, group);
+  endtask
+
+  task automatic run_scenario();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    logic [31:0] idle_word;
+    logic [31:0] initial_words [4];
+    longint run_written;
+    longint predicted;
+    longint shortest;
+    longint longest;
+    int base;
+    int bank;
+    logic [31:0] low_word [SEQUENCE_STEPS][4];
+    logic [31:0] high_word [SEQUENCE_STEPS][4];
+
+    reset_everything(40);
+    model_reset();
+
+    // Setup
+    configure_sequencer("scenario setup");
+    host_write(refl_address(2, 8'h92), refl_entry(2, 8'h92), "scenario setup");
+    for (int c = 0; c < 4; c++)
+      for (int e = 0; e < 4; e++) host_write(fade_address(c, e), fade_entry(c, e), "scenario setup");
+    host_expect(ADDR_STATUS, 32'h0, "status", 32'h0000_003F);
+    traffic = TRAFFIC_CONSTANT;
+
+    // Random gains, slopes, amplitudes and targets, extreme gains first
+    for (int k = 0; k < 16; k++) begin
+      logic [31:0] words [4];
+      logic [31:0] extreme [4] = '{32'h8000_8000, 32'h7FFF_7FFF, 32'h8000_7FFF, 32'hFFFF_0001};
+      sample_t expected;
+      for (int c = 0; c < 4; c++) begin
+        words[c] = {16'($urandom), initial_word(c)[15:8], 8'h00};
+        slope_az_setting[c] = 16'($urandom);
+        slope_el_setting[c] = $urandom;
+        host_write(channel_address(c, CH_SCEN_LO), words[c], "correction and monopulse");
+        host_write(channel_address(c, CH_SLOPE_AZ), {16'h0, slope_az_setting[c]}, "correction and monopulse");
+        host_write(channel_address(c, CH_SLOPE_EL), slope_el_setting[c], "correction and monopulse");
+      end
+      gain_az_setting = k < 4 ? extreme[k] : $urandom;
+      gain_el_setting = k < 4 ? extreme[3 - k] : $urandom;
+      host_write(ADDR_GAIN_AZ, gain_az_setting, "correction and monopulse");
+      host_write(ADDR_GAIN_EL, gain_el_setting, "correction and monopulse");
+      host_write(ADDR_COMMAND, CMD_APPLY, "correction and monopulse");
+      for (int c = 0; c < 4; c++) begin
+        constant_i[c] = 12'($urandom);
+        constant_q[c] = 12'($urandom);
+      end
+      wait_cycles(40);
+      expected = steady_value(words);
+      repeat (8) begin
+        @(sample_event);
+        if (dut_sample == expected) pass("correction and monopulse");
+        else fail("correction and monopulse", $sformatf("gains %h %h: expected %s, got %s", gain_az_setting,
+                  gain_el_setting, sample_text(expected), sample_text(dut_sample)));
+      end
+    end
+    default_settings();
+    for (int c = 0; c < 4; c++) initial_words[c] = initial_word(c);
+    configure_steady(initial_words, 0, "scenario setup");
+    wait_cycles(64);
+
+    // Start
+    play_bank = -1;
+    play_step = -1;
+    switch_allowed = 1'b0;
+    scenario_checking = 1'b1;
+    wait_cycles(40);
+    switch_allowed = 1'b1;
+    host_write(ADDR_CONTROL, 32'h1, "scenario control");
+    run_written = write_response_cycle;
+    wait_switches(1, 400);
+    if (switch_cycle.size() < 1) return;
+    check("scenario steps", switch_cycle[0] - run_written < 200,
+          $sformatf("first step appeared %0d cycles after SEQ_RUN was written", switch_cycle[0] - run_written));
+
+    // Active bank refused, idle bank written
+    wait_until(switch_cycle[0] + 60);
+    check_status_running(1'b0);
+    expect_write_response(scenario_address(0, 5), 32'h7FFF_3300, RESP_SLVERR, "active bank");
+    expect_write_response(scenario_address(0, 5) + 4, 32'h0123_4567, RESP_SLVERR, "active bank");
+    wait_switches(2, 400);
+    wait_until(switch_cycle[1] + 60);
+    check_status_running(1'b0);
+    host_expect(scenario_address(0, 5), bank_word[0][5], "active bank");
+    host_expect(scenario_address(0, 5) + 4, 32'h0, "active bank");
+    idle_word = {16'h4321, 8'h92, 8'h00};
+    host_write(scenario_address(1, 2), idle_word, "idle bank");
+    bank_word[1][2] = idle_word;
+    wait_switches(3, 400);
+    wait_until(switch_cycle[2] + 60);
+    check_status_running(1'b0);
+    host_expect(scenario_address(1, 2), idle_word, "idle bank");
+    expect_write_response(ADDR_COMMAND, CMD_APPLY, RESP_SLVERR, "apply while running");
+    wait_switches(5, 700);
+    wait_until(switch_cycle[4] + 60);
+    check_status_running(1'b0);
+
+    // Swap at the next update
+    host_write(ADDR_COMMAND, CMD_SWAP, "swap");
+    swap_armed = 1'b1;
+    check_status_running(1'b1);
+    wait_switches(6, 400);
+    bank_active = 1'b1;
+    check("swap", switch_bank[5] == 1 && switch_step[5] == 0,
+          $sformatf("bank %0d step %0d followed the swap", switch_bank[5], switch_step[5]));
+    wait_until(switch_cycle[5] + 60);
+    check_status_running(1'b0);
+    expect_write_response(scenario_address(1, 7), 32'h1111_FF00, RESP_SLVERR, "active bank");
+    host_write(scenario_address(0, 11) + 4, 32'h0, "idle bank");
+    host_expect(scenario_address(1, 7), bank_word[1][7], "active bank");
+    wait_switches(9, 1000);
+    for (int i = 1; i < 9; i++)
+      check("scenario steps", switch_step[i] == (switch_bank[i] == switch_bank[i - 1] ?
+            (switch_step[i - 1] + 1) % SEQUENCE_STEPS : 0),
+            $sformatf("step %0d of bank %0d followed step %0d of bank %0d", switch_step[i], switch_bank[i],
+            switch_step[i - 1], switch_bank[i - 1]));
+    check_step_lengths(1, 8, 300, 0);
+
+    // Host table accesses that meet an update
+    base = switch_cycle.size();
+    shortest = NEVER;
+    longest = 0;
+    for (int j = 0; j < 12; j++) begin
+      int channel;
+      longint taken;
+      channel = j % 4;
+      predicted = switch_cycle[switch_cycle.size() - 1] + 300;
+      wait_until(predicted - LATENCY - 4 - 6 * j);
+      if (j % 2 == 0) begin
+        axi_read(fade_address(channel, j % 4), data, resp, done);
+        check("table access at update", done && resp == RESP_OKAY && data == fade_entry(channel, j % 4),
+              $sformatf("FADE_TABLE read of channel %0d returned %h (%s), expected %h", channel, data,
+              answer(done, resp), fade_entry(channel, j % 4)));
+      end else begin
+        axi_write(refl_address(channel, 8'hC0 + j), 32'h7E57_0000 + j, resp, done);
+        check("table access at update", done && resp == RESP_OKAY,
+              $sformatf("REFL_TABLE write of channel %0d answered %s", channel, answer(done, resp)));
+        if (done && resp == RESP_OKAY) model_write(refl_address(channel, 8'hC0 + j), 32'h7E57_0000 + j);
+      end
+      taken = (j % 2 == 0 ? read_response_cycle : write_response_cycle) - access_start_cycle;
+      if (taken < shortest) shortest = taken;
+      if (taken > longest) longest = taken;
+      wait_switches(base + j + 1, 400);
+      if (switch_cycle.size() < base + j + 1) return;
+    end
+    check_step_lengths(base, base + 11, 300, 16);
+    $display("scenario: table accesses near an update took %0d to %0d cycles", shortest, longest);
+    for (int j = 1; j < 12; j += 2)
+      host_expect(refl_address(j % 4, 8'hC0 + j), 32'h7E57_0000 + j, "table access at update");
+
+    // AXI reset while a table access waits for an update
+    for (int j = 0; j < 7; j++) host_write(refl_address(j % 4, 8'hD0 + j), 32'h0D0D_0000 + j, "axi reset at update");
+    base = switch_cycle.size();
+    for (int j = 0; j < 7; j++) begin
+      int channel;
+      logic [31:0] entry;
+      logic [1:0] read_resp;
+      bit read_done;
+      channel = j % 4;
+      predicted = switch_cycle[switch_cycle.size() - 1] + 300;
+      fork
+        begin
+          wait_until(predicted - LATENCY - 10 - 10 * j);
+          axi_write(refl_address(channel, 8'hD0 + j), 32'h7E57_D000 + j, resp, done);
+        end
+        begin
+          wait_until(predicted - LATENCY - 6 - 10 * j);
+          pulse_axi_reset();
+          axi_read(fade_address(channel, j % 4), data, read_resp, read_done);
+          check("axi reset at update", read_done && read_resp == RESP_OKAY && data == fade_entry(channel, j % 4),
+                $sformatf("first read after the reset returned %h (%s), expected %h", data,
+                answer(read_done, read_resp), fade_entry(channel, j % 4)));
+        end
+      join
+      if (done) check("axi reset at update", resp == RESP_OKAY, $sformatf("cut write answered %s", resp_name(resp)));
+      host_read(refl_address(channel, 8'hD0 + j), entry, "axi reset at update");
+      check("axi reset at update", entry == 32'h0D0D_0000 + j || entry == 32'h7E57_D000 + j,
+            $sformatf("entry %h after a write cut by an AXI reset", entry));
+      wait_switches(base + j + 1, 400);
+      if (switch_cycle.size() < base + j + 1) return;
+    end
+    check_step_lengths(base, base + 6, 300, 16);
+
+    // Periods below 256 act as 256
+    base = switch_cycle.size();
+    wait_until(switch_cycle[base - 1] + 60);
+    host_write(ADDR_UPDATE_PERIOD, 32'h40, "short period");
+    wait_switches(base + 3, 1200);
+    check_step_lengths(base + 1, base + 2, 256, 0);
+
+    // Stop
+    base = switch_cycle.size();
+    wait_until(switch_cycle[base - 1] + 60);
+    host_write(ADDR_CONTROL, 32'h0, "scenario control");
+    switch_allowed = 1'b0;
+    wait_cycles(600);
+    host_expect(ADDR_STATUS, {30'h0, bank_active, 1'b0}, "status", 32'h0000_003F);
+    host_expect(ADDR_CONTROL, 32'h0, "scenario control");
+    check("scenario control", switch_cycle.size() == base, "steps went on after SEQ_RUN was cleared");
+    scenario_checking = 1'b0;
+
+    // Every bit of a step reaches the shadow registers of its channel
+    bank = int'(bank_active);
+    for (int k = 0; k < SEQUENCE_STEPS; k++)
+      for (int c = 0; c < 4; c++) begin
+        low_word[k][c] = {16'($urandom), 8'($urandom), 8'($urandom_range(254))};
+        high_word[k][c] = $urandom;
+        host_write(refl_address(c, low_word[k][c][15:8]), $urandom, "sequencer writes");
+        host_write(scenario_address(bank, 4 * k + c), low_word[k][c], "sequencer writes");
+        host_write(scenario_address(bank, 4 * k + c) + 4, high_word[k][c], "sequencer writes");
+      end
+    host_write(ADDR_UPDATE_PERIOD, 32'd1000, "sequencer writes");
+    host_write(ADDR_CONTROL, 32'h1, "sequencer writes");
+    wait_cycles(200);
+    host_read(ADDR_STATUS, data, "sequencer writes");
+    for (int k = 0; k <= SEQUENCE_STEPS; k++) begin
+      logic [31:0] later;
+      int step;
+      longint deadline;
+      if (k > 0) begin
+        deadline = cycle + 1200;
+        later = data;
+        while (later[15:8] == data[15:8] && cycle < deadline) host_read(ADDR_STATUS, later, "sequencer writes");
+        check("sequencer writes", later[15:8] != data[15:8], "the step number did not move within 1200 cycles");
+        wait_cycles(100);
+        host_read(ADDR_STATUS, data, "sequencer writes");
+      end
+      step = (int'(data[15:8]) - step_offset + SEQUENCE_STEPS) % SEQUENCE_STEPS;
+      for (int c = 0; c < 4; c++) begin
+        host_expect(channel_address(c, CH_SCEN_LO), low_word[step][c], "sequencer writes");
+        host_expect(channel_address(c, CH_SCEN_HI), high_word[step][c], "sequencer writes");
+        host_expect(channel_address(c, CH_REFL), refl_table[c][low_word[step][c][15:8]], "sequencer writes");
+      end
+      host_read(ADDR_STATUS, later, "sequencer writes");
+      check("sequencer writes", later[15:8] == data[15:8], "an update came while the shadow registers were read");
+    end
+    host_write(ADDR_CONTROL, 32'h0, "sequencer writes");
+  endtask
+
+  // RUN: MBIST
+  localparam int BURST = 50;
+  localparam int DELAY = 200;
+
+  task automatic run_mbist();
+    logic [3:0] captured;
+    logic [31:0] shifted;
+    logic [31:0] tap_status;
+    logic [31:0] axi_status;
+    longint start_cycle;
+    longint last_busy_accept;
+    longint first_done_response;
+    logic [31:0] words [4];
+    logic [11:0] burst_i [4][BURST];
+    logic [11:0] burst_q [4][BURST];
+
+    reset_everything(40);
+    model_reset();
+    jtag_start(24.91);
+    jtag_step(1'b0, 1'b0, captured[0]);
+
+    // Traffic with the sequencer running
+    configure_sequencer("mbist setup");
+    default_settings();
+    traffic = TRAFFIC_CONSTANT;
+    host_write(ADDR_CONTROL, 32'h1, "mbist setup");
+    wait_cycles(700);
+
+    // Start through the TAP
+    jtag_shift_ir(IR_MBIST_CTRL, captured);
+    check("mbist start", captured == 4'b0001, $sformatf("Capture-IR gave %b", captured));
+    jtag_shift_dr(1, 32'h1, shifted);
+    start_cycle = jtag_update_cycle;
+    check("mbist start", shifted[0] == 1'b0, "start bit read 1 before BIST was started");
+    jtag_shift_dr(1, 32'h0, shifted);
+    check("mbist start", shifted[0] == 1'b1, "start bit did not read back 1");
+    quiet_group = "quiet during bist";
+    quiet_from = start_cycle + 48;
+    quiet_to = NEVER;
+
+    last_busy_accept = start_cycle;
+    first_done_response = NEVER;
+    tap_status = 32'h0;
+    axi_status = 32'h0;
+    fork
+      begin : axi_side
+        logic [31:0] data;
+        logic [1:0] resp;
+        bit done;
+        bit busy_seen;
+        busy_seen = 1'b0;
+        for (int k = 0; k < 20 && !busy_seen; k++) begin
+          host_read(ADDR_BIST_STATUS, data, "bist over axi");
+          busy_seen = data[17];
+        end
+        check("bist over axi", busy_seen, "BIST_STATUS never showed busy after the start");
+        expect_read_response(refl_address(1, 3), RESP_SLVERR, "tables during bist");
+        expect_write_response(fade_address(2, 5), 32'h1234_5678, RESP_SLVERR, "tables during bist");
+        expect_read_response(fade_address(0, 9), RESP_SLVERR, "tables during bist");
+        expect_write_response(refl_address(3, 200), 32'h1234_5678, RESP_SLVERR, "tables during bist");
+        expect_read_response(scenario_address(0, 1), RESP_SLVERR, "tables during bist");
+        expect_write_response(scenario_address(1, 2) + 4, 32'h0, RESP_SLVERR, "tables during bist");
+        host_expect(ADDR_ID, ID_VALUE, "registers during bist");
+        host_expect(ADDR_GAIN_EL, gain_el_setting, "registers during bist");
+        host_expect(ADDR_CONTROL, 32'h0, "registers during bist");
+        host_expect(ADDR_STATUS, 32'h08, "registers during bist", 32'h0000_0039);
+        for (int k = 0; k < 2000; k++) begin
+          axi_read(ADDR_BIST_STATUS, data, resp, done);
+          if (!done || resp != RESP_OKAY) begin
+            fail("bist over axi", $sformatf("BIST_STATUS read answered %s", answer(done, resp)));
+            break;
+          end
+          if (data[16]) begin
+            first_done_response = read_response_cycle;
+            axi_status = data;
+            break;
+          end
+          last_busy_accept = read_accept_cycle;
+        end
+        check("bist over axi", first_done_response != NEVER, "BIST_STATUS never showed done");
+        check("bist length", last_busy_accept - start_cycle <= 5200 + 3,
+              $sformatf("BIST still busy %0d cycles after the start", last_busy_accept - start_cycle));
+        $display("mbist: done between %0d and %0d cycles after the start bit was updated", last_busy_accept - start_cycle,
+                 first_done_response - start_cycle);
+        check("bist over axi", axi_status[17:16] == 2'b01 && axi_status[13:0] == 14'h0,
+              $sformatf("BIST_STATUS %h after the test", axi_status));
+        host_expect(ADDR_STATUS, 32'h10, "bist over axi", 32'h0000_0039);
+        host_expect(ADDR_CONTROL, 32'h0, "sequencer after bist");
+      end
+      begin : tap_side
+        logic [3:0] ir;
+        logic [31:0] status;
+        bit finished;
+        jtag_shift_ir(IR_MBIST_STAT, ir);
+        jtag_shift_dr(16, 32'h0, status);
+        check("bist over tap", status[0] == 1'b0, $sformatf("MBIST_STAT %h right after the start", status[15:0]));
+
+        // TRST in the middle of the test leaves it running
+        jtag_tms = 1'b0;
+        pulse_trst();
+        @(posedge jtag_tck);
+        jtag_shift_ir(IR_MBIST_CTRL, ir);
+        jtag_shift_dr(1, 32'h0, status);
+        check("bist over tap", status[0] == 1'b0, "TRST did not clear the start bit");
+        jtag_shift_ir(IR_MBIST_STAT, ir);
+        finished = 1'b0;
+        for (int k = 0; k < 200 && !finished; k++) begin
+          jtag_shift_dr(16, 32'h0, status);
+          finished = status[0];
+        end
+        tap_status = status;
+        check("bist over tap", finished, "MBIST_STAT never showed done");
+        check("bist over tap", status[15:0] == 16'h0003, $sformatf("MBIST_STAT %h after the test, pass expected",
+              status[15:0]));
+      end
+      begin : traffic_side
+        wait_until(start_cycle + 1500);
+        traffic = TRAFFIC_IDLE;
+      end
+    join
+    check("bist over tap", tap_status[15:2] == axi_status[13:0], $sformatf("fail flags differ: TAP %h, AXI %h",
+          tap_status[15:2], axi_status[13:0]));
+    host_expect(ADDR_STATUS, 32'h10, "sequencer after bist", 32'h0000_0039);
+    quiet_to = cycle;
+
+    // The first image after BIST comes from the new burst
+    for (int c = 0; c < 4; c++) words[c] = initial_word(c);
+    configure_steady(words, DELAY, "image after bist");
+    wait_cycles(64);
+    traffic = TRAFFIC_MANUAL;
+    for (int c = 0; c < 4; c++)
+      for (int n = 0; n < BURST; n++) begin
+        burst_i[c][n] = 12'($urandom);
+        burst_q[c][n] = 12'($urandom);
+      end
+    for (int n = 0; n < BURST + DELAY + LATENCY + 40; n++) begin
+      channel_out_t channel [4];
+      sample_t expected;
+      longint w_i;
+      longint w_q;
+      int m;
+      @(drive_event);
+      for (int c = 0; c < 4; c++) begin
+        tgt_valid[c] = n < BURST;
+        tgt_i[c] = n < BURST ? burst_i[c][n] : 12'h0;
+        tgt_q[c] = n < BURST ? burst_q[c][n] : 12'h0;
+      end
+      @(sample_event);
+      m = n - LATENCY;
+      phase_rotation(32'h0, w_i, w_q);
+      for (int c = 0; c < 4; c++) begin
+        bit direct;
+        bit image;
+        direct = m >= 0 && m < BURST;
+        image = m - DELAY >= 0 && m - DELAY < BURST;
+        channel[c] = channel_model(channel_setting(c, words[c]), direct,
+                                   direct ? target_value(burst_i[c][m]) : 0, direct ? target_value(burst_q[c][m]) : 0,
+                                   image, image ? target_value(burst_i[c][m - DELAY]) : 0,
+                                   image ? target_value(burst_q[c][m - DELAY]) : 0, w_i, w_q);
+      end
+      expected = top_model(channel, gain_az_setting, gain_el_setting);
+      if (dut_sample == expected) pass("image after bist");
+      else fail("image after bist", $sformatf("input time %0d: expected %s, got %s", m, sample_text(expected),
+                sample_text(dut_sample)));
+    end
+  endtask
+
+  // RUN: JTAG
+  task automatic jtag_check_idcode(input string group);
+    logic [31:0] idcode;
+    jtag_shift_dr(32, 32'h0, idcode);
+    check(group, idcode == IDCODE_VALUE, $sformatf("IDCODE %h, expected %h", idcode, IDCODE_VALUE));
+  endtask
+
+  task automatic run_jtag();
+    logic [3:0] captured;
+    logic [31:0] shifted;
+    logic [31:0] data;
+    logic tdo;
+    real halves [3] = '{25.0, 24.63, 25.41};
+    logic [3:0] bypass_codes [6] = '{4'b1111, 4'b0000, 4'b0101, 4'b1010, 4'b1110, 4'b0111};
+    logic [8:0] pattern;
+
+    reset_everything(40);
+    model_reset();
+    jtag_start(halves[0]);
+
+    foreach (halves[v]) begin
+      tck_half_ns = halves[v];
+      @(negedge jtag_tck);
+
+      // IDCODE from the first TCK edge after TRST release
+      jtag_reset_aligned();
+      jtag_idcode_after_trst("idcode after trst");
+
+      // Capture-IR and the IDCODE instruction
+      jtag_shift_ir(IR_IDCODE, captured);
+      check("capture-ir", captured == 4'b0001, $sformatf("Capture-IR gave %b", captured));
+      jtag_check_idcode("idcode");
+
+      // BYPASS, selected by every code without a register
+      foreach (bypass_codes[k]) begin
+        jtag_shift_ir(bypass_codes[k], captured);
+        check("capture-ir", captured == 4'b0001, $sformatf("Capture-IR gave %b", captured));
+        pattern = 9'(9'h0A5 + 9'(37 * k + 11 * v));
+        pattern[8] = 1'b0;
+        jtag_shift_dr(9, {23'h0, pattern}, shifted);
+        check("bypass", shifted[8:0] == {pattern[7:0], 1'b0}, $sformatf("instruction %b shifted %b out for %b in",
+              bypass_codes[k], shifted[8:0], pattern));
+      end
+
+      // MBIST_STAT before any BIST
+      jtag_shift_ir(IR_MBIST_STAT, captured);
+      jtag_shift_dr(16, 32'h0, shifted);
+      check("mbist status", shifted[1:0] == 2'b00, $sformatf("MBIST_STAT %h before any BIST", shifted[15:0]));
+
+      // Reset through TMS alone selects IDCODE
+      repeat (5) jtag_step(1'b1, 1'b0, tdo);
+      jtag_step(1'b0, 1'b0, tdo);
+      jtag_check_idcode("idcode after tms reset");
+
+      // IDCODE in two halves with a pause between them
+      jtag_shift_ir(IR_IDCODE, captured);
+      jtag_step(1'b1, 1'b0, tdo);
+      jtag_step(1'b0, 1'b0, tdo);
+      jtag_step(1'b0, 1'b0, tdo);
+      for (int i = 0; i < 16; i++) begin
+        jtag_step(i == 15, 1'b0, tdo);
+        shifted[i] = tdo;
+      end
+      repeat (3) jtag_step(1'b0, 1'b0, tdo);
+      jtag_step(1'b1, 1'b0, tdo);
+      jtag_step(1'b0, 1'b0, tdo);
+      for (int i = 16; i < 32; i++) begin
+        jtag_step(i == 31, 1'b0, tdo);
+        shifted[i] = tdo;
+      end
+      jtag_step(1'b1, 1'b0, tdo);
+      jtag_step(1'b0, 1'b0, tdo);
+      check("idcode with pause", shifted == IDCODE_VALUE, $sformatf("IDCODE %h across Pause-DR", shifted));
+    end
+
+    // MBIST_CTRL reads back, and TRST clears it
+    jtag_shift_ir(IR_MBIST_CTRL, captured);
+    jtag_shift_dr(1, 32'h1, shifted);
+    check("mbist control", shifted[0] == 1'b0, "start bit read 1 before it was written");
+    jtag_shift_dr(1, 32'h1, shifted);
+    check("mbist control", shifted[0] == 1'b1, "start bit did not read back 1");
+    host_read(ADDR_BIST_STATUS, data, "mbist control");
+    check("mbist control", data[17] || data[16], $sformatf("BIST_STATUS %h after the start bit was set", data));
+    jtag_reset_aligned();
+    jtag_tms = 1'b0;
+    @(posedge jtag_tck);
+    jtag_shift_ir(IR_MBIST_CTRL, captured);
+    jtag_shift_dr(1, 32'h0, shifted);
+    check("mbist control", shifted[0] == 1'b0, "TRST did not clear the start bit");
+    jtag_shift_ir(IR_BYPASS, captured);
+    jtag_idle(4);
+  endtask
+
+  // RUN: RESETS
+  typedef enum int {RESET_CORE, RESET_AXI, RESET_ALL} reset_kind_t;
+  typedef enum int {TRANSFER_SWAP, TRANSFER_TABLE_WRITE, TRANSFER_TABLE_READ} transfer_kind_t;
+
+  localparam int SWEEP_ANGLE = 8'hEE;
+  int sweep_count = 0;
+  int sweep_slverr = 0;
+
+  task automatic pulse_reset(input reset_kind_t kind);
+    case (kind)
+      RESET_CORE: pulse_core_reset();
+      RESET_AXI: pulse_axi_reset();
+      default: pulse_all_resets();
+    endcase
+  endtask
+
+  task automatic do_transfer(input transfer_kind_t kind, input logic [31:0] data_in, output logic [1:0] resp,
+                             output bit done, output logic [31:0] data_out, output longint accepted,
+                             output longint answered);
+    data_out = 32'h0;
+    case (kind)
+      TRANSFER_SWAP: axi_write(ADDR_COMMAND, CMD_SWAP, resp, done);
+      TRANSFER_TABLE_WRITE: axi_write(refl_address(3, SWEEP_ANGLE), data_in, resp, done);
+      default: axi_read(refl_address(1, 8'h20 + 1), data_out, resp, done);
+    endcase
+    accepted = kind == TRANSFER_TABLE_READ ? read_accept_cycle : write_accept_cycle;
+    answered = kind == TRANSFER_TABLE_READ ? read_response_cycle : write_response_cycle;
+  endtask
+
+  // One transfer started in cycle t0 and one reset asserted in cycle t0 + offset
+  task automatic reset_during_transfer(input reset_kind_t reset_kind, input transfer_kind_t kind, input int offset,
+                                       input string group);
+    longint t0;
+    logic [1:0] resp;
+    bit done;
+    logic [31:0] data;
+    logic [31:0] written;
+    logic [31:0] old_entry;
+    logic [31:0] status;
+    longint accepted;
+    longint answered;
+    bit old_bank;
+    bit core;
+    bit after_release;
+    longint release_cycle;
+
+    sweep_count++;
+    written = 32'hA500_0000 | 32'(sweep_count);
+    old_entry = refl_table[3][SWEEP_ANGLE];
+    old_bank = bank_active;
+    core = reset_kind != RESET_AXI;
+    t0 = cycle + 8;
+    if (t0 % 2 == 0) t0++;
+    fork
+      begin
+        wait_until(t0 - 1);
+        do_transfer(kind, written, resp, done, data, accepted, answered);
+      end
+      begin
+        wait_until(t0 + offset - 1);
+        pulse_reset(reset_kind);
+      end
+    join
+    release_cycle = core ? core_release_cycle : axi_release_cycle;
+    after_release = accepted != NEVER && accepted > release_cycle;
+
+    // Response
+    if (reset_kind == RESET_CORE)
+      check(group, done, $sformatf("offset %0d: accepted transfer got no response", offset));
+    if (done && (after_release || !core || answered < core_assert_cycle))
+      check(group, resp == RESP_OKAY, $sformatf("offset %0d: transfer answered %s", offset, resp_name(resp)));
+    if (done && core)
+      check(group, resp == RESP_OKAY || resp == RESP_SLVERR, $sformatf("offset %0d: transfer answered %s", offset,
+            resp_name(resp)));
+    if (done && resp == RESP_SLVERR) sweep_slverr++;
+    if (core) model_reset();
+
+    // Effect
+    case (kind)
+      TRANSFER_SWAP: begin
+        host_read(ADDR_STATUS, status, group);
+        if (core) begin
+          check(group, status[1] == (done && resp == RESP_OKAY && after_release),
+                $sformatf("offset %0d: active bank %0d after a swap around a core reset", offset, status[1]));
+        end else if (done) begin
+          check(group, status[1] == !old_bank, $sformatf("offset %0d: active bank %0d after one swap from bank %0d",
+                offset, status[1], old_bank));
+        end else begin
+          pass(group);
+        end
+        bank_active = status[1];
+      end
+      TRANSFER_TABLE_WRITE: begin
+        host_read(refl_address(3, SWEEP_ANGLE), data, group);
+        if (done && resp == RESP_OKAY)
+          check(group, data == written, $sformatf("offset %0d: entry %h after a write of %h answered OKAY", offset,
+                data, written));
+        else
+          check(group, data == written || data == old_entry, $sformatf("offset %0d: entry %h, neither %h nor %h",
+                offset, data, old_entry, written));
+        refl_table[3][SWEEP_ANGLE] = data;
+      end
+      default: begin
+        if (done && resp == RESP_OKAY)
+          check(group, data == known_refl(1, 1), $sformatf("offset %0d: table read returned %h", offset, data));
+        host_expect(refl_address(1, 8'h20 + 1), known_refl(1, 1), group);
+      end
+    endcase
+  endtask
+
+  task automatic sweep_resets(input reset_kind_t reset_kind, input string group);
+    transfer_kind_t kinds [3] = '{TRANSFER_SWAP, TRANSFER_TABLE_WRITE, TRANSFER_TABLE_READ};
+    logic [1:0] resp;
+    bit done;
+    logic [31:0] data;
+    longint accepted;
+    longint answered;
+    int length;
+    foreach (kinds[k]) begin
+      do_transfer(kinds[k], 32'h5A5A_0000, resp, done, data, accepted, answered);
+      check(group, done && resp == RESP_OKAY, $sformatf("%s without a reset answered %s", kinds[k].name(),
+            answer(done, resp)));
+      if (kinds[k] == TRANSFER_SWAP) bank_active = !bank_active;
+      if (kinds[k] == TRANSFER_TABLE_WRITE) refl_table[3][SWEEP_ANGLE] = 32'h5A5A_0000;
+      length = int'(answered - access_start_cycle);
+      sweep_slverr = 0;
+      for (int offset = -3; offset <= length + 3; offset++) reset_during_transfer(reset_kind, kinds[k], offset, group);
+      $display("%s: %s takes %0d cycles, %0d of the cut transfers answered SLVERR", group, kinds[k].name(), length,
+               sweep_slverr);
+    end
+  endtask
+
+  task automatic first_access_after_reset(input string group);
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    bit write_done;
+    bit read_done;
+    axi_access(1'b1, ADDR_GAIN_AZ, 32'h1357_2468, 4'hF, 1'b1, ADDR_GAIN_AZ, 0, bresp, rresp, rdata, write_done,
+               read_done);
+    check(group, write_done && read_done && bresp == RESP_OKAY && rresp == RESP_OKAY && rdata == 32'h1357_2468,
+          $sformatf("first access answered %s and %s, read %h", resp_name(bresp), resp_name(rresp), rdata));
+    if (write_done && bresp == RESP_OKAY) model_write(ADDR_GAIN_AZ, 32'h1357_2468);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] words [4];
+    logic [1:0] resp;
+    bit done;
+    logic [15:0] addr;
+    logic [31:0] value;
+    logic [31:0] data;
+
+    reset_everything(40);
+    model_reset();
+    jtag_start(24.87);
+    jtag_step(1'b0, 1'b0, data[0]);
+    detect_taps();
+    load_known_tables("reset setup");
+
+    // Core reset alone, sequencer running
+    random_phase(16, 1'b1, "reset setup");
+    host_write(ADDR_SEQ_LENGTH, 32'h4, "reset setup");
+    host_write(ADDR_UPDATE_PERIOD, 32'h100, "reset setup");
+    host_write(ADDR_CONTROL, 32'h1, "reset setup");
+    wait_cycles(600);
+    quiet_group = "outputs after core reset";
+    @(drive_event);
+    assert_core_reset();
+    quiet_from = cycle + 31;
+    quiet_to = NEVER;
+    repeat (32) @(drive_event);
+    release_core_reset();
+    traffic = TRAFFIC_IDLE;
+    quiet_to = cycle + 40;
+    model_reset();
+    first_access_after_reset("access after core reset");
+    check_registers("registers after core reset");
+    check_known_tables("tables after core reset");
+    wait_until(quiet_to + 1);
+
+    // AXI reset alone, core keeps running
+    random_phase(16, 1'b1, "reset setup");
+    for (int c = 0; c < 4; c++) words[c] = {initial_word(c)};
+    configure_steady(words, 3, "reset setup");
+    default_settings();
+    traffic = TRAFFIC_CONSTANT;
+    wait_cycles(80);
+    steady_group = "core runs through axi reset";
+    steady_expected = steady_value(words);
+    steady_from = cycle;
+    steady_to = NEVER;
+    repeat (6) random_register_write(1'b0, "reset setup");
+    addr = ADDR_GAIN_EL;
+    value = 32'h7E7E_0101;
+    model_alternative[addr] = value;
+    fork
+      begin
+        axi_write(addr, value, resp, done);
+        if (done) check("axi reset alone", resp == RESP_OKAY, $sformatf("write answered %s", resp_name(resp)));
+        if (done && resp == RESP_OKAY) model_write(addr, value);
+      end
+      begin
+        wait_cycles(5);
+        pulse_axi_reset();
+      end
+    join
+    first_access_after_reset("access after axi reset");
+    check_registers("registers after axi reset");
+    check_known_tables("registers after axi reset");
+
+    // TAP reset alone
+    steady_group = "core runs through tap reset";
+    jtag_shift_ir(IR_IDCODE, data[3:0]);
+    fork
+      begin
+        jtag_shift_dr(32, 32'h0, data);
+      end
+      begin
+        #(420ns);
+        pulse_trst();
+      end
+      begin
+        #(430ns);
+        host_expect(ADDR_ID, ID_VALUE, "axi during tap reset");
+        host_expect(ADDR_GAIN_EL, model_read(ADDR_GAIN_EL), "axi during tap reset");
+      end
+    join
+    repeat (5) jtag_step(1'b1, 1'b0, data[0]);
+    jtag_tms = 1'b0;
+    pulse_trst();
+    jtag_idcode_after_trst("tap after tap reset");
+    host_expect(ADDR_STATUS, {30'h0, bank_active, 1'b0}, "tap after tap reset", 32'h0000_003F);
+    host_expect(ADDR_BIST_STATUS, 32'h0, "tap after tap reset");
+    steady_to = cycle;
+
+    // All resets together
+    random_phase(16, 1'b1, "reset setup");
+    quiet_group = "outputs after all resets";
+    jtag_tms = 1'b0;
+    @(drive_event);
+    assert_core_reset();
+    assert_axi_reset();
+    quiet_from = cycle + 31;
+    quiet_to = NEVER;
+    fork
+      begin
+        pulse_trst();
+        jtag_idcode_after_trst("tap after all resets");
+      end
+      begin
+        repeat (32) @(drive_event);
+        release_core_reset();
+        release_axi_reset();
+        traffic = TRAFFIC_IDLE;
+        quiet_to = cycle + 40;
+        model_reset();
+        first_access_after_reset("access after all resets");
+      end
+    join
+    check_registers("registers after all resets");
+    check_known_tables("tables after all resets");
+    wait_until(quiet_to + 1);
+
+    // Every cycle of a transfer
+    random_phase(8, 1'b0, "reset setup");
+    sweep_resets(RESET_CORE, "core reset in transfer");
+    check_registers("registers after core reset");
+    random_phase(8, 1'b0, "reset setup");
+    sweep_resets(RESET_AXI, "axi reset in transfer");
+    check_registers("registers after axi reset");
+    random_phase(8, 1'b0, "reset setup");
+    sweep_resets(RESET_ALL, "all resets in transfer");
+    check_registers("registers after all resets");
+    traffic = TRAFFIC_IDLE;
+    wait_cycles(40);
+    check("one response per transfer", pending_writes == 0 && pending_reads == 0, "transfers left without a response");
+  endtask
+
+  // MAIN
+  initial begin : main
+    string names [$];
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    void'($value$plusargs("max_failures=%d", max_failures));
+    @(drive_event);
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 30000;
+        run_case("workload", 1'b1, WINDOW_SUSTAINED);
+      end
+      "virus": begin
+        watchdog_cycles = 60000;
+        run_case("virus", 1'b0, WINDOW_SUSTAINED);
+      end
+      "idle": begin
+        watchdog_cycles = 30000;
+        run_case("idle", 1'b0, WINDOW_WHOLE);
+      end
+      "limits": begin
+        watchdog_cycles = 80000;
+        names = '{"limits_d0", "limits_d254", "limits_d255", "limits_tap1", "limits_tap16", "limits_saturation"};
+        run_cases(names);
+      end
+      "sparse": begin
+        watchdog_cycles = 80000;
+        names = '{"sparse_alternate", "sparse_bursts", "idle_gap_d200"};
+        run_cases(names);
+      end
+      "axi": begin
+        watchdog_cycles = 30000;
+        run_axi();
+      end
+      "scenario": begin
+        watchdog_cycles = 40000;
+        run_scenario();
+      end
+      "mbist": begin
+        watchdog_cycles = 40000;
+        run_mbist();
+      end
+      "jtag": begin
+        watchdog_cycles = 40000;
+        run_jtag();
+      end
+      "resets": begin
+        watchdog_cycles = 80000;
+        run_resets();
+      end
+      default: fail("setup", $sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
