@@ -14,9 +14,11 @@ module mgi_phase_ramp (
 
   logic               ramp_clk;
   logic [31:0]        phase;
-  logic [9:0]         theta[4];          // stages 3 to 6
-  logic [1:0]         quadrant;
+  logic [9:0]         theta[3];          // stages 3 to 5
   logic [7:0]         index;
+  logic [14:0]        low_value;
+  logic [14:0]        high_value;
+  logic [1:0]         quadrant;          // stage 6
   logic [14:0]        low;
   logic [14:0]        high;
   logic signed [15:0] sine;
@@ -43,30 +45,43 @@ module mgi_phase_ramp (
 
   always_ff @(posedge ramp_clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 3; k++) begin
         theta[k] <= '0;
       end
     end else begin
       theta[0] <= phase[31:22];
-      for (int k = 1; k < 4; k++) begin
+      for (int k = 1; k < 3; k++) begin
         theta[k] <= theta[k-1];
       end
     end
   end
 
   // QUARTER-WAVE LOOKUP
-  assign quadrant = theta[3][9:8];
-  assign index    = theta[3][7:0];
+  // The table values are registered before the quadrant's sign is applied, so that the lookup and
+  // the negation take a cycle each.
+  assign index = theta[2][7:0];
 
   mgi_sine_table u_table_low (
     .index (index),
-    .value (low)
+    .value (low_value)
   );
 
   mgi_sine_table u_table_high (
     .index (~index),
-    .value (high)
+    .value (high_value)
   );
+
+  always_ff @(posedge ramp_clk) begin
+    if (!rst_n) begin
+      quadrant <= '0;
+      low      <= '0;
+      high     <= '0;
+    end else begin
+      quadrant <= theta[2][9:8];
+      low      <= low_value;
+      high     <= high_value;
+    end
+  end
 
   always_comb begin
     case (quadrant)
