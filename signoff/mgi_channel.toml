@@ -50,7 +50,12 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops as the netlist is read and stitches the four chains after global placement, between scan_in and the test_mode gates in front of scan_out"
+
+# The virus run prints the window of its steady full activity.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

@@ -64,7 +64,7 @@ gated_by = ["u_tap.u_done_sync.sync_out"]
 reason = "fail flags held in clk from done until the next start, read by the TAP only while its synchronized done is set"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops as the netlist is read and stitches chains 0 to 3 after the partitions' chains and chain 4 through the axi_clk registers, ahead of the test_mode gates in front of scan_out"
@@ -73,5 +73,7 @@ reason = "the flow swaps in scan flops as the netlist is read and stitches chain
 # and two on the south. scripts/supply_taps.tcl prints them from the floorplan,
 # and they move with the outline until it is locked.
 [power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 sources.VDD = [["TopMetal2", 743.19, 1733.78], ["TopMetal2", 2229.12, 1733.78], ["TopMetal2", 3715.05, 1733.78], ["TopMetal2", 1114.56, 33.78], ["TopMetal2", 3343.68, 33.78]]
 sources.VSS = [["TopMetal2", 743.19, 1758.78], ["TopMetal2", 2229.12, 1758.78], ["TopMetal2", 3715.05, 1758.78], ["TopMetal2", 1114.56, 8.78], ["TopMetal2", 3343.68, 8.78]]
