@@ -49,10 +49,13 @@ gpl-$(1): floorplan-$(1)
 	  flow/common/scan.tcl flow/common/scan_stitch.tcl --outputs $$(call results,$(1))/3_3_place_gp.odb -- \
 	  $$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+# Setup is repaired once after detailed placement, and the repaired database
+# becomes 3_place.odb, which the clock tree starts from.
 place-$(1): gpl-$(1)
 	$$(call stage,$(1)) --stage place --after gpl --inputs $$(call config_files,$(1)) \
-	  --outputs $$(call results,$(1))/3_place.odb -- \
-	  $$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	  flow/common/place_repair.tcl --outputs $$(call results,$(1))/3_place.odb -- \
+	  sh -c '$$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	    $$(call orfs,$(1)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair run'
 
 timing-$(1): place-$(1)
 	LEVEL=$(1) ODB=$$(call results,$(1))/3_place.odb openroad -no_init -threads $(NUM_CORES) -exit \
@@ -121,8 +124,9 @@ model-test:
 
 bench: bench-newberg_mgi bench-mgi_channel
 
-bench-%:
-	signoff run signoff/$*.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/$*.bench
+bench-newberg_mgi bench-mgi_channel:
+	signoff run signoff/$(@:bench-%=%).toml -j $(NUM_CORES) --only lock,design,bench,mutants \
+	  --out build/signoff/$(@:bench-%=%).bench
 
 # CONTINUOUS INTEGRATION
 ci: model-test bench check-placed-mgi_channel check-floorplan-mgi_channel signoff-early-mgi_channel \
