@@ -5,8 +5,9 @@ The plan was reviewed twice by readers who had only the requirements and the
 plan. They worked concrete cases through it and reported the faults they
 could show. Each row gives the failing case, its severity, the fix that went
 into the specification and the test or run that covers it. The status column
-says whether that test or run exists and passes on the current design; the
-README's results table gives the run.
+says whether that test or run exists and passes on the current design, as
+the bench, the early sign-off and the placement runs of the README's results
+table found it.
 
 First review
 ------------
@@ -31,14 +32,14 @@ First review
        current run.
      - bench ``sparse`` (case idle_gap_d200), ``mbist`` (D = 200 after
        BIST), ``limits`` (D = 0 and 254); gate simulation from all ones
-     - see README
+     - passes on the RTL; gate level not run
    * - R2
      - high
      - D = 255 reads the word written in the same cycle, which the macro
        does not handle.
      - D is clamped to 254 when applied.
      - bench ``limits`` (case limits_d255)
-     - see README
+     - passes
    * - R3
      - medium
      - The reflection coefficient switched two to three cycles after the
@@ -49,7 +50,7 @@ First review
        and the bus carries one access at a time.
      - bench ``scenario`` (step switch in one cycle, host access meeting an
        update)
-     - see README
+     - passes
    * - R4
      - high
      - BIST_EN edges broke the datasheet rule on MEN, and after BIST the
@@ -58,7 +59,7 @@ First review
        low for one cycle on each side of every BIST_EN edge.
      - assertions in the SRAM wrappers during bench ``mbist``; sequencer
        state after BIST in ``mbist``
-     - see README
+     - passes on the RTL
    * - R5
      - medium
      - Valid-enabled clock gates froze data, so a stale direct sample was
@@ -69,7 +70,7 @@ First review
        cycles.
      - bench ``sparse`` (alternate cycles, bursts), ``limits`` (tap offsets
        1 and 16)
-     - see README
+     - passes
    * - R6
      - high
      - Toggle handshakes between ``axi_clk`` and ``clk`` misfired on a reset
@@ -78,14 +79,14 @@ First review
        clock edges, because both resets are synchronous (see the second
        review, cases 1 and 2).
      - bench ``resets``
-     - see README
+     - passes
    * - R7
      - medium
      - A 10 ns budget on the scan ports also bound in ``func``.
      - The scan outputs are gated by ``test_mode`` in the RTL, so they are
        constant in ``func``. The shift budget applies in ``shift`` only.
      - ``signoff run --early`` on both levels
-     - see README
+     - passes
    * - R8
      - medium
      - TDO is launched on the falling edge, so a 25 ns output delay against
@@ -93,14 +94,14 @@ First review
      - The TDO delay is stated against the falling edge.
      - bench ``jtag`` (TDO changes only after falling edges); sign-off
        timing of ``jtag_tdo``
-     - see README
+     - bench passes; routed timing not run
    * - R9
      - medium
      - A synchronizer on TRST release swallowed the first TCK edges, so
        IDCODE read nothing.
      - TRST clears the TAP directly and is timed against TCK.
      - bench ``jtag`` (IDCODE from the first TCK edge after release)
-     - see README
+     - passes
    * - R10
      - high
      - The north strip was too small for the top's own area.
@@ -108,7 +109,7 @@ First review
        ends of the strip; the outline is redone from the first synthesis.
      - placement run of the top, utilization check, congestion map and
        layout picture
-     - see README
+     - placed; utilization check passes
    * - R11
      - high
      - The channel size was understated (19 multipliers without a full-adder
@@ -116,7 +117,7 @@ First review
      - Planned at 22,000 to 25,000 cells, corrected from the first
        synthesis, never padded or cut.
      - first synthesis, cell counts by unit in the run records
-     - see README
+     - done
    * - R12
      - high
      - Flat skew over 0.7 ns between the top's capture registers and the
@@ -131,7 +132,7 @@ First review
        the clock root.
      - Both on the north edge at its centre.
      - floorplan check in CI (pin sides)
-     - see README
+     - passes
 
 Second review
 -------------
@@ -156,7 +157,7 @@ Second review
        that only ``axi_aresetn`` clears keeps each owed response, and a
        cancelled transfer is answered SLVERR.
      - bench ``resets`` (rst_n in every cycle of a transfer)
-     - see README
+     - passes
    * - S2
      - high
      - An AXI reset alone could clear the request toggle just before the
@@ -165,7 +166,7 @@ Second review
        level changes between edges, and a request is acted on only once.
      - bench ``resets`` (axi_aresetn in every cycle of a transfer, registers
        read back)
-     - see README
+     - passes
    * - S3
      - medium
      - Port budgets left out the clock insertion delay, so a chip that clocks
@@ -174,7 +175,7 @@ Second review
        and the integration notes require the neighbours to be clocked at
        that arrival.
      - sign-off ``sdc`` and ``clocks`` checks
-     - see README
+     - early sign-off passes; routed timing not run
    * - S4
      - high
      - A closed clock gate kept a random value in an idle channel's output
@@ -183,7 +184,7 @@ Second review
        the minimum reset (32 cycles) covers the pipeline.
      - gate simulation from random starts and all ones, on cases with idle
        channels
-     - see README
+     - open (gate level not run)
    * - S5
      - medium
      - At D = 254 and tap offset 16, the end of the diffuse return was cut
@@ -191,7 +192,7 @@ Second review
      - The fill mask is applied to each word at its read, and the tap chain
        shifts until it holds no valid sample.
      - bench ``limits`` (case limits_tap16)
-     - see README
+     - passes
    * - S6
      - medium
      - ``cfg_ack`` named no requester, so a sequencer write could answer a
@@ -201,4 +202,4 @@ Second review
        when its coefficient is in the shadow copy, and the apply follows the
        last acknowledge.
      - bench ``scenario`` (host access meeting an update)
-     - see README
+     - passes

@@ -7,3 +7,9 @@ newberg_mgi_synthesis_1,836a946,newberg_mgi,synth,,,,,,325177,19710,top RTL unco
 newberg_mgi_place_1,836a946,newberg_mgi,place,-11.022,-617.334,-1.434,,,,,strip logic spread into the band and channels
 newberg_mgi_place_2,836a946,newberg_mgi,place,-1.487,-57.668,-1.434,,,,,blockages over band and channels; correction product and rounding stages; TAP trst_n recovery
 newberg_mgi_place_3,836a946,newberg_mgi,place,-3.361,-50.406,-1.423,,,402757,28001,top RTL uncommitted; correction four-term sum and rounding in one cycle; TAP trst_n recovery
+mgi_channel_place_4,1ea1eb3,mgi_channel,place,-0.343,-1.696,-0.403,,,,,reset registered at the pin; sine table lookup and sign in one cycle
+mgi_channel_place_5,9ead59d,mgi_channel,place,-0.462,-7.448,-0.405,,,,,lookup split; monopulse elevation rounding now worst; no repair after placement
+mgi_channel_place_6,cbbbe6d,mgi_channel,place,0.000,0.000,-0.405,,,901851,,setup repair after detailed placement; worst slack +0.04; area is cells and macros, 55.0% of the core
+newberg_mgi_place_3,ac5bc14,newberg_mgi,place,-0.395,-2.064,-1.433,,,,,rising-edge TAP updates; correction split into quarter sums
+newberg_mgi_place_4,9ead59d,newberg_mgi,place,-0.831,-1.273,0.001,,,,,stock post-placement repair of setup and hold; 2967 hold buffers strung on the correction
+newberg_mgi_place_5,cbbbe6d,newberg_mgi,place,-0.092,-0.145,-1.436,,,585351,,setup-only repair after detailed placement; area is cells and macros, 59.9% of the strip
