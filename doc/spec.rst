@@ -412,18 +412,22 @@ leaves a budget of 2.5 ns on each side of the boundary.
 Physical plan
 -------------
 
-The figures below are the plan's. They are redone from the first synthesis
-and locked at RTL freeze.
+The outline is derived from the first synthesis and will be locked at RTL
+freeze. The plan's figures (a partition of about 370,000 um2 of cells, a die
+of about 3,700 x 1,480 um) were too small, because the partition's 19
+multipliers are built without a full-adder cell.
 
-- A partition holds about 22,000 to 25,000 cells and about 370,000 um2 of
-  cells, plus 195,000 um2 of SRAM. At 52% utilization it needs about
-  1.09 mm2, which gives an outline of about 900 x 1,215 um.
-- The top's own 250,000 um2 of cells and 186,000 um2 of SRAM at 54% need
-  about 0.81 mm2. Only a north strip can hold them, because the partitions
-  fill the south. A 2.5:1 rectangle with a strip of 240 um gives a die of
-  about 3,700 x 1,480 um, with the partitions in one row along the south edge,
-  30 um channels between them and a band of about 25 um under them for the
-  target input buffers.
+- A partition synthesizes to 51,700 logic cells and 660,000 um2 with scan
+  flops, plus 195,000 um2 of SRAM. At 52% utilization its core needs
+  1.64 mm2. Its shape is chosen so that the whole die comes out near 2.5:1,
+  which gives 1,091 x 1,512 um.
+- The top's own logic is 20,200 cells and 339,000 um2, plus 186,000 um2 of
+  SRAM. At 54% it needs 0.97 mm2, and only a north strip can hold it, because
+  the partitions fill the south. Across the die's width this is a strip of
+  about 219 um.
+- The four partitions stand in one row along the south edge with 30 um
+  channels between them, above a band of 26 um for the target input buffers.
+  The die is 4,458 x 1,765 um (2.53:1).
 - In the strip, the adder trees, the correction and the output registers sit
   at the centre under the output pins. AXI, registers, sequencer, BIST
   controller and TAP sit at the east end next to their pins. Scenario bank 0

@@ -13,3 +13,5 @@ mgi_channel_place_6,cbbbe6d,mgi_channel,place,0.000,0.000,-0.405,,,901851,,setup
 newberg_mgi_place_3,ac5bc14,newberg_mgi,place,-0.395,-2.064,-1.433,,,,,rising-edge TAP updates; correction split into quarter sums
 newberg_mgi_place_4,9ead59d,newberg_mgi,place,-0.831,-1.273,0.001,,,,,stock post-placement repair of setup and hold; 2967 hold buffers strung on the correction
 newberg_mgi_place_5,cbbbe6d,newberg_mgi,place,-0.092,-0.145,-1.436,,,585351,,setup-only repair after detailed placement; area is cells and macros, 59.9% of the strip
+mgi_channel_synthesis_2,cbbbe6d,mgi_channel,synth,,,,,,659721,51679,logic cells with scan flops and without ABC buffers; DIFFUSE_TAPS 1
+newberg_mgi_synthesis_2,cbbbe6d,newberg_mgi,synth,,,,,,338500,20230,logic cells of the top's own with scan flops; partitions are black boxes; SRAMs add 186361 um2

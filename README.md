@@ -34,8 +34,8 @@ slow_1p08V_125C with ideal clocks, scan flops, clock gates, 5% derates and
 | bench on the RTL | every run passes, at both levels | 10 of 10 at the top and as `dut.u_ch0` | `make bench` |
 | mutants, top | 26 of 30 and 14 of 20 | 24 of 30, 17 of 20 (open) | `make bench-newberg_mgi` |
 | mutants, partition | 26 of 30 and 14 of 20 | passed | `make bench-mgi_channel` |
-| partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 51,534 logic cells | `mgi_channel_synthesis_1` |
-| top cells of its own | at most 48,000 (1.5 times 32,000) | 19,710 logic cells | `newberg_mgi_synthesis_1` |
+| partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 51,679 logic cells | `mgi_channel_synthesis_2` |
+| top cells of its own | at most 48,000 (1.5 times 32,000) | 20,230 logic cells | `newberg_mgi_synthesis_2` |
 | placed setup, partition | within 5% of 7.14 ns | WNS 0.000 ns, worst slack +0.04 ns | `mgi_channel_place_6` |
 | placed setup, top | within 5% of 7.14 ns | WNS -0.092 ns, TNS -0.145 ns | `newberg_mgi_place_5` |
 | setup and hold in every mode, both corners | met | not run (no clock tree) | |
@@ -46,7 +46,7 @@ slow_1p08V_125C with ideal clocks, scan flops, clock gates, 5% derates and
 | BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes on the RTL only (bench `mbist`) | |
 | DRC and LVS | clean | not run | |
 
-`DIFFUSE_TAPS` is 1. At one tap the partition synthesizes to 51,534 logic
+`DIFFUSE_TAPS` is 1. At one tap the partition synthesizes to 51,679 logic
 cells, and two taps add about 10,500 more, so one tap is the value nearest the
 planned 18,000. The partition is nearly three times the requirements' estimate
 and twice the plan's, because its 19 multipliers are built without a
