@@ -135,6 +135,12 @@ address            size               contents
 0x7000 - 0x7FFF    4 KB               channel 3
 =================  =================  ========================================
 
+Offsets inside the map that no register or table occupies are reserved: a
+read returns 0 with OKAY, and a write gets SLVERR. This holds for 0x24 to
+0x3C of the top registers and for 0x01C to 0x3FC and 0xC00 to 0xFFC of each
+channel window. During BIST every channel offset from 0x400 upwards, reserved
+ones included, gets SLVERR like the tables.
+
 A scenario word ``k`` of bank ``b`` occupies two registers: bits 31:0 at
 ``0x1000 + 0x800 * b + 8 * k`` and bits 63:32 at the next address. Each half
 is written on its own.

@@ -1449,6 +1449,15 @@ module newberg_mgi_tb;
       expect_write_response(outside[k], 32'hFFFF_FFFF, RESP_DECERR, "outside the map");
     end
 
+    // Reserved offsets inside the map
+    expect_read_response(16'h0024, RESP_OKAY, "reserved offsets", 1'b1);
+    expect_write_response(16'h003C, 32'hFFFF_FFFF, RESP_SLVERR, "reserved offsets");
+    for (int c = 0; c < 4; c++) begin
+      expect_read_response(channel_address(c, 12'h01C), RESP_OKAY, "reserved offsets", 1'b1);
+      expect_read_response(channel_address(c, 12'hC00 + 12'(4 * c)), RESP_OKAY, "reserved offsets", 1'b1);
+      expect_write_response(channel_address(c, 12'hFFC), 32'h1234_5678, RESP_SLVERR, "reserved offsets");
+    end
+
     // Read-only registers
     expect_write_response(ADDR_ID, 32'h0, RESP_SLVERR, "read-only registers");
     expect_write_response(ADDR_STATUS, 32'hFFFF_FFFF, RESP_SLVERR, "read-only registers");
@@ -2010,6 +2019,8 @@ module newberg_mgi_tb;
         expect_write_response(refl_address(3, 200), 32'h1234_5678, RESP_SLVERR, "tables during bist");
         expect_read_response(scenario_address(0, 1), RESP_SLVERR, "tables during bist");
         expect_write_response(scenario_address(1, 2) + 4, 32'h0, RESP_SLVERR, "tables during bist");
+        expect_read_response(channel_address(2, 12'hC04), RESP_SLVERR, "tables during bist");
+        expect_read_response(channel_address(1, 12'hFFC), RESP_SLVERR, "tables during bist");
         host_expect(ADDR_ID, ID_VALUE, "registers during bist");
         host_expect(ADDR_GAIN_EL, gain_el_setting, "registers during bist");
         host_expect(ADDR_CONTROL, 32'h0, "registers during bist");
@@ -2353,6 +2364,33 @@ module newberg_mgi_tb;
     if (write_done && bresp == RESP_OKAY) model_write(ADDR_GAIN_AZ, 32'h1357_2468);
   endtask
 
+  // Every parameter reads 0 after the reset, so each sample taken after it
+  // is valid and zero. Anything else left the pipeline from before the reset.
+  task automatic reset_through_traffic(input string group);
+    longint first_valid;
+    bit valid_lost;
+    first_valid = NEVER;
+    valid_lost = 1'b0;
+    @(drive_event);
+    assert_core_reset();
+    for (int k = 1; k <= 32 + 3 * LATENCY; k++) begin
+      @(sample_event);
+      if (cycle >= core_assert_cycle + 31) begin
+        check(group, dut_sample[95:0] == '0, $sformatf("output not zero: %s", sample_text(dut_sample)));
+        if (cycle <= core_release_cycle) check(group, !out_valid, "out_valid during the reset");
+        if (out_valid && first_valid == NEVER) first_valid = cycle;
+        if (!out_valid && first_valid != NEVER) valid_lost = 1'b1;
+      end
+      @(drive_event);
+      if (k == 32) begin
+        release_core_reset();
+        model_reset();
+      end
+    end
+    check(group, first_valid != NEVER, $sformatf("no valid output within %0d cycles of the release", 3 * LATENCY));
+    check(group, !valid_lost, "out_valid fell again while every target was valid");
+  endtask
+
   task automatic run_resets();
     logic [31:0] words [4];
     logic [1:0] resp;
@@ -2471,6 +2509,24 @@ module newberg_mgi_tb;
     check_registers("registers after all resets");
     check_known_tables("tables after all resets");
     wait_until(quiet_to + 1);
+
+    // Core reset with the targets running through it
+    for (int c = 0; c < 4; c++) words[c] = {16'(16'h7FFF - 16'h0900 * c), initial_word(c)[15:8], 8'h00};
+    configure_steady(words, 5, "reset setup");
+    for (int c = 0; c < 4; c++) begin
+      for (int e = 0; e < 8; e++) host_write(fade_address(c, e), fade_entry(c, e), "reset setup");
+      host_write(channel_address(c, CH_SCEN_HI), 32'h0123_4567 * (c + 1), "reset setup");
+      host_write(channel_address(c, CH_TAP0), {16'h0200, 7'h0, 1'b1, 4'h0, 4'(c + 2)}, "reset setup");
+      host_write(channel_address(c, CH_TAP1), {16'h0100, 7'h0, 1'b1, 4'h0, 4'(c + 9)}, "reset setup");
+    end
+    host_write(ADDR_COMMAND, CMD_APPLY | CMD_RESTART, "reset setup");
+    random_valid_pct = 100;
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(300);
+    reset_through_traffic("outputs through core reset");
+    traffic = TRAFFIC_IDLE;
+    random_valid_pct = 70;
+    check_registers("registers after core reset");
 
     // Every cycle of a transfer
     random_phase(8, 1'b0, "reset setup");
