@@ -15,3 +15,4 @@ newberg_mgi_place_4,9ead59d,newberg_mgi,place,-0.831,-1.273,0.001,,,,,stock post
 newberg_mgi_place_5,cbbbe6d,newberg_mgi,place,-0.092,-0.145,-1.436,,,585351,,setup-only repair after detailed placement; area is cells and macros, 59.9% of the strip
 mgi_channel_synthesis_2,cbbbe6d,mgi_channel,synth,,,,,,659721,51679,logic cells with scan flops and without ABC buffers; DIFFUSE_TAPS 1
 newberg_mgi_synthesis_2,cbbbe6d,newberg_mgi,synth,,,,,,338500,20230,logic cells of the top's own with scan flops; partitions are black boxes; SRAMs add 186361 um2
+mgi_channel_cts_1,bbc4971,mgi_channel,cts,-0.19,,0.06,,,,,stock tree from 3_place; insertion 1.83 to 2.47 ns and 0.65 ns skew against 1.4 +/- 0.15 ns and 0.3 ns planned

@@ -32,7 +32,7 @@ slow_1p08V_125C with ideal clocks, scan flops, clock gates, 5% derates and
 | throughput | one sample per cycle on every stream | 100% (`bench_throughput_pct`) | bench `workload` |
 | latency beyond the image delay | at most 24 cycles, equal in all channels | 20 cycles (`bench_latency_cycles`) | bench `workload` |
 | bench on the RTL | every run passes, at both levels | 10 of 10 at the top and as `dut.u_ch0` | `make bench` |
-| mutants, top | 26 of 30 and 14 of 20 | 24 of 30, 17 of 20 (open) | `make bench-newberg_mgi` |
+| mutants, top | 26 of 30 and 14 of 20 | 25 of 30, 17 of 20 (open, commit `47fd14c`) | `make bench-newberg_mgi` |
 | mutants, partition | 26 of 30 and 14 of 20 | passed | `make bench-mgi_channel` |
 | partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 51,679 logic cells | `mgi_channel_synthesis_2` |
 | top cells of its own | at most 48,000 (1.5 times 32,000) | 20,230 logic cells | `newberg_mgi_synthesis_2` |
@@ -55,9 +55,13 @@ partition, a die of 4,458 x 1,765 um).
 
 ## What is open
 
-- The top's mutant score misses its bar by two. The miss stands in
+- The top's mutant score misses its bar by one. The miss stands in
   `signoff/pending`, and the survivors are listed in the bench run's
-  `mutants/mutants.csv`.
+  `mutants/mutants.csv`. Each was traced: the reset values of datapath
+  registers that are overwritten or masked before use, a BIST compare flag
+  that a fault-free SRAM never sets, and a clock gate's test enable. None is
+  visible at the ports in functional mode, and the analysis did not finish
+  its proof within its limit.
 - Clock trees, routing, antennas, fill, GDS, the partition's routed views, IR
   drop, power and DRC/LVS are the next stage of work. No full `signoff run`
   has been made, so `signoff/pending` lists only the mutant miss.
