@@ -115,7 +115,7 @@ A stage reruns when the content of its inputs changes. Outputs go to
 | `tests/cases/` | generated vector cases and the bad inputs of the own checks |
 | `constraints/` | SDC for `func` and `shift` at both levels |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks |
-| `scripts/` | own checks and flow helpers |
+| `scripts/` | own checks and flow scripts |
 | `signoff/` | sign-off configuration, with the specification's limits |
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | specification, interface, design review and integration notes |
