@@ -176,6 +176,11 @@ offset  name            type  reset       fields
   with the first update in the cycle after the write takes effect. Writing 0
   stops it after the update under way. BIST start and the core reset clear
   ``SEQ_RUN``.
+- A refused COMMAND write does nothing at all, so a SWAP in the same word as
+  a refused APPLY is not done either. RESTART without APPLY does nothing.
+- ``STATUS`` bits [15:8] give the step that the current or next update plays.
+  A start or a swap sets them to 0. A swap that is still pending when the
+  sequencer stops takes effect at the stop.
 - ``GAIN_AZ`` and ``GAIN_EL`` are shadow registers like the channel
   parameters. They read back the written value.
 - The BIST fail flags are numbered 3 * channel + {0: delay, 1: fading,
