@@ -2,6 +2,7 @@
 module mgi_cfg_master (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   // sequencer, which owns the bus for a whole update
   input  logic              seq_owner,
@@ -91,16 +92,6 @@ module mgi_cfg_master (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int ch = 0; ch < 4; ch++) begin
-      if (start_access && next_channel == 2'(ch)) begin
-        cfg_write[ch] <= next_write;
-        cfg_addr[ch] <= next_address;
-        cfg_wdata[ch] <= next_wdata;
-      end
-    end
-  end
-
   // ACKNOWLEDGE STAGE
   logic [3:0]       ack_q;
   logic [3:0][31:0] rdata_q;
@@ -112,8 +103,48 @@ module mgi_cfg_master (
       ack_q <= cfg_ack;
   end
 
-  always_ff @(posedge clk) begin
-    for (int ch = 0; ch < 4; ch++)
+  // REQUEST
+  // One request register serves all four channels, since a channel samples the
+  // request only in the cycle of its select. This keeps three 45-bit copies off
+  // the top's strip, which is short of east-west tracks.
+  logic        request_clk;
+  logic        request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_wdata;
+
+  mgi_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (start_access || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (start_access) begin
+      request_write <= next_write;
+      request_address <= next_address;
+      request_wdata <= next_wdata;
+    end
+  end
+
+  assign cfg_write = {4{request_write}};
+  assign cfg_addr = {4{request_address}};
+  assign cfg_wdata = {4{request_wdata}};
+
+  // READ DATA
+  // The read data of a channel clocks in an acknowledge and while it still holds
+  // data, so that it returns to zero.
+  for (genvar ch = 0; ch < 4; ch++) begin : g_channel
+    logic rdata_clk;
+
+    mgi_clock_gate u_rdata_gate (
+      .clk         (clk),
+      .enable      (cfg_ack[ch] || rdata_q[ch] != 32'd0 || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk)
       rdata_q[ch] <= cfg_ack[ch] ? cfg_rdata[ch] : 32'd0;
   end
 

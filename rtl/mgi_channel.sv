@@ -215,6 +215,7 @@ module mgi_channel #(
   mgi_sram_1p_256x32 u_refl_ram (
     .clk           (clk),
     .rst_n           (reset_n),
+    .test_enable   (test_enable),
     .en            (refl_en),
     .write         (table_write),
     .addr          (table_addr),
@@ -255,6 +256,7 @@ module mgi_channel #(
   mgi_sram_1p_256x32 u_fade_ram (
     .clk           (clk),
     .rst_n           (reset_n),
+    .test_enable   (test_enable),
     .en            (fade_en),
     .write         (fade_write),
     .addr          (fade_addr),
@@ -299,6 +301,7 @@ module mgi_channel #(
   mgi_sram_2p_256x32 u_delay_ram (
     .clk           (clk),
     .rst_n           (reset_n),
+    .test_enable   (test_enable),
     .a_en          (delay_write_en),
     .a_addr        (delay_write_addr),
     .a_wdata       (delay_write_data),

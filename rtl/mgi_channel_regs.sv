@@ -55,6 +55,10 @@ module mgi_channel_regs #(
   logic [31:0]       refl_shadow;
   logic              refl_clk;
   logic              apply_clk;
+  logic              table_clk;
+  logic              table_access;
+  logic              response_clk;
+  logic              response;
 
   logic              refl_wait;
   logic              refl_ready;
@@ -107,31 +111,44 @@ module mgi_channel_regs #(
 
   // TABLE REQUEST
   // Both tables share one request register, since the bus carries one access at a time.
+  assign table_access = refl_table_access | angle_write | fade_table_access;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      refl_en        <= 1'b0;
-      refl_wait      <= 1'b0;
-      refl_ready     <= 1'b0;
-      refl_to_shadow <= 1'b0;
-      fade_pending   <= 1'b0;
-      table_write    <= 1'b0;
-      table_addr     <= '0;
-      table_wdata    <= '0;
+      refl_en      <= 1'b0;
+      refl_wait    <= 1'b0;
+      refl_ready   <= 1'b0;
+      fade_pending <= 1'b0;
     end else begin
       refl_en    <= refl_table_access | angle_write;
       refl_wait  <= refl_en;
       refl_ready <= refl_wait;
-      if (refl_table_access || angle_write || fade_table_access) begin
-        table_write    <= cfg_write & ~angle_write;
-        table_addr     <= angle_write ? cfg_wdata[15:8] : cfg_addr[9:2];
-        table_wdata    <= cfg_wdata;
-        refl_to_shadow <= angle_write;
-      end
       if (fade_table_access) begin
         fade_pending <= 1'b1;
       end else if (fade_done) begin
         fade_pending <= 1'b0;
       end
+    end
+  end
+
+  mgi_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_access | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    if (!rst_n) begin
+      refl_to_shadow <= 1'b0;
+      table_write    <= 1'b0;
+      table_addr     <= '0;
+      table_wdata    <= '0;
+    end else begin
+      table_write    <= cfg_write & ~angle_write;
+      table_addr     <= angle_write ? cfg_wdata[15:8] : cfg_addr[9:2];
+      table_wdata    <= cfg_wdata;
+      refl_to_shadow <= angle_write;
     end
   end
 
@@ -152,12 +169,28 @@ module mgi_channel_regs #(
   end
 
   // ACKNOWLEDGE
+  // The read data clocks in a response cycle and in the next, which clears it.
+  assign response = register_access | refl_ready | fade_done;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_ack   <= 1'b0;
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= response;
+    end
+  end
+
+  mgi_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response | cfg_ack | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
       cfg_rdata <= '0;
     end else begin
-      cfg_ack <= register_access | refl_ready | fade_done;
       if (register_access && !cfg_write) begin
         cfg_rdata <= register_rdata;
       end else if (refl_ready && !table_write && !refl_to_shadow) begin

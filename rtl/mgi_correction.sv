@@ -87,8 +87,17 @@ module mgi_correction (
 
   logic [3:0] apply_count;
   logic       activate;
+  logic       gain_clk;
 
-  always_ff @(posedge clk) begin
+  // The gain copies and the count clock only from an apply until the copy is active.
+  mgi_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (apply || gain_busy || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
     if (!rst_n)
       apply_count <= 4'd0;
     else if (apply)
@@ -170,7 +179,7 @@ module mgi_correction (
     logic [23:0] code_real;
     logic [23:0] code_imaginary;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gain_clk) begin
       if (!rst_n) begin
         pending <= 32'h00004000;
         code_real <= booth_encode(16'h4000);

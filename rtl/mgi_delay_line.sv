@@ -31,6 +31,8 @@ module mgi_delay_line (
   logic [7:0]  written;              // words written in this run, saturating
   logic [7:0]  write_pointer;
   logic        running;
+  logic        run_clk;
+  logic        run_clock_enable;
   logic        fill_ok;
   logic        ok_2;
   logic        ok_3;
@@ -48,7 +50,17 @@ module mgi_delay_line (
   assign running = ~mbist_hold & (valid_1 | (gap < STOPPED));
   assign fill_ok = running & (written >= delay);
 
-  always_ff @(posedge clk) begin
+  // The run registers stop once the line has stopped and the fill counter is clear.
+  assign run_clock_enable = valid_1 | (gap < STOPPED) | (written != 8'd0) | mbist_hold | ~rst_n;
+
+  mgi_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
     if (!rst_n || mbist_hold) begin
       gap     <= STOPPED;
       written <= '0;
@@ -66,7 +78,7 @@ module mgi_delay_line (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
     end else if (running) begin

@@ -128,15 +128,32 @@ module mgi_fading_tap #(
 
   // ENTRY LINES
   // Tags reset to entries 0 to 3 with zero data. Reset leaves the restart armed, and the
-  // armed fetch loads those entries again.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      line_tag  <= {8'd3, 8'd2, 8'd1, 8'd0};
-      line_word <= '0;
-    end else if (line_load) begin
-      line_tag[line_entry[1:0]]  <= line_entry;
-      line_word[line_entry[1:0]] <= line_data;
+  // armed fetch loads those entries again. Each line has its own clock gate, which opens
+  // for a load into it and during reset.
+  for (genvar k = 0; k < 4; k++) begin : g_line
+    logic        line_clk;
+    logic [7:0]  tag;
+    logic [31:0] word;
+
+    mgi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((line_load & (line_entry[1:0] == 2'(k))) | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      if (!rst_n) begin
+        tag  <= 8'(k);
+        word <= '0;
+      end else begin
+        tag  <= line_entry;
+        word <= line_data;
+      end
     end
+
+    assign line_tag[k]  = tag;
+    assign line_word[k] = word;
   end
 
   // INTERPOLATION

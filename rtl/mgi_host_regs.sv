@@ -2,6 +2,7 @@
 module mgi_host_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // request from the AXI slave, held until answered
   input  logic        request,
@@ -152,13 +153,22 @@ module mgi_host_regs (
   assign control_run = request_wdata[0];
   assign swap_request = top_write && offset == REG_COMMAND && !command_refused && request_wdata[2];
 
-  always_ff @(posedge clk) begin
+  logic setting_clk;
+
+  mgi_clock_gate u_setting_gate (
+    .clk         (clk),
+    .enable      (top_write || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       update_period <= 24'h000100;
       seq_length <= 7'd1;
       gain_az <= 32'h00004000;
       gain_el <= 32'h00004000;
-    end else if (top_write) begin
+    end else begin
       if (offset == REG_UPDATE_PERIOD)
         update_period <= request_wdata[23:0];
       if (offset == REG_SEQ_LENGTH)
@@ -268,8 +278,6 @@ module mgi_host_regs (
     if (!rst_n) begin
       state <= IDLE;
       granted <= 1'b0;
-      answer_resp <= OKAY;
-      answer_rdata <= 32'd0;
     end else begin
       if (cfg_grant || scen_grant)
         granted <= 1'b1;
@@ -280,8 +288,6 @@ module mgi_host_regs (
         else
           state <= IDLE;
         granted <= 1'b0;
-        answer_resp <= finish_resp;
-        answer_rdata <= finish_rdata;
       end else if (state == IDLE && request) begin
         if (select_top)
           state <= APPLY;
@@ -292,6 +298,25 @@ module mgi_host_regs (
       end else if (state == ANSWER && !request) begin
         state <= IDLE;
       end
+    end
+  end
+
+  logic answer_clk;
+
+  mgi_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (finish || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (!rst_n) begin
+      answer_resp <= OKAY;
+      answer_rdata <= 32'd0;
+    end else begin
+      answer_resp <= finish_resp;
+      answer_rdata <= finish_rdata;
     end
   end
 

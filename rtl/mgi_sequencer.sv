@@ -2,6 +2,7 @@
 module mgi_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // control from the host registers
   input  logic [23:0] update_period,
@@ -105,7 +106,17 @@ module mgi_sequencer (
       seq_run <= control_run;
   end
 
-  always_ff @(posedge clk) begin
+  // The timer clocks while the sequencer runs and once more to clear a pending update.
+  logic timer_clk;
+
+  mgi_clock_gate u_timer_gate (
+    .clk         (clk),
+    .enable      (start || seq_run || due || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk) begin
     if (!rst_n) begin
       timer <= 24'd0;
       due <= 1'b0;
@@ -210,7 +221,16 @@ module mgi_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic word_clk;
+
+  mgi_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_return || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (read_return)
       word <= read_data;
   end
@@ -246,13 +266,25 @@ module mgi_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic request_clk;
+
+  mgi_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (read_grant || host_start || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (read_grant || host_start) begin
       ram_write <= host_start && host_write;
       ram_addr <= read_grant ? {step, channel} : host_word;
       ram_wdata <= {host_wdata, host_wdata};
       ram_wmask <= host_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
     end
+  end
+
+  always_ff @(posedge clk) begin
     read_host_pipe <= {read_host_pipe[1:0], host_start};
     read_bank_pipe <= {read_bank_pipe[1:0], read_grant ? active_bank : host_bank};
   end

@@ -2,6 +2,7 @@
 module mgi_sram_1p_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        en,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -65,7 +66,23 @@ module mgi_sram_1p_256x32 (
 
   // READ CAPTURE
   // Nothing sits between the macro output and this register, because the read data arrives late.
+  // The macro output moves only at an access, functional or BIST, so the register is clocked
+  // only in the cycle after one.
+  logic macro_access;             // access in the last cycle
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    macro_access <= macro_men | mbist_men;
+  end
+
+  mgi_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (macro_access | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     rdata <= macro_dout;
   end
 

@@ -2,6 +2,7 @@
 module mgi_sram_2p_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        a_en,
   input  logic [7:0]  a_addr,
   input  logic [31:0] a_wdata,
@@ -91,7 +92,23 @@ module mgi_sram_2p_256x32 (
 
   // READ CAPTURE
   // Nothing sits between the macro output and this register, because the read data arrives late.
+  // The macro output moves only at an access, functional or BIST, so the register is clocked
+  // only in the cycle after one.
+  logic macro_access;             // access in the last cycle
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    macro_access <= b_men | mbist_men;
+  end
+
+  mgi_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (macro_access | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     b_rdata <= b_dout;
   end
 

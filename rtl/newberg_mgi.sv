@@ -174,6 +174,7 @@ module newberg_mgi (
   mgi_host_regs u_regs (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .test_enable         (test_enable),
     .request             (request),
     .request_write       (request_write),
     .request_address     (request_address),
@@ -240,6 +241,7 @@ module newberg_mgi (
   mgi_sequencer u_seq (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (test_enable),
     .update_period   (update_period),
     .seq_length      (seq_length),
     .control_write   (control_write),
@@ -292,6 +294,7 @@ module newberg_mgi (
   mgi_cfg_master u_cfg (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_enable  (test_enable),
     .seq_owner    (seq_bus_owner),
     .seq_request  (seq_bus_request),
     .seq_apply    (seq_bus_apply),
@@ -399,6 +402,7 @@ module newberg_mgi (
   mgi_sram_1p_256x64 u_scen_ram0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (test_enable),
     .en            (ram_en[0]),
     .write         (ram_write),
     .addr          (ram_addr),
@@ -420,6 +424,7 @@ module newberg_mgi (
   mgi_sram_1p_256x64 u_scen_ram1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (test_enable),
     .en            (ram_en[1]),
     .write         (ram_write),
     .addr          (ram_addr),
