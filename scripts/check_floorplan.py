@@ -113,7 +113,7 @@ if LEVEL == "mgi_channel":
     refl = one("RM_IHPSG13_1P_256x32_c2_bm_bist", "u_refl_ram")
     fade = one("RM_IHPSG13_1P_256x32_c2_bm_bist", "u_fade_ram")
     orient(delay, "MX", "its pins must face north into the image band")
-    orient(refl, "R0", "its pins must face south into the image band")
+    orient(refl, "MX", "its pins must face north towards the configuration pins")
     orient(fade, "R0", "its pins must face south into the image band")
     if None not in (delay, refl, fade):
         if delay.getBBox().yMin() <= core.yMin():
@@ -123,8 +123,11 @@ if LEVEL == "mgi_channel":
                 fail(f"{table.getName()} is not north of the delay SRAM")
             if table.getBBox().yMax() >= core.yMax():
                 fail(f"no monopulse band above {table.getName()}")
-        if not refl.getBBox().xMax() < fade.getBBox().xMin():
-            fail("the reflection SRAM is not west of the fading SRAM")
+        if not fade.getBBox().yMax() < refl.getBBox().yMin():
+            fail("the reflection SRAM is not stacked above the fading SRAM")
+        for table in (refl, fade):
+            if table.getBBox().xMin() - core.xMin() > 4 * dbu:
+                fail(f"{table.getName()} is not at the west edge")
 else:
     partitions = sorted(by_master.get("mgi_channel", []), key=lambda inst: inst.getName())
     if len(partitions) != 4:

@@ -3,10 +3,6 @@ load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # GLOBAL ROUTE
-# The flow's own stage reroutes incrementally after its repairs, and an
-# incremental reroute cannot be told to accept overflow, so it stopped on the
-# overflow that this route leaves to detailed routing. This stage routes once,
-# repairs antennas and writes what detailed routing reads.
 # The tree's nets carry a double-spacing rule. Under overflow the router drops
 # such a rule from one net at a time and starts its iterations again, which
 # at the top ran ten rounds without an end, so the rules are taken off first.
@@ -22,16 +18,38 @@ puts "Took the non-default rule off $ruled clock nets"
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# ANTENNAS
-# Diodes inserted here are rerouted incrementally, and under overflow that
-# reroute iterated for over ten minutes at both levels. Antennas are repaired
-# after detailed routing instead, so here they are only counted.
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# REPAIR
+# Slew, capacitance and timing are repaired on the routed estimate, and every
+# moved or new cell is rerouted incrementally.
+if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# ANTENNAS
+if {$::env(GRT_ANTENNA_ITERATIONS) > 0} {
+  repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+  check_placement -verbose
+}
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

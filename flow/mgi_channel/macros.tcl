@@ -25,11 +25,14 @@ set delay_x [expr {($core_x1 + $core_x2 - $delay_width) / 2.0}]
 place_fixed $delay_ram $delay_x [expr {$core_y1 + $input_band}] MX
 
 # REFLECTION AND FADING TABLES
-# Upright, pins facing south into the image band, at the west and east edges.
-# Side by side they left only a 217 um gap for every wire between the image and
-# monopulse bands, and global routing overflowed there on Metal2 and Metal4.
-# Staggered by one table height, each leaves 650 um free at its own height.
+# Side by side they left a 217 um gap for every wire between the image and
+# monopulse bands. Staggered west and east, 20 um apart in height, they still
+# left a 220 um throat where the two passages overlap, and global routing
+# overflowed there by 1,394 gcell edges. Stacked at the west edge they leave
+# the whole east side, 650 um, as one passage. The fading table faces south into
+# the image band, where its taps are. The reflection table is mirrored to face
+# north, towards the configuration pins, which are its only other client.
 set table_y [expr {$core_y2 - $monopulse_band - $single_height}]
 set halo [lindex $::env(MACRO_PLACE_HALO) 1]
-place_fixed $fade_ram [expr {$core_x2 - [ord::dbu_to_microns [[$fade_ram getMaster] getWidth]]}] $table_y R0
-place_fixed $refl_ram $core_x1 [expr {$table_y - $single_height - $halo}] R0
+place_fixed $refl_ram $core_x1 $table_y MX
+place_fixed $fade_ram $core_x1 [expr {$table_y - $single_height - $halo}] R0

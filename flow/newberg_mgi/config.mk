@@ -43,6 +43,13 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/cts_balance.tcl
 # left to resolve, so the flow goes on with it.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# An incremental reroute cannot accept overflow, so while the strip overflows
+# the top is repaired after the tree only. Its antennas are counted, and
+# detailed routing stops after four passes.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_ANTENNA_ITERATIONS = 0
+export DETAILED_ROUTE_END_ITERATION = 4
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 include $(PROJECT_ROOT)/flow/common/outline.mk
 include $(PROJECT_ROOT)/flow/common/ihp.mk
