@@ -242,17 +242,22 @@ review, and are kept here with the same columns.
      - Side by side, the reflection and fading tables left a 217 um gap for
        every wire between the image and monopulse bands, and the partition's
        global routing overflowed there.
-     - The tables are staggered by one table height.
-     - run ``mgi_channel_route_1``
-     - fixed; the rest of the overflow is left to detailed routing
+     - Staggered by one table height, the tables still left a 220 um
+       throat (1,394 gcell edges of overflow). They now stand one above the
+       other at the west edge, the reflection table mirrored to face the
+       configuration pins, and the east side is one 650 um passage.
+     - runs ``mgi_channel_route_1`` and ``mgi_channel_route_3``
+     - fixed; no global overflow and no detailed routing marker
    * - L4
      - high
      - The outline's strip (219 um at 54%) is short of horizontal tracks:
        610 to 772 nets cross every cut between x = 1,500 and 3,000 um, and
        global routing of the top ends with overflow.
-     - Open. Candidates are fences that keep the correction and combiner
-       under the output pins, and registers for the configuration buses
-       beside each partition.
+     - Open. The four channels now share one configuration request
+       register, which takes three 45-bit copies off the strip. A band of
+       Metal5 left free over the partitions was tried and dropped, because
+       the top's global router does not route over a hardened block. A
+       fence for the correction unit is being judged.
      - run ``newberg_mgi_route_1``
      - open
    * - L5
@@ -261,10 +266,13 @@ review, and are kept here with the same columns.
        clock-tree netlists, against 15%. Clock buffers take 28.1 of the
        48.7 mW, and 506 registers a channel and about 1,160 at the top have
        no clock gate.
-     - Open. Gate the tap, SRAM capture, correction and sequencer register
-       groups, and build the leaves of the trees from smaller buffers.
+     - 26 more register groups are gated (tap entry lines, delay-line run
+       registers, table request and read data, SRAM read capture, gain
+       copies, configuration master, sequencer, host settings). Registers
+       clocked without a gate fell from 506 to 154 a channel and from 1,102
+       to 149 at the top (commit aedb699).
      - ``make check-power``
-     - open
+     - RTL changed; to be measured on the rebuilt netlists
    * - L6
      - medium
      - Gate-level runs from random starts failed: the SRAM wrappers' BIST_EN

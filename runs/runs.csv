@@ -25,3 +25,4 @@ mgi_channel_route_2,4c4d684,mgi_channel,route,-5.925,-232.183,-0.230,1394,1144,9
 newberg_mgi_route_2,4c4d684,newberg_mgi,route,-2.883,-217.386,-0.047,5751,2678,,29450,on the partition's tree views; GRT estimate -3.41 ns; detailed routing stopped after four passes; flow RCX
 signoff_mgi_channel_1,9275445,mgi_channel,signoff,-7.029,,-0.195,1394,123,753972,60022,SIGNOFF FAIL: gatesim routing antenna drc lvs slack clocks electrical; IR 0.09%; power 86.2 mW
 signoff_newberg_mgi_1,9275445,newberg_mgi,signoff,-3.246,,-0.083,5751,,,29450,DRC still running at this record; failed so far: gatesim routing antenna lvs slack clocks electrical; IR 0.21%
+mgi_channel_route_3,bcde489,mgi_channel,route,-0.03,-0.03,,0,0,,,tables stacked at the west edge; repair and antenna diodes after global routing; full detailed routing; RTL before aedb699; flow RCX
