@@ -155,7 +155,7 @@ else:
         if core.yMax() - box.yMax() > 4 * dbu:
             fail(f"{bank.getName()} is not along the north edge")
         gap = box.xMin() - core.xMin() if edge == "west" else core.xMax() - box.xMax()
-        if gap > 4 * dbu:
+        if gap > 50 * dbu:
             fail(f"{bank.getName()} is not at the {edge} end")
     ratio = (die.xMax() - die.xMin()) / (die.yMax() - die.yMin())
     if not 2.3 <= ratio <= 2.7:

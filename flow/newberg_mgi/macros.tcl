@@ -31,7 +31,10 @@ set bank1 [macro_in RM_IHPSG13_1P_256x64_c2_bm_bist u_scen_ram1]
 set bank_width [ord::dbu_to_microns [[$bank0 getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[$bank0 getMaster] getHeight]]
 place_fixed $bank0 $core_x1 [expr {$core_y2 - $bank_height}] R0
-place_fixed $bank1 [expr {$core_x2 - $bank_width}] [expr {$core_y2 - $bank_height}] R0
+# Bank 1 keeps 40 um from the east edge. Flush with it, the AXI pins beside
+# the bank could leave only along its Metal5 straps, and detailed routing left
+# 590 shorts there.
+place_fixed $bank1 [expr {$core_x2 - $bank_width - 40.0}] [expr {$core_y2 - $bank_height}] R0
 
 # CHANNELS AND BAND
 # The top's own logic belongs in the strip. Hard placement blockages cover the
