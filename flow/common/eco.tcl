@@ -1,0 +1,221 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# LOAD
+# The finished level comes from the base variant, and every output goes to
+# this variant's results.
+set source_dir $::env(ECO_SOURCE)
+foreach name {6_final.odb 6_final.spef} {
+  if {![file exists $source_dir/$name]} {
+    error "ECO input $source_dir/$name is missing"
+  }
+}
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source_dir/6_final.odb
+
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The SPEF holds one extraction, which every corner reads.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+
+proc report_slack {when} {
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO %s %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $when $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  puts [format "ECO %s: %d setup and %d hold violators, %d slew and %d capacitance violations" $when \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+report_slack before
+report_tns -digits 3
+
+# CELLS AND NETS BEFORE
+set block [ord::get_db_block]
+remove_fillers
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# REPAIR
+# Nets that the repair leaves alone keep their extracted parasitics. Slew and
+# capacitance are repaired on placement estimates of the changed nets, because
+# with routed parasitics repair_design builds its trees from the stored guides,
+# and those stopped short of a pin (RSZ-0074). repair_timing switches to the
+# routed source by itself.
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+global_route -start_incremental -allow_congestion
+
+# SLEW AT THE SRAMS
+# repair_design judges the nets into the SRAMs' pins on its placement estimate,
+# where they look clean, while the extracted wires give up to 0.72 ns against
+# the pins' 0.60. The driver of each slew violator is therefore sized up by one
+# drive strength first, on the extracted parasitics.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {^(sg13g2_\w+_)([0-9]+)$} [get_property $cell ref_name] -> stem drive]} {
+    continue
+  }
+  set stronger $stem[expr {$drive * 2}]
+  if {[llength [get_lib_cells -quiet */$stronger]] > 0 && [replace_cell [get_full_name $cell] $stronger]} {
+    puts "ECO sized [get_full_name $cell] up to $stronger for the slew at $pin_name"
+  }
+}
+
+est::set_parasitics_src placement
+repair_design_helper
+
+repair_timing_helper
+
+# Only new, resized or moved cells may move in legalization, so that the
+# routing of their neighbours stands.
+set placed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+# Every net on a changed cell, and every net whose pins changed, loses its
+# wire, so that detailed routing connects it again from the new guides.
+set touched [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+
+set unwired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "ECO changed $changed_cells cells and removed the wires of $unwired of [dict size $touched] touched nets"
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTE
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rule again (three did here), and
+# only a few nets are new, so antennas are repaired whatever the main route
+# was told.
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+
+set violations [drt::detailed_route_num_drvs]
+puts "ECO detailed routing left $violations violations and $antenna_violations antenna violations"
+if {$violations > 0} {
+  error "Detailed routing of the ECO left $violations violations, see $::env(REPORTS_DIR)/6_eco_drc.rpt"
+}
+if {$antenna_violations > 0} {
+  error "The ECO left $antenna_violations antenna violations, see $::env(REPORTS_DIR)/6_eco_antennas.log"
+}
+if {![design_is_routed]} {
+  error "The ECO left unrouted nets"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The final report of this variant starts from these. They are written ahead
+# of extraction, which drops the routing's patches.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# SLACK AFTER
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/6_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco.spef
+}
+report_slack after
+report_tns -digits 3
