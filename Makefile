@@ -19,7 +19,7 @@ rtl_files = $(shell python3 scripts/design_files.py $(DESIGNS)/$(1).json 2>/dev/
 config_files = flow/$(1)/config.mk flow/common/ihp.mk flow/common/outline.mk constraints/$(1)_func.sdc \
   constraints/$(1)_flow.sdc
 floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl %/cts_balance.tcl %/global_route.tcl %/timing_view.tcl,$(wildcard flow/$(1)/*.tcl)) \
-  $(filter-out %/cts_repair.tcl %/global_route.tcl %/global_route_stage.tcl,$(wildcard flow/common/*.tcl))
+  $(filter-out %/cts_repair.tcl %/global_route.tcl %/global_route_stage.tcl %/eco.tcl,$(wildcard flow/common/*.tcl))
 
 # Views of the placed partition that the top reads until the partition is routed
 ABSTRACT = $(call results,mgi_channel)
