@@ -7,3 +7,9 @@ export TOP_ASPECT_RATIO = 2.5
 export CHANNEL_WIDTH = 30
 export BAND_HEIGHT = 25
 export PLANNED_STRIP_HEIGHT = 240
+
+# FROZEN OUTLINE
+# Fixed at RTL freeze. Later RTL changes move the synthesized areas a little,
+# and the outline must not follow them.
+export PARTITION_CORE = 1087.20 1508.22
+export STRIP_HEIGHT = 219.24

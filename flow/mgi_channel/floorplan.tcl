@@ -40,6 +40,8 @@ set narrowest [expr {2 * [ord::dbu_to_microns [$single getWidth]] + 2 * $halo_x 
 set core_width [expr {max($narrowest, $core_area / $core_height)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+puts [format "Derived core %.2f x %.2f um" $core_width $core_height]
+lassign $::env(PARTITION_CORE) core_width core_height
 
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -34,6 +34,8 @@ set core_width [expr {4 * $partition_width + 3 * $channel}]
 set utilization [expr {$::env(UTILIZATION_TARGET) / 100.0}]
 set strip [expr {($cell_area + $macro_area) / $utilization / $core_width}]
 set strip [expr {ceil($strip / $row_height) * $row_height}]
+puts [format "Derived strip %.2f um" $strip]
+set strip $::env(STRIP_HEIGHT)
 set core_height [expr {$band + $partition_height + $strip}]
 
 set margin_x [expr {5 * $site_width}]
