@@ -416,7 +416,8 @@ The outline is derived from the synthesized areas at RTL freeze and is
 locked from then on as a goal on die area. The plan's figures (a partition
 of about 370,000 um2 of cells, a die of about 3,700 x 1,480 um) were too
 small, because the partition's 19 multipliers are built without a
-full-adder cell.
+full-adder cell. The flow holds the partition's core and the strip height at
+the figures below, so that later RTL changes do not move the outline.
 
 - A partition synthesizes to 655,500 um2 of cells with scan flops, plus
   195,200 um2 of SRAM. At 52% utilization its core needs 1.64 mm2. Its shape
@@ -434,13 +435,17 @@ full-adder cell.
 - In the strip, the adder trees, the correction and the output registers sit
   at the centre under the output pins. AXI, registers, sequencer, BIST
   controller and TAP sit at the east end next to their pins. Scenario bank 0
-  lies at the west end and bank 1 at the east end of the north edge.
+  lies at the west end and bank 1 at the east end of the north edge, 40 um
+  from the east edge so that the AXI pins beside it can reach the strip.
 - In a partition, from south to north: the input band (input registers under
   the target pins, direct path, delay-line write), the delay SRAM (mirrored so
-  that its pins face north), the image multiplier band, the reflection and
-  fading SRAMs staggered west and east with their pins facing the image band,
-  and the monopulse band with the output registers under the north pins. The
-  96-bit output bus never crosses a multiplier band.
+  that its pins face north), the image multiplier band, the fading and
+  reflection SRAMs stacked at the west edge, and the monopulse band with the
+  output registers under the north pins. The fading SRAM faces south into the
+  image band. The reflection SRAM is mirrored to face north, towards the
+  configuration pins. The east side beside the two tables is left as one
+  650 um passage between the bands (design review L3). The 96-bit output bus
+  never crosses a multiplier band.
 - SRAM halos start at 20 um. Macros are not rotated, because their supply
   pins run north-south on Metal4 and must be crossed by Metal5.
 
