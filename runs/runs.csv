@@ -26,3 +26,6 @@ newberg_mgi_route_2,4c4d684,newberg_mgi,route,-2.883,-217.386,-0.047,5751,2678,,
 signoff_mgi_channel_1,9275445,mgi_channel,signoff,-7.029,,-0.195,1394,123,753972,60022,SIGNOFF FAIL: gatesim routing antenna drc lvs slack clocks electrical; IR 0.09%; power 86.2 mW
 signoff_newberg_mgi_1,9275445,newberg_mgi,signoff,-3.246,,-0.083,5751,,,29450,DRC still running at this record; failed so far: gatesim routing antenna lvs slack clocks electrical; IR 0.21%
 mgi_channel_route_3,bcde489,mgi_channel,route,-0.03,-0.03,,0,0,,,tables stacked at the west edge; repair and antenna diodes after global routing; full detailed routing; RTL before aedb699; flow RCX
+mgi_channel_route_4,bcde489,mgi_channel,route,-0.42,-1.49,,0,0,,,gated RTL of aedb699; outline derived from its areas (1090.08 x 1512.00 um); flow RCX; 1 hold violator
+newberg_mgi_route_3,e1bd217,newberg_mgi,route,-2.12,-119.19,,3224,926,,,gated RTL and shared configuration request; bank 1 40 um from the east edge; full-outline partition abstract; detailed routing stopped after four passes; flow RCX
+mgi_channel_eco_1,13df333,mgi_channel,eco,-0.333,,0.058,,0,,,make eco-mgi_channel on mgi_channel_route_4: 54 cells changed; slew and capacitance cleared; flow RCX; not signed off
