@@ -257,7 +257,11 @@ review, and are kept here with the same columns.
        register, which takes three 45-bit copies off the strip. A band of
        Metal5 left free over the partitions was tried and dropped, because
        the top's global router does not route over a hardened block. A
-       fence for the correction unit is being judged.
+       fence for the correction unit made global placement diverge. With
+       the shared register and bank 1 kept 40 um from the east edge, the
+       overflow fell to 3,224 gcell edges (run ``newberg_mgi_route_3``),
+       nearly all of it between x = 3,250 and 4,000 um, where partition 3's
+       pins and the east-end units meet under bank 1.
      - run ``newberg_mgi_route_1``
      - open
    * - L5
@@ -272,7 +276,8 @@ review, and are kept here with the same columns.
        clocked without a gate fell from 506 to 154 a channel and from 1,102
        to 149 at the top (commit aedb699).
      - ``make check-power``
-     - RTL changed; to be measured on the rebuilt netlists
+     - fixed; idle is 11.5% of the sustained workload on the final
+       netlists of commit e1bd217 (``make check-power``)
    * - L6
      - medium
      - Gate-level runs from random starts failed: the SRAM wrappers' BIST_EN
@@ -283,4 +288,16 @@ review, and are kept here with the same columns.
        ``REFL`` only when the entry behind it was written. Neither change
        reaches a cell.
      - sign-off ``gatesim`` at both levels
-     - fixed; ``gatesim`` not run again
+     - fixed; ``gatesim`` passes at both levels (runs of commit e1bd217)
+   * - L7
+     - high
+     - The top's tree clocks the partition pins at 0.94 to 1.30 ns and its
+       own registers at 3.26 to 3.99 ns, so the partitions' registers run
+       about 0.9 ns ahead of the top's and the flat skew is 1.759 ns. The
+       partition views give an insertion of about 1.5 ns, which the tree
+       builder does not add ahead of the pins.
+     - Open. Delay cells ahead of each partition's clock pin, as for
+       ``axi_clk``, until the partitions' mean register arrival meets the
+       top's; the four pins then also need to come within 0.1 ns.
+     - ``make check-clock-arrival``
+     - open
