@@ -29,3 +29,5 @@ mgi_channel_route_3,bcde489,mgi_channel,route,-0.03,-0.03,,0,0,,,tables stacked 
 mgi_channel_route_4,bcde489,mgi_channel,route,-0.42,-1.49,,0,0,,,gated RTL of aedb699; outline derived from its areas (1090.08 x 1512.00 um); flow RCX; 1 hold violator
 newberg_mgi_route_3,e1bd217,newberg_mgi,route,-2.12,-119.19,,3224,926,,,gated RTL and shared configuration request; bank 1 40 um from the east edge; full-outline partition abstract; detailed routing stopped after four passes; flow RCX
 mgi_channel_eco_1,13df333,mgi_channel,eco,-0.333,,0.058,,0,,,make eco-mgi_channel on mgi_channel_route_4: 54 cells changed; slew and capacitance cleared; flow RCX; not signed off
+signoff_mgi_channel_2,e1bd217,mgi_channel,signoff,-1.020,,0.011,0,0,758890,53618,SIGNOFF FAIL: open slack clocks electrical; routing antenna drc lvs gatesim clean (failed only on stale pending rows); record updated; IR 0.10%; power 83.0 mW
+signoff_newberg_mgi_2,e1bd217,newberg_mgi,signoff,-2.573,,-0.252,3224,,434210,21383,SIGNOFF FAIL: gatesim clean; ir (VSS tap off the derived outline) and record (no row yet); open routing antenna drc (deck killed for memory) lvs slack clocks electrical levels; VDD IR 1.04%; power 377.7 mW

@@ -18,50 +18,54 @@ edge, the scenario SRAMs (red) at both ends of the north strip and the top's
 own logic (blue) between them. The picture is drawn by
 `scripts/layout_picture.py` (`make picture`); `doc/images` also holds the
 partition, with its delay line in the south and its reflection and fading
-tables staggered above it.
+tables stacked at the west edge above it.
 
-The design is **not signed off**. Both levels have been taken through clock
-tree, routing and GDS once. A whole `signoff run` of the partition ended in
-SIGNOFF FAIL; the top's run had finished every check but DRC, which was
-still running, when this revision was written (`runs/signoff_1.rst`). The
-layouts are not clean: global routing leaves overflow beside the partition's
-SRAMs and in the top's strip, detailed routing was stopped after four passes,
-and timing is missed at both levels. The RTL is frozen (see the
-specification's section RTL freeze), with the outline derived from the
-synthesized areas.
+The design is **not signed off**. Both levels have been routed to GDS twice,
+and each has had two whole `signoff run`s (`runs/signoff_1.rst`,
+`runs/signoff_2.rst`). The partition now routes without overflow, and its
+routing, antennas, DRC, LVS and gate-level runs pass; it still misses setup,
+slews and clock-pin slews. The top's strip still overflows at its east end,
+and its routing, DRC, LVS, antennas, timing and clocks fail. The RTL is
+frozen (see the specification's section RTL freeze); one change after the
+freeze gated the idle register groups, with its reason in the design review
+(L5).
 
 ## Targets and results
 
-Figures are from commit `9275445` and the runs named in `runs/runs.csv`
-unless stated. Timing is at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV
-and 0.21 ns of setup uncertainty.
+Figures are from the layouts of commit `e1bd217` (runs
+`mgi_channel_route_4` and `newberg_mgi_route_3`, sign-off runs
+`signoff_mgi_channel_2` and `signoff_newberg_mgi_2` in `runs/runs.csv`)
+unless stated. Those layouts were made before commit `a230c7b`, which holds
+the outline at its frozen figures, so their outline is the one derived from
+the gated RTL (partition 1,090.08 x 1,512.00 um, die 4,454.40 x 1,761.48
+um). Timing is at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV and
+0.21 ns of setup uncertainty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | one sample per cycle on every stream | 100% (`bench_throughput_pct`) | `signoff` bench |
 | latency beyond the image delay | at most 24 cycles, equal in all channels | 20 cycles (`bench_latency_cycles`) | `signoff` bench |
-| bench on the RTL | every run passes, at both levels | 11 of 11 at the top and as `dut.u_ch0` to `u_ch3` | `signoff` bench |
-| coverage | 90% of lines and branches | top 99.56% and 99.17%, partition 100% and 100% | `signoff` coverage |
-| mutants | 26 of 30 and 14 of 20 | top 27 of 30, partition 28 of 30; both pass | `signoff` mutants |
-| bench on the netlists | every run from random starts | failed at both levels (bench model, wrapper assertion); fixed, not run again | `signoff` gatesim |
+| bench on the RTL | every run passes, at both levels | 16 of 16 at the top, 14 of 14 as `dut.u_ch0` to `u_ch3` | `signoff` bench |
+| coverage | 90% of lines and branches | top 99.57% and 99.18%, partition 100% and 100% | `signoff` coverage |
+| mutants | 26 of 30 and 14 of 20 | both levels pass | `signoff` mutants |
+| bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
-| setup and hold, every mode, slow and fast | met | partition setup -7.03 ns, hold -0.19 ns; top setup -3.25 ns, hold -0.08 ns | `signoff` slack |
-| flat timing over both levels | met | func: setup -5.925 ns slow, hold -0.236 ns fast; shift: setup met, hold -0.236 ns fast | `make check-flat-timing` |
-| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.069 ns and 1.101 ns (slow) | `make check-clock-arrival` |
-| partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | 1.37 to 2.19 ns, skew 0.83 ns | `make check-clock-arrival-partition` |
-| static IR drop at the virus power | 0.5% partition, 1.1% top | 0.09% (1.10 mV) in the partition, 0.21% (2.57 mV) at the top, at 86.2 mW of partition power; 0.38% added at 1.25 times | `signoff` ir |
-| idle power | at most 15% of full load | 17.5% (57.3 of 327.8 mW, typical corner, final netlists with SPEF) | `make check-power` |
-| virus power | at least the sustained workload's | 108.2% (354.7 mW) | `make check-power` |
-| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes, 2,560 writes and reads at each SRAM | `make check-netlist-bist` |
-| scan shift through every chain | every chain | partition final netlist: 4 chains of 825 and 826 pass; top: placed netlists only (3,923 to 3,928 and 92), not yet on the final netlists | `make check-scan-LEVEL` |
-| routing, antennas | clean | partition 1,144 markers, 178 antenna nets; top 2,678 markers, 316 antenna nets | `signoff` routing, antenna |
-| DRC and LVS | clean | partition: 123 DRC markers, 9 LVS shorts; top: 25 LVS shorts and 925 wires at the partitions' edges, DRC still running when these results were written | `signoff` drc, lvs |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation in 71 wide lines | `make check-topmetal2` |
-| utilization of own area | 52% partition, 54% top at the start | start 53.5% and 55.8%; final 57.9% and 64.4% with SRAMs | `make check-utilization` |
-| partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 51,679 logic cells | `signoff` size |
-| top cells of its own | at most 48,000 (1.5 times 32,000) | 20,230 logic cells | `signoff` size |
+| setup and hold, every mode, slow and fast | met | partition setup -1.02 ns (16 endpoints), hold met; top setup -2.57 ns (281 endpoints), hold -0.25 ns | `signoff` slack |
+| flat timing over both levels | met | func: setup -2.121 ns slow, hold -0.436 ns slow and -0.137 ns fast; shift: setup met, hold as func; 128 top nets without parasitics | `make check-flat-timing` |
+| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.994 ns and 1.759 ns (slow) | `make check-clock-arrival` |
+| partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.51 to 1.57 ns, skew 0.57 ns | `make check-clock-arrival` |
+| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.10% (1.20 mV); top: see `runs/signoff_2.rst` | `signoff` ir |
+| idle power | at most 15% of full load | 11.5% (34.7 of 302.3 mW, typical corner, final netlists with SPEF) | `make check-power` |
+| virus power | at least the sustained workload's | 109.4% (330.7 mW) | `make check-power` |
+| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) | `make check-netlist-bist` |
+| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827; top 4 chains of 3,894 and 3,898 and one of 92; all pass | `make check-scan-LEVEL` |
+| routing, antennas | clean | partition clean; top 926 router markers after four passes, 206 shorts, 393 antenna nets | `signoff` routing, antenna |
+| DRC and LVS | clean | partition clean; top: see `runs/signoff_2.rst` | `signoff` drc, lvs |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation | `make check-topmetal2` |
+| utilization of own area | 52% partition, 54% top at the start | passes at both levels | `make check-utilization` |
+| partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,618 | `signoff` size |
 
-`DIFFUSE_TAPS` is 1. At one tap the partition synthesizes to about 51,700
+`DIFFUSE_TAPS` is 1. At one tap the partition synthesizes to about 52,000
 logic cells, and two taps add about 10,500 more, so one tap is the value
 nearest the planned 18,000. The partition is nearly three times the
 requirements' estimate, because its 19 multipliers are built without a
@@ -69,31 +73,29 @@ full-adder cell.
 
 ## What is open
 
-Every miss of the sign-off runs stands in `signoff/pending` with its figure,
-and `runs/first_routed_pass.rst` gives the causes. In short:
+Every miss of the sign-off runs stands in `signoff/pending` with its figure.
+In short:
 
-- Routing is not clean at either level. The partition's global routing
-  overflows in the rows beside its reflection and fading tables, and the
-  top's strip is short of horizontal tracks (design review L3 and L4).
-  Detailed routing was stopped after four passes, antennas were counted but
-  not repaired, and no repair ran after global routing, so timing, slews and
-  clock slews are missed on nets that detour round the congestion.
-- The AXI and JTAG pins on the top's east edge enter beside scenario bank 1,
-  which stands at the die's east edge, and their wires run into its Metal5
-  straps. The top was also routed with the partition's clock-tree abstract,
-  whose blockage leaves 2.4 um at each side, which LVS reports as wires at
-  the partitions' edges.
-- The clock trees miss the plan's arrival targets: 0.83 ns of skew inside a
-  partition, top registers 0.62 ns apart, 1.101 ns flat against 0.7 ns.
-- Idle standard-cell power was 18.3% of full load on the clock-tree
-  netlists (design review L5). On the final netlists it is 17.5%.
-- Gate-level runs failed on a bench model and an assertion; both are fixed
-  and the runs were not repeated.
-- The top's scan shift through every chain ran on the placed netlists
-  (3,923 to 3,928 flops a chain, and 92) but not yet on the final netlists.
-- The outline (a strip of 219.24 um at 54%) is the one that the
-  specification derives; whether the strip can be routed at that height is
-  open (L4).
+- The top's strip still overflows by 3,224 gcell edges, nearly all between
+  x = 3,250 and 4,000 um, where partition 3's pins and the east-end units
+  meet under scenario bank 1 (design review L4). Repair after global routing
+  is skipped at the top while it overflows, and its detailed routing stops
+  after four passes, so routing, antennas, DRC, LVS, slews and timing fail
+  there.
+- The clock trees miss the plan: the top's tree clocks the partition pins
+  about 0.9 ns too early (flat skew 1.759 ns, L7), the partitions keep
+  0.57 ns of skew inside, and root buffers of the axi_clk and capture trees
+  drive 16 sinks against 8.
+- The partition misses setup by 1.02 ns on its synchronous reset fan-out
+  and keeps some slew and load misses at SRAM pins. `make eco-LEVEL`
+  repairs a routed level as a scripted stage (run `mgi_channel_eco_1`), but
+  it reads the flow's single extraction and is not yet part of the chain
+  that `make signoff` runs.
+- The layouts above were made with the derived outline; the flow now holds
+  the frozen one, and the partition has been rebuilt with it only in part
+  (see `runs/signoff_2.rst`).
+- `make signoff` from a clean checkout was run once, on commit `f69883b`;
+  see `runs/signoff_2.rst` for how far it went.
 
 ## Using the repository
 
@@ -117,6 +119,7 @@ the bad cases on which the own checks must fail.
 | target | does |
 |---|---|
 | `make synth-LEVEL` ... `make final-LEVEL` | the flow of `mgi_channel` or `newberg_mgi` by stage: synth, floorplan, gpl, place, cts, route, final (GDS) |
+| `make eco-LEVEL` | setup, hold, slew and load repair on the finished level's routed database, as the variant `eco` |
 | `make abstract-mgi_channel` | the partition's LEF and its Liberty views, one corner a session |
 | `make views-LEVEL` | hand-off views in `build/views/LEVEL`: database, GDS, LVS netlist, netlist, LEF, Liberty, SPEF, SDC |
 | `make signoff` | every level from the current checkout to GDS, `signoff run` of both, then every own check |
