@@ -31,3 +31,5 @@ newberg_mgi_route_3,e1bd217,newberg_mgi,route,-2.12,-119.19,,3224,926,,,gated RT
 mgi_channel_eco_1,13df333,mgi_channel,eco,-0.333,,0.058,,0,,,make eco-mgi_channel on mgi_channel_route_4: 54 cells changed; slew and capacitance cleared; flow RCX; not signed off
 signoff_mgi_channel_2,e1bd217,mgi_channel,signoff,-1.020,,0.011,0,0,758890,53618,SIGNOFF FAIL: open slack clocks electrical; routing antenna drc lvs gatesim clean (failed only on stale pending rows); record updated; IR 0.10%; power 83.0 mW
 signoff_newberg_mgi_2,e1bd217,newberg_mgi,signoff,-2.573,,-0.252,3224,,434210,21383,SIGNOFF FAIL: gatesim clean; ir (VSS tap off the derived outline) and record (no row yet); open routing antenna drc (deck killed for memory) lvs slack clocks electrical levels; VDD IR 1.04%; power 377.7 mW
+mgi_channel_route_5,a230c7b,mgi_channel,route,-0.50,-0.50,,0,0,757080,,frozen outline 1092.00 x 1515.78 um; gated RTL; flow RCX
+signoff_mgi_channel_3,a230c7b,mgi_channel,signoff,-1.144,,-0.095,0,0,757080,53618,SIGNOFF OPEN (26 passed): open slack clocks electrical; routing antenna drc lvs gatesim ir record pass; IR 0.12%; power 82.4 mW

@@ -119,6 +119,21 @@ check                       result      figure
 Flat timing also counts 128 loaded nets of the top without parasitics,
 against the check's limit of 10, which it reports as a fault of its own.
 
+Partition on the frozen outline
+-------------------------------
+
+After commit a230c7b the partition was rebuilt from synthesis with the
+frozen outline (1,092.00 x 1,515.78 um, run ``mgi_channel_route_5``: no
+global overflow, no detailed routing marker) and signed off again
+(``signoff_mgi_channel_3``, 1,614 s). It ended in SIGNOFF OPEN with 26
+checks passed, routing, antennas, DRC, LVS, gatesim, IR drop and the record
+among them. Open are slack (setup -1.14 ns on the same reset fan-out, hold
+-0.095 ns at the fast corner from the ``mbist_data`` input to the reflection
+table's BIST data pins), clock-pin slews (301.5 ps against 150 ps, 26 pins)
+and electrical (32 slews, 12 loads). IR drop is 1.42 mV (0.12%) on VDD and
+1.28 mV on VSS, and the virus power 82.4 mW. The top was not rebuilt on
+this partition in this session.
+
 Clean checkout
 --------------
 

@@ -50,7 +50,7 @@ um). Timing is at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV and
 | mutants | 26 of 30 and 14 of 20 | both levels pass | `signoff` mutants |
 | bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
-| setup and hold, every mode, slow and fast | met | partition setup -1.02 ns (16 endpoints), hold met; top setup -2.57 ns (281 endpoints), hold -0.25 ns | `signoff` slack |
+| setup and hold, every mode, slow and fast | met | partition setup -1.02 ns (16 endpoints), hold met (frozen outline: -1.14 ns and -0.095 ns); top setup -2.57 ns (281 endpoints), hold -0.25 ns | `signoff` slack |
 | flat timing over both levels | met | func: setup -2.121 ns slow, hold -0.436 ns slow and -0.137 ns fast; shift: setup met, hold as func; 128 top nets without parasitics | `make check-flat-timing` |
 | core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.994 ns and 1.759 ns (slow) | `make check-clock-arrival` |
 | partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.51 to 1.57 ns, skew 0.57 ns | `make check-clock-arrival` |
@@ -91,9 +91,11 @@ In short:
   repairs a routed level as a scripted stage (run `mgi_channel_eco_1`), but
   it reads the flow's single extraction and is not yet part of the chain
   that `make signoff` runs.
-- The layouts above were made with the derived outline; the flow now holds
-  the frozen one, and the partition has been rebuilt with it only in part
-  (see `runs/signoff_2.rst`).
+- The layouts above were made with the derived outline. The flow now holds
+  the frozen one, and the partition rebuilt with it (commit `a230c7b`) ends
+  in SIGNOFF OPEN with 26 checks passed and only slack, clocks and
+  electrical open (`signoff_mgi_channel_3`). The top has not been rebuilt on
+  it yet.
 - `make signoff` from a clean checkout was run once, on commit `f69883b`;
   see `runs/signoff_2.rst` for how far it went.
 
