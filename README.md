@@ -21,8 +21,8 @@ partition, with its delay line in the south and its reflection and fading
 tables stacked at the west edge above it.
 
 The design is **not signed off**. Both levels have been routed to GDS twice,
-and each has had two whole `signoff run`s (`runs/signoff_1.rst`,
-`runs/signoff_2.rst`). The partition now routes without overflow, and its
+and the partition has had three whole `signoff run`s and the top two
+(`runs/signoff_1.rst`, `runs/signoff_2.rst`). The partition now routes without overflow, and its
 routing, antennas, DRC, LVS and gate-level runs pass; it still misses setup,
 slews and clock-pin slews. The top's strip still overflows at its east end,
 and its routing, DRC, LVS, antennas, timing and clocks fail. The RTL is
@@ -54,13 +54,13 @@ um). Timing is at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV and
 | flat timing over both levels | met | func: setup -2.121 ns slow, hold -0.436 ns slow and -0.137 ns fast; shift: setup met, hold as func; 128 top nets without parasitics | `make check-flat-timing` |
 | core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.994 ns and 1.759 ns (slow) | `make check-clock-arrival` |
 | partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.51 to 1.57 ns, skew 0.57 ns | `make check-clock-arrival` |
-| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.10% (1.20 mV); top: see `runs/signoff_2.rst` | `signoff` ir |
+| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.10% (1.20 mV); top VDD 1.04% (12.5 mV), VSS not analysed because one tap missed the derived outline's straps | `signoff` ir |
 | idle power | at most 15% of full load | 11.5% (34.7 of 302.3 mW, typical corner, final netlists with SPEF) | `make check-power` |
 | virus power | at least the sustained workload's | 109.4% (330.7 mW) | `make check-power` |
 | BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) | `make check-netlist-bist` |
 | scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827; top 4 chains of 3,894 and 3,898 and one of 92; all pass | `make check-scan-LEVEL` |
 | routing, antennas | clean | partition clean; top 926 router markers after four passes, 206 shorts, 393 antenna nets | `signoff` routing, antenna |
-| DRC and LVS | clean | partition clean; top: see `runs/signoff_2.rst` | `signoff` drc, lvs |
+| DRC and LVS | clean | partition clean; top: 464 LVS faults where wires run into partition 3 and 35 shorts, no DRC figure (the deck was killed for lack of memory) | `signoff` drc, lvs |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation | `make check-topmetal2` |
 | utilization of own area | 52% partition, 54% top at the start | passes at both levels | `make check-utilization` |
 | partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,618 | `signoff` size |
