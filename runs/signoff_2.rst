@@ -132,13 +132,13 @@ among them. Open are slack (setup -1.14 ns on the same reset fan-out, hold
 table's BIST data pins), clock-pin slews (301.5 ps against 150 ps, 26 pins)
 and electrical (32 slews, 12 loads). IR drop is 1.42 mV (0.12%) on VDD and
 1.28 mV on VSS, and the virus power 82.4 mW. The top was not rebuilt on
-this partition in this session.
+this partition yet.
 
 Clean checkout
 --------------
 
 ``make signoff`` was run once from a clean clone of commit f69883b (before
-this session's changes), at four threads, starting at an empty build
+the changes above), at four threads, starting at an empty build
 folder. It rebuilt both levels from synthesis to GDS and ran both sign-off
 runs, in about 3 hours 35 minutes: the partition ended in SIGNOFF FAIL
 (20 passed; routing, antenna, DRC, LVS, slack, clocks and electrical open,
