@@ -33,3 +33,4 @@ signoff_mgi_channel_2,e1bd217,mgi_channel,signoff,-1.020,,0.011,0,0,758890,53618
 signoff_newberg_mgi_2,e1bd217,newberg_mgi,signoff,-2.573,,-0.252,3224,,434210,21383,SIGNOFF FAIL: gatesim clean; ir (VSS tap off the derived outline) and record (no row yet); open routing antenna drc (deck killed for memory) lvs slack clocks electrical levels; VDD IR 1.04%; power 377.7 mW
 mgi_channel_route_5,a230c7b,mgi_channel,route,-0.50,-0.50,,0,0,757080,,frozen outline 1092.00 x 1515.78 um; gated RTL; flow RCX
 signoff_mgi_channel_3,a230c7b,mgi_channel,signoff,-1.144,,-0.095,0,0,757080,53618,SIGNOFF OPEN (26 passed): open slack clocks electrical; routing antenna drc lvs gatesim ir record pass; IR 0.12%; power 82.4 mW
+make_signoff_clean_1,f69883b,both,signoff,-3.484,,-0.363,,,,,make signoff from a clean clone: both levels rebuilt to GDS and signed off (both SIGNOFF FAIL), own checks run (idle power, flat timing and flat clock arrival fail); 4 h 50 min at four threads

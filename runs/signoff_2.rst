@@ -143,4 +143,12 @@ folder. It rebuilt both levels from synthesis to GDS and ran both sign-off
 runs, in about 3 hours 35 minutes: the partition ended in SIGNOFF FAIL
 (20 passed; routing, antenna, DRC, LVS, slack, clocks and electrical open,
 gatesim and record failed), and the top in SIGNOFF FAIL (20 passed; ir
-failed at 1.11% on VDD and 1.25% on VSS, gatesim and record failed). CLEAN_OWN
+failed at 1.11% on VDD and 1.25% on VSS, gatesim and record failed). The own checks then ran on its final
+netlists and ended at 21:33, 4 hours 50 minutes after the start: scan shift
+(4 partition chains of 825 and 826 flops, top chains of 3,923 to 3,928 and
+92), four-state reset, BIST on all 14 SRAMs, utilization and TM2.bR passed;
+idle power (17.6% of the workload, on the RTL before the gating), flat
+timing (func setup -3.484 ns at slow, hold -0.363 ns) and flat clock
+arrival (skew 1.635 ns, insertion 4.141 ns) failed. The target exited with
+an error, as it must while any check fails. The run shows that every level
+rebuilds from committed files alone; its figures belong to commit f69883b.

@@ -96,8 +96,12 @@ In short:
   in SIGNOFF OPEN with 26 checks passed and only slack, clocks and
   electrical open (`signoff_mgi_channel_3`). The top has not been rebuilt on
   it yet.
-- `make signoff` from a clean checkout was run once, on commit `f69883b`;
-  see `runs/signoff_2.rst` for how far it went.
+- `make signoff` from a clean checkout was run once, on commit `f69883b`
+  (before this round of changes): it rebuilt both levels, ran both sign-off
+  runs and every own check in 4 hours 50 minutes, and failed as the layouts
+  of that commit do (`runs/signoff_2.rst`). It has not been run on the
+  current commit.
+- The hand-off views (`make views-LEVEL`) have not been built.
 
 ## Using the repository
 
