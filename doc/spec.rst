@@ -488,7 +488,11 @@ end to end                                      at most 4.55 ns, skew 0.7 ns
 
 The requirement allows 5.1 ns of insertion and 0.7 ns of skew. Clock gates
 sit at register groups of the datapath, enabled from the valid pipeline,
-never at the clock root of a partition.
+never at the clock root of a partition. Registers that hold configuration, gains,
+table requests, read data and the sequencer's state are gated on their own
+load condition, and every SRAM's read capture on an access in the cycle
+before, so that an idle block clocks only its free-running accumulators,
+its slot frame and its valid pipelines.
 
 RTL freeze
 ----------
