@@ -48,6 +48,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.62
+# Loads are repaired to 80% of their limits, since the SRAM outputs (64 fF)
+# came out of extraction up to twice as loaded as estimated.
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 

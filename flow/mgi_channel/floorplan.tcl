@@ -62,16 +62,20 @@ source $::env(MAKE_TRACKS)
 set center [expr {$die_width / 2.0}]
 place_edge_pins [port_names {tgt_valid tgt_i[*] tgt_q[*]}] south $center 8 Metal4
 
-# North edge: clock and reset at the centre, the channel outputs to the east,
-# configuration, BIST and scan to the west.
-set west_pins [port_names {cfg_sel cfg_write cfg_addr[*] cfg_wdata[*] cfg_ack cfg_rdata[*] cfg_apply cfg_restart
+# North edge: clock and reset at the centre, and every other pin within the
+# western 240 um, configuration, BIST and scan first, then the channel outputs.
+# At the top, the partitions east of the first one are placed upright and the
+# first one mirrored, so that no partition's pins lie under a scenario bank,
+# where the strip is only 100 um high.
+set control_pins [port_names {cfg_sel cfg_write cfg_addr[*] cfg_wdata[*] cfg_ack cfg_rdata[*] cfg_apply cfg_restart
   mbist_hold mbist_en mbist_men mbist_wen mbist_ren mbist_addr[*] mbist_data mbist_checker mbist_clear mbist_fail[*]
   test_mode scan_en scan_in[*] scan_out[*]}]
-set east_pins [port_names {chout_valid chout_sum_i[*] chout_sum_q[*] chout_az_i[*] chout_az_q[*] chout_el_i[*] chout_el_q[*]}]
-set pitch 8
+set output_pins [port_names {chout_valid chout_sum_i[*] chout_sum_q[*] chout_az_i[*] chout_az_q[*] chout_el_i[*] chout_el_q[*]}]
+set pitch 2
 set gap 16.0
-set span_west [expr {([llength $west_pins] - 1) * $pitch * $site_width}]
-set span_east [expr {([llength $east_pins] - 1) * $pitch * $site_width}]
+set span_control [expr {([llength $control_pins] - 1) * $pitch * $site_width}]
+set span_output [expr {([llength $output_pins] - 1) * $pitch * $site_width}]
+set first [expr {$margin_x + 20.0}]
 place_edge_pins [port_names {clk rst_n}] north $center 20 Metal4
-place_edge_pins $west_pins north [expr {$center - $gap - $span_west / 2.0}] $pitch Metal4
-place_edge_pins $east_pins north [expr {$center + $gap + $span_east / 2.0}] $pitch Metal4
+place_edge_pins $control_pins north [expr {$first + $span_control / 2.0}] $pitch Metal4
+place_edge_pins $output_pins north [expr {$first + $span_control + $gap + $span_output / 2.0}] $pitch Metal4
