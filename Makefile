@@ -12,8 +12,11 @@ export DESIGNS
 # The flow's steps run one after another. Without -j1 a parallel make would pass
 # its job slots down and start the steps of one stage side by side.
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(PROJECT_ROOT)/$(WORK) NUM_CORES=$(NUM_CORES)
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(PROJECT_ROOT)/$(WORK) NUM_CORES=$(NUM_CORES) \
+  PARTITION_VIEWS=$(PROJECT_ROOT)/$(ABSTRACT)
 results = $(WORK)/results/ihp-sg13g2/$(1)/base
+# A finished level: the partition after its ECO, the top as routed
+finished = $(if $(filter mgi_channel,$(1)),$(WORK)/results/ihp-sg13g2/mgi_channel/eco,$(call results,$(1)))
 stage = python3 scripts/flow_stage.py --work $(WORK) --level $(1)
 rtl_files = $(shell python3 scripts/design_files.py $(DESIGNS)/$(1).json 2>/dev/null)
 config_files = flow/$(1)/config.mk flow/common/ihp.mk flow/common/outline.mk constraints/$(1)_func.sdc \
@@ -21,8 +24,9 @@ config_files = flow/$(1)/config.mk flow/common/ihp.mk flow/common/outline.mk con
 floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl %/cts_balance.tcl %/global_route.tcl %/timing_view.tcl,$(wildcard flow/$(1)/*.tcl)) \
   $(filter-out %/cts_repair.tcl %/global_route.tcl %/global_route_stage.tcl %/eco.tcl,$(wildcard flow/common/*.tcl))
 
-# Views of the placed partition that the top reads until the partition is routed
-ABSTRACT = $(call results,mgi_channel)
+# Views of the partition that the top reads: from its ECO once it is finished,
+# from the base variant's placement or tree before that
+ABSTRACT = $(if $(filter 6_final,$(PARTITION_STAGE)),$(call finished,mgi_channel),$(call results,mgi_channel))
 ABSTRACT_FILES = $(ABSTRACT)/mgi_channel.lef $(ABSTRACT)/mgi_channel_slow.lib \
   $(ABSTRACT)/mgi_channel_fast.lib $(ABSTRACT)/mgi_channel_typ.lib
 
@@ -108,16 +112,16 @@ $(eval $(call level_rules,newberg_mgi,abstract-mgi_channel,$(ABSTRACT_FILES)))
 # corner a session; the top's own are written the same way.
 VIEWS = build/views
 .PHONY: views-mgi_channel views-newberg_mgi
-views-mgi_channel: final-mgi_channel abstract-mgi_channel
+views-mgi_channel: eco-mgi_channel abstract-mgi_channel
 views-newberg_mgi: final-newberg_mgi
 views-mgi_channel views-newberg_mgi:
 	mkdir -p $(VIEWS)/$(@:views-%=%)
-	ODB=$(call results,$(@:views-%=%))/6_final.odb VIEWS=$(VIEWS)/$(@:views-%=%) \
+	ODB=$(call finished,$(@:views-%=%))/6_final.odb VIEWS=$(VIEWS)/$(@:views-%=%) \
 	  openroad -no_init -exit flow/common/views.tcl
-	cp $(call results,$(@:views-%=%))/6_final.odb $(VIEWS)/$(@:views-%=%)/$(@:views-%=%).odb
-	cp $(call results,$(@:views-%=%))/6_final.gds $(VIEWS)/$(@:views-%=%)/$(@:views-%=%).gds
-	cp $(call results,$(@:views-%=%))/6_final.spef $(VIEWS)/$(@:views-%=%)/$(@:views-%=%).spef
-	cp $(call results,$(@:views-%=%))/6_final.sdc $(VIEWS)/$(@:views-%=%)/$(@:views-%=%).sdc
+	cp $(call finished,$(@:views-%=%))/6_final.odb $(VIEWS)/$(@:views-%=%)/$(@:views-%=%).odb
+	cp $(call finished,$(@:views-%=%))/6_final.gds $(VIEWS)/$(@:views-%=%)/$(@:views-%=%).gds
+	cp $(call finished,$(@:views-%=%))/6_final.spef $(VIEWS)/$(@:views-%=%)/$(@:views-%=%).spef
+	cp $(call finished,$(@:views-%=%))/6_final.sdc $(VIEWS)/$(@:views-%=%)/$(@:views-%=%).sdc
 	if [ $(@:views-%=%) = mgi_channel ]; then \
 	  cp $(ABSTRACT)/mgi_channel_*.lib $(ABSTRACT)/mgi_channel.lef $(VIEWS)/mgi_channel/; \
 	else \
@@ -129,11 +133,11 @@ views-mgi_channel views-newberg_mgi:
 	fi
 
 # PARTITION VIEWS
-# The top reads the routed partition's views. PARTITION_STAGE = 3_place or 4_cts
-# gives the top earlier views, from placement or from the built tree.
+# The top reads the views of the partition after its ECO. PARTITION_STAGE =
+# 3_place or 4_cts gives the top earlier views, from placement or from the tree.
 PARTITION_STAGE ?= 6_final
 partition_target = $(if $(filter 3_place,$(PARTITION_STAGE)),place,$(if \
-  $(filter 4_cts,$(PARTITION_STAGE)),cts,final))-mgi_channel
+  $(filter 4_cts,$(PARTITION_STAGE)),cts,eco))-mgi_channel
 partition_spef = $(if $(filter 6_final,$(PARTITION_STAGE)),$(ABSTRACT)/6_final.spef)
 .PHONY: abstract-mgi_channel
 abstract-mgi_channel: $(partition_target)
@@ -154,7 +158,7 @@ abstract-mgi_channel: $(partition_target)
 OWN_CHECKS = check-scan-mgi_channel check-scan-newberg_mgi check-reset-states check-netlist-bist \
   check-power check-flat-timing check-clock-arrival check-utilization check-topmetal2
 
-signoff: final-mgi_channel final-newberg_mgi
+signoff: eco-mgi_channel final-newberg_mgi
 	status=0; \
 	  $(MAKE) --no-print-directory signoff-levels || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks || status=1; \

@@ -3,14 +3,14 @@
 # fail until both levels are finished.
 LAYOUT_CHECKS = build/checks/layout
 FLAT_TOP_NETLIST ?= $(call results,newberg_mgi)/6_final.v
-FLAT_PARTITION_NETLIST ?= $(call results,mgi_channel)/6_final.v
+FLAT_PARTITION_NETLIST ?= $(call finished,mgi_channel)/6_final.v
 FLAT_TOP_SPEF ?= $(call results,newberg_mgi)/6_final.spef
-FLAT_PARTITION_SPEF ?= $(call results,mgi_channel)/6_final.spef
+FLAT_PARTITION_SPEF ?= $(call finished,mgi_channel)/6_final.spef
 FLAT_SDC ?=
 UNANNOTATED_LIMIT ?= 10
 CLOCK_LIMITS ?=
 UTILIZATION_BAR ?= 75
-UTILIZATION_FINAL_mgi_channel ?= $(call results,mgi_channel)/6_final.odb
+UTILIZATION_FINAL_mgi_channel ?= $(call finished,mgi_channel)/6_final.odb
 UTILIZATION_FINAL_newberg_mgi ?= $(call results,newberg_mgi)/6_final.odb
 UTILIZATION_START_mgi_channel ?= $(call results,mgi_channel)/2_floorplan.odb
 UTILIZATION_START_newberg_mgi ?= $(call results,newberg_mgi)/2_floorplan.odb

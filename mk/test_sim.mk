@@ -1,7 +1,7 @@
 # NETLISTS
 # The top's netlist holds u_ch0 to u_ch3 as instances of the partition, whose own
 # netlist is linked in.
-SIM_NETLIST_mgi_channel ?= $(call results,mgi_channel)/6_final.v
+SIM_NETLIST_mgi_channel ?= $(call finished,mgi_channel)/6_final.v
 SIM_NETLIST_newberg_mgi ?= $(call results,newberg_mgi)/6_final.v
 
 # SCAN SHIFT

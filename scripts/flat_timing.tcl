@@ -35,8 +35,8 @@ proc setting {name default} {
 set mode [setting MODE func]
 set corner [setting CORNER slow]
 set results build/flow/results/ihp-sg13g2
-set partition_netlist [setting PARTITION_NETLIST $results/mgi_channel/base/6_final.v]
-set partition_spef [setting PARTITION_SPEF $results/mgi_channel/base/6_final.spef]
+set partition_netlist [setting PARTITION_NETLIST $results/mgi_channel/eco/6_final.v]
+set partition_spef [setting PARTITION_SPEF $results/mgi_channel/eco/6_final.spef]
 set unannotated_limit [setting UNANNOTATED_LIMIT 10]
 if {![info exists timed_level]} {
   set timed_level newberg_mgi

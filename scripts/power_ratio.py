@@ -181,9 +181,9 @@ def main():
     results = "build/flow/results/ihp-sg13g2"
     parser = argparse.ArgumentParser(description="Idle and virus standard-cell power against the sustained workload")
     parser.add_argument("--top", default=f"{results}/newberg_mgi/base/6_final.v")
-    parser.add_argument("--channel", default=f"{results}/mgi_channel/base/6_final.v")
+    parser.add_argument("--channel", default=f"{results}/mgi_channel/eco/6_final.v")
     parser.add_argument("--top-spef", default=f"{results}/newberg_mgi/base/6_final.spef")
-    parser.add_argument("--channel-spef", default=f"{results}/mgi_channel/base/6_final.spef")
+    parser.add_argument("--channel-spef", default=f"{results}/mgi_channel/eco/6_final.spef")
     parser.add_argument("--sdc", default="constraints/newberg_mgi_func.sdc")
     parser.add_argument("--vectors", default="tests/cases/vectors")
     parser.add_argument("--runs", help="JSON file that names the case and window of each run")

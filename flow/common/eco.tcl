@@ -21,9 +21,19 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The SPEF holds one extraction, which every corner reads.
+# Sign-off's extraction of each corner, where ECO_SPEF_DIR names a sign-off
+# run's parasitics; the flow's single extraction otherwise.
+set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_dir/6_final.spef
+  set spef $source_dir/6_final.spef
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    set spef $::env(ECO_SPEF_DIR)/[dict get $corner_names $corner].spef
+    if {![file exists $spef]} {
+      error "ECO input $spef is missing"
+    }
+  }
+  puts "ECO reads $spef at the $corner corner"
+  read_spef -corner $corner $spef
 }
 
 proc report_slack {when} {
@@ -181,8 +191,12 @@ detailed_route {*}$route_args
 
 # Rerouted long nets can break the antenna rule again (three did here), and
 # only a few nets are new, so antennas are repaired whatever the main route
-# was told.
-if {[repair_antennas]} {
+# was told. A diode's own reroute left one net over the rule once, so the
+# repair goes round up to three times.
+for {set round 0} {$round < 3} {incr round} {
+  if {![repair_antennas]} {
+    break
+  }
   detailed_route {*}$route_args
 }
 set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
