@@ -91,7 +91,7 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 by_master = {}
 for inst in macros:
     by_master.setdefault(inst.getMaster().getName(), []).append(inst)
-    if inst.getOrient() not in ("R0", "MX"):
+    if inst.getOrient() not in ("R0", "MX", "MY"):
         fail(f"macro {inst.getName()} is rotated ({inst.getOrient()})")
 
 
@@ -132,8 +132,11 @@ else:
     partitions = sorted(by_master.get("mgi_channel", []), key=lambda inst: inst.getName())
     if len(partitions) != 4:
         fail(f"expected four partitions, found {len(partitions)}")
-    for inst in partitions:
-        orient(inst, "R0", "the partition is hardened upright")
+    for index, inst in enumerate(partitions):
+        if index < 2:
+            orient(inst, "MY", "the western partitions' pins must face the centre, clear of bank 0")
+        else:
+            orient(inst, "R0", "the partition is hardened upright")
     boxes = [inst.getBBox() for inst in partitions]
     for left, right, name in zip(boxes, boxes[1:], [inst.getName() for inst in partitions[1:]]):
         if left.yMin() != right.yMin():

@@ -25,20 +25,22 @@ report_worst_slack -min
 
 # REPAIR
 # Slew, capacitance and timing are repaired on the routed estimate, and every
-# moved or new cell is rerouted incrementally.
+# moved or new cell is rerouted incrementally. Where the level's global route
+# may end with overflow, so may each incremental reroute.
+set incremental_args [lsearch -inline -all -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
 if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   repair_design_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min

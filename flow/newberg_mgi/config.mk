@@ -13,7 +13,7 @@ SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM
 # box, so the netlist does not wait for the partition's views.
 export SYNTH_BLACKBOXES = mgi_channel
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/blackbox.tcl
-PARTITION_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/mgi_channel/base
+export PARTITION_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/mgi_channel/eco
 export ADDITIONAL_LEFS += $(wildcard $(PARTITION_VIEWS)/mgi_channel.lef)
 export ADDITIONAL_SLOW_LIBS += $(wildcard $(PARTITION_VIEWS)/mgi_channel_slow.lib)
 export ADDITIONAL_FAST_LIBS += $(wildcard $(PARTITION_VIEWS)/mgi_channel_fast.lib)
@@ -35,6 +35,9 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/partition_straps.tcl
 
+# PLACEMENT
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/detail_place.tcl
+
 # CLOCK TREE
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/cts_balance.tcl
 
@@ -43,12 +46,12 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/cts_balance.tcl
 # left to resolve, so the flow goes on with it.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-# An incremental reroute cannot accept overflow, so while the strip overflows
-# the top is repaired after the tree only. Its antennas are counted, and
-# detailed routing stops after four passes.
-export SKIP_INCREMENTAL_REPAIR = 1
-export GRT_ANTENNA_ITERATIONS = 0
-export DETAILED_ROUTE_END_ITERATION = 4
+# The incremental reroutes of the repairs after global routing accept the
+# overflow that is left too. Under that overflow each round of antenna repair
+# took about 15 minutes, so one round is made, after global routing only, and
+# detailed routing stops after ten passes.
+export GRT_ANTENNA_ITERATIONS = 1
+export DETAILED_ROUTE_END_ITERATION = 10
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 include $(PROJECT_ROOT)/flow/common/outline.mk

@@ -45,4 +45,86 @@ foreach cell $steps {
 }
 puts "axi_clk trails clk by [format %.3f $gap] ns after $inserted delay cells"
 
+# PARTITION CLOCK PINS
+# A partition's registers sit one clock tree deeper than its clk pin. Its slow
+# view gives that depth as its earliest and latest clock tree paths, and their
+# mean is taken as the partition's insertion. Delay cells go in ahead of each
+# partition's pin, behind a buffer that drives the pin, until its registers meet
+# the top registers' mean arrival.
+set file [open $::env(PARTITION_VIEWS)/mgi_channel_slow.lib]
+set view [read $file]
+close $file
+set depths {}
+foreach kind {min_clock_tree_path max_clock_tree_path} {
+  if {![regexp "pin\\(\"clk\"\\).*?timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+    $view -> depth]} {
+    utl::error FLW 923 "The partition's slow view has no $kind on clk"
+  }
+  lappend depths $depth
+}
+set insertion [expr {([lindex $depths 0] + [lindex $depths 1]) / 2.0}]
+
+proc partition_pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk slow]} {
+    utl::error FLW 924 "No slow clk arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+# insert_buffer may add a number to the name given, so each new cell is found
+# as the driver of the load that it went in front of.
+proc chain_head {load} {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $load]]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 926 "No driver on [[$iterm getNet] getName]"
+  }
+  return [get_pins [[$driver getInst] getName]/A]
+}
+
+set target [expr {[mean_clock_arrival clk slow] - $insertion}]
+set pin_tolerance 0.04
+puts [format "Partition clock pins target %.3f ns (top registers less %.3f ns of insertion)" $target $insertion]
+foreach inst [get_cells -filter "ref_name == mgi_channel" *] {
+  set name [get_full_name $inst]
+  set pin [get_pins $name/clk]
+  set gap [expr {$target - [partition_pin_arrival $pin]}]
+  if {$gap <= $pin_tolerance} {
+    puts [format "%s clk needs no delay (%.3f ns early)" $name $gap]
+    continue
+  }
+  set odb_pin [[ord::get_db_block] findITerm $name/clk]
+  lassign [$odb_pin getAvgXY] found pin_x pin_y
+  set location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] + 5.0}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location $location \
+    -buffer_name ${name}_clk_driver -net_name ${name}_clk_driven
+  set load [chain_head $pin]
+  estimate_parasitics -placement
+  set gap [expr {$target - [partition_pin_arrival $pin]}]
+  set inserted 0
+  foreach cell $steps {
+    while {$gap > $pin_tolerance && $inserted < 12} {
+      insert_buffer -buffer_cell $cell -load_pins [list $load] -location $location \
+        -buffer_name ${name}_clk_delay_$inserted -net_name ${name}_clk_delayed_$inserted
+      set added [chain_head $load]
+      estimate_parasitics -placement
+      set next [expr {$target - [partition_pin_arrival $pin]}]
+      if {$next >= $gap} {
+        utl::error FLW 925 "A delay cell ahead of $name/clk moved its arrival no later"
+      }
+      if {$next < -$pin_tolerance} {
+        remove_buffers [list [get_full_name [get_cells -of_objects $added]]]
+        estimate_parasitics -placement
+        break
+      }
+      set load $added
+      set gap $next
+      incr inserted
+    }
+  }
+  puts [format "%s clk %.3f ns from its target after a driver and %d delay cells" $name [expr {-$gap}] $inserted]
+}
+
 source $::env(PROJECT_ROOT)/flow/common/cts_repair.tcl

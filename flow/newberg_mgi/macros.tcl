@@ -8,7 +8,12 @@ set core_y2 [ord::dbu_to_microns [$core yMax]]
 
 # PARTITIONS
 # One row along the south edge, above the band of target input buffers, with
-# 30 um channels between them. u_ch0 is at the west end.
+# 30 um channels between them. u_ch0 is at the west end. Each partition has its
+# pins in the western part of its north edge. u_ch0 and u_ch1 are mirrored, so
+# that u_ch0's pins come out from under scenario bank 0 and u_ch1's meet u_ch2's
+# at the centre, where the combiner sits, and u_ch3's pins lie west of bank 1.
+# Under a bank the strip is only 100 um high, too little for a partition's 207
+# wires beside the through traffic.
 set partitions [macros_of mgi_channel]
 if {[llength $partitions] != 4} {
   utl::error FLW 910 "Expected four mgi_channel instances, found [llength $partitions]"
@@ -19,7 +24,8 @@ set band [expr {ceil($::env(BAND_HEIGHT) / 3.78) * 3.78}]
 set partition_width [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getWidth]]
 set index 0
 foreach inst $partitions {
-  place_fixed $inst [expr {$core_x1 + $index * ($partition_width + $channel)}] [expr {$core_y1 + $band}] R0
+  set orientation [expr {$index < 2 ? "MY" : "R0"}]
+  place_fixed $inst [expr {$core_x1 + $index * ($partition_width + $channel)}] [expr {$core_y1 + $band}] $orientation
   incr index
 }
 
@@ -65,4 +71,14 @@ foreach piece $channels {
   lassign $piece x1 x2
   odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $band_top] \
     [ord::microns_to_dbu $x2] [ord::microns_to_dbu $partition_top]
+}
+
+# UNDER THE BANKS
+# Under a bank the strip is only 100 um high, and the wires that pass under it
+# need most of its tracks, so cells there are held to a quarter of the area.
+foreach bank [list $bank0 $bank1] {
+  set box [$bank getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMin] [ord::microns_to_dbu $partition_top] \
+    [$box xMax] [$box yMin]]
+  $blockage setMaxDensity 25
 }

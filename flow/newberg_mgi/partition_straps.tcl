@@ -8,10 +8,13 @@ foreach inst [$block getInsts] {
   if {[$master getName] ne "mgi_channel"} {
     continue
   }
-  if {[$inst getOrient] ne "R0"} {
-    utl::error FLW 911 "Partition [$inst getName] is not upright"
+  set orientation [$inst getOrient]
+  if {$orientation ni {R0 MY}} {
+    utl::error FLW 911 "Partition [$inst getName] is neither upright nor mirrored about the y axis"
   }
-  lassign [$inst getLocation] x y
+  set x [[$inst getBBox] xMin]
+  set y [[$inst getBBox] yMin]
+  set width [$master getWidth]
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
       continue
@@ -24,8 +27,14 @@ foreach inst [$block getInsts] {
         if {$layer eq "NULL" || [$layer getName] ne "TopMetal1"} {
           continue
         }
-        odb::dbSBox_create $wire $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] STRIPE
+        if {$orientation eq "MY"} {
+          set x1 [expr {$x + $width - [$box xMax]}]
+          set x2 [expr {$x + $width - [$box xMin]}]
+        } else {
+          set x1 [expr {$x + [$box xMin]}]
+          set x2 [expr {$x + [$box xMax]}]
+        }
+        odb::dbSBox_create $wire $layer $x1 [expr {$y + [$box yMin]}] $x2 [expr {$y + [$box yMax]}] STRIPE
         incr redrawn
       }
     }
