@@ -48,10 +48,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The incremental reroutes of the repairs after global routing accept the
 # overflow that is left too. Under that overflow each round of antenna repair
-# took about 15 minutes, so one round is made, after global routing only, and
-# detailed routing stops after ten passes.
+# took about 15 minutes, so one round is made, after global routing only.
+# Detailed routing of the strip needed 14 passes to end without a marker.
 export GRT_ANTENNA_ITERATIONS = 1
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 include $(PROJECT_ROOT)/flow/common/outline.mk
