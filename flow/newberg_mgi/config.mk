@@ -47,10 +47,11 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/cts_balance.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The incremental reroutes of the repairs after global routing accept the
-# overflow that is left too. Under that overflow each round of antenna repair
-# took about 15 minutes, so one round is made, after global routing only.
-# Detailed routing of the strip needed 14 passes to end without a marker.
-export GRT_ANTENNA_ITERATIONS = 1
+# overflow that is left too. Antenna repair has no such option and stopped
+# with GRT-0232 after 28 minutes, so the top inserts no diodes while its strip
+# overflows. Detailed routing of the strip needed 14 passes to end without a
+# marker.
+export GRT_ANTENNA_ITERATIONS = 0
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
