@@ -261,9 +261,16 @@ review, and are kept here with the same columns.
        the shared register and bank 1 kept 40 um from the east edge, the
        overflow fell to 3,224 gcell edges (run ``newberg_mgi_route_3``),
        nearly all of it between x = 3,250 and 4,000 um, where partition 3's
-       pins and the east-end units meet under bank 1.
-     - run ``newberg_mgi_route_1``
-     - open
+       pins and the east-end units meet under bank 1. Under a bank the strip
+       is only 100 um high. The partition's 207 north pins now lie within
+       the western 240 um of its edge, partitions 0 and 1 are mirrored, so
+       that no partition pin lies under a bank, and partial blockages hold
+       global placement under each bank to a quarter of its area. Pins
+       alone moved the hot spot to bank 0, where the placer had spread the
+       combiner. With both, the overflow fell to 264 gcell edges (run
+       ``newberg_mgi_route_4``).
+     - runs ``newberg_mgi_route_1`` and ``newberg_mgi_route_4``
+     - open until the top's detailed routing ends clean
    * - L5
      - high
      - Idle standard-cell power is 18.3% of the sustained workload on the
@@ -296,8 +303,26 @@ review, and are kept here with the same columns.
        about 0.9 ns ahead of the top's and the flat skew is 1.759 ns. The
        partition views give an insertion of about 1.5 ns, which the tree
        builder does not add ahead of the pins.
-     - Open. Delay cells ahead of each partition's clock pin, as for
-       ``axi_clk``, until the partitions' mean register arrival meets the
-       top's; the four pins then also need to come within 0.1 ns.
+     - After the top's tree is built, a buffer and delay cells go in ahead
+       of each partition's clock pin until the pin arrives at the top
+       registers' mean arrival less the partition's insertion, the mean of
+       the earliest and latest clock tree paths of its slow view (1.93 ns).
+       At the tree's estimate the four pins then lie within 0.06 ns of
+       their target and 0.09 ns of each other (run ``newberg_mgi_route_4``,
+       commit 37e8c17).
      - ``make check-clock-arrival``
+     - open; the partition's own skew (0.56 ns) and the top registers'
+       spread still leave the flat skew over 0.7 ns
+   * - L8
+     - high
+     - The correction unit misses setup at the top by 0.9 to 2.3 ns from one
+       run to the next (``u_correction/g_difference[*]``, into
+       ``real_quarter`` and ``real_rounded``). Its second multiply stage
+       adds four shifted 23-bit quarter products and a rounding constant into
+       35 bits in one cycle, and its 16,700 cells spread over 2 mm of the
+       strip, so the paths carry long wires as well.
+     - Open. The stage after saturation carries no logic, so the sum can be
+       split over two cycles without changing the latency of 20 cycles; this
+       is an RTL change after the freeze, with this row as its reason.
+     - runs ``newberg_mgi_route_4`` and ``signoff_newberg_mgi_3``
      - open

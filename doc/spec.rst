@@ -437,17 +437,27 @@ the figures below, so that later RTL changes do not move the outline.
   controller and TAP sit at the east end next to their pins. Scenario bank 0
   lies at the west end and bank 1 at the east end of the north edge, 40 um
   from the east edge so that the AXI pins beside it can reach the strip.
+- Under each bank the strip is only 100 um high. No partition pin lies there,
+  and global placement keeps the cells under a bank to a quarter of its area,
+  so that the wires passing under it find tracks (design review L4).
+- A partition has clock and reset at the centre of its north edge and its
+  other 207 pins within the western 240 um of that edge, at a pitch of two
+  Metal4 tracks: configuration, BIST and scan first, then the outputs.
+  Partitions 0 and 1 are mirrored about the y axis. Partition 0's pins then
+  lie east of bank 0, partition 1's and partition 2's meet at the centre, and
+  partition 3's lie west of bank 1.
 - In a partition, from south to north: the input band (input registers under
   the target pins, direct path, delay-line write), the delay SRAM (mirrored so
   that its pins face north), the image multiplier band, the fading and
   reflection SRAMs stacked at the west edge, and the monopulse band with the
   output registers under the north pins. The fading SRAM faces south into the
   image band. The reflection SRAM is mirrored to face north, towards the
-  configuration pins. The east side beside the two tables is left as one
+  monopulse band and the configuration pins above it. The east side beside the two tables is left as one
   650 um passage between the bands (design review L3). The 96-bit output bus
   never crosses a multiplier band.
 - SRAM halos start at 20 um. Macros are not rotated, because their supply
-  pins run north-south on Metal4 and must be crossed by Metal5.
+  pins run north-south on Metal4 and must be crossed by Metal5. Mirroring
+  keeps that direction.
 
 Power grid
 ~~~~~~~~~~
@@ -475,6 +485,12 @@ The root is the ``clk`` pin at the centre of the north edge. A trunk in the
 strip feeds the four partition clock pins, the top's registers and its SRAMs,
 and each partition builds its own tree from its pin. Skew is judged flat over
 every core register of both levels, so the budgets are arrival targets.
+After the top's tree is built, a buffer and delay cells go in ahead of each
+partition's clock pin until the pin arrives at the top registers' mean
+arrival less d, where d is the mean of the earliest and latest clock tree
+paths in the partition's slow timing view. ``axi_clk`` gets delay cells at
+its root in the same way until its registers meet the mean of the ``clk``
+registers.
 
 ==============================================  ==============================
 item                                            target

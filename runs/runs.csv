@@ -34,3 +34,7 @@ signoff_newberg_mgi_2,e1bd217,newberg_mgi,signoff,-2.573,,-0.252,3224,,434210,21
 mgi_channel_route_5,a230c7b,mgi_channel,route,-0.50,-0.50,,0,0,757080,,frozen outline 1092.00 x 1515.78 um; gated RTL; flow RCX
 signoff_mgi_channel_3,a230c7b,mgi_channel,signoff,-1.144,,-0.095,0,0,757080,53618,SIGNOFF OPEN (26 passed): open slack clocks electrical; routing antenna drc lvs gatesim ir record pass; IR 0.12%; power 82.4 mW
 make_signoff_clean_1,f69883b,both,signoff,-3.484,,-0.363,,,,,make signoff from a clean clone: both levels rebuilt to GDS and signed off (both SIGNOFF FAIL), own checks run (idle power, flat timing and flat clock arrival fail); 4 h 50 min at four threads
+mgi_channel_route_6,9d1856e,mgi_channel,route,-0.13,-0.14,,0,0,,,north pins within the western 240 um; data slews repaired to 1.0 ns; 0.1 ns setup and hold margins; tree buffers 150 um apart; flow RCX
+signoff_mgi_channel_4,9d1856e,mgi_channel,signoff,-0.494,,-0.024,0,0,763376,53618,SIGNOFF FAIL (25 passed): open slack clocks electrical; record stale; 3 clock pins at 196.4 ps; 8 slews at the delay SRAM's A_DIN; IR 0.096%; power 82.7 mW
+mgi_channel_eco_2,32d6160,mgi_channel,eco,-0.030,,0.088,,0,,,make eco-mgi_channel on mgi_channel_route_6 with sign-off's per-corner extraction: 172 cells changed; 24 diodes; ECO's own estimate after
+signoff_mgi_channel_5,32d6160,mgi_channel,signoff,-0.307,,0.094,0,0,765660,53618,ECO variant; SIGNOFF FAIL (25 passed): record failed on the earlier layout's figures (runs/signoff.csv renewed from this run); open slack clocks electrical; 3 clock pins at 187.9 ps; 5 slews at the delay SRAM's A_DIN; IR 0.096%; power 82.8 mW
