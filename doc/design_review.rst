@@ -267,10 +267,13 @@ review, and are kept here with the same columns.
        that no partition pin lies under a bank, and partial blockages hold
        global placement under each bank to a quarter of its area. Pins
        alone moved the hot spot to bank 0, where the placer had spread the
-       combiner. With both, the overflow fell to 264 gcell edges (run
+       combiner. With both, the overflow fell to 264 gcell edges, and
+       detailed routing ended without a marker after seven passes (run
        ``newberg_mgi_route_4``).
-     - runs ``newberg_mgi_route_1`` and ``newberg_mgi_route_4``
-     - open until the top's detailed routing ends clean
+     - runs ``newberg_mgi_route_1`` and ``newberg_mgi_route_4``; sign-off
+       ``signoff_newberg_mgi_3``
+     - fixed for routing and LVS, which pass; the overflow left still keeps
+       antenna repair out of the top
    * - L5
      - high
      - Idle standard-cell power is 18.3% of the sustained workload on the
