@@ -58,10 +58,17 @@ final netlists and SPEF:
      - fails: insertion 4.327 ns, skew 1.375 ns (was 1.759 ns); partition
        pins 1.671 to 1.851 ns; each partition 1.28 to 2.09 ns deep; top
        registers 3.52 to 4.33 ns
-   * - ``make check-flat-timing`` (func, slow and fast)
-     - fails: setup -2.841 ns in the correction unit; hold -0.188 ns (slow)
-       and -0.096 ns (fast) from the partition's ``cfg_rdata`` into
-       ``u_cfg/rdata_q``
+   * - ``make check-flat-timing`` (func and shift, slow and fast)
+     - fails: func setup -2.841 ns in the correction unit (shift setup met,
+       +5.154 ns); hold -0.188 ns (slow) and -0.096 ns (fast) in both modes
+       from the partition's ``cfg_rdata`` into ``u_cfg/rdata_q``, a path
+       that the top's own run, on the partition's views, reads as met
+       (its worst hold at slow is +0.026 ns)
+   * - ``make check-clock-arrival`` (fast)
+     - fails: insertion 2.107 ns, skew 0.717 ns
+   * - ``make check-power``
+     - passes: idle 11.3% of the sustained workload (35.1 of 309.6 mW),
+       virus 108.9% (337.2 mW), typical corner, final netlists with SPEF
    * - ``make check-netlist-bist``
      - passes on all 14 SRAMs, done 5,386 cycles after the start
    * - ``make check-utilization``
@@ -69,8 +76,9 @@ final netlists and SPEF:
        65.4%
    * - ``make check-topmetal2``
      - passes
-   * - ``make check-scan-mgi_channel``
-     - passes: four chains of 826 and 827 flops
+   * - ``make check-scan-mgi_channel`` and ``check-scan-newberg_mgi``
+     - pass: four partition chains of 826 and 827 flops; top chains of
+       3,894, 3,898, 3,894, 3,898 and 92 flops
 
 The partition's internal skew grew from 0.57 to 0.81 ns in this rebuild,
 which changed its tree's buffer distance, its pins and its repair limits

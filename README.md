@@ -15,54 +15,55 @@ JTAG TAP.
 
 The top after placement: four partitions (green) in one row along the south
 edge, the scenario SRAMs (red) at both ends of the north strip and the top's
-own logic (blue) between them. The picture is drawn by
-`scripts/layout_picture.py` (`make picture`); `doc/images` also holds the
-partition, with its delay line in the south and its reflection and fading
-tables stacked at the west edge above it.
+own logic (blue) between them, sparse under the SRAMs. The two western
+partitions are mirrored, so that no partition's pins lie under an SRAM. The
+picture is drawn by `scripts/layout_picture.py` (`make picture`);
+`doc/images` also holds the partition, with its delay line in the south and
+its reflection and fading tables stacked at the west edge above it.
 
-The design is **not signed off**. Both levels have been routed to GDS twice,
-and the partition has had three whole `signoff run`s and the top two
-(`runs/signoff_1.rst`, `runs/signoff_2.rst`). The partition now routes without overflow, and its
-routing, antennas, DRC, LVS and gate-level runs pass; it still misses setup,
-slews and clock-pin slews. The top's strip still overflows at its east end,
-and its routing, DRC, LVS, antennas, timing and clocks fail. The RTL is
-frozen (see the specification's section RTL freeze); one change after the
-freeze gated the idle register groups, with its reason in the design review
-(L5).
+The design is **not signed off**. Both levels are routed to GDS without a
+router marker. The partition is handed off after a scripted ECO, and its
+sign-off passes every check but slack, clocks and electrical. The top's
+routing, LVS and gate-level runs now pass; it still fails antennas, setup in
+its correction unit, slews, clock-pin slews and VSS drop. The RTL is frozen
+(see the specification's section RTL freeze); one change after the freeze
+gated the idle register groups, with its reason in the design review (L5).
 
 ## Targets and results
 
-Figures are from the layouts of commit `e1bd217` (runs
-`mgi_channel_route_4` and `newberg_mgi_route_3`, sign-off runs
-`signoff_mgi_channel_2` and `signoff_newberg_mgi_2` in `runs/runs.csv`)
-unless stated. Those layouts were made before commit `a230c7b`, which holds
-the outline at its frozen figures, so their outline is the one derived from
-the gated RTL (partition 1,090.08 x 1,512.00 um, die 4,454.40 x 1,761.48
-um). Timing is at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV and
-0.21 ns of setup uncertainty.
+Figures are from the partition's ECO of commit `32d6160` (runs
+`mgi_channel_route_6` and `mgi_channel_eco_2`, sign-off
+`signoff_mgi_channel_5`) and the top of commit `24c51a1` built on it (run
+`newberg_mgi_route_4`, sign-off `signoff_newberg_mgi_3`), all listed in
+`runs/runs.csv`, unless stated. The outline is the frozen one (die
+4,462.08 x 1,769.04 um, partition 1,092.00 x 1,515.78 um). Timing is at
+slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV and 0.21 ns of setup
+uncertainty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | one sample per cycle on every stream | 100% (`bench_throughput_pct`) | `signoff` bench |
 | latency beyond the image delay | at most 24 cycles, equal in all channels | 20 cycles (`bench_latency_cycles`) | `signoff` bench |
-| bench on the RTL | every run passes, at both levels | 16 of 16 at the top, 14 of 14 as `dut.u_ch0` to `u_ch3` | `signoff` bench |
-| coverage | 90% of lines and branches | top 99.57% and 99.18%, partition 100% and 100% | `signoff` coverage |
-| mutants | 26 of 30 and 14 of 20 | both levels pass | `signoff` mutants |
+| bench on the RTL | every run passes, at both levels | 14 of 14 as `dut.u_ch0` to `u_ch3` (`signoff_mgi_channel_5`); 16 of 16 at the top (`signoff_newberg_mgi_2`, same RTL) | `signoff` bench |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.57% and 99.18% (`signoff_newberg_mgi_2`) | `signoff` coverage |
+| mutants | 26 of 30 and 14 of 20 | both levels pass (top in `signoff_newberg_mgi_2`) | `signoff` mutants |
 | bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
-| setup and hold, every mode, slow and fast | met | partition setup -1.02 ns (16 endpoints), hold met (frozen outline: -1.14 ns and -0.095 ns); top setup -2.57 ns (281 endpoints), hold -0.25 ns | `signoff` slack |
-| flat timing over both levels | met | func: setup -2.121 ns slow, hold -0.436 ns slow and -0.137 ns fast; shift: setup met, hold as func; 128 top nets without parasitics | `make check-flat-timing` |
-| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.994 ns and 1.759 ns (slow) | `make check-clock-arrival` |
-| partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.51 to 1.57 ns, skew 0.57 ns | `make check-clock-arrival` |
-| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.10% (1.20 mV); top VDD 1.04% (12.5 mV), VSS not analysed because one tap missed the derived outline's straps | `signoff` ir |
-| idle power | at most 15% of full load | 11.5% (34.7 of 302.3 mW, typical corner, final netlists with SPEF) | `make check-power` |
-| virus power | at least the sustained workload's | 109.4% (330.7 mW) | `make check-power` |
+| setup and hold, every mode, slow and fast | met | partition setup -0.307 ns (15 endpoints), hold met; top setup -3.289 ns (182 endpoints, correction unit), hold met | `signoff` slack |
+| flat timing over both levels | met | func: setup -2.841 ns slow, hold -0.188 ns slow and -0.096 ns fast | `make check-flat-timing` |
+| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.327 ns and 1.375 ns (slow), 2.107 ns and 0.717 ns (fast) | `make check-clock-arrival` |
+| partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.56 ns, skew 0.81 ns (flat, slow) | `make check-clock-arrival` |
+| partition clock pins (plan) | within 0.1 ns | 0.181 ns apart (flat, slow) | `make check-clock-arrival` |
+| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.096% (1.16 mV); top VDD 1.097% (13.2 mV), VSS 1.18% (14.2 mV) | `signoff` ir |
+| idle power | at most 15% of full load | 11.3% (35.1 of 309.6 mW, typical corner, final netlists with SPEF) | `make check-power` |
+| virus power | at least the sustained workload's | 108.9% (337.2 mW) | `make check-power` |
 | BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) | `make check-netlist-bist` |
-| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827; top 4 chains of 3,894 and 3,898 and one of 92; all pass | `make check-scan-LEVEL` |
-| routing, antennas | clean | partition clean; top 926 router markers after four passes, 206 shorts, 393 antenna nets | `signoff` routing, antenna |
-| DRC and LVS | clean | partition clean; top: 464 LVS faults where wires run into partition 3 and 35 shorts, no DRC figure (the deck was killed for lack of memory) | `signoff` drc, lvs |
+| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass); top 4 chains of 3,894 and 3,898 and one of 92 (pass) | `make check-scan-LEVEL` |
+| routing | clean | no marker and no open at either level | `signoff` routing |
+| antennas | clean | partition clean; top 302 nets (no diodes inserted at the top) | `signoff` antenna |
+| DRC and LVS | clean | partition clean; top LVS clean; the top's DRC (run apart, for memory) had not finished when this was written | `signoff` drc, lvs |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation | `make check-topmetal2` |
-| utilization of own area | 52% partition, 54% top at the start | passes at both levels | `make check-utilization` |
+| utilization of own area | 52% partition, 54% top at the start | 53.3% and 54.5% at the start, 58.6% and 65.4% final; pass | `make check-utilization` |
 | partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,618 | `signoff` size |
 
 `DIFFUSE_TAPS` is 1. At one tap the partition synthesizes to about 52,000
@@ -76,32 +77,30 @@ full-adder cell.
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 In short:
 
-- The top's strip still overflows by 3,224 gcell edges, nearly all between
-  x = 3,250 and 4,000 um, where partition 3's pins and the east-end units
-  meet under scenario bank 1 (design review L4). Repair after global routing
-  is skipped at the top while it overflows, and its detailed routing stops
-  after four passes, so routing, antennas, DRC, LVS, slews and timing fail
-  there.
-- The clock trees miss the plan: the top's tree clocks the partition pins
-  about 0.9 ns too early (flat skew 1.759 ns, L7), the partitions keep
-  0.57 ns of skew inside, and root buffers of the axi_clk and capture trees
-  drive 16 sinks against 8.
-- The partition misses setup by 1.02 ns on its synchronous reset fan-out
-  and keeps some slew and load misses at SRAM pins. `make eco-LEVEL`
-  repairs a routed level as a scripted stage (run `mgi_channel_eco_1`), but
-  it reads the flow's single extraction and is not yet part of the chain
-  that `make signoff` runs.
-- The layouts above were made with the derived outline. The flow now holds
-  the frozen one, and the partition rebuilt with it (commit `a230c7b`) ends
-  in SIGNOFF OPEN with 26 checks passed and only slack, clocks and
-  electrical open (`signoff_mgi_channel_3`). The top has not been rebuilt on
-  it yet.
-- `make signoff` from a clean checkout was run once, on commit `f69883b`
-  (before this round of changes): it rebuilt both levels, ran both sign-off
-  runs and every own check in 4 hours 50 minutes, and failed as the layouts
-  of that commit do (`runs/signoff_2.rst`). It has not been run on the
-  current commit.
-- The hand-off views (`make views-LEVEL`) have not been built.
+- Top setup: the correction unit misses by 3.3 ns at sign-off. Its second
+  multiply stage adds four quarter products in one cycle, and its results
+  moved by 1.4 ns between runs of the same settings. The fix is a split of
+  that sum over the stage that now only delays (design review L8), an RTL
+  change after the freeze.
+- Top antennas: antenna repair cannot reroute while the strip still
+  overflows by 264 gcell edges after global routing, so the top has no
+  diodes and 302 nets break the rule.
+- Clock trees: the partition pins now get delay cells after the top's tree
+  (L7), but the flat skew is still 1.375 ns. The partition keeps 0.81 ns of
+  skew inside, the top registers spread over 0.81 ns, and the root buffers
+  of two top trees drive 16 sinks against 8. Clock-pin slews miss at both
+  levels (3 partition pins, 16 top pins).
+- Partition setup -0.307 ns on the configuration read path, where the ECO's
+  new buffers came out slower once routed, and slews at the delay SRAM's
+  data inputs.
+- Top electrical misses at the scenario banks' read-capture gates and a
+  configuration restart net, and VSS drop of 1.18% against 1.1% where
+  partition 3's current joins the top's grid.
+- The top's sign-off run of this round left out bench, coverage and mutants
+  (the RTL did not change since `signoff_newberg_mgi_2`, where they passed)
+  and ran DRC apart. `make signoff` has not been run from a clean checkout
+  on the current commit, and the hand-off views (`make views-LEVEL`) have
+  not been built.
 
 ## Using the repository
 
@@ -125,7 +124,8 @@ the bad cases on which the own checks must fail.
 | target | does |
 |---|---|
 | `make synth-LEVEL` ... `make final-LEVEL` | the flow of `mgi_channel` or `newberg_mgi` by stage: synth, floorplan, gpl, place, cts, route, final (GDS) |
-| `make eco-LEVEL` | setup, hold, slew and load repair on the finished level's routed database, as the variant `eco` |
+| `make parasitics-mgi_channel` | sign-off's extraction of the routed partition at each corner, the input of its ECO |
+| `make eco-LEVEL` | setup, hold, slew and load repair on the routed database, as the variant `eco`; the partition's ECO reads sign-off's extraction and is its hand-off |
 | `make abstract-mgi_channel` | the partition's LEF and its Liberty views, one corner a session |
 | `make views-LEVEL` | hand-off views in `build/views/LEVEL`: database, GDS, LVS netlist, netlist, LEF, Liberty, SPEF, SDC |
 | `make signoff` | every level from the current checkout to GDS, `signoff run` of both, then every own check |
