@@ -67,8 +67,8 @@ Test
 - Scan has five chains. Chains 0 to 3 run through the four partitions and
   the top's ``clk`` registers, and chain 4 holds the ``axi_clk`` registers.
   Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` high. On the placed
-  netlists the chains are 3,923 to 3,928 registers long (825 or 826 in each
-  partition), and chain 4 has 92, so a load takes about 3,930 shift cycles.
+  netlists the chains are 3,894 to 3,898 registers long (826 or 827 in each
+  partition), and chain 4 has 92, so a load takes about 3,900 shift cycles.
 - Memory BIST covers all 14 SRAMs and is started through the TAP (the
   MBIST_CTRL instruction). Its result is read through the TAP (MBIST_STAT)
   or over AXI (BIST_STATUS). BIST destroys every table, so the host must
@@ -79,4 +79,7 @@ Views
 
 The Makefile builds, for each level, the database, GDS, LVS netlist, LEF,
 Liberty for the slow, typical and fast corners, the final netlist, SPEF and
-SDC. The top's views include the four partitions.
+SDC. The top's views include the four partitions. The partition's views
+are those of its ECO variant, the routed partition repaired on sign-off's
+extraction of each corner. Partitions 0 and 1 stand mirrored about the y
+axis in the top.
