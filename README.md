@@ -99,8 +99,9 @@ In short:
 - The top's sign-off run of this round left out bench, coverage and mutants
   (the RTL did not change since `signoff_newberg_mgi_2`, where they passed)
   and ran DRC apart. `make signoff` has not been run from a clean checkout
-  on the current commit, and the hand-off views (`make views-LEVEL`) have
-  not been built.
+  on the current commit. The hand-off views of both levels were built once
+  (`make views-mgi_channel views-newberg_mgi`, from the layouts above) and
+  are not committed.
 
 ## Using the repository
 
