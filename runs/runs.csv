@@ -39,4 +39,4 @@ signoff_mgi_channel_4,9d1856e,mgi_channel,signoff,-0.494,,-0.024,0,0,763376,5361
 mgi_channel_eco_2,32d6160,mgi_channel,eco,-0.030,,0.088,,0,,,make eco-mgi_channel on mgi_channel_route_6 with sign-off's per-corner extraction: 172 cells changed; 24 diodes; ECO's own estimate after
 signoff_mgi_channel_5,32d6160,mgi_channel,signoff,-0.307,,0.094,0,0,765660,53618,ECO variant; SIGNOFF FAIL (25 passed): record failed on the earlier layout's figures (runs/signoff.csv renewed from this run); open slack clocks electrical; 3 clock pins at 187.9 ps; 5 slews at the delay SRAM's A_DIN; IR 0.096%; power 82.8 mW
 newberg_mgi_route_4,24c51a1,newberg_mgi,route,-2.84,-100.65,,264,0,,,partition pins in the west 240 um; u_ch0 and u_ch1 mirrored; partial blockages under the banks; repair after global routing with overflow accepted; no antenna repair; partition clock pins delayed; on the partition ECO of 32d6160; flow RCX
-signoff_newberg_mgi_3,24c51a1,newberg_mgi,signoff,-3.289,,0.007,264,,453262,21383,all checks but bench coverage mutants (RTL unchanged) and drc (own run); routing lvs gatesim pass; open antenna ir slack clocks electrical levels; VSS IR 1.18% VDD 1.10%; power 384 mW
+signoff_newberg_mgi_3,24c51a1,newberg_mgi,signoff,-3.289,,0.007,264,,453262,21383,all checks but bench coverage mutants (RTL unchanged) and drc; drc in its own run (862 rules) clean; routing lvs gatesim pass; open antenna ir slack clocks electrical levels; VSS IR 1.18% VDD 1.10%; power 384 mW

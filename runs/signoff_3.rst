@@ -15,7 +15,10 @@ itself. Everything else ran at six threads in about seven minutes::
 Routing and LVS failed only because their pending rows had nothing left to
 cover: the top has no router marker, no open and no LVS fault, against 926
 markers and 464 LVS faults in ``signoff_newberg_mgi_2``. Both rows were
-removed. Goals had no bench figures to read in this run, and record failed
+removed. The DRC run (``--only drc``, 57 minutes) ran the kit's 862 rules
+with no marker and failed in the same way on its pending row, which was
+removed too. The partition and the kit's SRAMs stand in it as black boxes,
+the partition being clean in its own run, and density was not checked. Goals had no bench figures to read in this run, and record failed
 on the earlier run's figures, which ``runs/signoff.csv`` now replaces.
 
 .. list-table::
@@ -27,6 +30,9 @@ on the earlier run's figures, which ``runs/signoff.csv`` now replaces.
    * - router markers, LVS faults
      - 926, 464 and 35 shorts
      - 0, 0
+   * - DRC
+     - deck killed for memory
+     - no marker
    * - antenna nets
      - 393
      - 302

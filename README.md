@@ -24,7 +24,7 @@ its reflection and fading tables stacked at the west edge above it.
 The design is **not signed off**. Both levels are routed to GDS without a
 router marker. The partition is handed off after a scripted ECO, and its
 sign-off passes every check but slack, clocks and electrical. The top's
-routing, LVS and gate-level runs now pass; it still fails antennas, setup in
+routing, DRC, LVS and gate-level runs now pass; it still fails antennas, setup in
 its correction unit, slews, clock-pin slews and VSS drop. The RTL is frozen
 (see the specification's section RTL freeze); one change after the freeze
 gated the idle register groups, with its reason in the design review (L5).
@@ -61,7 +61,7 @@ uncertainty.
 | scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass); top 4 chains of 3,894 and 3,898 and one of 92 (pass) | `make check-scan-LEVEL` |
 | routing | clean | no marker and no open at either level | `signoff` routing |
 | antennas | clean | partition clean; top 302 nets (no diodes inserted at the top) | `signoff` antenna |
-| DRC and LVS | clean | partition clean; top LVS clean; the top's DRC (run apart, for memory) had not finished when this was written | `signoff` drc, lvs |
+| DRC and LVS | clean | clean at both levels (the top's DRC in a run of its own, 862 rules, 57 minutes) | `signoff` drc, lvs |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation | `make check-topmetal2` |
 | utilization of own area | 52% partition, 54% top at the start | 53.3% and 54.5% at the start, 58.6% and 65.4% final; pass | `make check-utilization` |
 | partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,618 | `signoff` size |
@@ -98,7 +98,7 @@ In short:
   partition 3's current joins the top's grid.
 - The top's sign-off run of this round left out bench, coverage and mutants
   (the RTL did not change since `signoff_newberg_mgi_2`, where they passed)
-  and ran DRC apart. `make signoff` has not been run from a clean checkout
+  and ran DRC apart, where it passed. `make signoff` has not been run from a clean checkout
   on the current commit. The hand-off views of both levels were built once
   (`make views-mgi_channel views-newberg_mgi`, from the layouts above) and
   are not committed.
