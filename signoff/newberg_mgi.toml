@@ -77,8 +77,8 @@ reason = "the flow swaps in scan flops as the netlist is read and stitches chain
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 743.19, 1733.78], ["TopMetal2", 2229.12, 1733.78], ["TopMetal2", 3715.05, 1733.78], ["TopMetal2", 1114.56, 33.78], ["TopMetal2", 3343.68, 33.78]]
-sources.VSS = [["TopMetal2", 743.19, 1758.78], ["TopMetal2", 2229.12, 1758.78], ["TopMetal2", 3715.05, 1758.78], ["TopMetal2", 1114.56, 8.78], ["TopMetal2", 3343.68, 8.78]]
+sources.VDD = [["TopMetal2", 743.83, 1732.28], ["TopMetal2", 2231.04, 1732.28], ["TopMetal2", 3718.25, 1732.28], ["TopMetal2", 1115.52, 34.78], ["TopMetal2", 3346.56, 34.78]]
+sources.VSS = [["TopMetal2", 743.83, 1756.78], ["TopMetal2", 2231.04, 1756.78], ["TopMetal2", 3718.25, 1756.78], ["TopMetal2", 1115.52, 10.78], ["TopMetal2", 3346.56, 10.78]]
 
 # BIST compare in the SRAM collars
 [[coverage.exclude]]

@@ -176,11 +176,17 @@ puts "ECO split $split_nets clock nets over the fanout limit"
 # the top), and their clock pins then see slow slews, which repair_design
 # leaves alone on clock nets. Register clock pins over 0.16 ns at the slow
 # corner (about 0.12 ns at the typical one) get a buffer of their own at their
-# centre, one for each group that lies within 150 um.
+# centre, one for each group that lies within 150 um. The clock pins of SRAMs
+# and partitions are left out: at the top a buffer ahead of each partition's
+# clock pin moved its whole tree later, and setup and hold across its edge
+# fell to -8.25 and -3.43 ns.
 set clock_pin_slew 0.16
 set group_reach [ord::microns_to_dbu 150]
 set slow_clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    continue
+  }
   if {[get_property $pin slew_max] > $clock_pin_slew} {
     dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }

@@ -56,7 +56,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Repair after global routing strung new rebuffer chains, and taking them out
 # there left nets with disconnected routes (GRT-0267), so it inserts no buffers.
-export GRT_REPAIR_TIMING_ARGS = -skip_buffering
+# Nor does it take any out: its buffer removal stripped the repeaters of the
+# clock gate enables that the tree builder had moved, and left 6.4 ns of slew.
+export GRT_REPAIR_TIMING_ARGS = -skip_buffering -skip_buffer_removal
 # The incremental reroutes of the repairs after global routing accept the
 # overflow that is left too. Antenna repair after global routing stopped with
 # GRT-0232 after 28 minutes, so the top's diodes go in during its ECO, on the

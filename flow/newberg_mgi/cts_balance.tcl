@@ -50,7 +50,9 @@ puts "axi_clk trails clk by [format %.3f $gap] ns after $inserted delay cells"
 # view gives that depth as its earliest and latest clock tree paths, and their
 # mean is taken as the partition's insertion. Delay cells go in ahead of each
 # partition's pin, behind a buffer that drives the pin, until its registers meet
-# the top registers' mean arrival.
+# the top registers' mean arrival. The pin carries the partition's clock wire
+# up to its tree root, and behind an 8x buffer its slew was over 0.16 ns at the
+# slow corner, so the driver is a 16x buffer.
 set file [open $::env(PARTITION_VIEWS)/mgi_channel_slow.lib]
 set view [read $file]
 close $file
@@ -98,7 +100,7 @@ foreach inst [get_cells -filter "ref_name == mgi_channel" *] {
   set odb_pin [[ord::get_db_block] findITerm $name/clk]
   lassign [$odb_pin getAvgXY] found pin_x pin_y
   set location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] + 5.0}]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location $location \
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] -location $location \
     -buffer_name ${name}_clk_driver -net_name ${name}_clk_driven
   set load [chain_head $pin]
   estimate_parasitics -placement
@@ -219,12 +221,17 @@ source $::env(PROJECT_ROOT)/flow/common/cts_repair.tcl
 
 # REBUFFER CHAINS
 # The repair left 25 chains of 3 to 33 rebuffer cells in the correction unit,
-# and taking them out raised the worst setup slack from -1.58 to -0.39 ns. Setup
-# is repaired once more without new buffers, and hold as before.
+# and taking them out raised the worst setup slack from -1.58 to -0.39 ns. Some
+# chains were the repeaters of a long net, such as the 2.5 mm enable of scenario
+# bank 0's capture gate, which the tree builder had moved to its registers. Slew
+# and capacitance are therefore repaired first, and setup once more without new
+# buffers and without taking out the repeaters just inserted.
 source $::env(PROJECT_ROOT)/flow/common/rebuffer_chains.tcl
 if {[remove_rebuffer_chains $::env(REBUFFER_CHAIN_LIMIT)] > 0} {
   estimate_parasitics -placement
-  repair_timing_helper -skip_buffering
+  repair_design_helper
+  estimate_parasitics -placement
+  repair_timing_helper -skip_buffering -skip_buffer_removal
   detailed_placement
   global_connect
   estimate_parasitics -placement

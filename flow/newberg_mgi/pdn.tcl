@@ -9,11 +9,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # TopMetal2 runs east-west across the whole die and carries the chip grid's
-# supply taps. Its straps are 10 um wide, so VDD and VSS keep 15 um apart, well
-# above the 5 um that TM2.bR asks of wide lines running side by side.
+# supply taps. Its straps are 14 um wide and 10 um apart, above the 5 um that
+# TM2.bR asks of wide lines running side by side, and cover 58% of the layer
+# against its density limit of 70%. The pitch of 48.5 um puts the first VSS
+# strap on the core's south edge and keeps the last strap of each rail whole
+# inside its north edge, since pdngen drops a strap that crosses the core
+# boundary and a supply tap would then lie on no wire.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 15.0 -pitch 50.0 -offset 5.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 14.0 -spacing 10.0 -pitch 48.5 -offset 7.0
 
 # TopMetal1 runs north-south in the strip and the channels, and pdngen cuts it
 # at the partitions. Its pitch divides the partition period, so that a VDD and
