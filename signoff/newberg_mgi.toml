@@ -77,8 +77,8 @@ reason = "the flow swaps in scan flops as the netlist is read and stitches chain
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 743.83, 1732.28], ["TopMetal2", 2231.04, 1732.28], ["TopMetal2", 3718.25, 1732.28], ["TopMetal2", 1115.52, 34.78], ["TopMetal2", 3346.56, 34.78]]
-sources.VSS = [["TopMetal2", 743.83, 1756.78], ["TopMetal2", 2231.04, 1756.78], ["TopMetal2", 3718.25, 1756.78], ["TopMetal2", 1115.52, 10.78], ["TopMetal2", 3346.56, 10.78]]
+sources.VDD = [["TopMetal2", 743.83, 1725.05], ["TopMetal2", 2231.04, 1725.05], ["TopMetal2", 3718.25, 1725.05], ["TopMetal2", 1115.52, 35.78], ["TopMetal2", 3346.56, 35.78]]
+sources.VSS = [["TopMetal2", 743.83, 1752.24], ["TopMetal2", 2231.04, 1752.24], ["TopMetal2", 3718.25, 1752.24], ["TopMetal2", 1115.52, 11.78], ["TopMetal2", 3346.56, 11.78]]
 
 # BIST compare in the SRAM collars
 [[coverage.exclude]]

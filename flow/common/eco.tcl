@@ -127,6 +127,13 @@ foreach line [split $slew_report "\n"] {
   }
 }
 
+# LEVEL REPAIRS
+# A level can add repairs of its own on the extracted parasitics.
+set level_repairs $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/eco_loads.tcl
+if {[file exists $level_repairs]} {
+  source $level_repairs
+}
+
 # CLOCK FANOUT
 # The kit's fanout limit of 8 holds on clock nets too, and the tree builder left
 # two roots driving 16 loads. Their loads are split by position into groups of
@@ -184,7 +191,7 @@ set clock_pin_slew 0.16
 set group_reach [ord::microns_to_dbu 150]
 set slow_clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
-  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     continue
   }
   if {[get_property $pin slew_max] > $clock_pin_slew} {
@@ -330,9 +337,30 @@ for {set round 0} {$round < 3} {incr round} {
   }
   detailed_route {*}$route_args
 }
+# At the top 35 shorts stayed after 20 passes, between a partition and two nets
+# into its pins. The nets that the report names lose their wires and are
+# routed again from new guides, up to twice.
+set violations [drt::detailed_route_num_drvs]
+for {set round 0} {$round < 2 && $violations > 0} {incr round} {
+  set report [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+  close $report
+  global_route -start_incremental {*}$antenna_args
+  set unwired 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  global_route -end_incremental {*}$antenna_args
+  puts "ECO routes $unwired nets again for $violations violations"
+  detailed_route {*}$route_args
+  set violations [drt::detailed_route_num_drvs]
+}
 set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
 
-set violations [drt::detailed_route_num_drvs]
 puts "ECO detailed routing left $violations violations and $antenna_violations antenna violations"
 if {$violations > 0} {
   error "Detailed routing of the ECO left $violations violations, see $::env(REPORTS_DIR)/6_eco_drc.rpt"

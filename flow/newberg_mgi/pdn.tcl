@@ -9,15 +9,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # TopMetal2 runs east-west across the whole die and carries the chip grid's
-# supply taps. Its straps are 14 um wide and 10 um apart, above the 5 um that
-# TM2.bR asks of wide lines running side by side, and cover 58% of the layer
-# against its density limit of 70%. The pitch of 48.5 um puts the first VSS
-# strap on the core's south edge and keeps the last strap of each rail whole
-# inside its north edge, since pdngen drops a strap that crosses the core
-# boundary and a supply tap would then lie on no wire.
+# supply taps. Its straps are 16 um wide and keep 8 and 11.19 um apart, above
+# the 5 um that TM2.bR asks of wide lines running side by side, and cover 62.5%
+# of the layer against its density limit of 70%. The first VSS strap lies on
+# the core's south edge, and the last strap of each rail lies whole inside its
+# north edge, since pdngen drops a strap that crosses the core boundary and a
+# supply tap would then lie on no wire. The pitch of 51.19 um also makes the
+# first VDD strap overlap the band's TopMetal1 and the partitions' VDD pins at
+# their south ends, and the 31st VSS strap the strip's TopMetal1 and the
+# partitions' VSS pins at their north ends, by 2 um or more each. Without that
+# the partitions' VSS reached the strip only through the channels, and drop
+# analysis read 1.19% on VSS against 0.91% on VDD.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal2 -width 14.0 -spacing 10.0 -pitch 48.5 -offset 7.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 16.0 -spacing 8.0 -pitch 51.19 -offset 8.0
 
 # TopMetal1 runs north-south in the strip and the channels, and pdngen cuts it
 # at the partitions. Its pitch divides the partition period, so that a VDD and
