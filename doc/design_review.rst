@@ -360,3 +360,49 @@ review, and are kept here with the same columns.
      - open; flat hold is met on the layouts of ``newberg_mgi_route_6``
        (+0.059 ns slow, +0.013 ns fast), before the top's ECO, which did
        not finish
+   * - L10
+     - high
+     - The tree builder moves each clock gate to the middle of its
+       registers. At the top that left the enable of scenario bank 0's
+       read-capture gate 2.5 mm long, and the enables of the correction
+       unit's first multiply stage and the combiner's sum 0.9 and 0.7 mm,
+       each driven by one small gate. The repeaters that the repair after the
+       tree put on the first were rebuffer cells and went out with the chain
+       removal, and the placement and global-route estimates read all three
+       well under their limits, where sign-off's extraction read 6.4 and 4 ns
+       of slew (``signoff_newberg_mgi_4``, ``signoff_newberg_mgi_5``).
+     - Slew and load are repaired after the chain removal, and the repairs
+       after it take no buffer out. The top's ECO sizes up each driver over
+       its slew or load limit on the extraction, or buffers its net beside
+       it (``flow/newberg_mgi/eco_loads.tcl``).
+     - sign-off ``electrical`` at the top
+     - open; see the sign-off record of this round
+   * - L11
+     - high
+     - VSS drop at the top read 1.19% against 1.1% on both 10 and 14 um
+       TopMetal2 straps, while VDD read 0.91%. The top's TopMetal1 stops
+       short of the partitions, so current reaches a partition's pins only
+       through a TopMetal2 strap that overlaps both, and only VDD had one
+       (at the partitions' south ends). VSS reached the partitions through
+       the channels' 4 um straps alone.
+     - TopMetal2 straps of 16 um on a 51.19 um pitch: one VDD strap overlaps
+       the band's TopMetal1 and the partitions' VDD pins, and one VSS strap
+       the strip's TopMetal1 and the partitions' VSS pins, by 2 um or more.
+       The channel straps are drawn 10 um wide. Grid variants on the routed
+       layout of ``newberg_mgi_route_7`` read VSS 1.19% as built, 1.16%
+       with a 0.9 um overlap (no via fits), 1.03% with the overlaps and
+       0.96% with the channel straps.
+     - sign-off ``ir`` at the top
+     - fixed on the routed top of ``newberg_mgi_route_8`` before its ECO:
+       VDD 0.787%, VSS 0.977%
+   * - L12
+     - medium
+     - The partition's abstract carries no antenna values, so a top wire into
+       a partition input, or from a partition output to a top gate, can
+       break the antenna rule in the merged GDS while the router's check and
+       sign-off pass (sign-off notes the partition's inputs as not checked).
+     - Before the top's global route a diode goes beside each partition
+       input and each top gate that a partition drives, 929 in all.
+     - runs ``newberg_mgi_route_7`` and ``newberg_mgi_route_8``; no check
+       of the merged GDS with a stricter antenna deck was run
+     - open

@@ -474,6 +474,13 @@ the top.
   north-south in the strip and the channels, re-drawn over each partition's
   TopMetal1 pins. TopMetal2 lines wider than 5 um keep 5 um apart where they
   run side by side for over 50 um.
+- The top's TopMetal1 stops short of the partitions, so current reaches a
+  partition's pins only through a TopMetal2 strap that overlaps both. The
+  TopMetal2 straps are 16 um wide on a 51.19 um pitch, which makes one VDD
+  strap overlap the band's TopMetal1 and the partitions' VDD pins at their
+  south ends, and one VSS strap the strip's TopMetal1 and the partitions' VSS
+  pins at their north ends. The six TopMetal1 straps in the channels run the
+  full height and are 10 um wide.
 - Supply taps: five per rail on TopMetal2, fixed by the chip grid. Three are
   on the north edge at 1/6, 1/2 and 5/6 of the width, and two on the south
   edge at 1/4 and 3/4.

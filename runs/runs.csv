@@ -46,3 +46,9 @@ newberg_mgi_route_5,57032bf,newberg_mgi,route,-1.99,,0.01,5042,4914,,,split corr
 newberg_mgi_route_6,70ccffd,newberg_mgi,route,-0.98,,-0.11,332,0,,,frozen RTL on the flow of newberg_mgi_route_5; 18 chains 251 cells out after the tree; global-route wire 3.18 m; detailed routing clean in 18 minutes; on the partition ECO of b109efa; flow estimate after global routing
 signoff_newberg_mgi_4,70ccffd,newberg_mgi,signoff,-1.670,,-0.006,332,,448470,21383,routed top of newberg_mgi_route_6 before its ECO (its ECO did not finish): signoff/newberg_mgi.toml with [files] on the base layout; all checks but bench coverage mutants frozen drc rebuilt goals faults record; routing lvs gatesim equiv grid pass; fail antenna (333) slack electrical clocks levels; ir error on VSS (south taps on no wire); VDD 0.93%; power 384.1 mW
 newberg_mgi_eco_1,8a1ab51,newberg_mgi,eco,-8.252,,-3.430,,0,,,make eco-newberg_mgi on newberg_mgi_route_6 (second attempt after GRT-0703): 3 clock roots split; 24 clock-pin buffers 300 to 700 um from their drivers; 1670 cells changed; 593 diodes; ECO's own estimate after; variant not used
+signoff_mgi_channel_7,7e652b2,mgi_channel,signoff,-0.179,,0.054,0,0,766054,53618,rerun of signoff_mgi_channel_6 on the same ECO layout (b109efa) after the RTL went back to its frozen state; SIGNOFF OPEN (25 passed): slack clocks electrical as before; mutants 28 of 30; coverage passes
+newberg_mgi_route_7,7e652b2,newberg_mgi,route,-1.18,,-0.02,318,0,,,slew and load repair after the chain removal (the moved clock gates' enables); no buffer removal in the repair after global routing; 929 diodes at the partitions' edges; TopMetal2 14 um on 48.5 um; global-route wire 3.19 m; detailed routing clean after 5 passes in 14 minutes with 8 threads; flow estimate after global routing
+signoff_newberg_mgi_5,7e652b2,newberg_mgi,signoff,-1.390,,0.026,318,,449420,21383,routed top of newberg_mgi_route_7 before its ECO (a copy of signoff/newberg_mgi.toml on the base layout; no bench coverage mutants drc); routing lvs gatesim equiv grid pass; fail antenna (101) slack electrical (54 slews; 18 loads; 3 clock roots at 16) clocks (10 clock pins at 360.4 ps) ir (VSS 1.187%; VDD 0.905%); power 383.5 mW
+newberg_mgi_eco_2,7e652b2,newberg_mgi,eco,-0.94,,0.10,,35,,,make eco-newberg_mgi on newberg_mgi_route_7: setup repair from -1.390 to -0.940 (estimate) with 898 buffers and 247 hold buffers; stopped with 35 shorts between u_ch2 and two nets into its pins after 20 passes and three antenna rounds; no database written
+newberg_mgi_route_8,ba3b20c,newberg_mgi,route,-1.18,,-0.02,318,0,,,flow of newberg_mgi_route_7 with TopMetal2 16 um on 51.19 um and 10 um channel straps; placement and global route as in newberg_mgi_route_7; detailed routing clean after 5 passes in 16 minutes with 8 threads; drop before the ECO VDD 0.787% VSS 0.977% (signoff --only ir on the base layout)
+newberg_mgi_eco_3,ba3b20c,newberg_mgi,eco,,,,,71,,,make eco-newberg_mgi on newberg_mgi_route_8 with the load repair of flow/newberg_mgi/eco_loads.tcl: 1744 cells changed; stopped with 71 shorts at u_ch2's north pins (chout_data[234] chout_data[236] cfg_rdata[78] into the partition's obstruction) and 1 antenna net after 20 passes three antenna rounds and two reroutes of the named nets; no database written

@@ -310,6 +310,20 @@ puts "ECO changed $changed_cells cells and removed the wires of $unwired of [dic
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# A level can ask for every signal net to be routed again, globally and then
+# in detail, where an incremental route does not converge.
+if {[info exists ::eco_full_route] && $::eco_full_route} {
+  set unwired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  puts "ECO removed the wires of all $unwired signal nets"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+
 # DETAILED ROUTE
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -337,22 +351,56 @@ for {set round 0} {$round < 3} {incr round} {
   }
   detailed_route {*}$route_args
 }
-# At the top 35 shorts stayed after 20 passes, between a partition and two nets
-# into its pins. The nets that the report names lose their wires and are
-# routed again from new guides, up to twice.
+# At the top 35 shorts stayed after 20 passes, between a partition and three
+# nets into its pins. The nets that the report names, and every net with a pin
+# within 10 um of a marker, lose their wires and are routed again from new
+# guides, up to twice.
+proc marker_nets {report_file} {
+  set block [ord::get_db_block]
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+  set nets [dict create]
+  foreach name [regexp -all -inline {net:\S+} $text] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set margin [ord::microns_to_dbu 10]
+  set boxes {}
+  foreach {-> x1 y1 x2 y2} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+    lappend boxes [list [expr {[ord::microns_to_dbu $x1] - $margin}] [expr {[ord::microns_to_dbu $y1] - $margin}] \
+      [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 set violations [drt::detailed_route_num_drvs]
 for {set round 0} {$round < 2 && $violations > 0} {incr round} {
-  set report [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
-  set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
-  close $report
+  set nets [marker_nets $::env(REPORTS_DIR)/6_eco_drc.rpt]
   global_route -start_incremental {*}$antenna_args
   set unwired 0
-  foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unwired
-    }
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
   }
   global_route -end_incremental {*}$antenna_args
   puts "ECO routes $unwired nets again for $violations violations"

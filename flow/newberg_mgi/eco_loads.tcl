@@ -57,3 +57,10 @@ dict for {driver_name net} [violating_drivers] {
   incr buffered
 }
 puts "ECO sized $sized drivers and buffered $buffered nets over their limits"
+
+# FULL ROUTE
+# At the top the incremental route of the ECO left 35 to 71 shorts at the
+# pins of one partition after 20 passes, with the nets named by the markers
+# routed again. The full route of the same layout ended clean after 5 passes,
+# so the ECO routes every signal net again, globally and in detail.
+set ::eco_full_route 1
