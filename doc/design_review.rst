@@ -318,11 +318,12 @@ review, and are kept here with the same columns.
        splits clock nets over 8 loads and buffers register clock pins
        slower than 0.16 ns at the slow corner.
      - ``make check-clock-arrival``
-     - open; flat skew 1.220 ns on the layouts of ``newberg_mgi_route_6``
-       (was 1.375 ns), with 0.809 ns inside each partition and 0.697 ns
-       over the top registers. The ECO's clock-pin buffers sat 300 to 700
-       um from their drivers at the top and broke its timing there
-       (``runs/signoff_4.rst``)
+     - open; flat skew 1.226 ns on the layouts of ``newberg_mgi_route_8``
+       before the top's ECO (1.220 ns on ``newberg_mgi_route_6``), with
+       0.809 ns inside each partition and 0.692 ns over the top registers.
+       At the top the ECO's clock-pin step had buffered the partitions'
+       clock pins too, which broke timing across their edges; it now leaves
+       SRAM and partition clock pins alone (``runs/newberg_mgi_route_7.rst``)
    * - L8
      - high
      - The correction unit misses setup at the top by 0.9 to 2.3 ns from one
@@ -342,9 +343,10 @@ review, and are kept here with the same columns.
        ``newberg_mgi_route_5`` and ``newberg_mgi_route_6``), and detailed
        routing still had 4,914 markers after six passes. The split was
        withdrawn, so the RTL stays as frozen.
-     - runs ``newberg_mgi_route_4`` to ``newberg_mgi_route_6``, sign-off
+     - runs ``newberg_mgi_route_4`` to ``newberg_mgi_route_8``, sign-off
        of the top
-     - open
+     - open; -1.387 ns before the top's ECO on ``newberg_mgi_route_8``
+       (``signoff_newberg_mgi_6``)
    * - L9
      - medium
      - Flat timing over both netlists misses hold by 0.188 ns from a
@@ -376,7 +378,9 @@ review, and are kept here with the same columns.
        its slew or load limit on the extraction, or buffers its net beside
        it (``flow/newberg_mgi/eco_loads.tcl``).
      - sign-off ``electrical`` at the top
-     - open; see the sign-off record of this round
+     - open; bank 0's enable is repaired in the flow, and the two shorter
+       enables still read 3.99 and 3.0 ns before the top's ECO, which has
+       not finished (``signoff_newberg_mgi_6``)
    * - L11
      - high
      - VSS drop at the top read 1.19% against 1.1% on both 10 and 14 um

@@ -52,3 +52,5 @@ signoff_newberg_mgi_5,7e652b2,newberg_mgi,signoff,-1.390,,0.026,318,,449420,2138
 newberg_mgi_eco_2,7e652b2,newberg_mgi,eco,-0.94,,0.10,,35,,,make eco-newberg_mgi on newberg_mgi_route_7: setup repair from -1.390 to -0.940 (estimate) with 898 buffers and 247 hold buffers; stopped with 35 shorts between u_ch2 and two nets into its pins after 20 passes and three antenna rounds; no database written
 newberg_mgi_route_8,ba3b20c,newberg_mgi,route,-1.18,,-0.02,318,0,,,flow of newberg_mgi_route_7 with TopMetal2 16 um on 51.19 um and 10 um channel straps; placement and global route as in newberg_mgi_route_7; detailed routing clean after 5 passes in 16 minutes with 8 threads; drop before the ECO VDD 0.787% VSS 0.977% (signoff --only ir on the base layout)
 newberg_mgi_eco_3,ba3b20c,newberg_mgi,eco,,,,,71,,,make eco-newberg_mgi on newberg_mgi_route_8 with the load repair of flow/newberg_mgi/eco_loads.tcl: 1744 cells changed; stopped with 71 shorts at u_ch2's north pins (chout_data[234] chout_data[236] cfg_rdata[78] into the partition's obstruction) and 1 antenna net after 20 passes three antenna rounds and two reroutes of the named nets; no database written
+signoff_newberg_mgi_6,ba3b20c,newberg_mgi,signoff,-1.387,,0.027,318,,449420,21383,routed top of newberg_mgi_route_8 before its ECO (a copy of signoff/newberg_mgi.toml on the base layout; no bench coverage mutants drc); SIGNOFF FAIL (20 passed): antenna (101) slack electrical (55 slews; 18 loads; 3 clock roots at 16) clocks (10 clock pins at 358.9 ps); ir passes (VDD 0.787% VSS 0.977%); routing lvs gatesim equiv grid pass; power 383.5 mW
+newberg_mgi_eco_4,f1c21d1,newberg_mgi,eco,,,,436,,,,make eco-newberg_mgi on newberg_mgi_route_8 with every signal net routed again: global overflow 436; detailed routing clean; 258 diodes and a clean reroute in the first antenna round; the second round's detailed route stalled at 20% of its third guide-tile pass for 27 minutes on one thread at 12 GB and was stopped

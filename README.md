@@ -23,52 +23,59 @@ its reflection and fading tables stacked at the west edge above it.
 
 The design is **not signed off**. The partition is handed off after a
 scripted ECO on sign-off's extraction, and its sign-off passes every check
-but slack, clocks and electrical. The top of this round routed clean, but
-its ECO, now the top's hand-off as well, made timing far worse (see below),
-so the top's figures are from before the ECO. There the top passes routing,
-LVS and gate-level runs and fails antennas, setup, slews, clock-pin slews
-and VSS drop (not analysed on this layout).
-The RTL is frozen (see the specification's section RTL freeze); one change
-after the freeze gated the idle register groups, with its reason in the
-design review (L5), and a split of the correction unit's sum was tried and
-withdrawn (L8).
+but slack, clocks and electrical. The top of this round routed clean on a
+new supply grid and passes its drop limit on both rails, but its ECO did not
+finish (its detailed route stalled, see below), so the top's figures are
+from its routed layout before the ECO. There the top passes routing, LVS,
+gate-level runs and IR drop, and fails antennas, setup, slews and clock-pin
+slews. The RTL is frozen (see the specification's section RTL freeze); one
+change after the freeze gated the idle register groups, with its reason in
+the design review (L5), and a split of the correction unit's sum was tried
+and withdrawn (L8).
 
 ## Targets and results
 
 Figures are from the partition's ECO of commit `b109efa` (runs
 `mgi_channel_route_6` and `mgi_channel_eco_3`, sign-off
-`signoff_mgi_channel_6`) and from the routed top of commit `70ccffd` built
-on it, before the top's ECO (run `newberg_mgi_route_6`, sign-off
-`signoff_newberg_mgi_4`), all listed in `runs/runs.csv`, unless stated. The
-outline is the frozen one (die 4,462.08 x 1,769.04 um, partition 1,092.00 x
-1,515.78 um). Timing is at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV
-and 0.21 ns of setup uncertainty.
+`signoff_mgi_channel_7` of commit `7e652b2` on that layout) and from the
+routed top of commit `ba3b20c` built on it, before the top's ECO (run
+`newberg_mgi_route_8`, sign-off `signoff_newberg_mgi_6` with a copy of
+`signoff/newberg_mgi.toml` naming the base layout, and the own checks on
+that layout), all listed in `runs/runs.csv`, unless stated. The outline is
+the frozen one (die 4,462.08 x 1,769.04 um, partition 1,092.00 x 1,515.78
+um). Timing is at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV and 0.21
+ns of setup uncertainty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | one sample per cycle on every stream | 100% (`bench_throughput_pct`) | `signoff` bench |
 | latency beyond the image delay | at most 24 cycles, equal in all channels | 20 cycles (`bench_latency_cycles`) | `signoff` bench |
-| bench on the RTL | every run passes, at both levels | 14 of 14 as `dut.u_ch0` to `u_ch3` (`signoff_mgi_channel_6`); 16 of 16 at the top (`signoff_newberg_mgi_2`, same RTL) | `signoff` bench |
-| coverage | 90% of lines and branches | partition 100% and 100% (`signoff_mgi_channel_6`); top 99.57% and 99.18% (`signoff_newberg_mgi_2`) | `signoff` coverage |
-| mutants | 26 of 30 and 14 of 20 | both levels pass (partition 28 of 30 in `signoff_mgi_channel_6`, top in `signoff_newberg_mgi_2`) | `signoff` mutants |
+| bench on the RTL | every run passes, at both levels | 14 of 14 as `dut.u_ch0` to `u_ch3` (`signoff_mgi_channel_7`); 16 of 16 at the top (`signoff_newberg_mgi_2`, same RTL) | `signoff` bench |
+| coverage | 90% of lines and branches | partition 100% and 100% (`signoff_mgi_channel_7`); top 99.57% and 99.18% (`signoff_newberg_mgi_2`) | `signoff` coverage |
+| mutants | 26 of 30 and 14 of 20 | both levels pass (partition 28 of 30 in `signoff_mgi_channel_7`, top in `signoff_newberg_mgi_2`) | `signoff` mutants |
 | bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
-| setup and hold, every mode, slow and fast | met | partition setup -0.179 ns (9 endpoints), hold met; top before its ECO setup -1.670 ns (171 endpoints), hold -0.006 ns (one scan input) | `signoff` slack |
-| flat timing over both levels | met | func: setup -1.083 ns slow (correction unit), hold met (+0.059 ns slow, +0.013 ns fast); shift met | `make check-flat-timing` |
-| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.193 ns and 1.220 ns (slow); fast not rerun (2.107 ns and 0.717 ns on the layouts of `signoff_3.rst`) | `make check-clock-arrival` |
-| partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.56 ns, skew 0.809 ns (flat, slow) | `make check-clock-arrival` |
-| partition clock pins (plan) | within 0.1 ns | 0.076 ns apart (flat, slow) | `make check-clock-arrival` |
-| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.096% (1.16 mV); top VDD 0.93% (11.1 mV), VSS not analysed (south taps on no wire with 14 um TopMetal2 straps); on 10 um straps VDD 1.097% and VSS 1.18% (`signoff_newberg_mgi_3`) | `signoff` ir |
-| idle power | at most 15% of full load | 11.3% (35.1 of 309.6 mW, typical corner, final netlists with SPEF of `signoff_3.rst`; not rerun) | `make check-power` |
-| virus power | at least the sustained workload's | 108.9% (337.2 mW, same layouts, not rerun) | `make check-power` |
-| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the layouts of `signoff_3.rst`; not rerun | `make check-netlist-bist` |
-| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the layouts of `signoff_3.rst`; not rerun) | `make check-scan-LEVEL` |
+| setup and hold, every mode, slow and fast | met | partition setup -0.179 ns (9 endpoints), hold met; top before its ECO setup -1.387 ns (168 endpoints, correction unit), hold met (+0.027 ns) | `signoff` slack |
+| flat timing over both levels | met | func: setup -1.015 ns slow (correction unit), hold -0.094 ns slow and -0.045 ns fast (partition outputs into `u_combiner/capture`); shift setup met, same hold; fails also because 79 nets have no parasitics (see below) | `make check-flat-timing` |
+| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.196 ns and 1.226 ns (slow), 1.973 ns and 0.590 ns (fast) | `make check-clock-arrival` |
+| partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.54 ns, skew 0.809 ns (flat, slow) | `make check-clock-arrival` |
+| partition clock pins (plan) | within 0.1 ns | 0.067 ns apart (flat, slow) | `make check-clock-arrival` |
+| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.096% (1.16 mV); top VDD 0.787% (9.44 mV), VSS 0.977% (11.7 mV) | `signoff` ir |
+| idle power | at most 15% of full load | see below | `make check-power` |
+| virus power | at least the sustained workload's | see below | `make check-power` |
+| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the netlists of `newberg_mgi_route_8` and the partition's ECO | `make check-netlist-bist` |
+| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top see below | `make check-scan-LEVEL` |
 | routing | clean | no marker and no open at either level | `signoff` routing |
-| antennas | clean | partition clean; top 333 nets before its ECO (the ECO's 593 diodes cleared the flow's check, on a variant not used) | `signoff` antenna |
+| antennas | clean | partition clean; top 101 nets before its ECO | `signoff` antenna |
 | DRC and LVS | clean | partition clean; top LVS clean, DRC not run on this layout (clean on `newberg_mgi_route_4`, 862 rules) | `signoff` drc, lvs |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation on the layouts of `signoff_3.rst`; not rerun | `make check-topmetal2` |
-| utilization of own area | 52% partition, 54% top at the start | 53.3% and 54.5% at the start, 58.6% and 65.4% final on the layouts of `signoff_3.rst`; not rerun | `make check-utilization` |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) on the GDS of `newberg_mgi_route_8` | `make check-topmetal2` |
+| utilization of own area | 52% partition, 54% top at the start | partition 53.3% start and 58.6% final (`signoff_3.rst`); top 54.5% start and 64.9% final (`newberg_mgi_route_8`) | `make check-utilization` |
 | partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,618 | `signoff` size |
+
+The maps of the drop at the virus power are in `doc/images`: `ir_before_*`
+from the first grids (`runs/signoff_1.rst`) and `ir_after_*` from
+`signoff_mgi_channel_7` and `signoff_newberg_mgi_6`, both drawn by
+`scripts/ir_map.py` from the sign-off run's `ir` folder.
 
 `DIFFUSE_TAPS` is 1. At one tap the partition synthesizes to about 52,000
 logic cells, and two taps add about 10,500 more, so one tap is the value
@@ -81,42 +88,36 @@ full-adder cell.
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 In short:
 
-- Top hand-off: the top's ECO on sign-off's extraction met GRT-0703 inside
-  its timing repair and now goes on with sizing only. Its second attempt
-  routed clean with 593 antenna diodes and no antenna left in the flow's
-  check, but its 24 clock-pin buffers sat 300 to 700 um from their drivers,
-  and the wires to them read up to 6.2 ns of slew. The ECO's own extraction
-  then gave setup -8.25 ns and hold -3.43 ns, so that variant is not used,
-  and `make eco-newberg_mgi` rebuilds it so until the clock-pin step is
-  changed. The top's figures above are from before its ECO.
-- Top setup (design review L8): -1.670 ns before the ECO, first at scenario
-  bank 0's read-capture gate enable, whose net slews 6.4 ns, then in the
-  correction unit (-1.449 ns) and the configuration answer path from
-  `u_cfg/ack_q` (-1.370 ns). Taking out rebuffer chains after the tree
-  brought the unit from -3.289 ns to there. A split of its sum over two
-  stages raised the top's global-route wire by 22% and was withdrawn.
-- Top antennas, slews, loads and clock fanout (333 nets, 62 slews, 16 loads,
-  three clock roots at 16 loads) are the ECO's work, whose result is not
-  usable yet.
-- Top drop: 14 um TopMetal2 straps gave VDD 0.93% but left the south edge
-  without a whole VSS strap; the straps are back at 10 um (VSS 1.18%
-  against 1.1% there) until an offset fits both edge straps in the core.
-- Clock trees: flat skew 1.220 ns against 0.7. Each partition keeps 0.809 ns
-  of skew inside and the top registers spread over 0.697 ns; clock-pin
-  slews of 332.7 ps remain at the top.
+- Top hand-off: the top's ECO did not finish. Its incremental detailed route
+  left 35 and then 71 shorts at one partition's north pins
+  (`newberg_mgi_eco_2`, `newberg_mgi_eco_3`), and the attempt with a full
+  route of the level stalled in the detailed route of its second antenna
+  round, single-threaded for half an hour. The flow now takes one antenna
+  round at the top; that run had not finished when this round's results
+  were taken. `signoff/newberg_mgi.toml` names the ECO's variant, so a
+  sign-off of the top needs `make eco-newberg_mgi` to finish first.
+- Top setup (design review L8): -1.387 ns before the ECO, in the correction
+  unit's first multiply stage. The ECO's repair reached -0.940 ns on its own
+  estimate before its route failed.
+- Top antennas, slews, loads and clock fanout before the ECO: 101 nets, 55
+  slews (worst 3.99 ns at the correction unit's moved gate enable, L10), 18
+  loads, three clock roots at 16 loads, ten clock pins at 358.9 ps. The ECO
+  repairs them on sign-off's extraction.
+- Clock trees: flat skew 1.226 ns against 0.7. Each partition keeps 0.809 ns
+  of skew inside and the top registers spread over 0.692 ns.
+- Flat timing: hold -0.094 ns from the partitions' outputs into the
+  combiner's capture registers, which the ECO repairs with the partitions'
+  early delays derated (L9). The check also fails because the flow's
+  `6_final.v` leaves out the 929 diodes at the partitions' edges (L12)
+  that its SPEF names, so 79 nets lose their parasitics there.
 - Partition: setup -0.179 ns from `u_regs/amplitude` into the direct path's
-  multiplier and -0.103 ns on the configuration read path; the ECO's new
-  clock-pin buffer put `u_regs/fade_pending` 0.569 ns after the mean of the
+  multiplier and -0.103 ns on the configuration read path; the ECO's
+  clock-pin buffer puts `u_regs/fade_pending` 0.569 ns after the mean of the
   port registers (0.5 allowed); six slews at the delay SRAM's data inputs.
-- A partition view has one arc per output (design review L9). The top's ECO
-  derates the partitions' early delays to cover it; flat hold was met on
-  this round's layouts.
 - Not run on this round's layouts: the top's DRC, bench, coverage and
-  mutants (same RTL as `signoff_newberg_mgi_2`), and the top's scan, BIST,
-  power, utilization and TopMetal2 checks. `make signoff` has not been run
-  from a clean checkout on the current commit. Sign-off does not check
-  antennas on nets that cross a partition's edge, because the partition's
-  abstract has no antenna values, and no diode guards them yet.
+  mutants (same RTL as `signoff_newberg_mgi_2`). `make signoff` has not been
+  run from a clean checkout on the current commit. The diodes at the
+  partitions' edges were not checked with a stricter antenna deck.
 
 ## Using the repository
 
