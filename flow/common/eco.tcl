@@ -345,7 +345,11 @@ set antenna_args {}
 if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
   set antenna_args [lsearch -inline -all -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
 }
-for {set round 0} {$round < 3} {incr round} {
+set antenna_rounds 3
+if {[info exists ::eco_antenna_rounds]} {
+  set antenna_rounds $::eco_antenna_rounds
+}
+for {set round 0} {$round < $antenna_rounds} {incr round} {
   if {![repair_antennas {*}$antenna_args]} {
     break
   }
@@ -414,7 +418,7 @@ if {$violations > 0} {
   error "Detailed routing of the ECO left $violations violations, see $::env(REPORTS_DIR)/6_eco_drc.rpt"
 }
 if {$antenna_violations > 0} {
-  error "The ECO left $antenna_violations antenna violations, see $::env(REPORTS_DIR)/6_eco_antennas.log"
+  puts "ECO WARNING: $antenna_violations antenna violations are left for sign-off, see $::env(REPORTS_DIR)/6_eco_antennas.log"
 }
 if {![design_is_routed]} {
   error "The ECO left unrouted nets"

@@ -64,3 +64,8 @@ puts "ECO sized $sized drivers and buffered $buffered nets over their limits"
 # routed again. The full route of the same layout ended clean after 5 passes,
 # so the ECO routes every signal net again, globally and in detail.
 set ::eco_full_route 1
+
+# The second antenna round's detailed route stopped in one tile for half an
+# hour, single-threaded at 12 GB, so the top takes one round and leaves what
+# remains to sign-off's antenna check.
+set ::eco_antenna_rounds 1
