@@ -318,9 +318,9 @@ review, and are kept here with the same columns.
        splits clock nets over 8 loads and buffers register clock pins
        slower than 0.16 ns at the slow corner.
      - ``make check-clock-arrival``
-     - open; flat skew 1.226 ns on the layouts of ``newberg_mgi_route_8``
-       before the top's ECO (1.220 ns on ``newberg_mgi_route_6``), with
-       0.809 ns inside each partition and 0.692 ns over the top registers.
+     - open; flat skew 1.458 ns after the top's ECO of
+       ``newberg_mgi_eco_5`` and 1.226 ns before it, with 0.809 ns inside
+       each partition and 0.905 ns (0.692 ns before) over the top registers.
        At the top the ECO's clock-pin step had buffered the partitions'
        clock pins too, which broke timing across their edges; it now leaves
        SRAM and partition clock pins alone (``runs/newberg_mgi_route_7.rst``)
@@ -345,8 +345,9 @@ review, and are kept here with the same columns.
        withdrawn, so the RTL stays as frozen.
      - runs ``newberg_mgi_route_4`` to ``newberg_mgi_route_8``, sign-off
        of the top
-     - open; -1.387 ns before the top's ECO on ``newberg_mgi_route_8``
-       (``signoff_newberg_mgi_6``)
+     - open; -2.486 ns after the top's ECO (``signoff_newberg_mgi_7``),
+       whose full reroute lengthened the unit's paths, and -1.387 ns before
+       it (``signoff_newberg_mgi_6``)
    * - L9
      - medium
      - Flat timing over both netlists misses hold by 0.188 ns from a
@@ -378,9 +379,10 @@ review, and are kept here with the same columns.
        its slew or load limit on the extraction, or buffers its net beside
        it (``flow/newberg_mgi/eco_loads.tcl``).
      - sign-off ``electrical`` at the top
-     - open; bank 0's enable is repaired in the flow, and the two shorter
-       enables still read 3.99 and 3.0 ns before the top's ECO, which has
-       not finished (``signoff_newberg_mgi_6``)
+     - open; bank 0's enable is repaired in the flow, the two shorter
+       enables read 3.99 and 3.0 ns before the top's ECO, and after it the
+       worst slew of the top is 2.89 ns at a diode at a partition's edge
+       (``signoff_newberg_mgi_7``)
    * - L11
      - high
      - VSS drop at the top read 1.19% against 1.1% on both 10 and 14 um

@@ -84,6 +84,13 @@ off as their ECO variant, the routed level repaired on sign-off's
 extraction of each corner. Partitions 0 and 1 stand mirrored about the y
 axis in the top.
 
+The top carries a diode beside each partition input and each top gate that
+a partition drives, because the partition's abstract has no antenna values.
+The final netlist leaves these diodes out, as it leaves out fill and tap
+cells, while the SPEF names them, so a timing run that pairs the two loses
+the parasitics of about 80 nets at the partitions' edges. The LVS netlist
+holds every cell.
+
 A partition's timing view has one arc for each output, taken from its latest
 clock path, so a top timed on the views reads hold from the partition
 outputs as met where flat timing over both netlists can miss it. The top's

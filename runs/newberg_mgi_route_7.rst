@@ -176,3 +176,66 @@ SPEF names, so those nets lose their parasitics in flat timing.
 
 Not run: the top's DRC and bench on these layouts, and any sign-off of the
 top after its ECO.
+
+ECO with one antenna round
+--------------------------
+
+``newberg_mgi_eco_5`` (commit ca75f0f) repeated ``newberg_mgi_eco_4`` with one
+antenna round, and finished::
+
+    ECO before slow: worst setup slack -1.387 ns, worst hold slack -0.109 ns
+    ECO before: 237 setup and 33 hold violators, 55 slew and 18 capacitance violations
+    ECO detailed routing left 0 violations and 12 antenna violations
+    ECO after slow: worst setup slack -2.163 ns, worst hold slack 0.084 ns
+    ECO after fast: worst setup slack 2.245 ns, worst hold slack 0.003 ns
+    ECO after: 107 setup and 0 hold violators, 19 slew and 0 capacitance violations
+
+Its sign-off, ``signoff_newberg_mgi_7``, ran every check but bench,
+coverage, mutants and DRC (DRC in a run of its own)::
+
+    SIGNOFF PARTIAL newberg_mgi (not signed off): 20 passed; open: antenna, slack, clocks, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO (``signoff_newberg_mgi_6``)
+     - after the ECO (``signoff_newberg_mgi_7``)
+   * - setup, slow corner
+     - -1.387 ns (168 endpoints)
+     - -2.486 ns (153 endpoints)
+   * - hold
+     - +0.027 ns
+     - +0.011 ns
+   * - antenna nets
+     - 101
+     - 12
+   * - slews, loads over the limit (slow)
+     - 55, 18
+     - 22, 7
+   * - clock nets over a fanout of 8
+     - 3
+     - none
+   * - clock pins over 150 ps (typical)
+     - 10 (358.9 ps)
+     - none
+   * - port register skew
+     - within 0.5 ns
+     - 0.533 ns (``u_correction/out_valid``)
+   * - drop VDD, VSS
+     - 0.787%, 0.977%
+     - 0.788%, 0.978%
+   * - flat skew (slow), flat setup
+     - 1.226 ns, -1.015 ns
+     - 1.458 ns, -2.163 ns
+
+The ECO cleared the hold misses, the clock-pin slews and the clock fanout,
+and most antennas, slews and loads. Setup and skew got worse. The repair
+reached -0.936 ns on its estimate, but the full route that followed had a
+global overflow of 436 gcell edges against 318 in the flow, and the
+correction unit's paths came out longer. The clock-pin buffers of the ECO
+moved some top registers later (top register spread 0.905 against 0.692 ns,
+and ``u_correction/out_valid`` 0.533 ns after the port registers' mean). The
+next round should keep the routed wires of unchanged nets, and keep the ECO's
+new cells clear of the partitions' north pins where the incremental route
+failed, so that the repair's gain is kept.

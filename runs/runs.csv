@@ -54,3 +54,5 @@ newberg_mgi_route_8,ba3b20c,newberg_mgi,route,-1.18,,-0.02,318,0,,,flow of newbe
 newberg_mgi_eco_3,ba3b20c,newberg_mgi,eco,,,,,71,,,make eco-newberg_mgi on newberg_mgi_route_8 with the load repair of flow/newberg_mgi/eco_loads.tcl: 1744 cells changed; stopped with 71 shorts at u_ch2's north pins (chout_data[234] chout_data[236] cfg_rdata[78] into the partition's obstruction) and 1 antenna net after 20 passes three antenna rounds and two reroutes of the named nets; no database written
 signoff_newberg_mgi_6,ba3b20c,newberg_mgi,signoff,-1.387,,0.027,318,,449420,21383,routed top of newberg_mgi_route_8 before its ECO (a copy of signoff/newberg_mgi.toml on the base layout; no bench coverage mutants drc); SIGNOFF FAIL (20 passed): antenna (101) slack electrical (55 slews; 18 loads; 3 clock roots at 16) clocks (10 clock pins at 358.9 ps); ir passes (VDD 0.787% VSS 0.977%); routing lvs gatesim equiv grid pass; power 383.5 mW
 newberg_mgi_eco_4,f1c21d1,newberg_mgi,eco,,,,436,,,,make eco-newberg_mgi on newberg_mgi_route_8 with every signal net routed again: global overflow 436; detailed routing clean; 258 diodes and a clean reroute in the first antenna round; the second round's detailed route stalled at 20% of its third guide-tile pass for 27 minutes on one thread at 12 GB and was stopped
+newberg_mgi_eco_5,ca75f0f,newberg_mgi,eco,-2.163,,0.003,436,0,,,make eco-newberg_mgi on newberg_mgi_route_8 with every signal net routed again and one antenna round: setup repair -1.387 to -0.936 on the estimate with 991 buffers and 247 hold buffers; 1744 cells changed; global overflow 436; detailed routing clean; 258 diodes; 12 antenna nets left; ECO's own extraction after: setup -2.163 hold +0.003 (fast) 19 slews 0 loads; the top's hand-off variant
+signoff_newberg_mgi_7,ca75f0f,newberg_mgi,signoff,-2.486,,0.011,436,,467150,21383,signoff/newberg_mgi.toml on the ECO variant of newberg_mgi_eco_5; all checks but bench coverage mutants drc (drc in a run of its own); SIGNOFF PARTIAL (20 passed): open antenna (12) slack (-2.486; 153 endpoints) clocks (port register skew 0.533 at u_correction/out_valid; clock-pin slew passes) electrical (22 slews, worst 2.89 ns at edge_diode_204/A; 7 loads; fanout passes); ir passes (VDD 0.788% VSS 0.978%); routing lvs gatesim equiv pass; power 384.6 mW

@@ -19,16 +19,16 @@ newberg_mgi,bench_latency_cycles,20
 newberg_mgi,bench_power_from_ns,120760
 newberg_mgi,bench_power_to_ns,134900
 newberg_mgi,bench_throughput_pct,100
-newberg_mgi,cell_area_um2,453260
-newberg_mgi,core_area_um2,7.8514e+06
+newberg_mgi,cell_area_um2,467146
+newberg_mgi,core_area_um2,7.85141e+06
 newberg_mgi,die_area_um2,7.8936e+06
 newberg_mgi,excepted_endpoints,68
 newberg_mgi,exceptions,16
-newberg_mgi,hold_slack_ns,0.007019
+newberg_mgi,hold_slack_ns,0.011222
 newberg_mgi,max_delays_ns,7.14
 newberg_mgi,period_ns,7.14
-newberg_mgi,power_mw,384
-newberg_mgi,setup_slack_ns,-3.289
+newberg_mgi,power_mw,384.611
+newberg_mgi,setup_slack_ns,-2.48614
 newberg_mgi,synth_cells,21383
 newberg_mgi,timed_endpoints,11919
-newberg_mgi,wire_length_um,2.7269e+06
+newberg_mgi,wire_length_um,2.73976e+06

@@ -21,30 +21,30 @@ picture is drawn by `scripts/layout_picture.py` (`make picture`);
 `doc/images` also holds the partition, with its delay line in the south and
 its reflection and fading tables stacked at the west edge above it.
 
-The design is **not signed off**. The partition is handed off after a
-scripted ECO on sign-off's extraction, and its sign-off passes every check
-but slack, clocks and electrical. The top of this round routed clean on a
-new supply grid and passes its drop limit on both rails, but its ECO did not
-finish (its detailed route stalled, see below), so the top's figures are
-from its routed layout before the ECO. There the top passes routing, LVS,
-gate-level runs and IR drop, and fails antennas, setup, slews and clock-pin
-slews. The RTL is frozen (see the specification's section RTL freeze); one
-change after the freeze gated the idle register groups, with its reason in
-the design review (L5), and a split of the correction unit's sum was tried
-and withdrawn (L8).
+The design is **not signed off**. Both levels are handed off after a
+scripted ECO on sign-off's extraction. The partition's sign-off passes every
+check but slack, clocks and electrical. The top of this round routed clean
+on a new supply grid and meets its drop limit on both rails; its ECO cleared
+the hold misses, the clock-pin slews and the fanout misses and most antennas
+and loads, but it routes the whole level again, and setup fell from -1.387
+ns before it to -2.486 ns after it. The RTL is frozen (see the
+specification's section RTL freeze); one change after the freeze gated the
+idle register groups, with its reason in the design review (L5), and a split
+of the correction unit's sum was tried and withdrawn (L8).
 
 ## Targets and results
 
 Figures are from the partition's ECO of commit `b109efa` (runs
 `mgi_channel_route_6` and `mgi_channel_eco_3`, sign-off
 `signoff_mgi_channel_7` of commit `7e652b2` on that layout) and from the
-routed top of commit `ba3b20c` built on it, before the top's ECO (run
-`newberg_mgi_route_8`, sign-off `signoff_newberg_mgi_6` with a copy of
-`signoff/newberg_mgi.toml` naming the base layout, and the own checks on
-that layout), all listed in `runs/runs.csv`, unless stated. The outline is
-the frozen one (die 4,462.08 x 1,769.04 um, partition 1,092.00 x 1,515.78
-um). Timing is at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV and 0.21
-ns of setup uncertainty.
+top's ECO of commit `ca75f0f` (runs `newberg_mgi_route_8` and
+`newberg_mgi_eco_5`, sign-off `signoff_newberg_mgi_7`, own checks on that
+variant), all listed in `runs/runs.csv`, unless stated. Where the top's
+routed layout before its ECO is named, the figures are from
+`signoff_newberg_mgi_6` and the own checks on that layout. The outline is the
+frozen one (die 4,462.08 x 1,769.04 um, partition 1,092.00 x 1,515.78 um).
+Timing is at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV and 0.21 ns
+of setup uncertainty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -55,21 +55,21 @@ ns of setup uncertainty.
 | mutants | 26 of 30 and 14 of 20 | both levels pass (partition 28 of 30 in `signoff_mgi_channel_7`, top in `signoff_newberg_mgi_2`) | `signoff` mutants |
 | bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
-| setup and hold, every mode, slow and fast | met | partition setup -0.179 ns (9 endpoints), hold met; top before its ECO setup -1.387 ns (168 endpoints, correction unit), hold met (+0.027 ns) | `signoff` slack |
-| flat timing over both levels | met | func: setup -1.015 ns slow (correction unit), hold -0.094 ns slow and -0.045 ns fast (partition outputs into `u_combiner/capture`); shift setup met, same hold; fails also because 79 nets have no parasitics (see below) | `make check-flat-timing` |
-| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.196 ns and 1.226 ns (slow), 1.973 ns and 0.590 ns (fast) | `make check-clock-arrival` |
+| setup and hold, every mode, slow and fast | met | partition setup -0.179 ns (9 endpoints), hold met; top setup -2.486 ns (153 endpoints, correction unit; -1.387 ns before its ECO), hold met (+0.011 ns) | `signoff` slack |
+| flat timing over both levels | met | func: setup -2.163 ns slow (correction unit), hold +0.084 ns slow and -0.011 ns fast (a partition's BIST flag into the top); shift setup met, same hold; the check fails also because 89 nets have no parasitics (see below) | `make check-flat-timing` |
+| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.435 ns and 1.458 ns (slow), 2.164 ns and 0.768 ns (fast); before the ECO 4.196 ns and 1.226 ns (slow) | `make check-clock-arrival` |
 | partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.54 ns, skew 0.809 ns (flat, slow) | `make check-clock-arrival` |
-| partition clock pins (plan) | within 0.1 ns | 0.067 ns apart (flat, slow) | `make check-clock-arrival` |
-| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.096% (1.16 mV); top VDD 0.787% (9.44 mV), VSS 0.977% (11.7 mV) | `signoff` ir |
-| idle power | at most 15% of full load | see below | `make check-power` |
-| virus power | at least the sustained workload's | see below | `make check-power` |
-| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the netlists of `newberg_mgi_route_8` and the partition's ECO | `make check-netlist-bist` |
-| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top see below | `make check-scan-LEVEL` |
+| partition clock pins (plan) | within 0.1 ns | 0.061 ns apart (flat, slow) | `make check-clock-arrival` |
+| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.096% (1.16 mV); top VDD 0.788% (9.45 mV), VSS 0.978% (11.7 mV) | `signoff` ir |
+| idle power | at most 15% of full load | 11.4% (35.2 of 309.1 mW, typical corner, netlists and SPEF of `newberg_mgi_route_8` before the top's ECO and of the partition's ECO; not run after the top's ECO) | `make check-power` |
+| virus power | at least the sustained workload's | 108.9% (336.7 mW, same netlists) | `make check-power` |
+| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the netlists of `newberg_mgi_route_8` before the top's ECO and the partition's ECO; not run after the top's ECO | `make check-netlist-bist` |
+| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the netlist of `newberg_mgi_route_8` before its ECO; not run after it) | `make check-scan-LEVEL` |
 | routing | clean | no marker and no open at either level | `signoff` routing |
-| antennas | clean | partition clean; top 101 nets before its ECO | `signoff` antenna |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC not run on this layout (clean on `newberg_mgi_route_4`, 862 rules) | `signoff` drc, lvs |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) on the GDS of `newberg_mgi_route_8` | `make check-topmetal2` |
-| utilization of own area | 52% partition, 54% top at the start | partition 53.3% start and 58.6% final (`signoff_3.rst`); top 54.5% start and 64.9% final (`newberg_mgi_route_8`) | `make check-utilization` |
+| antennas | clean | partition clean; top 12 nets after its ECO (101 before) | `signoff` antenna |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC not finished on this layout (clean on `newberg_mgi_route_4`, 862 rules) | `signoff` drc, lvs |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) on the top's GDS after its ECO | `make check-topmetal2` |
+| utilization of own area | 52% partition, 54% top at the start | partition 53.3% start and 58.6% final (`signoff_3.rst`); top 54.5% start and 66.7% final (after its ECO) | `make check-utilization` |
 | partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,618 | `signoff` size |
 
 The maps of the drop at the virus power are in `doc/images`: `ir_before_*`
@@ -88,36 +88,33 @@ full-adder cell.
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 In short:
 
-- Top hand-off: the top's ECO did not finish. Its incremental detailed route
-  left 35 and then 71 shorts at one partition's north pins
-  (`newberg_mgi_eco_2`, `newberg_mgi_eco_3`), and the attempt with a full
-  route of the level stalled in the detailed route of its second antenna
-  round, single-threaded for half an hour. The flow now takes one antenna
-  round at the top; that run had not finished when this round's results
-  were taken. `signoff/newberg_mgi.toml` names the ECO's variant, so a
-  sign-off of the top needs `make eco-newberg_mgi` to finish first.
-- Top setup (design review L8): -1.387 ns before the ECO, in the correction
-  unit's first multiply stage. The ECO's repair reached -0.940 ns on its own
-  estimate before its route failed.
-- Top antennas, slews, loads and clock fanout before the ECO: 101 nets, 55
-  slews (worst 3.99 ns at the correction unit's moved gate enable, L10), 18
-  loads, three clock roots at 16 loads, ten clock pins at 358.9 ps. The ECO
-  repairs them on sign-off's extraction.
-- Clock trees: flat skew 1.226 ns against 0.7. Each partition keeps 0.809 ns
-  of skew inside and the top registers spread over 0.692 ns.
-- Flat timing: hold -0.094 ns from the partitions' outputs into the
-  combiner's capture registers, which the ECO repairs with the partitions'
-  early delays derated (L9). The check also fails because the flow's
-  `6_final.v` leaves out the 929 diodes at the partitions' edges (L12)
-  that its SPEF names, so 79 nets lose their parasitics there.
+- Top setup (design review L8): -2.486 ns after the ECO, in the correction
+  unit's first multiply stage, against -1.387 ns before it. The ECO's repair
+  reached -0.936 ns on its estimate, but its incremental detailed route had
+  left 35 and then 71 shorts at one partition's north pins, so it now routes
+  the whole level again, and that route (global overflow 436 against 318)
+  lengthened the unit's paths.
+- Clock trees: flat skew 1.458 ns against 0.7 after the ECO (1.226 ns
+  before), with 0.809 ns inside each partition and 0.905 ns over the top
+  registers; port register skew 0.533 ns at `u_correction/out_valid` (0.5
+  allowed), which a clock-pin buffer of the ECO moved late.
+- Top antennas and electrical after the ECO: 12 antenna nets (one round of
+  antenna repair, since the second round's detailed route stalled for half
+  an hour), 22 slews at the slow corner (worst 2.89 ns at a diode at a
+  partition's edge) and 7 loads 5% over.
+- Flat timing: hold -0.011 ns at the fast corner from a partition's BIST
+  flag into the top (L9). The check also fails because the flow's
+  `6_final.v` leaves out the 929 diodes at the partitions' edges (L12) that
+  its SPEF names, so 89 nets lose their parasitics there.
 - Partition: setup -0.179 ns from `u_regs/amplitude` into the direct path's
   multiplier and -0.103 ns on the configuration read path; the ECO's
   clock-pin buffer puts `u_regs/fade_pending` 0.569 ns after the mean of the
   port registers (0.5 allowed); six slews at the delay SRAM's data inputs.
-- Not run on this round's layouts: the top's DRC, bench, coverage and
-  mutants (same RTL as `signoff_newberg_mgi_2`). `make signoff` has not been
-  run from a clean checkout on the current commit. The diodes at the
-  partitions' edges were not checked with a stricter antenna deck.
+- Not run on the top after its ECO: bench, coverage and mutants (same RTL as
+  `signoff_newberg_mgi_2`), the scan, BIST and power checks (run on its
+  layout before the ECO). `make signoff` has not been run from a clean
+  checkout on the current commit. The diodes at the partitions' edges were
+  not checked with a stricter antenna deck.
 
 ## Using the repository
 
