@@ -240,8 +240,8 @@ next round should keep the routed wires of unchanged nets, and keep the ECO's
 new cells clear of the partitions' north pins where the incremental route
 failed, so that the repair's gain is kept.
 
-Own checks on the ECO variant: BIST passes on all 14 SRAMs, idle power 11.4%
+Own checks on the ECO variant: BIST passes on all 14 SRAMs, the scan shift
+passes through all five chains, idle power 11.4%
 and virus power 108.9% of the sustained workload, TM2.bR passes,
 utilization 66.7% final. Not finished when this record was written: the
-top's DRC (a sign-off run of its own on the ECO variant) and the scan shift
-through the ECO variant's chains (it passed on the layout before the ECO).
+top's DRC (a sign-off run of its own on the ECO variant).

@@ -64,7 +64,7 @@ of setup uncertainty.
 | idle power | at most 15% of full load | 11.4% (35.4 of 310.2 mW, typical corner, final netlists and SPEF of both levels after their ECOs) | `make check-power` |
 | virus power | at least the sustained workload's | 108.9% (337.8 mW, same netlists) | `make check-power` |
 | BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the final netlists of both levels after their ECOs | `make check-netlist-bist` |
-| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the netlist of `newberg_mgi_route_8` before its ECO; not run after it) | `make check-scan-LEVEL` |
+| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the final netlist after its ECO) | `make check-scan-LEVEL` |
 | routing | clean | no marker and no open at either level | `signoff` routing |
 | antennas | clean | partition clean; top 12 nets after its ECO (101 before) | `signoff` antenna |
 | DRC and LVS | clean | partition clean; top LVS clean, DRC not finished on this layout (clean on `newberg_mgi_route_4`, 862 rules) | `signoff` drc, lvs |
@@ -111,8 +111,7 @@ In short:
   clock-pin buffer puts `u_regs/fade_pending` 0.569 ns after the mean of the
   port registers (0.5 allowed); six slews at the delay SRAM's data inputs.
 - Not run on the top after its ECO: bench, coverage and mutants (same RTL as
-  `signoff_newberg_mgi_2`); the scan check ran on its layout before the
-  ECO. `make signoff` has not been run from a clean
+  `signoff_newberg_mgi_2`), and DRC, whose run had not finished. `make signoff` has not been run from a clean
   checkout on the current commit. The diodes at the partitions' edges were
   not checked with a stricter antenna deck.
 
