@@ -110,9 +110,9 @@ In short:
   multiplier and -0.103 ns on the configuration read path; the ECO's
   clock-pin buffer puts `u_regs/fade_pending` 0.569 ns after the mean of the
   port registers (0.5 allowed); six slews at the delay SRAM's data inputs.
-- Not run on the top after its ECO: bench, coverage and mutants (same RTL as
-  `signoff_newberg_mgi_2`), and DRC, whose run had not finished. `make signoff` has not been run from a clean
-  checkout on the current commit. The diodes at the partitions' edges were
+- Not run on the top after its ECO: bench, coverage and mutants (same RTL
+  as `signoff_newberg_mgi_2`), and DRC, whose run had not finished. `make
+  signoff` has not been run from a clean checkout on the current commit. The diodes at the partitions' edges were
   not checked with a stricter antenna deck.
 
 ## Using the repository
