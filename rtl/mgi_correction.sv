@@ -82,8 +82,8 @@ module mgi_correction (
 
   // GAIN APPLY
   // The sample that the channels take with the apply reaches the first multiplier stage
-  // 15 cycles later, so the copy is held that long before it becomes active.
-  localparam int APPLY_DELAY = 15;
+  // 16 cycles later, so the copy is held that long before it becomes active.
+  localparam int APPLY_DELAY = 16;
 
   logic [3:0] apply_count;
   logic       activate;
@@ -171,8 +171,13 @@ module mgi_correction (
     logic [17:0] difference_q;
 
     assign gain = out == 0 ? gain_az : gain_el;
-    assign difference_i = sum_data[2 + 2 * out];
-    assign difference_q = sum_data[3 + 2 * out];
+
+    // The adder trees' registers spread over the whole strip, so the samples are
+    // taken into the unit's own registers before the Booth rows fan them out.
+    always_ff @(posedge stage_clk[4]) begin
+      difference_i <= sum_data[2 + 2 * out];
+      difference_q <= sum_data[3 + 2 * out];
+    end
 
     // gain copy
     logic [31:0] pending;
@@ -198,7 +203,7 @@ module mgi_correction (
     logic [3:0][22:0] real_quarter;
     logic [3:0][22:0] imaginary_quarter;
 
-    always_ff @(posedge stage_clk[4]) begin
+    always_ff @(posedge stage_clk[5]) begin
       for (int k = 0; k < 4; k++) begin
         real_quarter[k] <= quarter_sum(difference_i, digits(code_real, k), difference_q, digits(code_imaginary, k), 1'b1);
         imaginary_quarter[k] <= quarter_sum(difference_i, digits(code_imaginary, k), difference_q, digits(code_real, k), 1'b0);
@@ -220,7 +225,7 @@ module mgi_correction (
       end
     end
 
-    always_ff @(posedge stage_clk[5]) begin
+    always_ff @(posedge stage_clk[6]) begin
       real_rounded <= 21'(real_full >>> 14);
       imaginary_rounded <= 21'(imaginary_full >>> 14);
     end
@@ -229,24 +234,14 @@ module mgi_correction (
     logic [15:0] real_saturated;
     logic [15:0] imaginary_saturated;
 
-    always_ff @(posedge stage_clk[6]) begin
+    always_ff @(posedge stage_clk[7]) begin
       real_saturated <= sat16($signed(real_rounded));
       imaginary_saturated <= sat16($signed(imaginary_rounded));
     end
 
-    // This stage carries no logic. It brings the output to cycle n + 20, the latency
-    // that the channels and the top share out.
-    logic [15:0] real_delay;
-    logic [15:0] imaginary_delay;
-
-    always_ff @(posedge stage_clk[7]) begin
-      real_delay <= real_saturated;
-      imaginary_delay <= imaginary_saturated;
-    end
-
     always_ff @(posedge stage_clk[8]) begin
-      out_data[2 + 2 * out] <= real_delay;
-      out_data[3 + 2 * out] <= imaginary_delay;
+      out_data[2 + 2 * out] <= real_saturated;
+      out_data[3 + 2 * out] <= imaginary_saturated;
     end
   end
 
