@@ -2,8 +2,10 @@
 # The inputs default to the final views. The checks never build them, so they
 # fail until both levels are finished.
 LAYOUT_CHECKS = build/checks/layout
-FLAT_TOP_NETLIST ?= $(call finished,newberg_mgi)/6_final.v
-FLAT_PARTITION_NETLIST ?= $(call finished,mgi_channel)/6_final.v
+# The flow's 6_final.v leaves out the antenna diodes that its SPEF names, so the
+# flat checks read a netlist of every cell, written from the final database.
+FLAT_TOP_NETLIST ?= $(LAYOUT_CHECKS)/newberg_mgi.v
+FLAT_PARTITION_NETLIST ?= $(LAYOUT_CHECKS)/mgi_channel.v
 FLAT_TOP_SPEF ?= $(call finished,newberg_mgi)/6_final.spef
 FLAT_PARTITION_SPEF ?= $(call finished,mgi_channel)/6_final.spef
 FLAT_SDC ?=
@@ -32,7 +34,11 @@ check-layout: check-flat-timing check-clock-arrival check-utilization check-topm
 FLAT_RUNS = func-slow func-fast shift-slow shift-fast
 check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
 
-check-flat-timing-%:
+$(LAYOUT_CHECKS)/newberg_mgi.v $(LAYOUT_CHECKS)/mgi_channel.v: $(LAYOUT_CHECKS)/%.v: $(WORK)/results/ihp-sg13g2/%/eco/6_final.odb
+	@mkdir -p $(LAYOUT_CHECKS)
+	ODB=$(call finished,$*)/6_final.odb NETLIST=$@ openroad -no_init -threads 1 -exit scripts/write_netlist.tcl
+
+check-flat-timing-%: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)
 	@mkdir -p $(LAYOUT_CHECKS)
 	$(flat_views) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) SDC=$(FLAT_SDC) \
 	  $(sta_run) scripts/flat_timing.tcl > $(LAYOUT_CHECKS)/flat_timing_$*.log 2>&1; \
@@ -44,7 +50,7 @@ check-flat-timing-%:
 check-clock-arrival: check-clock-arrival-flat-slow check-clock-arrival-flat-fast
 check-clock-arrival-partition: check-clock-arrival-partition-slow check-clock-arrival-partition-fast
 
-check-clock-arrival-%:
+check-clock-arrival-%: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)
 	@mkdir -p $(LAYOUT_CHECKS)
 	$(flat_views) SCOPE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) SDC= LIMITS=$(CLOCK_LIMITS) \
 	  $(sta_run) scripts/clock_arrival.tcl > $(LAYOUT_CHECKS)/clock_arrival_$*.log 2>&1; \
@@ -67,7 +73,7 @@ check-topmetal2:
 # The pair of lines 5 um apart must pass, because TM2.bR allows exactly 5 um.
 # The cut SPEF keeps the partition's first 100 nets.
 LAYOUT_TESTS = $(LAYOUT_CHECKS)/tests
-test-layout-checks:
+test-layout-checks: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)
 	mkdir -p $(LAYOUT_TESTS)
 	$(PYTHON_EXE) tests/cases/layout_checks/topmetal2_pair.py $(LAYOUT_TESTS)/topmetal2_pair.gds
 	! $(PYTHON_EXE) scripts/topmetal2_spacing.py $(LAYOUT_TESTS)/topmetal2_pair.gds > $(LAYOUT_TESTS)/topmetal2.log 2>&1
