@@ -254,6 +254,19 @@ if {[catch {repair_timing_helper} message]} {
   repair_timing_helper -skip_buffering -skip_gate_cloning
 }
 
+# REBUFFER CHAINS
+# At the top the repair strung 36 rebuffer cells in a row on the correction
+# unit's worst path (5.5 ns after the reroute), so chains are taken out here as
+# after the tree, where a level sets REBUFFER_CHAIN_LIMIT.
+if {[env_var_exists_and_non_empty REBUFFER_CHAIN_LIMIT]} {
+  source $::env(PROJECT_ROOT)/flow/common/rebuffer_chains.tcl
+  if {[remove_rebuffer_chains $::env(REBUFFER_CHAIN_LIMIT)] > 0} {
+    repair_design_helper
+    repair_timing_helper -skip_buffering -skip_buffer_removal
+  }
+  report_slack "after the chain removal"
+}
+
 # Only new, resized or moved cells may move in legalization, so that the
 # routing of their neighbours stands.
 set placed {}
