@@ -38,11 +38,13 @@ define level_rules
 .PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) timing-$(1) cells-$(1) \
   check-floorplan-$(1) check-placed-$(1)
 
+# The flow writes the mapper's clock period once, by date, so it is written
+# again with every synthesis.
 synth-$(1):
 	$$(call stage,$(1)) --stage synth --inputs $$(call rtl_files,$(1)) $$(call config_files,$(1)) \
 	  $$(wildcard flow/$(1)/blackbox.tcl) \
 	  --outputs $$(call results,$(1))/1_2_yosys.v -- \
-	  $$(call orfs,$(1)) do-yosys-canonicalize do-yosys
+	  sh -c 'rm -f $$(call results,$(1))/clock_period.txt && $$(call orfs,$(1)) do-yosys-canonicalize do-yosys'
 
 # The scan flops are new instances, so the constraints are read again from the
 # committed SDC at the floorplan rather than from the copy written before the swap.

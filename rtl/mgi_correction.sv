@@ -210,38 +210,37 @@ module mgi_correction (
       end
     end
 
-    // multiply, second half, and round
+    // multiply, second half: quarters 0 and 1, and 2 and 3, in pairs
+    logic signed [27:0] real_low;
+    logic signed [27:0] real_high;          // in units of 2^8
+    logic signed [27:0] imaginary_low;
+    logic signed [27:0] imaginary_high;     // in units of 2^8
+
+    always_ff @(posedge stage_clk[6]) begin
+      real_low <= 28'($signed(real_quarter[0])) + (28'($signed(real_quarter[1])) <<< 4);
+      real_high <= 28'($signed(real_quarter[2])) + (28'($signed(real_quarter[3])) <<< 4);
+      imaginary_low <= 28'($signed(imaginary_quarter[0])) + (28'($signed(imaginary_quarter[1])) <<< 4);
+      imaginary_high <= 28'($signed(imaginary_quarter[2])) + (28'($signed(imaginary_quarter[3])) <<< 4);
+    end
+
+    // The sum wraps at 35 bits exactly as the single sum of four quarters did.
     logic signed [34:0] real_full;
     logic signed [34:0] imaginary_full;
     logic        [20:0] real_rounded;
     logic        [20:0] imaginary_rounded;
 
-    always_comb begin
-      real_full = 35'sd8192;
-      imaginary_full = 35'sd8192;
-      for (int k = 0; k < 4; k++) begin
-        real_full = real_full + (35'($signed(real_quarter[k])) <<< (4 * k));
-        imaginary_full = imaginary_full + (35'($signed(imaginary_quarter[k])) <<< (4 * k));
-      end
-    end
+    assign real_full = 35'sd8192 + 35'(real_low) + (35'(real_high) <<< 8);
+    assign imaginary_full = 35'sd8192 + 35'(imaginary_low) + (35'(imaginary_high) <<< 8);
 
-    always_ff @(posedge stage_clk[6]) begin
+    always_ff @(posedge stage_clk[7]) begin
       real_rounded <= 21'(real_full >>> 14);
       imaginary_rounded <= 21'(imaginary_full >>> 14);
     end
 
     // saturate
-    logic [15:0] real_saturated;
-    logic [15:0] imaginary_saturated;
-
-    always_ff @(posedge stage_clk[7]) begin
-      real_saturated <= sat16($signed(real_rounded));
-      imaginary_saturated <= sat16($signed(imaginary_rounded));
-    end
-
     always_ff @(posedge stage_clk[8]) begin
-      out_data[2 + 2 * out] <= real_saturated;
-      out_data[3 + 2 * out] <= imaginary_saturated;
+      out_data[2 + 2 * out] <= sat16($signed(real_rounded));
+      out_data[3 + 2 * out] <= sat16($signed(imaginary_rounded));
     end
   end
 
