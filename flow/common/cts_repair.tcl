@@ -11,7 +11,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-repair_timing_helper
+# A level can narrow this repair with CTS_REPAIR_TIMING_ARGS.
+set repair_args {}
+if {[env_var_exists_and_non_empty CTS_REPAIR_TIMING_ARGS]} {
+  set repair_args $::env(CTS_REPAIR_TIMING_ARGS)
+}
+repair_timing_helper {*}$repair_args
 detailed_placement
 global_connect
 estimate_parasitics -placement

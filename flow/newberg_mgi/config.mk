@@ -43,6 +43,12 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/newberg_mgi/cts_balance.tcl
 # Chains of this many rebuffer cells or more are taken out after the repair
 # that follows the tree.
 export REBUFFER_CHAIN_LIMIT = 3
+# Hold repair after the tree put in 578 and 777 buffers in two runs, and their
+# legalization pulled the correction unit's adder cells apart: the worst setup
+# slack fell from -0.24 to -5.22 ns and from -0.60 to -2.42 ns. The tree's repair
+# therefore takes setup only, and hold is repaired after global routing and in
+# the ECO.
+export CTS_REPAIR_TIMING_ARGS = -setup
 
 # ECO
 # The ECO's hold repair reads the partitions' outputs this much earlier than

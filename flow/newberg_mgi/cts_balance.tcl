@@ -231,7 +231,7 @@ if {[remove_rebuffer_chains $::env(REBUFFER_CHAIN_LIMIT)] > 0} {
   estimate_parasitics -placement
   repair_design_helper
   estimate_parasitics -placement
-  repair_timing_helper -skip_buffering -skip_buffer_removal
+  repair_timing_helper -skip_buffering -skip_buffer_removal {*}$::env(CTS_REPAIR_TIMING_ARGS)
   detailed_placement
   global_connect
   estimate_parasitics -placement
