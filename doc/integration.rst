@@ -86,10 +86,11 @@ axis in the top.
 
 The top carries a diode beside each partition input and each top gate that
 a partition drives, because the partition's abstract has no antenna values.
-The final netlist leaves these diodes out, as it leaves out fill and tap
-cells, while the SPEF names them, so a timing run that pairs the two loses
-the parasitics of about 80 nets at the partitions' edges. The LVS netlist
-holds every cell.
+The flow's own ``6_final.v`` leaves these diodes out, as it leaves out fill
+and tap cells, while the SPEF names them, so a timing run that pairs the two
+loses the parasitics of about 80 nets at the partitions' edges. The hand-off
+netlist and the LVS netlist are written from the final database and hold
+every cell, and the flat timing checks read netlists written the same way.
 
 A partition's timing view has one arc for each output, taken from its latest
 clock path, so a top timed on the views reads hold from the partition
