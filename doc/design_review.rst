@@ -323,7 +323,13 @@ review, and are kept here with the same columns.
        each partition and 0.905 ns (0.692 ns before) over the top registers.
        At the top the ECO's clock-pin step had buffered the partitions'
        clock pins too, which broke timing across their edges; it now leaves
-       SRAM and partition clock pins alone (``runs/newberg_mgi_route_7.rst``)
+       SRAM and partition clock pins alone (``runs/newberg_mgi_route_7.rst``).
+       Inside the partition (its ECO layout of b109efa, slow corner) the
+       large gated groups arrive first (delay line, direct path, image and
+       tap coefficients from 1.60 ns) and the ungated registers last (up to
+       2.46 ns, with the register behind the ECO's clock-pin buffer among
+       them), so the partition's tree must be rebuilt before the flat skew
+       can meet 0.7 ns; not done yet
    * - L8
      - high
      - The correction unit misses setup at the top by 0.9 to 2.3 ns from one
@@ -341,13 +347,24 @@ review, and are kept here with the same columns.
        overflow 5,042 gcell edges against 332) than the frozen RTL on the
        same flow (runs
        ``newberg_mgi_route_5`` and ``newberg_mgi_route_6``), and detailed
-       routing still had 4,914 markers after six passes. The split was
-       withdrawn, so the RTL stays as frozen.
-     - runs ``newberg_mgi_route_4`` to ``newberg_mgi_route_8``, sign-off
+       routing still had 4,914 markers after six passes, so it was
+       withdrawn. Two later changes follow from timing reports. In the
+       top's sign-off before its ECO (``signoff_newberg_mgi_6``) the
+       ``sum_data`` bits spent 3.2 ns of an 8.3 ns arrival on wire and
+       fan-out, so the unit now registers its inputs in the stage that
+       carried no logic. On the tree of the first run with that change the
+       sum of four shifted quarters missed by 1.107 ns (45 gate levels), so
+       the quarters are now added in pairs over two stages, and the output
+       register takes the saturation. The latency stays n + 20, and the
+       unit gains 168 registers. The ECO also takes rebuffer chains out
+       after its own repair.
+     - runs ``newberg_mgi_route_4`` to ``newberg_mgi_route_9``, sign-off
        of the top
-     - open; -2.486 ns after the top's ECO (``signoff_newberg_mgi_7``),
-       whose full reroute lengthened the unit's paths, and -1.387 ns before
-       it (``signoff_newberg_mgi_6``)
+     - open; -4.637 ns before the ECO on the first layout with both
+       changes (``signoff_newberg_mgi_8``, ``runs/newberg_mgi_route_9.rst``),
+       where the unit's 16,600 cells span 1.75 mm and its nets are long,
+       against -1.387 ns before the ECO with the frozen RTL
+       (``signoff_newberg_mgi_6``); the unit's placement is the next fix
    * - L9
      - medium
      - Flat timing over both netlists misses hold by 0.188 ns from a

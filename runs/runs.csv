@@ -56,3 +56,9 @@ signoff_newberg_mgi_6,ba3b20c,newberg_mgi,signoff,-1.387,,0.027,318,,449420,2138
 newberg_mgi_eco_4,f1c21d1,newberg_mgi,eco,,,,436,,,,make eco-newberg_mgi on newberg_mgi_route_8 with every signal net routed again: global overflow 436; detailed routing clean; 258 diodes and a clean reroute in the first antenna round; the second round's detailed route stalled at 20% of its third guide-tile pass for 27 minutes on one thread at 12 GB and was stopped
 newberg_mgi_eco_5,ca75f0f,newberg_mgi,eco,-2.163,,0.003,436,0,,,make eco-newberg_mgi on newberg_mgi_route_8 with every signal net routed again and one antenna round: setup repair -1.387 to -0.936 on the estimate with 991 buffers and 247 hold buffers; 1744 cells changed; global overflow 436; detailed routing clean; 258 diodes; 12 antenna nets left; ECO's own extraction after: setup -2.163 hold +0.003 (fast) 19 slews 0 loads; the top's hand-off variant
 signoff_newberg_mgi_7,ca75f0f,newberg_mgi,signoff,-2.486,,0.011,436,,467150,21383,signoff/newberg_mgi.toml on the ECO variant of newberg_mgi_eco_5; all checks but bench coverage mutants drc (drc in a run of its own); SIGNOFF PARTIAL (20 passed): open antenna (12) slack (-2.486; 153 endpoints) clocks (port register skew 0.533 at u_correction/out_valid; clock-pin slew passes) electrical (22 slews, worst 2.89 ns at edge_diode_204/A; 7 loads; fanout passes); ir passes (VDD 0.788% VSS 0.978%); routing lvs gatesim equiv pass; power 384.6 mW
+newberg_mgi_cts_9a,dc46e8a,newberg_mgi,cts,-1.107,,,,,,,correction inputs registered; placement repair -0.61; after the tree's repair and chain removal -1.31 (flow estimate) into real_rounded (sum of four quarters; 45 gates); stopped in global routing
+newberg_mgi_route_9b,4b51077,newberg_mgi,route,-2.78,,,,,,,quarters added in pairs over two stages; placement repair -0.07; the tree's setup repair reached -0.241 and its hold repair (578 buffers) left -5.22; -2.78 after the repair of global routing (flow estimate); stopped
+newberg_mgi_route_9c,4b51077,newberg_mgi,route,-2.58,,-0.16,18810,,572286,29533,as newberg_mgi_route_9b with SYNTH_ARGS = -noabc (not committed): synthesized area 572286 against 493088 um2; tree repair -0.603 then -2.42 after 777 hold buffers; global-route wire 4.32 m; stopped
+newberg_mgi_route_9,60bc85a,newberg_mgi,route,-2.51,,-0.03,531,4,,,setup-only repair after the tree (-0.56 after chain removal); global routing -1.00 before and -2.51 after its repair (flow estimate; 527 cells sized up and legalized); global-route wire 3.22 m; detailed routing ended after 20 passes with 4 markers (3 shorts to the supply) in 72 minutes with 8 threads
+signoff_newberg_mgi_8,60bc85a,newberg_mgi,signoff,-4.637,,-0.080,531,4,456479,21825,routed top of newberg_mgi_route_9 before its ECO (a copy of signoff/newberg_mgi.toml on the base layout; no bench coverage mutants drc); SIGNOFF FAIL (18 passed): routing (3 shorts) lvs (2 shorts) antenna (128) slack (-4.637 real_high into real_rounded; 262 endpoints; hold -0.080 fast) electrical (53 slews; 29 loads; 4 clock roots at 16) clocks (21 clock pins at 537 ps); ir passes (VDD 0.787% VSS 0.978%); power 385.1 mW
+newberg_mgi_eco_6,6e1ed50,newberg_mgi,eco,,,,,,,,make eco-newberg_mgi on newberg_mgi_route_9: 395 hold buffers; 85 rebuffer chains of 1076 cells taken out after the setup repair; the repair after that stopped with GRT-0703; no database written

@@ -260,9 +260,21 @@ if {[catch {repair_timing_helper} message]} {
 # after the tree, where a level sets REBUFFER_CHAIN_LIMIT.
 if {[env_var_exists_and_non_empty REBUFFER_CHAIN_LIMIT]} {
   source $::env(PROJECT_ROOT)/flow/common/rebuffer_chains.tcl
-  if {[remove_rebuffer_chains $::env(REBUFFER_CHAIN_LIMIT)] > 0} {
+  # Inside an incremental global route the removal stopped with GRT-0703 on
+  # the rejoined nets, so that route is closed around it. The rejoined nets
+  # are then routed only where the level routes every net again.
+  global_route -end_incremental -allow_congestion
+  set removed [remove_rebuffer_chains $::env(REBUFFER_CHAIN_LIMIT)]
+  global_route -start_incremental -allow_congestion
+  est::set_parasitics_src placement
+  if {$removed > 0} {
     repair_design_helper
-    repair_timing_helper -skip_buffering -skip_buffer_removal
+    if {[catch {repair_timing_helper -skip_buffering -skip_buffer_removal} message]} {
+      if {![string match *GRT-0703* $message]} {
+        error $message
+      }
+      puts "ECO repair after the chain removal stopped with $message"
+    }
   }
   report_slack "after the chain removal"
 }
