@@ -114,3 +114,45 @@ the repair after global routing, which sizes and legalizes cells, cost 1.5
 ns. The worse figure against ``newberg_mgi_route_8`` (-1.387 ns) comes from
 the layout, not from the logic depth, and the unit's placement is the next
 thing to fix.
+
+Own checks before the ECO
+-------------------------
+
+The flat checks now read netlists written from the final databases, which
+hold the diodes at the partitions' edges, and every loaded net is annotated
+(79 to 89 were not before). On this layout before its ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slow
+     - fast
+   * - flat setup, func
+     - -3.801 ns (correction unit)
+     - +1.938 ns
+   * - flat hold, func
+     - -0.336 ns (``rst_n`` into the core reset synchronizer)
+     - -0.114 ns (same path)
+   * - flat clock insertion and skew
+     - 4.542 and 1.318 ns
+     - 2.171 and 0.677 ns
+
+Each partition keeps 0.809 ns of skew inside, the top registers spread over
+0.639 ns, and the partition clock pins arrive 0.040 ns apart. The shift mode
+was not run on this layout.
+
+ECO
+---
+
+The first ECO of this layout (``newberg_mgi_eco_6``) stopped twice with
+GRT-0703 right after the chain removal, once with the repair after it on
+placement estimates: the removal itself fails inside an incremental global
+route. The ECO now closes that route before the removal and opens it again
+after. Its setup repair took -4.637 ns to -1.780 ns on its estimate (1,448
+buffers, 395 hold buffers), 85 chains of 1,076 rebuffer cells came out, and
+the repair after them ended at -1.806 ns with 55 setup violators. Every
+signal net was then routed again. Its detailed route stood at 4,250 markers
+after four passes when this record was written, so the ECO's own extraction,
+its sign-off, DRC and the scan, BIST and power checks on its netlist were not
+run in this round.

@@ -62,3 +62,6 @@ newberg_mgi_route_9c,4b51077,newberg_mgi,route,-2.58,,-0.16,18810,,572286,29533,
 newberg_mgi_route_9,60bc85a,newberg_mgi,route,-2.51,,-0.03,531,4,,,setup-only repair after the tree (-0.56 after chain removal); global routing -1.00 before and -2.51 after its repair (flow estimate; 527 cells sized up and legalized); global-route wire 3.22 m; detailed routing ended after 20 passes with 4 markers (3 shorts to the supply) in 72 minutes with 8 threads
 signoff_newberg_mgi_8,60bc85a,newberg_mgi,signoff,-4.637,,-0.080,531,4,456479,21825,routed top of newberg_mgi_route_9 before its ECO (a copy of signoff/newberg_mgi.toml on the base layout; no bench coverage mutants drc); SIGNOFF FAIL (18 passed): routing (3 shorts) lvs (2 shorts) antenna (128) slack (-4.637 real_high into real_rounded; 262 endpoints; hold -0.080 fast) electrical (53 slews; 29 loads; 4 clock roots at 16) clocks (21 clock pins at 537 ps); ir passes (VDD 0.787% VSS 0.978%); power 385.1 mW
 newberg_mgi_eco_6,6e1ed50,newberg_mgi,eco,,,,,,,,make eco-newberg_mgi on newberg_mgi_route_9: 395 hold buffers; 85 rebuffer chains of 1076 cells taken out after the setup repair; the repair after that stopped with GRT-0703; no database written
+signoff_newberg_mgi_bench_9,4b51077,newberg_mgi,bench,,,,,,,,signoff run --only lock,design,bench,mutants,coverage on the RTL of the correction unit's new pipeline: bench 16 of 16; coverage 99.572% lines 99.175% branches; mutants 28 of 30 and 15 of 20 (survivors in runs/mutants.rst)
+signoff_mgi_channel_bench_9,4b51077,mgi_channel,bench,,,,,,,,signoff run --only lock,design,bench,mutants,coverage: bench 14 of 14; coverage 100% lines and branches; mutants 28 of 30 and 20 of 20
+newberg_mgi_eco_7,247b396,newberg_mgi,eco,-1.806,,0.211,,,,,make eco-newberg_mgi on newberg_mgi_route_9 with the incremental route closed around the chain removal: setup repair -4.637 to -1.780 on the estimate with 1448 buffers and 395 hold buffers; 85 chains of 1076 cells out; -1.806 after the repair that follows; every signal net routed again; detailed routing at 4250 markers after 4 passes when this row was written; not finished

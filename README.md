@@ -23,14 +23,17 @@ its reflection and fading tables stacked at the west edge above it.
 
 The design is **not signed off**. Both levels are handed off after a
 scripted ECO on sign-off's extraction. The partition's sign-off passes every
-check but slack, clocks and electrical. The top of this round routed clean
-on a new supply grid and meets its drop limit on both rails; its ECO cleared
-the hold misses, the clock-pin slews and the fanout misses and most antennas
-and loads, but it routes the whole level again, and setup fell from -1.387
-ns before it to -2.486 ns after it. The RTL is frozen (see the
-specification's section RTL freeze); one change after the freeze gated the
-idle register groups, with its reason in the design review (L5), and a split
-of the correction unit's sum was tried and withdrawn (L8).
+check but slack, clocks and electrical. The top's correction unit now
+registers its inputs and adds its quarter products in pairs over two stages,
+with the latency unchanged (design review L8), but on the first layout of
+that RTL (`newberg_mgi_route_9`) setup read -4.637 ns before the ECO,
+against -1.387 ns with the frozen RTL: the unit's cells span 1.75 mm of the
+strip and its nets are long. That layout's ECO had not finished when this
+was written, so the top's last finished ECO and hand-off variant
+(`newberg_mgi_eco_5`) is of commit `ca75f0f`, before these changes. The RTL
+is frozen (see the specification's section RTL freeze); the changes after
+the freeze are the gating of idle register groups (L5) and the correction
+unit's pipeline (L8), each with its reason in the design review.
 
 ## Targets and results
 
@@ -41,7 +44,11 @@ top's ECO of commit `ca75f0f` (runs `newberg_mgi_route_8` and
 `newberg_mgi_eco_5`, sign-off `signoff_newberg_mgi_7`, own checks on that
 variant), all listed in `runs/runs.csv`, unless stated. Where the top's
 routed layout before its ECO is named, the figures are from
-`signoff_newberg_mgi_6` and the own checks on that layout. The outline is the
+`signoff_newberg_mgi_6` and the own checks on that layout. Figures marked
+"current RTL" are from the top of commit `60bc85a` routed before its ECO
+(`newberg_mgi_route_9`, sign-off `signoff_newberg_mgi_8`, own checks on that
+layout), and the bench figures of the current RTL from
+`signoff_newberg_mgi_bench_9` and `signoff_mgi_channel_bench_9`. The outline is the
 frozen one (die 4,462.08 x 1,769.04 um, partition 1,092.00 x 1,515.78 um).
 Timing is at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV and 0.21 ns
 of setup uncertainty.
@@ -50,14 +57,14 @@ of setup uncertainty.
 |---|---|---|---|
 | throughput | one sample per cycle on every stream | 100% (`bench_throughput_pct`) | `signoff` bench |
 | latency beyond the image delay | at most 24 cycles, equal in all channels | 20 cycles (`bench_latency_cycles`) | `signoff` bench |
-| bench on the RTL | every run passes, at both levels | 14 of 14 as `dut.u_ch0` to `u_ch3` (`signoff_mgi_channel_7`); 16 of 16 at the top (`signoff_newberg_mgi_2`, same RTL) | `signoff` bench |
-| coverage | 90% of lines and branches | partition 100% and 100% (`signoff_mgi_channel_7`); top 99.57% and 99.18% (`signoff_newberg_mgi_2`) | `signoff` coverage |
-| mutants | 26 of 30 and 14 of 20 | both levels pass (partition 28 of 30 in `signoff_mgi_channel_7`, top in `signoff_newberg_mgi_2`) | `signoff` mutants |
+| bench on the RTL | every run passes, at both levels | current RTL: 14 of 14 as `dut.u_ch0` to `u_ch3`, 16 of 16 at the top | `signoff` bench |
+| coverage | 90% of lines and branches | current RTL: partition 100% and 100%, top 99.57% and 99.17% | `signoff` coverage |
+| mutants | 26 of 30 and 14 of 20 | current RTL: partition 28 of 30 and 20 of 20, top 28 of 30 and 15 of 20; the survivors and why no port shows them are in `runs/mutants.rst` | `signoff` mutants |
 | bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
-| setup and hold, every mode, slow and fast | met | partition setup -0.179 ns (9 endpoints), hold met; top setup -2.486 ns (153 endpoints, correction unit; -1.387 ns before its ECO), hold met (+0.011 ns) | `signoff` slack |
-| flat timing over both levels | met | func: setup -2.163 ns slow (correction unit), hold +0.084 ns slow and -0.011 ns fast (a partition's BIST flag into the top); shift setup met, same hold; the check fails also because 89 nets have no parasitics (see below) | `make check-flat-timing` |
-| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.435 ns and 1.458 ns (slow), 2.164 ns and 0.768 ns (fast); before the ECO 4.196 ns and 1.226 ns (slow) | `make check-clock-arrival` |
+| setup and hold, every mode, slow and fast | met | partition setup -0.179 ns (9 endpoints), hold met; top setup -2.486 ns (153 endpoints, correction unit; -1.387 ns before its ECO), hold met (+0.011 ns); current RTL before its ECO: setup -4.637 ns (262 endpoints), hold -0.080 ns fast | `signoff` slack |
+| flat timing over both levels | met | func: setup -2.163 ns slow (correction unit), hold +0.084 ns slow and -0.011 ns fast (a partition's BIST flag into the top); shift setup met, same hold; 89 nets had no parasitics then, because the check read the flow's netlist without its diodes; current RTL before its ECO, every net annotated: func setup -3.801 ns slow, hold -0.336 ns slow and -0.114 ns fast from `rst_n` into the core reset synchronizer | `make check-flat-timing` |
+| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.435 ns and 1.458 ns (slow), 2.164 ns and 0.768 ns (fast); before the ECO 4.196 ns and 1.226 ns (slow); current RTL before its ECO 4.542 ns and 1.318 ns (slow), 2.171 ns and 0.677 ns (fast) | `make check-clock-arrival` |
 | partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.54 ns, skew 0.809 ns (flat, slow) | `make check-clock-arrival` |
 | partition clock pins (plan) | within 0.1 ns | 0.061 ns apart (flat, slow) | `make check-clock-arrival` |
 | static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.096% (1.16 mV); top VDD 0.788% (9.45 mV), VSS 0.978% (11.7 mV) | `signoff` ir |
@@ -65,8 +72,8 @@ of setup uncertainty.
 | virus power | at least the sustained workload's | 108.9% (337.8 mW, same netlists) | `make check-power` |
 | BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the final netlists of both levels after their ECOs | `make check-netlist-bist` |
 | scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the final netlist after its ECO) | `make check-scan-LEVEL` |
-| routing | clean | no marker and no open at either level | `signoff` routing |
-| antennas | clean | partition clean; top 12 nets after its ECO (101 before) | `signoff` antenna |
+| routing | clean | no marker and no open at either level; current RTL before its ECO: 4 markers, 3 of them shorts to the supply | `signoff` routing |
+| antennas | clean | partition clean; top 12 nets after its ECO (101 before); current RTL before its ECO 128 | `signoff` antenna |
 | DRC and LVS | clean | partition clean; top LVS clean, DRC not finished on this layout (clean on `newberg_mgi_route_4`, 862 rules) | `signoff` drc, lvs |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) on the top's GDS after its ECO | `make check-topmetal2` |
 | utilization of own area | 52% partition, 54% top at the start | partition 53.3% start and 58.6% final (`signoff_3.rst`); top 54.5% start and 66.7% final (after its ECO) | `make check-utilization` |
@@ -88,12 +95,14 @@ full-adder cell.
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 In short:
 
-- Top setup (design review L8): -2.486 ns after the ECO, in the correction
-  unit's first multiply stage, against -1.387 ns before it. The ECO's repair
-  reached -0.936 ns on its estimate, but its incremental detailed route had
-  left 35 and then 71 shorts at one partition's north pins, so it now routes
-  the whole level again, and that route (global overflow 436 against 318)
-  lengthened the unit's paths.
+- Top setup (design review L8): the correction unit's new pipeline reads
+  -4.637 ns on its first layout before the ECO (`signoff_newberg_mgi_8`),
+  against -1.387 ns with the frozen RTL, because the unit's cells span 1.75
+  mm of the strip and the repair after global routing cost 1.5 ns
+  (`runs/newberg_mgi_route_9.rst`). Its ECO reached -1.806 ns on the ECO's
+  own estimate after repair and chain removal, and had not finished its
+  routing when this was written. The unit's placement is the next fix.
+  The frozen RTL's ECO read -2.486 ns (`signoff_newberg_mgi_7`).
 - Clock trees: flat skew 1.458 ns against 0.7 after the ECO (1.226 ns
   before), with 0.809 ns inside each partition and 0.905 ns over the top
   registers; port register skew 0.533 ns at `u_correction/out_valid` (0.5
@@ -103,17 +112,23 @@ In short:
   an hour), 22 slews at the slow corner (worst 2.89 ns at a diode at a
   partition's edge) and 7 loads 5% over.
 - Flat timing: hold -0.011 ns at the fast corner from a partition's BIST
-  flag into the top (L9). The check also fails because the flow's
-  `6_final.v` leaves out the 929 diodes at the partitions' edges (L12) that
-  its SPEF names, so 89 nets lose their parasitics there.
+  flag into the top (L9) after the frozen RTL's ECO; on the current RTL's
+  layout before its ECO, hold -0.336 ns from `rst_n` into the core reset
+  synchronizer. The check now reads netlists written from the final
+  databases, which hold the diodes at the partitions' edges (L12), so every
+  loaded net is annotated.
 - Partition: setup -0.179 ns from `u_regs/amplitude` into the direct path's
   multiplier and -0.103 ns on the configuration read path; the ECO's
   clock-pin buffer puts `u_regs/fade_pending` 0.569 ns after the mean of the
   port registers (0.5 allowed); six slews at the delay SRAM's data inputs.
-- Not run on the top after its ECO: bench, coverage and mutants (same RTL
-  as `signoff_newberg_mgi_2`), and DRC, whose run had not finished. `make
-  signoff` has not been run from a clean checkout on the current commit. The diodes at the partitions' edges were
-  not checked with a stricter antenna deck.
+- Not run on the current RTL's top: its ECO to the end, its sign-off after
+  the ECO, DRC, and the scan, BIST and power checks on its netlist. `make
+  signoff` has not been run from a clean checkout on the current commit.
+  The diodes at the partitions' edges were not checked with a stricter
+  antenna deck.
+- Mutants that survive the bench (`runs/mutants.rst`): four change only how
+  often clocks run while idle, which no port shows and no own check
+  measures.
 
 ## Using the repository
 
