@@ -25,14 +25,14 @@ rebuffer chains out after its own repair where a level sets
 Second multiply half
 --------------------
 
-The first run with registered inputs (commit ``dc46e8a``, stopped in global
-routing) placed at -0.61 ns, and after the tree's repair the worst path was
+The first run with registered inputs (``newberg_mgi_cts_9a``, commit
+``dc46e8a``, stopped in global routing) placed at -0.61 ns, and after the tree's repair the worst path was
 the sum of the four shifted quarters into ``real_rounded``, at -1.107 ns:
 45 gates, 7.5 ns from ``real_quarter`` to ``real_rounded``. That sum is now
 split: the quarters are added in pairs in one stage, the pairs in the next,
 and the output register takes the saturation (commit ``4b51077``). The unit
 gains 168 registers and keeps its latency. Placement repair then ended at
--0.07 ns.
+-0.07 ns (``newberg_mgi_route_9b``).
 
 Mapping of the adders
 ---------------------
@@ -59,10 +59,10 @@ corner, without wires, gave:
      - 2.70 ns
      - 191,836 um2
 
-A Kogge-Stone sum written out in the RTL came back as a ripple chain as well
-(3.88 ns), and the mapper's delay target (``ABC_CLOCK_PERIOD_IN_PS``) changes
+A Kogge-Stone sum written out in the RTL came back from the same two steps
+as a ripple chain as well (3.88 ns), and the mapper's delay target (``ABC_CLOCK_PERIOD_IN_PS``) changes
 nothing, because the flow's mapping scripts take no delay target. A top run
-with ``SYNTH_ARGS = -noabc`` (stopped in global routing) grew the top's cells
+with ``SYNTH_ARGS = -noabc`` (``newberg_mgi_route_9c``, stopped in global routing) grew the top's cells
 from 493,088 to 572,286 um2 and 29,533 cells, and its global route ended with
 18,810 overflow edges and 4.32 m of wire, against 318 and 3.19 m in
 ``newberg_mgi_route_8``. The flow keeps the generic step.
@@ -70,11 +70,11 @@ from 493,088 to 572,286 um2 and 29,533 cells, and its global route ended with
 Hold repair after the tree
 --------------------------
 
-In the two runs above the tree's repair first reached -0.24 and -0.60 ns in
-setup. Its hold repair then put in 578 and 777 buffers (hold -0.65 and -0.78
-ns; in the second run 838 endpoints, worst at scenario bank 1's data inputs), and
-after their legalization the worst setup read -5.22 and -2.42 ns. In the
-second run the worst path ran from ``real_low`` to ``real_rounded`` through
+In ``newberg_mgi_route_9b`` and ``newberg_mgi_route_9c`` the tree's repair
+first reached -0.24 and -0.60 ns in setup. Its hold repair then put in 578
+and 777 buffers (hold -0.65 and -0.78 ns; in the second run 838 endpoints,
+worst at scenario bank 1's data inputs), and after their legalization the
+worst setup read -5.22 and -2.42 ns. In the second run the worst path ran from ``real_low`` to ``real_rounded`` through
 13 gates at 0.4 to 0.9 ns each, with 30 to 80 fF on every net: the adder's
 cells had been pulled apart. The top's tree now repairs setup only
 (``CTS_REPAIR_TIMING_ARGS = -setup``, commit ``60bc85a``), and hold is
@@ -88,8 +88,8 @@ removal included, 11 chains of 210 cells). Global routing then read -1.00 ns
 with 531 overflow edges (318 in ``newberg_mgi_route_8``), and its repair,
 which only sizes cells here (527 sized up) and legalizes them, left -2.51 ns.
 Detailed routing needed all 20 passes (72 minutes with 8 threads) and ended
-with 4 markers, three of them shorts between the correction unit's nets and
-the supply.
+with 4 markers, three of them shorts to the supply (two of the correction
+unit's nets and ``sum_data[19]``).
 
 Sign-off on that layout (``signoff_newberg_mgi_8``, a copy of the top's
 configuration on the base layout, without bench, coverage, mutants and DRC)
