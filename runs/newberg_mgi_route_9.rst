@@ -141,7 +141,8 @@ hold the diodes at the partitions' edges, and every loaded net is annotated
 Each partition keeps 0.809 ns of skew inside, the top registers spread over
 0.639 ns, and the partition clock pins arrive 0.040 ns apart. In shift mode
 setup is met (+5.240 ns slow) and hold misses on the same ``rst_n`` path.
-The memory BIST through the TAP passes on all 14 SRAMs of this netlist
+A pattern shifts through all five scan chains (3,927, 3,931, 3,927, 3,931
+and 92 flops), the memory BIST through the TAP passes on all 14 SRAMs of this netlist
 (done 5,386 cycles after the start), and idle and virus power read 11.2% and
 108.8% of the sustained workload (34.9 and 338.1 of 310.8 mW).
 

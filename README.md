@@ -71,7 +71,7 @@ of setup uncertainty.
 | idle power | at most 15% of full load | 11.4% (35.4 of 310.2 mW, typical corner, final netlists and SPEF of both levels after their ECOs); current RTL before the top's ECO 11.2% (34.9 of 310.8 mW) | `make check-power` |
 | virus power | at least the sustained workload's | 108.9% (337.8 mW, same netlists); current RTL before the top's ECO 108.8% (338.1 mW) | `make check-power` |
 | BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the final netlists of both levels after their ECOs, and on the current RTL's top before its ECO | `make check-netlist-bist` |
-| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the final netlist after its ECO) | `make check-scan-LEVEL` |
+| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the final netlist after its ECO); current RTL before the top's ECO 4 chains of 3,927 and 3,931 and one of 92 (pass) | `make check-scan-LEVEL` |
 | routing | clean | no marker and no open at either level; current RTL before its ECO: 4 markers, 3 of them shorts to the supply | `signoff` routing |
 | antennas | clean | partition clean; top 12 nets after its ECO (101 before); current RTL before its ECO 128 | `signoff` antenna |
 | DRC and LVS | clean | partition clean; top LVS clean, DRC not finished on this layout (clean on `newberg_mgi_route_4`, 862 rules) | `signoff` drc, lvs |
@@ -122,8 +122,8 @@ In short:
   clock-pin buffer puts `u_regs/fade_pending` 0.569 ns after the mean of the
   port registers (0.5 allowed); six slews at the delay SRAM's data inputs.
 - Not run on the current RTL's top: its ECO to the end, its sign-off after
-  the ECO, and DRC. Its BIST and power checks pass on its routed netlist
-  before the ECO. `make
+  the ECO, and DRC. Its BIST, scan and power checks pass on its routed
+  netlist before the ECO. `make
   signoff` has not been run from a clean checkout on the current commit.
   The diodes at the partitions' edges were not checked with a stricter
   antenna deck.
