@@ -156,7 +156,7 @@ route. The ECO now closes that route before the removal and opens it again
 after. Its setup repair took -4.637 ns to -1.780 ns on its estimate (1,448
 buffers, 395 hold buffers), 85 chains of 1,076 rebuffer cells came out, and
 the repair after them ended at -1.806 ns with 55 setup violators. Every
-signal net was then routed again. Its detailed route stood at 4,250 markers
-after four passes when this record was written, so the ECO's own extraction,
+signal net was then routed again. Its detailed route was stopped in its
+ninth pass, with 2,306 markers after the eighth, so the ECO's own extraction,
 its sign-off, DRC and the own checks on its netlist were not run in this
 round.

@@ -64,4 +64,4 @@ signoff_newberg_mgi_8,60bc85a,newberg_mgi,signoff,-4.637,,-0.080,531,4,456479,21
 newberg_mgi_eco_6,6e1ed50,newberg_mgi,eco,,,,,,,,make eco-newberg_mgi on newberg_mgi_route_9: 395 hold buffers; 85 rebuffer chains of 1076 cells taken out after the setup repair; the repair after that stopped with GRT-0703; no database written
 signoff_newberg_mgi_bench_9,4b51077,newberg_mgi,bench,,,,,,,,signoff run --only lock,design,bench,mutants,coverage on the RTL of the correction unit's new pipeline: bench 16 of 16; coverage 99.572% lines 99.175% branches; mutants 28 of 30 and 15 of 20 (survivors in runs/mutants.rst)
 signoff_mgi_channel_bench_9,4b51077,mgi_channel,bench,,,,,,,,signoff run --only lock,design,bench,mutants,coverage: bench 14 of 14; coverage 100% lines and branches; mutants 28 of 30 and 20 of 20
-newberg_mgi_eco_7,247b396,newberg_mgi,eco,-1.806,,0.211,,,,,make eco-newberg_mgi on newberg_mgi_route_9 with the incremental route closed around the chain removal: setup repair -4.637 to -1.780 on the estimate with 1448 buffers and 395 hold buffers; 85 chains of 1076 cells out; -1.806 after the repair that follows; every signal net routed again; detailed routing at 4250 markers after 4 passes when this row was written; not finished
+newberg_mgi_eco_7,247b396,newberg_mgi,eco,-1.806,,0.211,,,,,make eco-newberg_mgi on newberg_mgi_route_9 with the incremental route closed around the chain removal: setup repair -4.637 to -1.780 on the estimate with 1448 buffers and 395 hold buffers; 85 chains of 1076 cells out; -1.806 after the repair that follows; every signal net routed again; detailed routing stopped in its ninth pass with 2306 markers after the eighth; no database written

@@ -28,8 +28,8 @@ registers its inputs and adds its quarter products in pairs over two stages,
 with the latency unchanged (design review L8), but on the first layout of
 that RTL (`newberg_mgi_route_9`) setup read -4.637 ns before the ECO,
 against -1.387 ns with the frozen RTL: the unit's cells span 1.75 mm of the
-strip and its nets are long. That layout's ECO had not finished when this
-was written, so the top's last finished ECO and hand-off variant
+strip and its nets are long. That layout's ECO was stopped in detailed
+routing, so the top's last finished ECO and hand-off variant
 (`newberg_mgi_eco_5`) is of commit `ca75f0f`, before these changes. The RTL
 is frozen (see the specification's section RTL freeze); the changes after
 the freeze are the gating of idle register groups (L5) and the correction
@@ -100,8 +100,8 @@ In short:
   against -1.387 ns with the frozen RTL, because the unit's cells span 1.75
   mm of the strip and the repair after global routing cost 1.5 ns
   (`runs/newberg_mgi_route_9.rst`). Its ECO reached -1.806 ns on the ECO's
-  own estimate after repair and chain removal, and had not finished its
-  routing when this was written. The unit's placement is the next fix.
+  own estimate after repair and chain removal, and its detailed route was
+  stopped after eight passes with 2,306 markers. The unit's placement is the next fix.
   The frozen RTL's ECO read -2.486 ns (`signoff_newberg_mgi_7`).
 - Clock trees: flat skew 1.458 ns against 0.7 after the ECO (1.226 ns
   before), with 0.809 ns inside each partition and 0.905 ns over the top
