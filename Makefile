@@ -21,7 +21,7 @@ stage = python3 scripts/flow_stage.py --work $(WORK) --level $(1)
 rtl_files = $(shell python3 scripts/design_files.py $(DESIGNS)/$(1).json 2>/dev/null)
 config_files = flow/$(1)/config.mk flow/common/ihp.mk flow/common/outline.mk constraints/$(1)_func.sdc \
   constraints/$(1)_flow.sdc
-floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl %/cts_balance.tcl %/global_route.tcl %/timing_view.tcl %/eco_loads.tcl,$(wildcard flow/$(1)/*.tcl)) \
+floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl %/correction_map.tcl %/cts_balance.tcl %/global_route.tcl %/timing_view.tcl %/eco_loads.tcl,$(wildcard flow/$(1)/*.tcl)) \
   $(filter-out %/cts_repair.tcl %/global_route.tcl %/global_route_stage.tcl %/eco.tcl %/rebuffer_chains.tcl,$(wildcard flow/common/*.tcl))
 
 # Views of the partition that the top reads: from its ECO once it is finished,
@@ -42,7 +42,7 @@ define level_rules
 # again with every synthesis.
 synth-$(1):
 	$$(call stage,$(1)) --stage synth --inputs $$(call rtl_files,$(1)) $$(call config_files,$(1)) \
-	  $$(wildcard flow/$(1)/blackbox.tcl) \
+	  $$(wildcard flow/$(1)/blackbox.tcl flow/$(1)/correction_map.tcl) \
 	  --outputs $$(call results,$(1))/1_2_yosys.v -- \
 	  sh -c 'rm -f $$(call results,$(1))/clock_period.txt && $$(call orfs,$(1)) do-yosys-canonicalize do-yosys'
 

@@ -7,3 +7,6 @@ foreach cell [split [string trim [tee -q -s result.string select -list t:mgi_cha
     setparam -unset $name $cell
   }
 }
+
+# The correction unit is mapped to kit cells here, without the generic gate step.
+source $::env(PROJECT_ROOT)/flow/newberg_mgi/correction_map.tcl
