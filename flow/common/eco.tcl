@@ -243,15 +243,31 @@ repair_design_helper
 # extraction after its repair, because new buffers are judged on placement
 # estimates. The ECO therefore repairs setup to a wider margin than the flow.
 set ::env(SETUP_SLACK_MARGIN) 0.3
-# At the top the repair stopped with GRT-0703 after about 3,000 moves and 1,071
-# new buffers, on a net whose routed estimate missed a new pin. The moves made
-# so far stand, and the repair goes on with sizing and pin swaps only.
-if {[catch {repair_timing_helper} message]} {
+# At the top the repair stopped with GRT-0703, once after about 3,000 moves and
+# 1,071 new buffers and once after 14 moves, on a net whose routed estimate
+# missed a new pin; the sizing-only repair that followed stopped the same way.
+# The moves made so far stand. The incremental global route is then closed,
+# which routes the changed nets again, and opened again, and the repair starts
+# once more; after three such restarts it goes on with sizing and pin swaps only.
+set restarts 0
+while {[catch {repair_timing_helper} message]} {
   if {![string match *GRT-0703* $message]} {
     error $message
   }
-  puts "ECO repair stopped with $message, going on without new buffers"
-  repair_timing_helper -skip_buffering -skip_gate_cloning
+  incr restarts
+  puts "ECO repair stopped with $message, restart $restarts"
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental -allow_congestion
+  est::set_parasitics_src placement
+  if {$restarts >= 3} {
+    if {[catch {repair_timing_helper -skip_buffering -skip_gate_cloning} message]} {
+      if {![string match *GRT-0703* $message]} {
+        error $message
+      }
+      puts "ECO sizing repair stopped with $message; its moves so far stand"
+    }
+    break
+  }
 }
 
 # REBUFFER CHAINS
