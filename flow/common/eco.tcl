@@ -245,29 +245,22 @@ repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) 0.3
 # At the top the repair stopped with GRT-0703, once after about 3,000 moves and
 # 1,071 new buffers and once after 14 moves, on a net whose routed estimate
-# missed a new pin; the sizing-only repair that followed stopped the same way.
-# The moves made so far stand. The incremental global route is then closed,
-# which routes the changed nets again, and opened again, and the repair starts
-# once more; after three such restarts it goes on with sizing and pin swaps only.
-set restarts 0
-while {[catch {repair_timing_helper} message]} {
+# missed a new pin. Restarts inside a new incremental route stopped the same
+# way within a few moves, and a sizing-only repair then stopped with GRT-0013
+# when it merged two nets. The moves made so far stand. The incremental route
+# is then closed, which routes the changed nets, the repair goes on without a
+# global route, on placement estimates of the changed nets, and the level is
+# routed again in full at the end.
+set ::eco_incremental 1
+if {[catch {repair_timing_helper} message]} {
   if {![string match *GRT-0703* $message]} {
     error $message
   }
-  incr restarts
-  puts "ECO repair stopped with $message, restart $restarts"
+  puts "ECO repair stopped with $message; the incremental route is closed and the repair goes on without it"
   global_route -end_incremental -allow_congestion
-  global_route -start_incremental -allow_congestion
+  set ::eco_incremental 0
   est::set_parasitics_src placement
-  if {$restarts >= 3} {
-    if {[catch {repair_timing_helper -skip_buffering -skip_gate_cloning} message]} {
-      if {![string match *GRT-0703* $message]} {
-        error $message
-      }
-      puts "ECO sizing repair stopped with $message; its moves so far stand"
-    }
-    break
-  }
+  repair_timing_helper
 }
 
 # REBUFFER CHAINS
@@ -279,9 +272,13 @@ if {[env_var_exists_and_non_empty REBUFFER_CHAIN_LIMIT]} {
   # Inside an incremental global route the removal stopped with GRT-0703 on
   # the rejoined nets, so that route is closed around it. The rejoined nets
   # are then routed only where the level routes every net again.
-  global_route -end_incremental -allow_congestion
+  if {$::eco_incremental} {
+    global_route -end_incremental -allow_congestion
+  }
   set removed [remove_rebuffer_chains $::env(REBUFFER_CHAIN_LIMIT)]
-  global_route -start_incremental -allow_congestion
+  if {$::eco_incremental} {
+    global_route -start_incremental -allow_congestion
+  }
   est::set_parasitics_src placement
   if {$removed > 0} {
     repair_design_helper
@@ -348,8 +345,14 @@ dict for {name net} $touched {
 }
 puts "ECO changed $changed_cells cells and removed the wires of $unwired of [dict size $touched] touched nets"
 
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+if {$::eco_incremental} {
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+} else {
+  # The changed nets after the incremental route was closed have no guides,
+  # so every net is routed again.
+  set ::eco_full_route 1
+}
 
 # A level can ask for every signal net to be routed again, globally and then
 # in detail, where an incremental route does not converge.
