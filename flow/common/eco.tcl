@@ -458,8 +458,10 @@ for {set round 0} {$round < 2 && $violations > 0} {incr round} {
 set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
 
 puts "ECO detailed routing left $violations violations and $antenna_violations antenna violations"
+# Markers that remain are left to sign-off's routing, DRC and LVS checks, which
+# fail on them, so that the level still has a database to judge and hand off.
 if {$violations > 0} {
-  error "Detailed routing of the ECO left $violations violations, see $::env(REPORTS_DIR)/6_eco_drc.rpt"
+  puts "ECO WARNING: detailed routing left $violations violations for sign-off, see $::env(REPORTS_DIR)/6_eco_drc.rpt"
 }
 if {$antenna_violations > 0} {
   puts "ECO WARNING: $antenna_violations antenna violations are left for sign-off, see $::env(REPORTS_DIR)/6_eco_antennas.log"
