@@ -357,14 +357,21 @@ review, and are kept here with the same columns.
        the quarters are now added in pairs over two stages, and the output
        register takes the saturation. The latency stays n + 20, and the
        unit gains 168 registers. The ECO also takes rebuffer chains out
-       after its own repair.
-     - runs ``newberg_mgi_route_4`` to ``newberg_mgi_route_9``, sign-off
+       after its own repair. On the first layout with both changes the worst
+       path still crossed 28 gates, because the generic ``abc -fast`` step of
+       synthesis maps the carry trees to ripple chains; the unit is now mapped
+       on its own without that step, with Sklansky carry trees (18 gates on
+       that path, 10% more cell area in the unit), while the rest of the top
+       keeps the flow's mapping (``runs/newberg_mgi_route_10.rst``).
+     - runs ``newberg_mgi_route_4`` to ``newberg_mgi_route_10``, sign-off
        of the top
-     - open; -4.637 ns before the ECO on the first layout with both
-       changes (``signoff_newberg_mgi_8``, ``runs/newberg_mgi_route_9.rst``),
-       where the unit's 16,600 cells span 1.75 mm and its nets are long,
-       against -1.387 ns before the ECO with the frozen RTL
-       (``signoff_newberg_mgi_6``); the unit's placement is the next fix
+     - open; with the unit mapped on its own its data paths miss by at
+       most 0.596 ns before the ECO, into the quarter sums, on its first
+       layout (``newberg_mgi_route_10``, ``signoff_newberg_mgi_9``, where the
+       top's worst is -1.553 ns at a clock-gate enable, L10), against
+       -4.637 ns from ``real_high`` into ``real_rounded`` on the layout
+       before (``signoff_newberg_mgi_8``); the ECO of that layout has not
+       finished
    * - L9
      - medium
      - Flat timing over both netlists misses hold by 0.188 ns from a
@@ -399,7 +406,13 @@ review, and are kept here with the same columns.
      - open; bank 0's enable is repaired in the flow, the two shorter
        enables read 3.99 and 3.0 ns before the top's ECO, and after it the
        worst slew of the top is 2.89 ns at a diode at a partition's edge
-       (``signoff_newberg_mgi_7``)
+       (``signoff_newberg_mgi_7``). With the correction unit mapped on its
+       own, such an enable is the top's worst setup path before the ECO
+       (-1.553 ns, ``signoff_newberg_mgi_9``): ``core_rst_n`` reaches
+       ``u_correction/g_gate[5]`` through one ``nand3_1`` that drives
+       323 fF with a 4.36 ns slew, and the gate's clock arrives 1.6 ns
+       ahead of the launching register's. The ECO's buffer beside the
+       driver left -1.445 ns on its estimate (``runs/newberg_mgi_route_10.rst``)
    * - L11
      - high
      - VSS drop at the top read 1.19% against 1.1% on both 10 and 14 um

@@ -65,3 +65,7 @@ newberg_mgi_eco_6,6e1ed50,newberg_mgi,eco,,,,,,,,make eco-newberg_mgi on newberg
 signoff_newberg_mgi_bench_9,4b51077,newberg_mgi,bench,,,,,,,,signoff run --only lock,design,bench,mutants,coverage on the RTL of the correction unit's new pipeline: bench 16 of 16; coverage 99.572% lines 99.175% branches; mutants 28 of 30 and 15 of 20 (survivors in runs/mutants.rst)
 signoff_mgi_channel_bench_9,4b51077,mgi_channel,bench,,,,,,,,signoff run --only lock,design,bench,mutants,coverage: bench 14 of 14; coverage 100% lines and branches; mutants 28 of 30 and 20 of 20
 newberg_mgi_eco_7,247b396,newberg_mgi,eco,-1.806,,0.211,,,,,make eco-newberg_mgi on newberg_mgi_route_9 with the incremental route closed around the chain removal: setup repair -4.637 to -1.780 on the estimate with 1448 buffers and 395 hold buffers; 85 chains of 1076 cells out; -1.806 after the repair that follows; every signal net routed again; detailed routing stopped in its ninth pass with 2306 markers after the eighth; no database written
+newberg_mgi_route_10,8cb4453,newberg_mgi,route,-0.83,,-0.10,1098,8,,,correction unit mapped on its own without the generic abc -fast step (Sklansky carry trees); placement repair +0.59; tree -0.66 (scenario bank 0 capture gate enable); global routing -0.11 before and -0.83 after its repair (758 hold endpoints; 29689 to 30724 cells); wire 3.28 m; detailed routing 20 passes in 27 min; 8 shorts of one net at u_ch1
+newberg_mgi_eco_8,8cb4453,newberg_mgi,eco,,,,,,,,make eco-newberg_mgi on newberg_mgi_route_10: before -1.553 slow and hold -0.214 on sign-off's extraction; the repair stopped with GRT-0703 after 14 moves and the sizing-only repair after it stopped the same way; no database
+newberg_mgi_eco_9,a1aa8b7,newberg_mgi,eco,,,,,,,,as newberg_mgi_eco_8 with the repair restarted inside a new incremental route: GRT-0703 again within a few moves three times; the sizing-only repair then stopped with GRT-0013 on a net merge; no database
+newberg_mgi_eco_10,20299ea,newberg_mgi,eco,-1.619,,0.162,,,,,as newberg_mgi_eco_8 with the incremental route closed after GRT-0703: repair -1.445 (174 sized up; 38 buffers; 234 hold buffers); 1 chain of 3 cells out; -1.619 after (flow estimate; 3 setup violators); full route 20 passes with 19 markers (seventh pass single-threaded for 18 min); antenna round (127 nets) rerouted from 12575 markers and was stopped in its seventh pass after 28 min; no database
