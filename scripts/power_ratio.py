@@ -55,7 +55,9 @@ def window_of(vcd, log_text):
 
 
 def safe_identifiers(vcd):
-    """Give every signal an identifier without brackets, which OpenSTA's VCD reader takes for a range."""
+    """Give every signal an identifier without brackets, which OpenSTA's VCD reader takes for a range, and
+    drop the real variables of the SRAM models (access times), whose values the reader fails to parse
+    ("Error: stoll"); they are not nets and carry no activity."""
     characters = [chr(code) for code in range(33, 127) if chr(code) not in "[]"]
     with open(vcd, "rb") as handle:
         header = []
@@ -65,10 +67,13 @@ def safe_identifiers(vcd):
                 break
         body_start = handle.tell()
     used = set()
+    dropped = set()
     for line in header:
         fields = line.split()
         if fields[:1] == [b"$var"]:
             used.add(fields[3])
+            if fields[1] in (b"real", b"realtime"):
+                dropped.add(fields[3])
     renamed = {}
     counter = 0
     for identifier in sorted(used):
@@ -87,12 +92,14 @@ def safe_identifiers(vcd):
                 break
         used.add(new)
         renamed[identifier] = new
-    if not renamed:
+    if not renamed and not dropped:
         return 0
     fixed = vcd.with_suffix(".safe.vcd")
     with open(vcd, "rb") as source, open(fixed, "wb") as target:
         for line in header:
             fields = line.split()
+            if fields[:1] == [b"$var"] and fields[3] in dropped:
+                continue
             if fields[:1] == [b"$var"] and fields[3] in renamed:
                 fields[3] = renamed[fields[3]]
                 line = b" ".join(fields) + b"\n"
@@ -102,6 +109,8 @@ def safe_identifiers(vcd):
             first = line[:1]
             if first in b"bBrR":
                 value, _, identifier = line.rstrip(b"\n").rpartition(b" ")
+                if identifier in dropped:
+                    continue
                 if identifier in renamed:
                     line = value + b" " + renamed[identifier] + b"\n"
             elif first in b"01xzXZ":
