@@ -57,6 +57,28 @@ or register that the specification defines.
        before a stop is read after the restart, so only SRAM activity and
        idle power change.
 
+In ``signoff_newberg_mgi_9`` (commit ``8cb4453``, the same RTL) mutant 99
+survived as well, and the control mutants read 14 of 20 (at least 70% are
+required):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - mutant
+     - change
+     - why the bench cannot always see it
+   * - 99 (top)
+     - ``u_ch0``'s delay SRAM BIST compare pipeline (``check_read``) is not
+       cleared in reset
+     - The pipeline takes a new read flag every cycle, so a start value
+       leaves it two cycles after reset, while no BIST runs; it could only
+       show if a wrong word were compared then, and the kit's SRAM model
+       never returns one. It was caught in ``signoff_newberg_mgi_bench_9``
+       and not here. Why was not traced: the bench starts from random
+       states, which is one possible cause. It was not run at the ports
+       outside sign-off as the others were, and is listed as a weakness.
+
 Mutants 90, 92, 93 and 102 change only how often clocks run while the
 block idles. The bench observes ports alone, and ``make check-power``,
 which compares idle power with the 15% limit, was not run on them. Catching

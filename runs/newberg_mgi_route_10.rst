@@ -199,3 +199,54 @@ their diodes started from 12,575 markers; its seventh pass again ran on one
 thread, and the run was stopped after 28 minutes in it. That ECO would not
 have written a database with markers left; it now writes one and leaves the
 markers to sign-off's routing, DRC and LVS checks (commit ``00fc92c``).
+
+``newberg_mgi_eco_11`` ran the same ECO at that commit with seven threads in
+a folder of its own. Its repair and full route repeated those of
+``newberg_mgi_eco_10`` marker for marker (19 after 20 passes), and the
+antenna round's route again stalled in its seventh pass, on one thread at
+8.5 GB; it was stopped after 40 minutes there, so the top of this RTL has no
+ECO database. The antenna round reroutes nearly the whole level after its
+diodes go in, and the one tile that stalls the seventh pass is the cause to
+find next; an antenna repair that needs no second full detailed route (for
+instance before the full route, on its global route) is the alternative.
+
+Own checks before the ECO
+-------------------------
+
+On the netlist written from the routed database (diodes included) and the
+flow's extraction, with the partition's ECO of commit ``b109efa``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slow
+     - fast
+   * - flat setup, func
+     - -1.251 ns, TNS -22.7 ns (``u_combiner/capture`` into ``pair``)
+     - +2.241 ns
+   * - flat hold, func
+     - -0.184 ns (``u_ch0``'s BIST flag into ``bist_fail_in[1]``)
+     - -0.163 ns (``u_ch0``'s ``chout_valid`` into the combiner)
+   * - flat setup and hold, shift
+     - +5.226 ns, -0.184 ns
+     - +6.367 ns, -0.164 ns
+   * - flat clock insertion and skew
+     - 4.219 and 1.220 ns
+     - 2.026 and 0.634 ns
+
+The partition clock pins arrive 0.077 ns apart, each partition keeps 0.809
+ns of skew inside, and the top registers and SRAMs stand +0.259 to +0.903
+ns from the pins' time plus the partition's insertion (plan: +/- 0.3 ns).
+The ``rst_n`` hold miss of ``newberg_mgi_route_9`` is gone. The memory BIST
+through the TAP passes on all 14 SRAMs (done 5,386 cycles after the start),
+and a pattern shifts through all five scan chains (3,927, 3,931, 3,927,
+3,931 and 92 flops).
+Utilization of the top's own area is 57.0% at the floorplan (target 54%)
+and 66.4% routed, and TopMetal2 spacing passes (69 straps). ``make
+check-power`` first failed to run on this netlist: OpenSTA's ``read_vcd``
+stopped with ``Error: stoll``. The same idle dump without the SRAM models'
+real variables (access times such as ``r34824.78``) read in full, so the
+check now drops them (commit ``68825f5``); idle then read 11.7% of the
+sustained workload (36.4 of 311.7 mW) and virus 108.8% (339.0 mW), both
+passing.

@@ -21,19 +21,23 @@ picture is drawn by `scripts/layout_picture.py` (`make picture`);
 `doc/images` also holds the partition, with its delay line in the south and
 its reflection and fading tables stacked at the west edge above it.
 
-The design is **not signed off**. Both levels are handed off after a
-scripted ECO on sign-off's extraction. The partition's sign-off passes every
-check but slack, clocks and electrical. The top's correction unit now
-registers its inputs and adds its quarter products in pairs over two stages,
-with the latency unchanged (design review L8), but on the first layout of
-that RTL (`newberg_mgi_route_9`) setup read -4.637 ns before the ECO,
-against -1.387 ns with the frozen RTL: the unit's cells span 1.75 mm of the
-strip and its nets are long. That layout's ECO was stopped in detailed
-routing, so the top's last finished ECO and hand-off variant
-(`newberg_mgi_eco_5`) is of commit `ca75f0f`, before these changes. The RTL
-is frozen (see the specification's section RTL freeze); the changes after
-the freeze are the gating of idle register groups (L5) and the correction
-unit's pipeline (L8), each with its reason in the design review.
+The design is **not signed off**. The partition is handed off after a
+scripted ECO on sign-off's extraction, and its sign-off passes every check
+but slack, clocks and electrical. The top's correction unit registers its
+inputs and adds its quarter products in pairs over two stages, with the
+latency unchanged, and it is now mapped on its own without the generic gate
+step of synthesis, which had turned its carry trees into ripple chains
+(design review L8). On the first layout of that mapping
+(`newberg_mgi_route_10`, commit `8cb4453`) setup reads -1.553 ns before the
+ECO (`signoff_newberg_mgi_9`, a whole sign-off run of that layout), against
+-4.637 ns on the layout before (`newberg_mgi_route_9`); the worst paths are
+now clock-gate enables (L10) and the combiner's pair sums. That layout's ECO
+was stopped in the detailed route of its antenna round, so the
+top has no finished ECO of the current RTL, and the last one
+(`newberg_mgi_eco_5`) is of commit `ca75f0f`. The RTL is frozen (see the
+specification's section RTL freeze); the changes after the freeze are the
+gating of idle register groups (L5) and the correction unit's pipeline (L8),
+each with its reason in the design review.
 
 ## Targets and results
 
@@ -45,10 +49,10 @@ top's ECO of commit `ca75f0f` (runs `newberg_mgi_route_8` and
 variant), all listed in `runs/runs.csv`, unless stated. Where the top's
 routed layout before its ECO is named, the figures are from
 `signoff_newberg_mgi_6` and the own checks on that layout. Figures marked
-"current RTL" are from the top of commit `60bc85a` routed before its ECO
-(`newberg_mgi_route_9`, sign-off `signoff_newberg_mgi_8`, own checks on that
-layout), and the bench figures of the current RTL from
-`signoff_newberg_mgi_bench_9` and `signoff_mgi_channel_bench_9`. The outline is the
+"current RTL" are from the top of commit `8cb4453` routed before its ECO
+(`newberg_mgi_route_10`, sign-off `signoff_newberg_mgi_9`, own checks on that
+layout), and the partition's bench figures of the current RTL from
+`signoff_mgi_channel_bench_9`. The outline is the
 frozen one (die 4,462.08 x 1,769.04 um, partition 1,092.00 x 1,515.78 um).
 Timing is at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV and 0.21 ns
 of setup uncertainty.
@@ -57,26 +61,26 @@ of setup uncertainty.
 |---|---|---|---|
 | throughput | one sample per cycle on every stream | 100% (`bench_throughput_pct`) | `signoff` bench |
 | latency beyond the image delay | at most 24 cycles, equal in all channels | 20 cycles (`bench_latency_cycles`) | `signoff` bench |
-| bench on the RTL | every run passes, at both levels | current RTL: 14 of 14 as `dut.u_ch0` to `u_ch3`, 16 of 16 at the top | `signoff` bench |
-| coverage | 90% of lines and branches | current RTL: partition 100% and 100%, top 99.57% and 99.17% | `signoff` coverage |
-| mutants | 26 of 30 and 14 of 20 | current RTL: partition 28 of 30 and 20 of 20, top 28 of 30 and 15 of 20; the survivors and why no port shows them are in `runs/mutants.rst` | `signoff` mutants |
+| bench on the RTL | every run passes, at both levels | current RTL: 14 of 14 as `dut.u_ch0` to `u_ch3`, 16 of 16 at the top (`signoff_newberg_mgi_9`) | `signoff` bench |
+| coverage | 90% of lines and branches | current RTL: partition 100% and 100%, top 99.57% and 99.17% (`signoff_newberg_mgi_9`) | `signoff` coverage |
+| mutants | 26 of 30 and 14 of 20 | current RTL: partition 28 of 30 and 20 of 20, top 28 of 30 and 14 of 20 (`signoff_newberg_mgi_9`; 15 of 20 in `signoff_newberg_mgi_bench_9`); the survivors and why no port shows them are in `runs/mutants.rst` | `signoff` mutants |
 | bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
-| setup and hold, every mode, slow and fast | met | partition setup -0.179 ns (9 endpoints), hold met; top setup -2.486 ns (153 endpoints, correction unit; -1.387 ns before its ECO), hold met (+0.011 ns); current RTL before its ECO: setup -4.637 ns (262 endpoints), hold -0.080 ns fast | `signoff` slack |
-| flat timing over both levels | met | func: setup -2.163 ns slow (correction unit), hold +0.084 ns slow and -0.011 ns fast (a partition's BIST flag into the top); shift setup met, same hold; 89 nets had no parasitics then, because the check read the flow's netlist without its diodes; current RTL before its ECO, every net annotated: func setup -3.801 ns slow, hold -0.336 ns slow and -0.114 ns fast from `rst_n` into the core reset synchronizer | `make check-flat-timing` |
-| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.435 ns and 1.458 ns (slow), 2.164 ns and 0.768 ns (fast); before the ECO 4.196 ns and 1.226 ns (slow); current RTL before its ECO 4.542 ns and 1.318 ns (slow), 2.171 ns and 0.677 ns (fast) | `make check-clock-arrival` |
+| setup and hold, every mode, slow and fast | met | partition setup -0.179 ns (9 endpoints), hold met; top setup -2.486 ns (153 endpoints, correction unit; -1.387 ns before its ECO), hold met (+0.011 ns); current RTL before its ECO: setup -1.553 ns (181 endpoints, a clock-gate enable), hold -0.141 ns slow and -0.139 ns fast | `signoff` slack |
+| flat timing over both levels | met | func: setup -2.163 ns slow (correction unit), hold +0.084 ns slow and -0.011 ns fast (a partition's BIST flag into the top); shift setup met, same hold; 89 nets had no parasitics then, because the check read the flow's netlist without its diodes; current RTL before its ECO, every net annotated: func setup -1.251 ns slow (the combiner's pair sums), hold -0.184 ns slow (a partition's BIST flag into the top) and -0.163 ns fast (a partition's output valid into the combiner); shift setup met, same hold | `make check-flat-timing` |
+| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.435 ns and 1.458 ns (slow), 2.164 ns and 0.768 ns (fast); before the ECO 4.196 ns and 1.226 ns (slow); current RTL before its ECO 4.219 ns and 1.220 ns (slow), 2.026 ns and 0.634 ns (fast) | `make check-clock-arrival` |
 | partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.54 ns, skew 0.809 ns (flat, slow) | `make check-clock-arrival` |
-| partition clock pins (plan) | within 0.1 ns | 0.061 ns apart (flat, slow) | `make check-clock-arrival` |
-| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.096% (1.16 mV); top VDD 0.788% (9.45 mV), VSS 0.978% (11.7 mV) | `signoff` ir |
-| idle power | at most 15% of full load | 11.4% (35.4 of 310.2 mW, typical corner, final netlists and SPEF of both levels after their ECOs); current RTL before the top's ECO 11.2% (34.9 of 310.8 mW) | `make check-power` |
-| virus power | at least the sustained workload's | 108.9% (337.8 mW, same netlists); current RTL before the top's ECO 108.8% (338.1 mW) | `make check-power` |
-| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the final netlists of both levels after their ECOs, and on the current RTL's top before its ECO | `make check-netlist-bist` |
-| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the final netlist after its ECO); current RTL before the top's ECO 4 chains of 3,927 and 3,931 and one of 92 (pass) | `make check-scan-LEVEL` |
-| routing | clean | no marker and no open at either level; current RTL before its ECO: 4 markers, 3 of them shorts to the supply | `signoff` routing |
-| antennas | clean | partition clean; top 12 nets after its ECO (101 before); current RTL before its ECO 128 | `signoff` antenna |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC not finished on this layout (clean on `newberg_mgi_route_4`, 862 rules) | `signoff` drc, lvs |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) on the top's GDS after its ECO | `make check-topmetal2` |
-| utilization of own area | 52% partition, 54% top at the start | partition 53.3% start and 58.6% final (`signoff_3.rst`); top 54.5% start and 66.7% final (after its ECO) | `make check-utilization` |
+| partition clock pins (plan) | within 0.1 ns | 0.061 ns apart (flat, slow); current RTL before the top's ECO 0.077 ns | `make check-clock-arrival` |
+| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.096% (1.16 mV); top VDD 0.788% (9.45 mV), VSS 0.978% (11.7 mV); current RTL before its ECO VDD 0.790% (9.48 mV), VSS 0.982% (11.8 mV) | `signoff` ir |
+| idle power | at most 15% of full load | 11.4% (35.4 of 310.2 mW, typical corner, final netlists and SPEF of both levels after their ECOs); current RTL before the top's ECO 11.7% (36.4 of 311.7 mW, `newberg_mgi_route_10`) | `make check-power` |
+| virus power | at least the sustained workload's | 108.9% (337.8 mW, same netlists); current RTL before the top's ECO 108.8% (339.0 mW) | `make check-power` |
+| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the final netlists of both levels after their ECOs, and on the current RTL's top before its ECO (`newberg_mgi_route_10`) | `make check-netlist-bist` |
+| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the final netlist after its ECO); current RTL before the top's ECO 4 chains of 3,927 and 3,931 and one of 92 (pass on `newberg_mgi_route_10`) | `make check-scan-LEVEL` |
+| routing | clean | no marker and no open at either level; current RTL before its ECO: 8 shorts of one net with `u_ch1` at its edge | `signoff` routing |
+| antennas | clean | partition clean; top 12 nets after its ECO (101 before); current RTL before its ECO 110 | `signoff` antenna |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC not finished on this layout (clean on `newberg_mgi_route_4`, 862 rules); current RTL before its ECO: LVS 15 faults where one net touches `u_ch1`'s inner Metal3, DRC clean (862 rules) | `signoff` drc, lvs |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) on the top's GDS after its ECO, and on the current RTL's routed top before its ECO | `make check-topmetal2` |
+| utilization of own area | 52% partition, 54% top at the start | partition 53.3% start and 58.6% final (`signoff_3.rst`); top 54.5% start and 66.7% final (after its ECO); current RTL 57.0% start and 66.4% routed before its ECO | `make check-utilization` |
 | partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,618 | `signoff` size |
 
 The maps of the drop at the virus power are in `doc/images`: `ir_before_*`
@@ -95,14 +99,19 @@ full-adder cell.
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 In short:
 
-- Top setup (design review L8): the correction unit's new pipeline reads
-  -4.637 ns on its first layout before the ECO (`signoff_newberg_mgi_8`),
-  against -1.387 ns with the frozen RTL, because the unit's cells span 1.75
-  mm of the strip and the repair after global routing cost 1.5 ns
-  (`runs/newberg_mgi_route_9.rst`). Its ECO reached -1.806 ns on the ECO's
-  own estimate after repair and chain removal, and its detailed route was
-  stopped after eight passes with 2,306 markers. The unit's placement is the next fix.
-  The frozen RTL's ECO read -2.486 ns (`signoff_newberg_mgi_7`).
+- Top setup: with the correction unit mapped on its own (L8) the first
+  layout reads -1.553 ns before its ECO (`signoff_newberg_mgi_9`, 181
+  endpoints), against -4.637 ns on `newberg_mgi_route_9`. The worst paths
+  are now the enables of clock gates that the tree builder moved to the
+  middle of their registers (L10: `core_rst_n` reaches
+  `u_correction/g_gate[5]` through one `nand3_1` driving 323 fF with a
+  4.36 ns slew), and the combiner's pair sums (-1.251 ns in flat timing).
+  That layout's ECO repaired setup to -1.619 ns on its estimate (its repair
+  closes the incremental route after GRT-0703 and goes on without it), and
+  its detailed routing was stopped in the route of its antenna round, whose
+  seventh pass ran single-threaded in one tile for more than 25 minutes
+  (`runs/newberg_mgi_route_10.rst`). The frozen RTL's ECO read -2.486 ns
+  (`signoff_newberg_mgi_7`).
 - Clock trees: flat skew 1.458 ns against 0.7 after the ECO (1.226 ns
   before), with 0.809 ns inside each partition and 0.905 ns over the top
   registers; port register skew 0.533 ns at `u_correction/out_valid` (0.5
@@ -113,20 +122,19 @@ In short:
   partition's edge) and 7 loads 5% over.
 - Flat timing: hold -0.011 ns at the fast corner from a partition's BIST
   flag into the top (L9) after the frozen RTL's ECO; on the current RTL's
-  layout before its ECO, hold -0.336 ns from `rst_n` into the core reset
-  synchronizer. The check now reads netlists written from the final
+  layout before its ECO, hold -0.184 ns slow from a partition's BIST flag
+  and -0.163 ns fast from a partition's output valid into the combiner. The check now reads netlists written from the final
   databases, which hold the diodes at the partitions' edges (L12), so every
   loaded net is annotated.
 - Partition: setup -0.179 ns from `u_regs/amplitude` into the direct path's
   multiplier and -0.103 ns on the configuration read path; the ECO's
   clock-pin buffer puts `u_regs/fade_pending` 0.569 ns after the mean of the
   port registers (0.5 allowed); six slews at the delay SRAM's data inputs.
-- Not run on the current RTL's top: its ECO to the end, its sign-off after
-  the ECO, and DRC. Its BIST, scan and power checks pass on its routed
-  netlist before the ECO. `make
-  signoff` has not been run from a clean checkout on the current commit.
-  The diodes at the partitions' edges were not checked with a stricter
-  antenna deck.
+- Not run on the current RTL's top: its ECO to the end and its sign-off
+  after the ECO; its own checks ran on its routed netlist before the ECO.
+  `make signoff` has not been run from a clean checkout on the current
+  commit. The diodes at the partitions' edges were not checked with a
+  stricter antenna deck.
 - Mutants that survive the bench (`runs/mutants.rst`): four change only how
   often clocks run while idle, which no port shows and no own check
   measures.
