@@ -202,6 +202,17 @@ test-checks: place-mgi_channel
 	! LEVEL=mgi_channel ODB=$(call results,mgi_channel)/3_place.odb SDC=tests/cases/unmatched_name.sdc \
 	  openroad -no_init -threads $(NUM_CORES) -exit scripts/check_placed.tcl
 
+# STRIP CROSSINGS
+# Nets across vertical cuts of the top's north strip, by group. The target
+# never builds its database.
+STRIP_DATABASE ?= $(call results,newberg_mgi)/6_final.odb
+STRIP_CUTS ?= 1100 2230 3350
+STRIP_DETAIL ?= 0
+.PHONY: strip-crossings
+strip-crossings:
+	openroad -no_init -threads 2 -exit -python scripts/strip_crossings.py $(STRIP_DATABASE) \
+	  --cuts $(STRIP_CUTS) --detail $(STRIP_DETAIL)
+
 # MODEL AND BENCH
 .PHONY: model-test bench bench-mgi_channel bench-newberg_mgi
 model-test:
