@@ -2,6 +2,7 @@
 module mgi_cfg_master (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              early_rst_n,
   input  logic              test_enable,
 
   // sequencer, which owns the bus for a whole update
@@ -114,7 +115,8 @@ module mgi_cfg_master (
 
   mgi_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (start_access || !rst_n),
+    .enable      (start_access),
+    .flush       (!early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (request_clk)
   );
@@ -139,7 +141,8 @@ module mgi_cfg_master (
 
     mgi_clock_gate u_rdata_gate (
       .clk         (clk),
-      .enable      (cfg_ack[ch] || rdata_q[ch] != 32'd0 || !rst_n),
+      .enable      (cfg_ack[ch] || rdata_q[ch] != 32'd0),
+      .flush       (!early_rst_n),
       .test_enable (test_enable),
       .gated_clk   (rdata_clk)
     );

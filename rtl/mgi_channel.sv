@@ -129,6 +129,7 @@ module mgi_channel #(
   // RESET REGISTER
   // The reset is registered at the pin, so that its tree to some 3,300 registers gets a whole cycle
   // instead of the port budget.
+  // The clock gates register rst_n themselves, so they open and close in the cycles of reset_n.
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
@@ -139,7 +140,8 @@ module mgi_channel #(
 
   mgi_clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (sample_valid | valid_1 | ~reset_n),
+    .enable      (sample_valid | valid_1),
+    .flush       (~rst_n),
     .test_enable (test_enable),
     .gated_clk   (input_clk)
   );
@@ -183,6 +185,7 @@ module mgi_channel #(
   ) u_regs (
     .clk             (clk),
     .rst_n             (reset_n),
+    .early_rst_n       (rst_n),
     .test_enable     (test_enable),
     .cfg_sel         (cfg_sel),
     .cfg_write       (cfg_write),
@@ -215,6 +218,7 @@ module mgi_channel #(
   mgi_sram_1p_256x32 u_refl_ram (
     .clk           (clk),
     .rst_n           (reset_n),
+    .early_rst_n     (rst_n),
     .test_enable   (test_enable),
     .en            (refl_en),
     .write         (table_write),
@@ -256,6 +260,7 @@ module mgi_channel #(
   mgi_sram_1p_256x32 u_fade_ram (
     .clk           (clk),
     .rst_n           (reset_n),
+    .early_rst_n     (rst_n),
     .test_enable   (test_enable),
     .en            (fade_en),
     .write         (fade_write),
@@ -278,6 +283,7 @@ module mgi_channel #(
   mgi_delay_line u_delay_line (
     .clk           (clk),
     .rst_n           (reset_n),
+    .early_rst_n     (rst_n),
     .test_enable   (test_enable),
     .mbist_hold    (mbist_hold),
     .valid_1       (valid_1),
@@ -301,6 +307,7 @@ module mgi_channel #(
   mgi_sram_2p_256x32 u_delay_ram (
     .clk           (clk),
     .rst_n           (reset_n),
+    .early_rst_n     (rst_n),
     .test_enable   (test_enable),
     .a_en          (delay_write_en),
     .a_addr        (delay_write_addr),
@@ -322,12 +329,13 @@ module mgi_channel #(
 
   // COEFFICIENT PIPELINES
   // The phase and fading coefficient stages clock only while an image word may still need them.
-  assign coef_enable = line_busy | (|tap_busy) | ~reset_n;
+  assign coef_enable = line_busy | (|tap_busy);
 
   // DIRECT SCATTERER
   mgi_direct_path u_direct_path (
     .clk            (clk),
     .rst_n            (reset_n),
+    .early_rst_n      (rst_n),
     .test_enable    (test_enable),
     .valid_1        (valid_1),
     .sample_i_1     (sample_i_1),
@@ -342,6 +350,7 @@ module mgi_channel #(
   mgi_phase_ramp u_phase_ramp (
     .clk             (clk),
     .rst_n             (reset_n),
+    .early_rst_n       (rst_n),
     .test_enable     (test_enable),
     .restart         (restart),
     .phase_rate      (phase_rate),
@@ -354,6 +363,7 @@ module mgi_channel #(
   mgi_specular_image u_image (
     .clk             (clk),
     .rst_n             (reset_n),
+    .early_rst_n       (rst_n),
     .test_enable     (test_enable),
     .param_load      (apply_stage[4]),
     .refl_coef       (refl_coef),
@@ -380,6 +390,7 @@ module mgi_channel #(
     ) u_tap (
       .clk         (clk),
       .rst_n         (reset_n),
+      .early_rst_n   (rst_n),
       .test_enable (test_enable),
       .restart     (restart),
       .armed       (armed),
@@ -407,6 +418,7 @@ module mgi_channel #(
   ) u_monopulse (
     .clk             (clk),
     .rst_n             (reset_n),
+    .early_rst_n       (rst_n),
     .test_enable     (test_enable),
     .param_load      (apply_stage[9]),
     .slope_az        (slope_az),

@@ -4,6 +4,7 @@ module mgi_channel_regs #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          early_rst_n,
   input  logic                          test_enable,
 
   input  logic                          cfg_sel,
@@ -83,7 +84,8 @@ module mgi_channel_regs #(
 
     mgi_clock_gate u_gate (
       .clk         (clk),
-      .enable      (word_write[k] | ~rst_n),
+      .enable      (word_write[k]),
+      .flush       (~early_rst_n),
       .test_enable (test_enable),
       .gated_clk   (shadow_clk)
     );
@@ -133,7 +135,8 @@ module mgi_channel_regs #(
 
   mgi_clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (table_access | ~rst_n),
+    .enable      (table_access),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (table_clk)
   );
@@ -155,7 +158,8 @@ module mgi_channel_regs #(
   // REFLECTION COEFFICIENT
   mgi_clock_gate u_refl_gate (
     .clk         (clk),
-    .enable      ((refl_ready & refl_to_shadow) | ~rst_n),
+    .enable      (refl_ready & refl_to_shadow),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (refl_clk)
   );
@@ -182,7 +186,8 @@ module mgi_channel_regs #(
 
   mgi_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (response | cfg_ack | ~rst_n),
+    .enable      (response | cfg_ack),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (response_clk)
   );
@@ -207,7 +212,8 @@ module mgi_channel_regs #(
   // Loaded in the apply cycle, so they belong to the sample at the inputs in that cycle.
   mgi_clock_gate u_apply_gate (
     .clk         (clk),
-    .enable      (cfg_apply | ~rst_n),
+    .enable      (cfg_apply),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (apply_clk)
   );

@@ -2,6 +2,7 @@
 module mgi_combiner (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   early_rst_n,
   input  logic                   test_enable,
 
   input  logic [3:0]             chout_valid,
@@ -37,7 +38,8 @@ module mgi_combiner (
   for (genvar ch = 0; ch < 4; ch++) begin : g_capture_gate
     mgi_clock_gate u_gate (
       .clk         (clk),
-      .enable      (chout_valid[ch] || capture_valid[ch] || !rst_n),
+      .enable      (chout_valid[ch] || capture_valid[ch]),
+      .flush       (!early_rst_n),
       .test_enable (test_enable),
       .gated_clk   (capture_clk[ch])
     );
@@ -45,14 +47,16 @@ module mgi_combiner (
 
   mgi_clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      (|capture_valid || pair_valid || !rst_n),
+    .enable      (|capture_valid || pair_valid),
+    .flush       (!early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (pair_clk)
   );
 
   mgi_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (pair_valid || sum_valid || !rst_n),
+    .enable      (pair_valid || sum_valid),
+    .flush       (!early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (sum_clk)
   );

@@ -2,6 +2,7 @@
 module mgi_correction (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             early_rst_n,
   input  logic             test_enable,
 
   // gain registers and the apply strobe as the channels see it
@@ -92,7 +93,8 @@ module mgi_correction (
   // The gain copies and the count clock only from an apply until the copy is active.
   mgi_clock_gate u_gain_gate (
     .clk         (clk),
-    .enable      (apply || gain_busy || !rst_n),
+    .enable      (apply || gain_busy),
+    .flush       (!early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (gain_clk)
   );
@@ -133,7 +135,8 @@ module mgi_correction (
   for (genvar s = 4; s <= 8; s++) begin : g_gate
     mgi_clock_gate u_gate (
       .clk         (clk),
-      .enable      (incoming[s] || held[s] || !rst_n),
+      .enable      (incoming[s] || held[s]),
+      .flush       (!early_rst_n),
       .test_enable (test_enable),
       .gated_clk   (stage_clk[s])
     );

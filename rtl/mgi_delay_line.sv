@@ -2,6 +2,7 @@
 module mgi_delay_line (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               early_rst_n,
   input  logic               test_enable,
   input  logic               mbist_hold,
 
@@ -51,11 +52,12 @@ module mgi_delay_line (
   assign fill_ok = running & (written >= delay);
 
   // The run registers stop once the line has stopped and the fill counter is clear.
-  assign run_clock_enable = valid_1 | (gap < STOPPED) | (written != 8'd0) | mbist_hold | ~rst_n;
+  assign run_clock_enable = valid_1 | (gap < STOPPED) | (written != 8'd0) | mbist_hold;
 
   mgi_clock_gate u_run_gate (
     .clk         (clk),
     .enable      (run_clock_enable),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (run_clk)
   );
@@ -120,11 +122,12 @@ module mgi_delay_line (
 
   assign chain_valid = |chain_valid_bits;
 
-  assign chain_clock_enable = word_valid | image_valid_5 | chain_valid | ~rst_n;
+  assign chain_clock_enable = word_valid | image_valid_5 | chain_valid;
 
   mgi_clock_gate u_chain_gate (
     .clk         (clk),
     .enable      (chain_clock_enable),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (chain_clk)
   );

@@ -2,6 +2,7 @@
 module mgi_direct_path (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               early_rst_n,
   input  logic               test_enable,
 
   input  logic               valid_1,
@@ -39,7 +40,8 @@ module mgi_direct_path (
 
   mgi_clock_gate u_gate (
     .clk         (clk),
-    .enable      (any_valid | ~rst_n),
+    .enable      (any_valid),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (direct_clk)
   );

@@ -4,6 +4,7 @@ module mgi_fading_tap #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                early_rst_n,
   input  logic                test_enable,
 
   input  logic                restart,
@@ -137,7 +138,8 @@ module mgi_fading_tap #(
 
     mgi_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((line_load & (line_entry[1:0] == 2'(k))) | ~rst_n),
+      .enable      (line_load & (line_entry[1:0] == 2'(k))),
+      .flush       (~early_rst_n),
       .test_enable (test_enable),
       .gated_clk   (line_clk)
     );
@@ -160,6 +162,7 @@ module mgi_fading_tap #(
   mgi_clock_gate u_coef_gate (
     .clk         (clk),
     .enable      (coef_enable),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (coef_clk)
   );
@@ -235,7 +238,8 @@ module mgi_fading_tap #(
   // TAP PARAMETERS
   mgi_clock_gate u_param_gate (
     .clk         (clk),
-    .enable      (param_load | ~rst_n),
+    .enable      (param_load),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (param_clk)
   );
@@ -254,11 +258,12 @@ module mgi_fading_tap #(
   assign selected     = chain[offset_5];
   assign select_valid = selected[24] & enable_5;
 
-  assign tap_clock_enable = select_valid | valid_6 | valid_7 | valid_8 | tap_valid | ~rst_n;
+  assign tap_clock_enable = select_valid | valid_6 | valid_7 | valid_8 | tap_valid;
 
   mgi_clock_gate u_tap_gate (
     .clk         (clk),
     .enable      (tap_clock_enable),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (tap_clk)
   );

@@ -2,6 +2,7 @@
 module mgi_host_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
   input  logic        test_enable,
 
   // request from the AXI slave, held until answered
@@ -157,7 +158,8 @@ module mgi_host_regs (
 
   mgi_clock_gate u_setting_gate (
     .clk         (clk),
-    .enable      (top_write || !rst_n),
+    .enable      (top_write),
+    .flush       (!early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (setting_clk)
   );
@@ -305,7 +307,8 @@ module mgi_host_regs (
 
   mgi_clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (finish || !rst_n),
+    .enable      (finish),
+    .flush       (!early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (answer_clk)
   );

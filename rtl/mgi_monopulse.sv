@@ -4,6 +4,7 @@ module mgi_monopulse #(
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                early_rst_n,
   input  logic                                test_enable,
 
   input  logic                                param_load,
@@ -87,7 +88,8 @@ module mgi_monopulse #(
   // SLOPES
   mgi_clock_gate u_param_gate (
     .clk         (clk),
-    .enable      (param_load | ~rst_n),
+    .enable      (param_load),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (param_clk)
   );
@@ -109,7 +111,8 @@ module mgi_monopulse #(
 
   mgi_clock_gate u_gate (
     .clk         (clk),
-    .enable      (valid_9 | valid_10 | valid_11 | chout_valid | ~rst_n),
+    .enable      (valid_9 | valid_10 | valid_11 | chout_valid),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (mono_clk)
   );

@@ -2,6 +2,7 @@
 module mgi_phase_ramp (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               early_rst_n,
   input  logic               test_enable,
   input  logic               restart,
   input  logic [31:0]        phase_rate,
@@ -39,6 +40,7 @@ module mgi_phase_ramp (
   mgi_clock_gate u_gate (
     .clk         (clk),
     .enable      (coef_enable),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (ramp_clk)
   );

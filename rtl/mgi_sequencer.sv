@@ -2,6 +2,7 @@
 module mgi_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
   input  logic        test_enable,
 
   // control from the host registers
@@ -111,7 +112,8 @@ module mgi_sequencer (
 
   mgi_clock_gate u_timer_gate (
     .clk         (clk),
-    .enable      (start || seq_run || due || !rst_n),
+    .enable      (start || seq_run || due),
+    .flush       (!early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (timer_clk)
   );
@@ -225,7 +227,8 @@ module mgi_sequencer (
 
   mgi_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (read_return || !rst_n),
+    .enable      (read_return),
+    .flush       (!early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (word_clk)
   );
@@ -270,7 +273,8 @@ module mgi_sequencer (
 
   mgi_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (read_grant || host_start || !rst_n),
+    .enable      (read_grant || host_start),
+    .flush       (!early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (request_clk)
   );

@@ -2,6 +2,7 @@
 module mgi_specular_image (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               early_rst_n,
   input  logic               test_enable,
 
   input  logic               param_load,
@@ -52,7 +53,8 @@ module mgi_specular_image (
   // Held with the sums of its parts, which the three-multiplier product needs.
   mgi_clock_gate u_param_gate (
     .clk         (clk),
-    .enable      (param_load | ~rst_n),
+    .enable      (param_load),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (param_clk)
   );
@@ -72,7 +74,8 @@ module mgi_specular_image (
   // CLOCK GATE
   mgi_clock_gate u_gate (
     .clk         (clk),
-    .enable      (image_valid_5 | valid_6 | valid_7 | valid_8 | image_valid_9 | ~rst_n),
+    .enable      (image_valid_5 | valid_6 | valid_7 | valid_8 | image_valid_9),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (image_clk)
   );

@@ -2,6 +2,7 @@
 module mgi_sram_1p_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
   input  logic        test_enable,
   input  logic        en,
   input  logic        write,
@@ -77,7 +78,8 @@ module mgi_sram_1p_256x32 (
 
   mgi_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (macro_access | ~rst_n),
+    .enable      (macro_access),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (capture_clk)
   );

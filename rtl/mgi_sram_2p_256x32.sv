@@ -2,6 +2,7 @@
 module mgi_sram_2p_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
   input  logic        test_enable,
   input  logic        a_en,
   input  logic [7:0]  a_addr,
@@ -103,7 +104,8 @@ module mgi_sram_2p_256x32 (
 
   mgi_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (macro_access | ~rst_n),
+    .enable      (macro_access),
+    .flush       (~early_rst_n),
     .test_enable (test_enable),
     .gated_clk   (capture_clk)
   );

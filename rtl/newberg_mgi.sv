@@ -62,7 +62,7 @@ module newberg_mgi (
   // synchronizer output, so it stops accepting on an axi_clk edge before the core is
   // cleared, and it sees the release only after the last stage.
   logic core_sync_n;
-  logic core_stage_n;
+  logic core_stage_n;                   // drives the top clock gates' flush
   logic core_rst_n;
   logic core_in_reset;
   logic axi_rst_n;
@@ -174,6 +174,7 @@ module newberg_mgi (
   mgi_host_regs u_regs (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .early_rst_n         (core_stage_n),
     .test_enable         (test_enable),
     .request             (request),
     .request_write       (request_write),
@@ -241,6 +242,7 @@ module newberg_mgi (
   mgi_sequencer u_seq (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .early_rst_n     (core_stage_n),
     .test_enable     (test_enable),
     .update_period   (update_period),
     .seq_length      (seq_length),
@@ -294,6 +296,7 @@ module newberg_mgi (
   mgi_cfg_master u_cfg (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .early_rst_n  (core_stage_n),
     .test_enable  (test_enable),
     .seq_owner    (seq_bus_owner),
     .seq_request  (seq_bus_request),
@@ -402,6 +405,7 @@ module newberg_mgi (
   mgi_sram_1p_256x64 u_scen_ram0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .early_rst_n   (core_stage_n),
     .test_enable   (test_enable),
     .en            (ram_en[0]),
     .write         (ram_write),
@@ -424,6 +428,7 @@ module newberg_mgi (
   mgi_sram_1p_256x64 u_scen_ram1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .early_rst_n   (core_stage_n),
     .test_enable   (test_enable),
     .en            (ram_en[1]),
     .write         (ram_write),
@@ -610,6 +615,7 @@ module newberg_mgi (
   mgi_combiner u_combiner (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .early_rst_n (core_stage_n),
     .test_enable (test_enable),
     .chout_valid (chout_valid),
     .chout_data  (chout_data),
@@ -620,6 +626,7 @@ module newberg_mgi (
   mgi_correction u_correction (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .early_rst_n (core_stage_n),
     .test_enable (test_enable),
     .gain_az     (gain_az),
     .gain_el     (gain_el),
