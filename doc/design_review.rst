@@ -442,3 +442,23 @@ review, and are kept here with the same columns.
      - runs ``newberg_mgi_route_7`` and ``newberg_mgi_route_8``; no check
        of the merged GDS with a stricter antenna deck was run
      - open
+   * - L13
+     - high
+     - Every datapath clock gate took the core reset into its enable, and
+       the reset net reaches thousands of registers. The gate's clock arrives
+       about 1.6 ns before its registers' clock, and the tree builder places
+       the gate among its registers, far from its enable logic, so the
+       reset path into a gate lost most of the cycle (L10, -1.553 ns into
+       ``u_correction/g_gate[5]``). Taking the reset term through a flop on
+       the same reset does not work on its own, because the gate then stays
+       open one cycle after release. A write to one channel register in that
+       cycle was seen to load every shadow register of the channel in a unit
+       simulation of ``mgi_channel_regs``.
+     - Each gate wrapper holds the flush term in its own flop beside the
+       cell, and every caller drives it from the reset stage ahead of its
+       registers' reset (``rst_n`` at the partition pin, ``core_stage_n`` at
+       the top). The gates open and close in the same cycles as before, and
+       the reset net is timed only into flops.
+     - ``make bench``, ``make check-reset-states``; sign-off setup at the
+       top
+     - bench and reset states pass; no layout has been run with this RTL

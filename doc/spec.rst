@@ -319,6 +319,13 @@ every pipeline register is cleared (32 cycles covers the 20-stage pipeline,
 the synchronizers and the bus stages). SRAM contents are not changed by any
 reset.
 
+A clock gate never takes the reset into its enable directly. Each gate
+registers the reset stage ahead of the one its registers use (``rst_n`` at
+the partition pin, ``core_stage_n`` at the top) in a flop beside the gate,
+and that flop holds the gate open. The gate therefore opens in the first
+cycle of reset and closes in the cycle of release, as the registers' own
+reset does, and the large reset net is timed only into ordinary flops.
+
 A reset of one domain alone behaves as follows.
 
 - ``rst_n`` alone: the AXI slave lowers its ready outputs on the first
