@@ -2,13 +2,6 @@
 # The kit's fanout limit of 8 binds the leaves, and CTS_ARGS replaces the
 # separate cluster and distance settings, so every one is given here.
 CTS_BUFFERS ?= sg13g2_buf_8 sg13g2_buf_16
-# In the partition, buffers 300 um apart gave a lower and narrower spread of
-# arrivals than 150 um, and no higher clock-pin slew, on the same placement.
-# Its leaves are then balanced one by one after the tree is built.
-ifeq ($(DESIGN_NAME),mgi_channel)
-CTS_DISTANCE ?= 300
-export POST_CTS_TCL ?= $(PROJECT_ROOT)/flow/mgi_channel/cts_balance.tcl
-endif
 CTS_DISTANCE ?= 150
 CTS_DIAMETER ?= 60
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $(CTS_DIAMETER) \

@@ -17,5 +17,18 @@ export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/mgi_channel/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/mgi_channel/macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/mgi_channel/pdn.tcl
 
+# CLOCK TREE
+# Buffers 300 um apart gave a lower and narrower spread of arrivals than 150 um,
+# and no higher clock-pin slew, on the same placement. The leaves are then
+# balanced one by one after the tree is built.
+CTS_DISTANCE = 300
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/mgi_channel/cts_balance.tcl
+
+# ECO
+# The ECO's setup repair strung 25 rebuffer cells in a row on the worst path,
+# from u_regs/amplitude into the direct path's multiplier (2.7 ns of the
+# -0.179 ns path), so chains of three or more are taken out after it.
+export REBUFFER_CHAIN_LIMIT = 3
+
 include $(PROJECT_ROOT)/flow/common/outline.mk
 include $(PROJECT_ROOT)/flow/common/ihp.mk
