@@ -1,84 +1,81 @@
-# AXI CLOCK
-# axi_clk is clk divided by two outside the block and phase-aligned at its pin,
-# and its registers exchange data with clk registers. The tree builder balances
-# each clock alone, so delay cells go in at the root of the axi_clk tree until
-# the mean arrival of its registers meets that of the top's clk registers.
+# TIMING WITH THE TREE
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set block [ord::get_db_block]
 
-set port [[ord::get_db_block] findBTerm axi_clk]
-set root [[$port getNet] getName]
-lassign [$port getFirstPinLocation] found pin_x pin_y
-set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
-set steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
-set tolerance 0.1
-set inserted 0
-
-set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
-puts "axi_clk trails clk by [format %.3f $gap] ns before balancing"
-foreach cell $steps {
-  while {$gap > $tolerance && $inserted < 16} {
-    set name axi_clk_balance_$inserted
-    insert_buffer -buffer_cell $cell -net $root -location $location -buffer_name $name \
-      -net_name axi_clk_balanced_$inserted
-    estimate_parasitics -placement
-    set next [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
-    if {$next >= $gap} {
-      utl::error FLW 921 "A delay cell at the axi_clk root moved its registers no later"
-    }
-    if {$next < -$tolerance} {
-      # remove_buffers with no match strips every buffer, the tree too, so the
-      # cell is looked up first.
-      set added [get_cells -quiet ${name}*]
-      if {[llength $added] != 1} {
-        utl::error FLW 922 "Delay cell $name not found after insertion"
-      }
-      remove_buffers [list [get_full_name $added]]
-      estimate_parasitics -placement
-      break
-    }
-    set gap $next
-    incr inserted
-  }
+# CLOCK NETS
+# The tree builder left three root nets of 16 loads against the kit's fanout
+# limit of 8, and leaf nets of the sparse ungated register tree whose sinks lay
+# up to 1.4 mm from their driver, with 0.58 ns of slew at their clock pins.
+# Every clock net is walked from its port. Sinks farther than the reach from
+# their driver get a buffer among them, and a net that still has more than 8
+# loads is split into groups of up to 8, each behind a buffer of its own so
+# that its loads stay level.
+proc tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]
+    || [string match sg13g2_*lgcp_* $master]}]
 }
-puts "axi_clk trails clk by [format %.3f $gap] ns after $inserted delay cells"
 
-# PARTITION CLOCK PINS
-# A partition's registers sit one clock tree deeper than its clk pin. Its slow
-# view gives that depth as its earliest and latest clock tree paths, and their
-# mean is taken as the partition's insertion. Delay cells go in ahead of each
-# partition's pin, behind a buffer that drives the pin, until its registers meet
-# the top registers' mean arrival. The pin carries the partition's clock wire
-# up to its tree root, and behind an 8x buffer its slew was over 0.16 ns at the
-# slow corner, so the driver is a 16x buffer.
-set file [open $::env(PARTITION_VIEWS)/mgi_channel_slow.lib]
-set view [read $file]
-close $file
-set depths {}
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-  if {![regexp "pin\\(\"clk\"\\).*?timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" \
-    $view -> depth]} {
-    utl::error FLW 923 "The partition's slow view has no $kind on clk"
-  }
-  lappend depths $depth
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
-set insertion [expr {([lindex $depths 0] + [lindex $depths 1]) / 2.0}]
 
-proc partition_pin_arrival {pin} {
-  sta::worst_slack_cmd max
+proc pin_arrival {pin corner} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times clk slow]} {
-    utl::error FLW 924 "No slow clk arrival at [get_full_name $pin]"
+  foreach clock [dict keys $times] {
+    if {[dict exists $times $clock $corner]} {
+      return [sta::time_sta_ui [dict get $times $clock $corner]]
+    }
   }
-  return [sta::time_sta_ui [dict get $times clk slow]]
+  utl::error FLW 924 "No $corner clock arrival at [get_full_name $pin]"
+}
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc driver_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [location $driver]
+  }
+  lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Loads as {x y iterm}, sorted by x
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list {*}[location $iterm] $iterm]
+    }
+  }
+  return [lsort -real -index 0 $loads]
+}
+
+proc centroid {loads} {
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 0]}]
+    set y [expr {$y + [lindex $load 1]}]
+  }
+  return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
 }
 
 # insert_buffer may add a number to the name given, so each new cell is found
 # as the driver of the load that it went in front of.
 proc chain_head {load} {
-  set iterm [[ord::get_db_block] findITerm [get_full_name $load]]
+  set iterm [sta::sta_to_db_pin $load]
   set driver [[$iterm getNet] getFirstOutput]
   if {$driver eq "NULL"} {
     utl::error FLW 926 "No driver on [[$iterm getNet] getName]"
@@ -86,55 +83,290 @@ proc chain_head {load} {
   return [get_pins [[$driver getInst] getName]/A]
 }
 
-set target [expr {[mean_clock_arrival clk slow] - $insertion}]
-set pin_tolerance 0.04
-puts [format "Partition clock pins target %.3f ns (top registers less %.3f ns of insertion)" $target $insertion]
-foreach inst [get_cells -filter "ref_name == mgi_channel" *] {
-  set name [get_full_name $inst]
-  set pin [get_pins $name/clk]
-  set gap [expr {$target - [partition_pin_arrival $pin]}]
-  if {$gap <= $pin_tolerance} {
-    puts [format "%s clk needs no delay (%.3f ns early)" $name $gap]
+# Each net with the clock gate or port above it, each tree buffer as
+# {x y output_net} under that gate or port, and the latest slow arrival at the
+# loads of each net that a tree buffer drives, read before the tree changes
+set nets {}
+set ::clock_domains [dict create]
+set ::clock_taps [dict create]
+set ::clock_arrivals [dict create]
+set queue {}
+foreach port {clk axi_clk jtag_tck} {
+  lappend queue [list [[$block findBTerm $port] getNet] $port]
+}
+while {[llength $queue]} {
+  lassign [lindex $queue 0] net domain
+  set queue [lrange $queue 1 end]
+  if {[dict exists $::clock_domains $net]} {
     continue
   }
-  set odb_pin [[ord::get_db_block] findITerm $name/clk]
-  lassign [$odb_pin getAvgXY] found pin_x pin_y
-  set location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] + 5.0}]]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] -location $location \
-    -buffer_name ${name}_clk_driver -net_name ${name}_clk_driven
-  set load [chain_head $pin]
-  estimate_parasitics -placement
-  set gap [expr {$target - [partition_pin_arrival $pin]}]
+  lappend nets $net
+  dict set ::clock_domains $net $domain
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![tree_cell $inst]} {
+      continue
+    }
+    set below [expr {[string match *lgcp* [[$inst getMaster] getName]] ? [$inst getName] : $domain}]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend queue [list [$output getNet] $below]
+      if {$below eq $domain} {
+        dict lappend ::clock_taps $domain [list {*}[location $output] [$output getNet]]
+      }
+    }
+  }
+}
+sta::worst_slack_cmd max
+foreach net $nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} {
+    continue
+  }
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set latest [expr {max($latest, [pin_arrival [sta_pin $iterm] slow])}]
+    }
+  }
+  dict set ::clock_arrivals $net $latest
+}
+
+# A group of far sinks takes its buffer's input from a tree net of its own
+# gate or port whose driver stands within the tap reach. The net whose loads
+# arrive nearest to the original driver's input, and not later than it by more
+# than the tolerance, is chosen, as the new buffer takes that driver's place.
+# A group tapped early is delayed with its leaf net later on. Where no tap is
+# near, repeaters at most spacing apart lead back to the original driver.
+proc drive_group {net loads} {
+  set tap_reach 300.0
+  set spacing 400.0
+  set wire_delay 0.0001
+  set tolerance 0.1
+  set pins [lmap load $loads {sta_pin [lindex $load 2]}]
+  set center [centroid $loads]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $center \
+    -buffer_name clock_group -net_name clock_group
+  set input [sta::sta_to_db_pin [chain_head [lindex $pins 0]]]
+
+  set driver [$net getFirstOutput]
+  set upstream "NULL"
+  if {$driver ne "NULL" && [tree_cell [$driver getInst]]} {
+    set upstream [[[$driver getInst] findITerm A] getNet]
+  }
+  set best ""
+  if {[dict exists $::clock_arrivals $upstream]} {
+    set wanted [dict get $::clock_arrivals $upstream]
+    foreach tap [dict get $::clock_taps [dict get $::clock_domains $net]] {
+      lassign $tap x y tap_net
+      set length [distance [list $x $y] $center]
+      if {$length > $tap_reach || $tap_net eq $net || ![dict exists $::clock_arrivals $tap_net]
+          || [llength [net_loads $tap_net]] >= 8} {
+        continue
+      }
+      set lateness [expr {[dict get $::clock_arrivals $tap_net] + $length * $wire_delay - $wanted}]
+      if {$lateness <= $tolerance && ($best eq "" || abs($lateness) < abs($best_lateness))} {
+        set best $tap_net
+        set best_lateness $lateness
+      }
+    }
+  }
+  if {$best ne ""} {
+    $input disconnect
+    $input connect $best
+    return 0
+  }
+
+  lassign [driver_location $net] from_x from_y
+  lassign $center x y
+  set repeaters [expr {int(ceil([distance $center [list $from_x $from_y]] / $spacing)) - 1}]
+  set load [sta_pin $input]
+  for {set step $repeaters} {$step > 0} {incr step -1} {
+    set fraction [expr {double($step) / ($repeaters + 1)}]
+    set location [list [expr {$from_x + ($x - $from_x) * $fraction}] [expr {$from_y + ($y - $from_y) * $fraction}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $load] -location $location \
+      -buffer_name clock_repeater -net_name clock_repeater
+    set load [chain_head $load]
+  }
+  return $repeaters
+}
+
+set reach 150.0
+set group_size 100.0
+set fanout_limit 8
+set far_groups 0
+set split_nets 0
+set repeaters 0
+set moved 0
+foreach net $nets {
+  set from [driver_location $net]
+
+  # far sinks, grouped along the strip
+  set groups {}
+  set group {}
+  foreach load [net_loads $net] {
+    lassign $load x y iterm
+    if {[tree_cell [$iterm getInst]] || [distance [list $x $y] $from] <= $reach} {
+      continue
+    }
+    if {[llength $group] == $fanout_limit || ([llength $group] && $x - [lindex $group 0 0] > $group_size)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  foreach group $groups {
+    set added [drive_group $net $group]
+    incr repeaters $added
+    incr far_groups
+    if {$added == 0} {
+      incr moved
+    }
+  }
+
+  # fanout
+  set loads [net_loads $net]
+  if {[llength $loads] > $fanout_limit} {
+    set count [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($count)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins [lmap load $group {sta_pin [lindex $load 2]}]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [centroid $group] \
+        -buffer_name clock_split -net_name clock_split
+    }
+    incr split_nets
+  }
+}
+
+# Where every far sink of a net moved to a tap, the tree builder's repair
+# buffers on the way (wire11256 behind clknet_5_8_1_clk_regs) drove nothing
+# and still hung on 0.7 to 1.2 mm of wire. Buffers that drive nothing are taken
+# out, up the tree, while their own loads are gone too.
+set dead 0
+set destroyed [dict create]
+set checked $nets
+while {[llength $checked]} {
+  set next_round {}
+  foreach net $checked {
+    if {[dict exists $destroyed $net]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] || [llength [net_loads $net]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      continue
+    }
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    dict set destroyed $net 1
+    incr dead
+    if {$above ne "NULL"} {
+      lappend next_round $above
+    }
+  }
+  set checked [lsort -unique $next_round]
+}
+estimate_parasitics -placement
+puts "Clock nets: [llength $nets] walked, $far_groups far sink groups, $moved of them moved to a near tap, $repeaters repeaters, $split_nets nets split, $dead idle buffers removed"
+
+# ARRIVAL TARGETS
+# Every group of sinks is brought to one arrival at both corners. A group is
+# judged by the worse of its two errors, so each delay cell stays only if it
+# brings that closer to the target. Cells and wires scale differently between
+# the corners, and the axi_clk registers, balanced at the slow corner alone,
+# were left 0.1 ns early at the fast corner.
+set ::corners {slow fast}
+set ::steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+  sg13g2_buf_8 sg13g2_buf_16}
+
+# The pins' mean arrival less its target, at the corner where it is furthest off
+proc arrival_error {pins targets} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  dict for {corner target} $targets {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [pin_arrival $pin $corner]}]
+    }
+    set error [expr {$total / [llength $pins] - $target}]
+    if {abs($error) > abs($worst)} {
+      set worst $error
+    }
+  }
+  return $worst
+}
+
+# Delay cells go in ahead of the loads, one after the other, the largest first,
+# while each brings the pins' worst error closer to the targets without passing
+# them by more than the overshoot.
+proc balance {label loads pins targets location {steps ""}} {
+  set tolerance 0.03
+  set overshoot 0.05
+  if {$steps eq ""} {
+    set steps $::steps
+  }
+  set error [arrival_error $pins $targets]
+  set before $error
   set inserted 0
   foreach cell $steps {
-    while {$gap > $pin_tolerance && $inserted < 12} {
-      insert_buffer -buffer_cell $cell -load_pins [list $load] -location $location \
-        -buffer_name ${name}_clk_delay_$inserted -net_name ${name}_clk_delayed_$inserted
-      set added [chain_head $load]
-      estimate_parasitics -placement
-      set next [expr {$target - [partition_pin_arrival $pin]}]
-      if {$next >= $gap} {
-        utl::error FLW 925 "A delay cell ahead of $name/clk moved its arrival no later"
-      }
-      if {$next < -$pin_tolerance} {
+    while {$error < -$tolerance && $inserted < 12} {
+      set first [lindex $loads 0]
+      insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+        -buffer_name clock_delay -net_name clock_delayed
+      set added [chain_head $first]
+      set next [arrival_error $pins $targets]
+      if {abs($next) >= abs($error) || $next > $overshoot} {
         remove_buffers [list [get_full_name [get_cells -of_objects $added]]]
-        estimate_parasitics -placement
         break
       }
-      set load $added
-      set gap $next
+      set loads [list $added]
+      set error $next
       incr inserted
     }
   }
-  puts [format "%s clk %.3f ns from its target after a driver and %d delay cells" $name [expr {-$gap}] $inserted]
+  puts [format "%s: %+.3f ns from its target before, %+.3f ns after %d delay cells" $label $before $error $inserted]
+}
+
+proc clock_targets {clock} {
+  set targets [dict create]
+  foreach corner $::corners {
+    dict set targets $corner [mean_clock_arrival $clock $corner]
+  }
+  return $targets
+}
+
+proc load_pins {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  return $loads
+}
+
+proc location_near {iterm offset} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + $offset}]]
 }
 
 # GATED BRANCHES
-# The tree builder balances the branches behind clock gates only coarsely, and
-# the correction unit's first multiply stage was clocked 0.5 ns before the
-# combiner registers that feed it. Delay cells go in right after each clock gate
-# whose registers arrive more than the tolerance before the top registers' mean,
-# until they meet it.
+# The tree builder balances the branches behind clock gates only coarsely. The
+# combiner's capture registers were clocked 0.1 ns before the pair registers
+# that they feed, and the correction unit's first multiply stage 0.5 ns before
+# the combiner registers. Delay cells go in right after each clock gate whose
+# registers arrive before the top registers' mean.
 proc clock_gate_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -155,66 +387,142 @@ proc clock_gate_of {iterm} {
   return ""
 }
 
-proc mean_pin_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [partition_pin_arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
 lassign [::clock_arrival::measure clk] clock_name register_pins means
 set branches [dict create]
-dict for {pin corners} $register_pins {
+dict for {pin corners_found} $register_pins {
   set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
   if {$gate ne ""} {
     dict lappend branches [$gate getName] $pin
   }
 }
-set target [mean_clock_arrival clk slow]
-set branch_tolerance 0.1
+set targets [clock_targets clk]
 dict for {gate_name pins} $branches {
-  if {[llength $pins] < 8} {
+  set gate [$block findInst $gate_name]
+  set output [$gate findITerm GCLK]
+  balance $gate_name [load_pins [$output getNet]] $pins $targets [location_near $output 4.0]
+}
+
+# AXI CLOCK
+# axi_clk is clk divided by two outside the block and phase-aligned at its pin,
+# and its registers exchange data with clk registers. The tree builder balances
+# each clock alone, so delay cells go in at the root of the axi_clk tree.
+set port [$block findBTerm axi_clk]
+lassign [$port getFirstPinLocation] found pin_x pin_y
+set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+lassign [::clock_arrival::measure axi_clk] axi_name axi_pins axi_means
+balance axi_clk [load_pins [$port getNet]] [dict keys $axi_pins] [clock_targets clk] $location
+
+# LEAF NETS
+# Within a group, leaf nets that reach across the strip left registers up to
+# 0.2 ns before the rest, and far sinks moved to an early tap up to 0.5 ns. Each leaf net of
+# clk and axi_clk registers gets delay cells ahead of its driver in the same
+# way, against the clk registers' mean. Their errors are small, so only
+# buffers serve as steps.
+set targets [clock_targets clk]
+set leaves [dict create]
+foreach clock {clk axi_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  foreach pin [dict keys $pins] {
+    dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $pin
+  }
+}
+set delayed 0
+dict for {net pins} $leaves {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![tree_cell [$driver getInst]]
+      || [string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set gate [[ord::get_db_block] findInst $gate_name]
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set gap [expr {$target - [mean_pin_arrival $pins]}]
-  if {$gap <= $branch_tolerance} {
-    continue
+  if {[arrival_error $pins $targets] < -0.04} {
+    balance [$net getName] [list [sta_pin [[$driver getInst] findITerm A]]] $pins $targets [location $driver] \
+      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    incr delayed
   }
-  set loads {}
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
-  set location [list [ord::dbu_to_microns $gate_x] [expr {[ord::dbu_to_microns $gate_y] + 4.0}]]
-  set inserted 0
-  set before $gap
-  foreach cell $steps {
-    while {$gap > $branch_tolerance && $inserted < 12} {
-      insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-        -buffer_name branch_delay -net_name branch_delayed
-      set added [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==output"]] -filter "direction==input"]
-      estimate_parasitics -placement
-      set next [expr {$target - [mean_pin_arrival $pins]}]
-      if {$next >= $gap} {
-        utl::error FLW 927 "A delay cell behind $gate_name moved its registers no later"
+}
+puts "Leaf nets: [dict size $leaves], $delayed of them delayed"
+
+# PARTITION CLOCK PINS
+# A partition's registers sit one clock tree deeper than its clk pin. That
+# depth is the mean register arrival of the partition alone, timed from its
+# netlist and extraction at each corner. The midpoint of the earliest and
+# latest clock tree paths in its timing views is 0.13 ns later at the slow
+# corner, because most of its registers sit near the earliest, and it left the
+# partitions early. A buffer drives each pin, and delay cells go in ahead of it
+# until the partition's registers meet the top registers' mean. The pin carries
+# the partition's clock wire up to its tree root, and behind an 8x buffer its
+# slew was over 0.16 ns at the slow corner, so the driver is a 16x buffer.
+set views $::env(PARTITION_VIEWS)
+set depths [dict create]
+if {[file readable $views/6_final.v] && [file readable $views/6_final.spef]} {
+  # The partition is timed in a session of its own for each corner, both at
+  # once, since it cannot be linked beside the top's abstract of it.
+  set runs {}
+  foreach corner $::corners {
+    set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+    set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    set log $::env(LOG_DIR)/4_1_partition_insertion_$corner.log
+    set run [open "|sta -no_init -no_splash -threads 1 >& $log" w]
+    puts $run [subst -nocommands {
+      read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$suffix.lib
+      foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+        read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/\${macro}_$sram_suffix.lib
       }
-      if {$next < -$branch_tolerance} {
-        remove_buffers [list [get_full_name [get_cells -of_objects $added]]]
-        estimate_parasitics -placement
-        break
-      }
-      set loads [list $added]
-      set gap $next
-      incr inserted
-    }
+      read_verilog $views/6_final.v
+      link_design mgi_channel
+      read_spef $views/6_final.spef
+      set ::clock_tree_built 1
+      source $::env(PROJECT_ROOT)/constraints/mgi_channel_func.sdc
+      set_propagated_clock [all_clocks]
+      lassign [::clock_arrival::measure clk] name pins means
+      puts "INSERTION $corner [sta::time_sta_ui [lindex [dict values \$means] 0]] [dict size \$pins]"
+      exit
+    }]
+    flush $run
+    lappend runs $run $log
   }
-  puts [format "%s: %d registers %.3f ns before the mean, %.3f ns after %d delay cells" \
-    $gate_name [llength $pins] $before $gap $inserted]
+  foreach {run log} $runs {
+    set failed [catch {close $run}]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {$failed || ![regexp {INSERTION (\S+) (\S+) (\d+)} $text -> corner depth registers]
+        || $registers == 0} {
+      utl::error FLW 923 "The partition's clock insertion could not be timed: [string range $text end-400 end]"
+    }
+    dict set depths $corner $depth
+  }
+} else {
+  # Views from the partition's placement or tree have no netlist beside them.
+  utl::warn FLW 928 "No partition netlist in $views, so its insertion is taken from its views"
+  foreach corner $::corners {
+    set file [open $views/mgi_channel_$corner.lib]
+    set view [read $file]
+    close $file
+    set total 0.0
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      if {![regexp "pin\\(\"clk\"\\).*?timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+        $view -> path]} {
+        utl::error FLW 929 "The partition's $corner view has no $kind on clk"
+      }
+      set total [expr {$total + $path}]
+    }
+    dict set depths $corner [expr {$total / 2.0}]
+  }
+}
+
+set top [clock_targets clk]
+set targets [dict create]
+foreach corner $::corners {
+  dict set targets $corner [expr {[dict get $top $corner] - [dict get $depths $corner]}]
+}
+puts "Partition clock pins target [dict map {corner time} $targets {format %.3f $time}] ns (insertion $depths)"
+foreach inst [get_cells -filter "ref_name == mgi_channel" *] {
+  set name [get_full_name $inst]
+  set pin [get_pins $name/clk]
+  set location [location_near [$block findITerm $name/clk] 5.0]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] -location $location \
+    -buffer_name ${name}_clk_driver -net_name ${name}_clk_driven
+  balance "$name clk" [list [chain_head $pin]] [list $pin] $targets $location
 }
 
 source $::env(PROJECT_ROOT)/flow/common/cts_repair.tcl
