@@ -71,3 +71,10 @@ newberg_mgi_eco_9,a1aa8b7,newberg_mgi,eco,,,,,,,,as newberg_mgi_eco_8 with the r
 newberg_mgi_eco_10,20299ea,newberg_mgi,eco,-1.619,,0.162,,,,,as newberg_mgi_eco_8 with the incremental route closed after GRT-0703: repair -1.445 (174 sized up; 38 buffers; 234 hold buffers); 1 chain of 3 cells out; -1.619 after (flow estimate; 3 setup violators); full route 20 passes with 19 markers (seventh pass single-threaded for 18 min); antenna round (127 nets) rerouted from 12575 markers and was stopped in its seventh pass after 28 min; no database
 signoff_newberg_mgi_9,8cb4453,newberg_mgi,signoff,-1.553,-49.41,-0.141,1098,0,463950,23540,whole signoff run of newberg_mgi_route_10 before its ECO (a copy of signoff/newberg_mgi.toml on the base layout); SIGNOFF FAIL (23 passed): routing (8 shorts of net10524 at u_ch1) lvs (15 faults at u_ch1's edge) antenna (110) slack (setup at u_correction/g_gate[5] enable; hold -0.139 fast) clocks (19 clock pins over 150 ps at typ) electrical (50 slews; 8 loads; 3 roots at 16) levels; record errs on the copy's name; DRC 862 rules clean (74 min); IR VDD 0.790% VSS 0.982%; power 385.72 mW; bench 16/16; coverage 99.572/99.175%; mutants 28/30 and 14/20
 newberg_mgi_eco_11,00fc92c,newberg_mgi,eco,-1.619,,0.162,,,,,as newberg_mgi_eco_10 (a second variant folder; seven threads) with a database written whatever markers remain: the same repair and full route (19 markers after 20 passes); the antenna round's route (127 nets; 12575 markers at its start) ran its seventh pass on one thread for 40 min and was stopped; no database
+newberg_mgi_cts_11a,d23e54f,newberg_mgi,cts,-0.67,,-0.92,,,,,working copy of the tree hook from 3_place.odb: far sinks behind repeaters from their old driver; fanout and clock-pin slew met; 13 ungated registers up to 1.0 ns late (slow) behind their repeaters
+newberg_mgi_cts_11b,d23e54f,newberg_mgi,cts,-0.68,,-0.57,,,,,far sinks moved to near taps (164 of 165 groups); two-corner balance; top registers -0.207 to +0.170 ns (slow) and -0.088 to +0.184 ns (fast) around the partitions' mean register arrival
+newberg_mgi_cts_11c,d23e54f,newberg_mgi,cts,-0.68,,-0.60,,,,,leaf nets balanced too with delay cells first; -0.091 to +0.179 ns (slow) and -0.084 to +0.188 ns (fast); 11 min 34 s
+newberg_mgi_cts_11d,d23e54f,newberg_mgi,cts,-0.68,,-0.60,,,,29023,leaf nets with buffers only; -0.139 to +0.126 ns (slow) and -0.102 to +0.153 ns (fast); idle buffers left behind moved sinks
+newberg_mgi_grt_11d,d23e54f,newberg_mgi,grt,0.10,,-0.12,907,,,30565,global-route stage on newberg_mgi_cts_11d (flow estimate): its hold repair found 594 endpoints (-0.535 ns; TNS -14.27 ns) against 758 (-0.604; -51.33) on newberg_mgi_route_10; 601 delay cells after it against 1045; setup +0.10 against -0.83
+newberg_mgi_cts_11e,4a663fa,newberg_mgi,cts,-0.67,,-0.60,,,,28974,committed hook: 45 idle buffers out; no clock pin over 150 ps at typ (worst 62.7 ps); no clock driver over 8 loads; top registers -0.147 to +0.126 ns (slow) and -0.106 to +0.153 ns (fast); fast-corner hold -0.265 ns (161 endpoints); placement parasitics
+newberg_mgi_grt_11e,4a663fa,newberg_mgi,grt,-0.01,,-0.10,891,,,30646,global-route stage on newberg_mgi_cts_11e (flow estimate): its hold repair found 632 endpoints (-0.537 ns; TNS -23.17 ns) against 758 (-0.604; -51.33) on newberg_mgi_route_10; 732 delay cells after it against 1045; setup -0.01 against -0.83
