@@ -354,6 +354,11 @@ if {$::eco_incremental} {
   set ::eco_full_route 1
 }
 
+set antenna_args {}
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+  set antenna_args [lsearch -inline -all -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
+}
+
 # A level can ask for every signal net to be routed again, globally and then
 # in detail, where an incremental route does not converge.
 if {[info exists ::eco_full_route] && $::eco_full_route} {
@@ -365,7 +370,66 @@ if {[info exists ::eco_full_route] && $::eco_full_route} {
     }
   }
   puts "ECO removed the wires of all $unwired signal nets"
+
+  # A level can give its full route layer adjustments of its own.
+  if {[info exists ::eco_route_adjustments]} {
+    foreach {layers adjustment} $::eco_route_adjustments {
+      set_global_routing_layer_adjustment $layers $adjustment
+    }
+  }
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+  # A guide more than one gcell inside a hardened block, on a layer that the
+  # block obstructs, ends in shorts against the block. Such guides are counted
+  # for the log.
+  set grid_x [[$block getGCellGrid] getGridX]
+  set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set layers {}
+    foreach obstruction [$master getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {$layer ne "NULL"} {
+        dict set layers [$layer getName] 1
+      }
+    }
+    set box [$inst getBBox]
+    lappend blocks [list [expr {[$box xMin] + $gcell}] [expr {[$box yMin] + $gcell}] \
+      [expr {[$box xMax] - $gcell}] [expr {[$box yMax] - $gcell}] $layers]
+  }
+  set inner_guides 0
+  set inner_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set found 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set layer [[$guide getLayer] getName]
+      foreach inner $blocks {
+        lassign $inner x1 y1 x2 y2 layers
+        if {[dict exists $layers $layer] && [$box xMax] > $x1 && [$box xMin] < $x2
+            && [$box yMax] > $y1 && [$box yMin] < $y2} {
+          incr inner_guides
+          set found 1
+          break
+        }
+      }
+    }
+    incr inner_nets $found
+  }
+  puts "ECO global route: $inner_guides guides of $inner_nets nets run inside a hardened block"
+
+  # ANTENNAS ON THE GLOBAL ROUTE
+  # Diodes and jumpers go in before the detailed route, so that its one run
+  # takes them. A repair on the detailed wires needs a second detailed route,
+  # which starts again from every net of the level.
+  repair_antennas -iterations 3 -ratio_margin $::env(GRT_ANTENNA_MARGIN) {*}$antenna_args
 }
 
 # DETAILED ROUTE
@@ -385,10 +449,6 @@ detailed_route {*}$route_args
 # only a few nets are new, so antennas are repaired whatever the main route
 # was told. A diode's own reroute left one net over the rule once, so the
 # repair goes round up to three times.
-set antenna_args {}
-if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
-  set antenna_args [lsearch -inline -all -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
-}
 set antenna_rounds 3
 if {[info exists ::eco_antenna_rounds]} {
   set antenna_rounds $::eco_antenna_rounds
@@ -441,8 +501,14 @@ proc marker_nets {report_file} {
   return [dict values $nets]
 }
 
+# Each of these rounds is a whole detailed route again, so a level can take
+# fewer.
+set marker_rounds 2
+if {[info exists ::eco_marker_rounds]} {
+  set marker_rounds $::eco_marker_rounds
+}
 set violations [drt::detailed_route_num_drvs]
-for {set round 0} {$round < 2 && $violations > 0} {incr round} {
+for {set round 0} {$round < $marker_rounds && $violations > 0} {incr round} {
   set nets [marker_nets $::env(REPORTS_DIR)/6_eco_drc.rpt]
   global_route -start_incremental {*}$antenna_args
   set unwired 0
@@ -457,11 +523,12 @@ for {set round 0} {$round < 2 && $violations > 0} {incr round} {
 }
 set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
 
-puts "ECO detailed routing left $violations violations and $antenna_violations antenna violations"
-# Markers that remain are left to sign-off's routing, DRC and LVS checks, which
-# fail on them, so that the level still has a database to judge and hand off.
+puts "ECO detailed routing left $violations markers and $antenna_violations antenna nets"
+# A layout with markers is no finished level. It is kept under another name
+# for inspection, and the ECO fails.
 if {$violations > 0} {
-  puts "ECO WARNING: detailed routing left $violations violations for sign-off, see $::env(REPORTS_DIR)/6_eco_drc.rpt"
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_markers.odb
+  error "ECO detailed routing left $violations markers, see $::env(REPORTS_DIR)/6_eco_drc.rpt and $::env(RESULTS_DIR)/6_eco_markers.odb"
 }
 if {$antenna_violations > 0} {
   puts "ECO WARNING: $antenna_violations antenna violations are left for sign-off, see $::env(REPORTS_DIR)/6_eco_antennas.log"
