@@ -65,7 +65,19 @@ puts "ECO sized $sized drivers and buffered $buffered nets over their limits"
 # so the ECO routes every signal net again, globally and in detail.
 set ::eco_full_route 1
 
-# The second antenna round's detailed route stopped in one tile for half an
-# hour, single-threaded at 12 GB, so the top takes one round and leaves what
-# remains to sign-off's antenna check.
-set ::eco_antenna_rounds 1
+# With the flow's layer adjustments the ECO's full global route overflowed
+# 1,361 gcell edges in the strip, and sent four nets through 102 gcells inside
+# u_ch1, where the partition leaves no track. The detailed router left 16
+# shorts against the partition on one of them (chout_data[126]). The full
+# route therefore keeps no spare capacity on Metal3 to Metal5. On the layout
+# before the ECO this took the overflow from 1,276 gcell edges to 2, and the
+# guides inside a partition from 23 to none.
+set ::eco_route_adjustments {Metal3 0 Metal4-Metal5 0}
+
+# Antennas are repaired on the full route's global route. Another repair, or
+# a reroute of the nets at markers, would need a second detailed route of the
+# whole level, which started again from 12,575 markers and stalled in its
+# seventh pass, so the top takes neither. The antennas that remain are left to
+# sign-off's antenna check.
+set ::eco_antenna_rounds 0
+set ::eco_marker_rounds 0
