@@ -10,6 +10,11 @@ eco_orfs = $(call orfs,$(1)) FLOW_VARIANT=eco
 # database before the ECO. Only the parasitics are taken from that run.
 routed_parasitics = build/signoff/$(1).routed/parasitics
 
+# A detailed route pass ran on one thread for 40 minutes without ending, so
+# the ECO's run is stopped, and fails, after this many minutes. The top's ECO
+# reached the end of its full route in 72 minutes with seven threads.
+ECO_TIME_LIMIT ?= 180
+
 define eco_rules
 .PHONY: parasitics-$(1) eco-$(1)
 parasitics-$(1): final-$(1)
@@ -26,7 +31,7 @@ eco-$(1): parasitics-$(1)
 	  $$(call eco_results,$(1))/6_final.v $$(call eco_results,$(1))/6_final.spef \
 	  $$(call eco_results,$(1))/6_final.sdc -- \
 	  sh -c 'rm -f $$(call eco_results,$(1))/6_* && \
-	    $$(call eco_orfs,$(1)) ECO_SOURCE=$(PROJECT_ROOT)/$$(call results,$(1)) \
+	    timeout $(ECO_TIME_LIMIT)m $$(call eco_orfs,$(1)) ECO_SOURCE=$(PROJECT_ROOT)/$$(call results,$(1)) \
 	      ECO_SPEF_DIR=$(PROJECT_ROOT)/$$(call routed_parasitics,$(1)) \
 	      RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	    $$(call eco_orfs,$(1)) do-6_report do-gds'
