@@ -292,6 +292,14 @@ if {[env_var_exists_and_non_empty REBUFFER_CHAIN_LIMIT]} {
   report_slack "after the chain removal"
 }
 
+# SLEW AFTER THE REPAIR
+# The hold repair puts its delay cells at the driver end of a net. In the
+# partition five of them drove 200 um of wire into the delay SRAM's A_DIN
+# pins, with up to 0.93 ns of slew against 0.60, so slew and load are repaired
+# once more on the new nets.
+est::set_parasitics_src placement
+repair_design_helper
+
 # Only new, resized or moved cells may move in legalization, so that the
 # routing of their neighbours stands.
 set placed {}

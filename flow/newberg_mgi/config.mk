@@ -66,11 +66,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # clock gate enables that the tree builder had moved, and left 6.4 ns of slew.
 export GRT_REPAIR_TIMING_ARGS = -skip_buffering -skip_buffer_removal
 # The incremental reroutes of the repairs after global routing accept the
-# overflow that is left too. Antenna repair after global routing stopped with
-# GRT-0232 after 28 minutes, so the top's diodes go in during its ECO, on the
-# detailed routes. Detailed routing of the strip needed 14 passes to end
-# without a marker.
-export GRT_ANTENNA_ITERATIONS = 0
+# overflow that is left too. Antennas are repaired on the global route, which
+# took 35 seconds for 116 nets once the route had almost no overflow (it had
+# stopped with GRT-0232 after 28 minutes on 1,100 edges of overflow).
+# Detailed routing of the strip needed 14 passes to end without a marker.
+export GRT_ANTENNA_ITERATIONS = 5
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -1,10 +1,12 @@
 # The strip is 219 um high and 4.4 mm long, so nearly every long wire of the top
-# runs east-west on Metal3 and Metal5, while Metal2 and Metal4 stay idle. The
-# partition's margins for pin access would leave the strip short of tracks, so
-# the top keeps only a little spare capacity on each layer.
+# runs east-west on Metal3 and Metal5, while Metal2 and Metal4 stay idle. With
+# 0.2 on Metal3 and 0.1 above, the global route overflowed about 1,100 gcell
+# edges and sent nets through gcells inside the partitions, which have no
+# track, and the detailed router left shorts against them. The top therefore
+# keeps almost no spare capacity on the strip's layers.
 set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # PARTITION EDGE DIODES
