@@ -55,38 +55,38 @@ The partition ``mgi_channel`` is only seen by the top, but its ports are the
 boundary of a hardened block, so they are listed here. All are synchronous to
 ``clk``.
 
-===================  ===  =====  =============================================
-port                 dir  width  use
-===================  ===  =====  =============================================
-``clk``              in   1      clock
-``rst_n``            in   1      synchronous reset, active low
-``tgt_valid``        in   1      target sample valid
-``tgt_i``, ``tgt_q`` in   12     target sample
-``chout_valid``      out  1      channel output valid
-``chout_*_i/q``      out  16     sum, azimuth and elevation contributions
-``cfg_sel``          in   1      configuration access, one cycle
-``cfg_write``        in   1      1 for a write, with ``cfg_sel``
-``cfg_addr``         in   12     byte address in the channel's window
-``cfg_wdata``        in   32     write data, with ``cfg_sel``
-``cfg_ack``          out  1      access done, one cycle
-``cfg_rdata``        out  32     read data, with ``cfg_ack``
-``cfg_apply``        in   1      apply strobe, one cycle
-``cfg_restart``      in   1      restart flag, with ``cfg_apply``
-``mbist_hold``       in   1      BIST owns the SRAMs; outputs invalid
-``mbist_en``         in   1      drives every ``*_BIST_EN`` pin
-``mbist_men``        in   1      BIST memory enable
-``mbist_wen``        in   1      BIST write
-``mbist_ren``        in   1      BIST read
-``mbist_addr``       in   8      BIST address
-``mbist_data``       in   1      background bit of the operation
-``mbist_checker``    in   1      checkerboard background
-``mbist_clear``      in   1      clears the fail flags
-``mbist_fail``       out  3      sticky fail flags: delay, fading, reflection
-``test_mode``        in   1      scan test mode
-``scan_en``          in   1      scan shift enable
-``scan_in``          in   4      scan chain inputs
-``scan_out``         out  4      scan chain outputs, 0 when ``test_mode`` is 0
-===================  ===  =====  =============================================
+=====================  ===  =====  =============================================
+port                   dir  width  use
+=====================  ===  =====  =============================================
+``clk``                in   1      clock
+``rst_n``              in   1      synchronous reset, active low
+``tgt_valid``          in   1      target sample valid
+``tgt_i``, ``tgt_q``   in   12     target sample
+``chout_valid``        out  1      channel output valid
+``chout_*_i/q``        out  16     sum, azimuth and elevation contributions
+``cfg_sel``            in   1      configuration access, one cycle
+``cfg_write``          in   1      1 for a write, with ``cfg_sel``
+``cfg_addr``           in   12     byte address in the channel's window
+``cfg_wdata``          in   32     write data, with ``cfg_sel``
+``cfg_ack``            out  1      access done, one cycle
+``cfg_rdata``          out  32     read data, with ``cfg_ack``
+``cfg_apply``          in   1      apply strobe, one cycle
+``cfg_restart``        in   1      restart flag, with ``cfg_apply``
+``mbist_hold``         in   1      BIST owns the SRAMs; outputs invalid
+``mbist_en``           in   1      drives every ``*_BIST_EN`` pin
+``mbist_men``          in   1      BIST memory enable
+``mbist_wen``          in   1      BIST write
+``mbist_ren``          in   1      BIST read
+``mbist_addr``         in   8      BIST address
+``mbist_data``         in   1      background bit of the operation
+``mbist_checker``      in   1      checkerboard background
+``mbist_clear``        in   1      clears the fail flags
+``mbist_fail``         out  3      sticky fail flags: delay, fading, reflection
+``test_mode``          in   1      scan test mode
+``scan_en``            in   1      scan shift enable
+``scan_in``            in   4      scan chain inputs
+``scan_out``           out  4      scan chain outputs, 0 when ``test_mode`` is 0
+=====================  ===  =====  =============================================
 
 A channel samples ``cfg_sel`` and answers each access with exactly one
 ``cfg_ack``. The master starts a new access only after the previous one is
@@ -148,24 +148,24 @@ is written on its own.
 Top registers
 ~~~~~~~~~~~~~
 
-======  ==============  ====  ==========  ==================================================
-offset  name            type  reset       fields
-======  ==============  ====  ==========  ==================================================
-0x00    ``ID``          RO    0x4D474901  block identifier
-0x04    ``CONTROL``     RW    0           [0] ``SEQ_RUN``: 1 runs the sequencer
-0x08    ``COMMAND``     WO    --          [0] ``APPLY``, [1] ``RESTART`` (with ``APPLY``),
-                                          [2] ``SWAP``; reads return 0
-0x0C    ``STATUS``      RO    0           [0] sequencer running, [1] active bank,
-                                          [2] swap pending, [3] BIST busy, [4] BIST done,
-                                          [5] any BIST fail, [15:8] current step
-0x10    ``UPDATE_PERIOD`` RW  0x100       [23:0] cycles between updates; values below
-                                          256 act as 256
-0x14    ``SEQ_LENGTH``  RW    1           [6:0] steps per bank, 1 to 64; 0 acts as 1,
-                                          values above 64 act as 64
-0x18    ``GAIN_AZ``     RW    0x00004000  [15:0] real, [31:16] imaginary part of ``G_az``
-0x1C    ``GAIN_EL``     RW    0x00004000  [15:0] real, [31:16] imaginary part of ``G_el``
-0x20    ``BIST_STATUS`` RO    0           [13:0] fail flags, [16] done, [17] busy
-======  ==============  ====  ==========  ==================================================
+======  =================  ====  ==========  ==================================================
+offset  name               type  reset       fields
+======  =================  ====  ==========  ==================================================
+0x00    ``ID``             RO    0x4D474901  block identifier
+0x04    ``CONTROL``        RW    0           [0] ``SEQ_RUN``: 1 runs the sequencer
+0x08    ``COMMAND``        WO    --          [0] ``APPLY``, [1] ``RESTART`` (with ``APPLY``),
+                                             [2] ``SWAP``; reads return 0
+0x0C    ``STATUS``         RO    0           [0] sequencer running, [1] active bank,
+                                             [2] swap pending, [3] BIST busy, [4] BIST done,
+                                             [5] any BIST fail, [15:8] current step
+0x10    ``UPDATE_PERIOD``  RW    0x100       [23:0] cycles between updates; values below
+                                             256 act as 256
+0x14    ``SEQ_LENGTH``     RW    1           [6:0] steps per bank, 1 to 64; 0 acts as 1,
+                                             values above 64 act as 64
+0x18    ``GAIN_AZ``        RW    0x00004000  [15:0] real, [31:16] imaginary part of ``G_az``
+0x1C    ``GAIN_EL``        RW    0x00004000  [15:0] real, [31:16] imaginary part of ``G_el``
+0x20    ``BIST_STATUS``    RO    0           [13:0] fail flags, [16] done, [17] busy
+======  =================  ====  ==========  ==================================================
 
 - ``COMMAND.APPLY`` sends an apply strobe to the channels and copies
   ``GAIN_AZ`` and ``GAIN_EL`` to the correction. It is refused with SLVERR

@@ -300,15 +300,15 @@ afterwards. The delay lines restart with empty fill counters.
 Resets
 ------
 
-=================  ==========  =====================================  ===========
-reset              domain      effect                                 minimum
-=================  ==========  =====================================  ===========
-``rst_n``          ``clk``     channels, top datapath, registers,     32 cycles
-                               sequencer, BIST controller             of ``clk``
-``axi_aresetn``    ``axi_clk`` AXI4-Lite slave                        16 cycles of
-                                                                      ``axi_clk``
-``jtag_trst_n``    ``tck``     TAP (to Test-Logic-Reset, IDCODE)      100 ns
-=================  ==========  =====================================  ===========
+=================  ===========  =====================================  ============
+reset              domain       effect                                 minimum
+=================  ===========  =====================================  ============
+``rst_n``          ``clk``      channels, top datapath, registers,     32 cycles
+                                sequencer, BIST controller             of ``clk``
+``axi_aresetn``    ``axi_clk``  AXI4-Lite slave                        16 cycles of
+                                                                       ``axi_clk``
+``jtag_trst_n``    ``tck``      TAP (to Test-Logic-Reset, IDCODE)      100 ns
+=================  ===========  =====================================  ============
 
 ``rst_n`` and ``axi_aresetn`` are sampled by their clocks through two-stage
 synchronizers, both at assertion and at release. The core reset reaches all
@@ -364,14 +364,14 @@ as held data, read only while the synchronized done flag is set.
 Modes
 -----
 
-==========  =============  ==========  =======================================
-mode        ``test_mode``  ``scan_en`` clocks
-==========  =============  ==========  =======================================
-``func``    0              0           ``clk`` 7.14 ns, ``axi_clk`` 14.28 ns,
-                                       ``tck`` 50 ns
-``shift``   1              1           ``clk`` and ``axi_clk`` 40 ns,
-                                       ``tck`` 50 ns
-==========  =============  ==========  =======================================
+==========  =============  ===========  =======================================
+mode        ``test_mode``  ``scan_en``  clocks
+==========  =============  ===========  =======================================
+``func``    0              0            ``clk`` 7.14 ns, ``axi_clk`` 14.28 ns,
+                                        ``tck`` 50 ns
+``shift``   1              1            ``clk`` and ``axi_clk`` 40 ns,
+                                        ``tck`` 50 ns
+==========  =============  ===========  =======================================
 
 BIST runs in ``func``. In test mode the reset synchronizers are bypassed, so
 that scan controls the resets, and the clock gates are opened by their test

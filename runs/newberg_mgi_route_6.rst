@@ -1,5 +1,5 @@
 Rebuffer chains taken out, and a split sum withdrawn
-===================================================
+====================================================
 
 The worst setup path of ``signoff_newberg_mgi_3`` (-3.289 ns, into
 ``u_correction/g_difference[0].real_quarter[29]``) ran through 25 buffers in a

@@ -1,5 +1,5 @@
 Correction unit pipeline, generic mapping and hold repair after the tree
-=======================================================================
+========================================================================
 
 Inputs of the correction unit
 -----------------------------
