@@ -499,12 +499,50 @@ The root is the ``clk`` pin at the centre of the north edge. A trunk in the
 strip feeds the four partition clock pins, the top's registers and its SRAMs,
 and each partition builds its own tree from its pin. Skew is judged flat over
 every core register of both levels, so the budgets are arrival targets.
-After the top's tree is built, a buffer and delay cells go in ahead of each
-partition's clock pin until the pin arrives at the top registers' mean
-arrival less d, where d is the mean of the earliest and latest clock tree
-paths in the partition's slow timing view. ``axi_clk`` gets delay cells at
-its root in the same way until its registers meet the mean of the ``clk``
-registers.
+At both levels the tree builder clusters up to 8 sinks within 60 um, uses
+sg13g2_buf_8 and sg13g2_buf_16, and balances levels. The built tree is then
+balanced against the targets below.
+
+In the partition the builder places its buffers 300 um apart. The leaves
+are then balanced one by one at the slow corner.
+
+- A branch buffer that drives sinks beside other buffers gets a leaf buffer
+  of its own for those sinks, so that their delay can be set apart.
+- The target is the clock pin's arrival plus 1.4 ns. Where the latest leaf
+  lies more than 0.2 ns beyond that, the target is the latest leaf less
+  0.2 ns, because no leaf can be made earlier.
+- The builder's own delay buffers are taken out of branches whose leaves
+  arrive late on average.
+- Delay cells go in ahead of each leaf buffer whose sinks arrive early. A
+  remainder smaller than one delay cell is taken up by a weaker leaf buffer,
+  as long as the slew at its sinks stays within 0.18 ns.
+
+At the top the tree is reworked after the builder, and arrivals are
+balanced at the slow and the fast corner together. Cells and wires scale
+differently between the corners, so a balance at the slow corner alone left
+groups early at the fast corner.
+
+- Register, SRAM and partition clock pins more than 150 um from their driver
+  are regrouped, up to 8 within 100 um along the strip, behind a
+  sg13g2_buf_8 of their own. Its input is taken from a tree net of the same
+  clock gate or port within 300 um whose loads arrive closest to the old
+  driver's input. Only where no such net is near do repeaters lead back to
+  the old driver. Buffers left driving nothing are taken out.
+- A clock net that still has more than 8 loads is split into equal groups,
+  each behind a sg13g2_buf_16.
+- Delay cells go in after each clock gate whose registers arrive early, at
+  the root of ``axi_clk``, and then ahead of each early leaf net of ``clk``
+  and ``axi_clk`` registers, until the group's mean arrival meets the mean of
+  the top's ``clk`` registers. A cell stays only if it reduces the worse of
+  the two corners' errors.
+- Each partition clock pin is driven by a sg13g2_buf_16, and delay cells go
+  in ahead of it until the pin arrives at the top registers' mean less d at
+  both corners. Here d is the partition's mean register arrival after its
+  pin, timed from the partition's netlist and SPEF at each corner. The
+  midpoint of the earliest and latest clock tree paths in the partition's
+  timing views lies later than that mean, because most of its registers sit
+  near the earliest path. The midpoint is used only for views that have no
+  netlist, and the flow warns when it is.
 
 ==============================================  ==============================
 item                                            target
