@@ -442,7 +442,9 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+# The markers of every pass are written, because the log names no worker, and
+# a pass that stalls can only be placed by the markers that it started from.
+lappend route_args -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 1 -verbose 1
 detailed_route {*}$route_args
 
 # Rerouted long nets can break the antenna rule again (three did here), and
