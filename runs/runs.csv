@@ -71,3 +71,5 @@ newberg_mgi_eco_9,a1aa8b7,newberg_mgi,eco,,,,,,,,as newberg_mgi_eco_8 with the r
 newberg_mgi_eco_10,20299ea,newberg_mgi,eco,-1.619,,0.162,,,,,as newberg_mgi_eco_8 with the incremental route closed after GRT-0703: repair -1.445 (174 sized up; 38 buffers; 234 hold buffers); 1 chain of 3 cells out; -1.619 after (flow estimate; 3 setup violators); full route 20 passes with 19 markers (seventh pass single-threaded for 18 min); antenna round (127 nets) rerouted from 12575 markers and was stopped in its seventh pass after 28 min; no database
 signoff_newberg_mgi_9,8cb4453,newberg_mgi,signoff,-1.553,-49.41,-0.141,1098,0,463950,23540,whole signoff run of newberg_mgi_route_10 before its ECO (a copy of signoff/newberg_mgi.toml on the base layout); SIGNOFF FAIL (23 passed): routing (8 shorts of net10524 at u_ch1) lvs (15 faults at u_ch1's edge) antenna (110) slack (setup at u_correction/g_gate[5] enable; hold -0.139 fast) clocks (19 clock pins over 150 ps at typ) electrical (50 slews; 8 loads; 3 roots at 16) levels; record errs on the copy's name; DRC 862 rules clean (74 min); IR VDD 0.790% VSS 0.982%; power 385.72 mW; bench 16/16; coverage 99.572/99.175%; mutants 28/30 and 14/20
 newberg_mgi_eco_11,00fc92c,newberg_mgi,eco,-1.619,,0.162,,,,,as newberg_mgi_eco_10 (a second variant folder; seven threads) with a database written whatever markers remain: the same repair and full route (19 markers after 20 passes); the antenna round's route (127 nets; 12575 markers at its start) ran its seventh pass on one thread for 40 min and was stopped; no database
+newberg_mgi_grt_eco_12,976d7b5,newberg_mgi,route,,,,2,,,,full global route of newberg_mgi_route_10's layout with every signal wire removed (not an ECO): flow adjustments (Metal2 0.3 Metal3 0.2 Metal4-5 0.1) 817 congested gcells 1276 overflow 62 inside a partition 23 guides of 3 nets inside a block; Metal3 0.1 Metal4-5 0.05: 32 and 35 and none; Metal3-5 at 0: 2 and 2 and none; antenna repair on that global route 116 or 126 nets to 0 in 35 or 26 s
+newberg_mgi_eco_12,7465cef,newberg_mgi,eco,-1.619,,0.162,3,149,,,make eco-newberg_mgi NUM_CORES=6 on newberg_mgi_route_10 with antennas repaired on the full global route (117 nets to 0; 113 jumpers 14 diodes) and no spare capacity on Metal3-5: global overflow 3 (1361 before) and no guide inside a partition (102 gcells of 4 nets before); wire 3.188 m (3.445); one detailed route converged slowly (32271 980 529 158 149 markers after passes 0 6 9 13 14; Metal2 shorts most); stopped in pass 15 after 2 h; no database; setup and hold are the ECO's estimate before routing

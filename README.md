@@ -32,7 +32,9 @@ step of synthesis, which had turned its carry trees into ripple chains
 ECO (`signoff_newberg_mgi_9`, a whole sign-off run of that layout), against
 -4.637 ns on the layout before (`newberg_mgi_route_9`); the worst paths are
 now clock-gate enables (L10) and the combiner's pair sums. That layout's ECO
-was stopped in the detailed route of its antenna round, so the
+was stopped in the detailed route of its antenna round. It now repairs
+antennas on its global route and takes one detailed route, which still had
+149 markers after 15 passes and was stopped (`newberg_mgi_eco_12`), so the
 top has no finished ECO of the current RTL, and the last one
 (`newberg_mgi_eco_5`) is of commit `ca75f0f`. The RTL is frozen (see the
 specification's section RTL freeze); the changes after the freeze are the
@@ -110,7 +112,10 @@ In short:
   closes the incremental route after GRT-0703 and goes on without it), and
   its detailed routing was stopped in the route of its antenna round, whose
   seventh pass ran single-threaded in one tile for more than 25 minutes
-  (`runs/newberg_mgi_route_10.rst`). The frozen RTL's ECO read -2.486 ns
+  (`runs/newberg_mgi_route_10.rst`). Its full global route had sent four
+  nets through `u_ch1`; without spare capacity on Metal3 to Metal5 no guide
+  enters a partition, but the one detailed route then converged slowly
+  (149 markers after pass 14, `newberg_mgi_eco_12`). The frozen RTL's ECO read -2.486 ns
   (`signoff_newberg_mgi_7`).
 - Clock trees: flat skew 1.458 ns against 0.7 after the ECO (1.226 ns
   before), with 0.809 ns inside each partition and 0.905 ns over the top
