@@ -68,11 +68,12 @@ set ::eco_full_route 1
 # With the flow's layer adjustments the ECO's full global route overflowed
 # 1,361 gcell edges in the strip, and sent four nets through 102 gcells inside
 # u_ch1, where the partition leaves no track. The detailed router left 16
-# shorts against the partition on one of them (chout_data[126]). The full
-# route therefore keeps no spare capacity on Metal3 to Metal5. On the layout
-# before the ECO this took the overflow from 1,276 gcell edges to 2, and the
-# guides inside a partition from 23 to none.
-set ::eco_route_adjustments {Metal3 0 Metal4-Metal5 0}
+# shorts against the partition on one of them (chout_data[126]). On the layout
+# before the ECO, 0.1 on Metal3 and 0.05 above took the overflow from 1,276
+# gcell edges to 35, and the congested gcells inside a partition from 62 to
+# none. No spare capacity at all took it to 2, but the detailed route then
+# still had 149 markers after 14 passes and two hours.
+set ::eco_route_adjustments {Metal3 0.1 Metal4-Metal5 0.05}
 
 # Antennas are repaired on the full route's global route. Another repair, or
 # a reroute of the nets at markers, would need a second detailed route of the
