@@ -9,10 +9,10 @@ newberg_mgi_place_2,836a946,newberg_mgi,place,-1.487,-57.668,-1.434,,,,,blockage
 newberg_mgi_place_3,836a946,newberg_mgi,place,-3.361,-50.406,-1.423,,,402757,28001,top RTL uncommitted; correction four-term sum and rounding in one cycle; TAP trst_n recovery
 mgi_channel_place_4,1ea1eb3,mgi_channel,place,-0.343,-1.696,-0.403,,,,,reset registered at the pin; sine table lookup and sign in one cycle
 mgi_channel_place_5,9ead59d,mgi_channel,place,-0.462,-7.448,-0.405,,,,,lookup split; monopulse elevation rounding now worst; no repair after placement
-mgi_channel_place_6,cbbbe6d,mgi_channel,place,0.000,0.000,-0.405,,,901851,,setup repair after detailed placement; worst slack +0.04; area is cells and macros, 55.0% of the core
+mgi_channel_place_6,cbbbe6d,mgi_channel,place,0.000,0.000,-0.405,,,901851,,"setup repair after detailed placement; worst slack +0.04; area is cells and macros, 55.0% of the core"
 newberg_mgi_place_3,ac5bc14,newberg_mgi,place,-0.395,-2.064,-1.433,,,,,rising-edge TAP updates; correction split into quarter sums
 newberg_mgi_place_4,9ead59d,newberg_mgi,place,-0.831,-1.273,0.001,,,,,stock post-placement repair of setup and hold; 2967 hold buffers strung on the correction
-newberg_mgi_place_5,cbbbe6d,newberg_mgi,place,-0.092,-0.145,-1.436,,,585351,,setup-only repair after detailed placement; area is cells and macros, 59.9% of the strip
+newberg_mgi_place_5,cbbbe6d,newberg_mgi,place,-0.092,-0.145,-1.436,,,585351,,"setup-only repair after detailed placement; area is cells and macros, 59.9% of the strip"
 mgi_channel_synthesis_2,cbbbe6d,mgi_channel,synth,,,,,,659721,51679,logic cells with scan flops and without ABC buffers; DIFFUSE_TAPS 1
 newberg_mgi_synthesis_2,cbbbe6d,newberg_mgi,synth,,,,,,338500,20230,logic cells of the top's own with scan flops; partitions are black boxes; SRAMs add 186361 um2
 mgi_channel_cts_1,bbc4971,mgi_channel,cts,-0.19,,0.06,,,,,stock tree from 3_place; insertion 1.83 to 2.47 ns and 0.65 ns skew against 1.4 +/- 0.15 ns and 0.3 ns planned
@@ -33,7 +33,7 @@ signoff_mgi_channel_2,e1bd217,mgi_channel,signoff,-1.020,,0.011,0,0,758890,53618
 signoff_newberg_mgi_2,e1bd217,newberg_mgi,signoff,-2.573,,-0.252,3224,,434210,21383,SIGNOFF FAIL: gatesim clean; ir (VSS tap off the derived outline) and record (no row yet); open routing antenna drc (deck killed for memory) lvs slack clocks electrical levels; VDD IR 1.04%; power 377.7 mW
 mgi_channel_route_5,a230c7b,mgi_channel,route,-0.50,-0.50,,0,0,757080,,frozen outline 1092.00 x 1515.78 um; gated RTL; flow RCX
 signoff_mgi_channel_3,a230c7b,mgi_channel,signoff,-1.144,,-0.095,0,0,757080,53618,SIGNOFF OPEN (26 passed): open slack clocks electrical; routing antenna drc lvs gatesim ir record pass; IR 0.12%; power 82.4 mW
-make_signoff_clean_1,f69883b,both,signoff,-3.484,,-0.363,,,,,make signoff from a clean clone: both levels rebuilt to GDS and signed off (both SIGNOFF FAIL), own checks run (idle power, flat timing and flat clock arrival fail); 4 h 50 min at four threads
+make_signoff_clean_1,f69883b,both,signoff,-3.484,,-0.363,,,,,"make signoff from a clean clone: both levels rebuilt to GDS and signed off (both SIGNOFF FAIL), own checks run (idle power, flat timing and flat clock arrival fail); 4 h 50 min at four threads"
 mgi_channel_route_6,9d1856e,mgi_channel,route,-0.13,-0.14,,0,0,,,north pins within the western 240 um; data slews repaired to 1.0 ns; 0.1 ns setup and hold margins; tree buffers 150 um apart; flow RCX
 signoff_mgi_channel_4,9d1856e,mgi_channel,signoff,-0.494,,-0.024,0,0,763376,53618,SIGNOFF FAIL (25 passed): open slack clocks electrical; record stale; 3 clock pins at 196.4 ps; 8 slews at the delay SRAM's A_DIN; IR 0.096%; power 82.7 mW
 mgi_channel_eco_2,32d6160,mgi_channel,eco,-0.030,,0.088,,0,,,make eco-mgi_channel on mgi_channel_route_6 with sign-off's per-corner extraction: 172 cells changed; 24 diodes; ECO's own estimate after
@@ -55,15 +55,15 @@ newberg_mgi_eco_3,ba3b20c,newberg_mgi,eco,,,,,71,,,make eco-newberg_mgi on newbe
 signoff_newberg_mgi_6,ba3b20c,newberg_mgi,signoff,-1.387,,0.027,318,,449420,21383,routed top of newberg_mgi_route_8 before its ECO (a copy of signoff/newberg_mgi.toml on the base layout; no bench coverage mutants drc); SIGNOFF FAIL (20 passed): antenna (101) slack electrical (55 slews; 18 loads; 3 clock roots at 16) clocks (10 clock pins at 358.9 ps); ir passes (VDD 0.787% VSS 0.977%); routing lvs gatesim equiv grid pass; power 383.5 mW
 newberg_mgi_eco_4,f1c21d1,newberg_mgi,eco,,,,436,,,,make eco-newberg_mgi on newberg_mgi_route_8 with every signal net routed again: global overflow 436; detailed routing clean; 258 diodes and a clean reroute in the first antenna round; the second round's detailed route stalled at 20% of its third guide-tile pass for 27 minutes on one thread at 12 GB and was stopped
 newberg_mgi_eco_5,ca75f0f,newberg_mgi,eco,-2.163,,0.003,436,0,,,make eco-newberg_mgi on newberg_mgi_route_8 with every signal net routed again and one antenna round: setup repair -1.387 to -0.936 on the estimate with 991 buffers and 247 hold buffers; 1744 cells changed; global overflow 436; detailed routing clean; 258 diodes; 12 antenna nets left; ECO's own extraction after: setup -2.163 hold +0.003 (fast) 19 slews 0 loads; the top's hand-off variant
-signoff_newberg_mgi_7,ca75f0f,newberg_mgi,signoff,-2.486,,0.011,436,,467150,21383,signoff/newberg_mgi.toml on the ECO variant of newberg_mgi_eco_5; all checks but bench coverage mutants drc (drc in a run of its own); SIGNOFF PARTIAL (20 passed): open antenna (12) slack (-2.486; 153 endpoints) clocks (port register skew 0.533 at u_correction/out_valid; clock-pin slew passes) electrical (22 slews, worst 2.89 ns at edge_diode_204/A; 7 loads; fanout passes); ir passes (VDD 0.788% VSS 0.978%); routing lvs gatesim equiv pass; power 384.6 mW
+signoff_newberg_mgi_7,ca75f0f,newberg_mgi,signoff,-2.486,,0.011,436,,467150,21383,"signoff/newberg_mgi.toml on the ECO variant of newberg_mgi_eco_5; all checks but bench coverage mutants drc (drc in a run of its own); SIGNOFF PARTIAL (20 passed): open antenna (12) slack (-2.486; 153 endpoints) clocks (port register skew 0.533 at u_correction/out_valid; clock-pin slew passes) electrical (22 slews, worst 2.89 ns at edge_diode_204/A; 7 loads; fanout passes); ir passes (VDD 0.788% VSS 0.978%); routing lvs gatesim equiv pass; power 384.6 mW"
 newberg_mgi_cts_9a,dc46e8a,newberg_mgi,cts,-1.107,,,,,,,correction inputs registered; placement repair -0.61; after the tree's repair and chain removal -1.31 (flow estimate) into real_rounded (sum of four quarters; 45 gates); stopped in global routing
 newberg_mgi_route_9b,4b51077,newberg_mgi,route,-2.78,,,,,,,quarters added in pairs over two stages; placement repair -0.07; the tree's setup repair reached -0.241 and its hold repair (578 buffers) left -5.22; -2.78 after the repair of global routing (flow estimate); stopped
 newberg_mgi_route_9c,4b51077,newberg_mgi,route,-2.58,,-0.16,18810,,572286,29533,as newberg_mgi_route_9b with SYNTH_ARGS = -noabc (not committed): synthesized area 572286 against 493088 um2; tree repair -0.603 then -2.42 after 777 hold buffers; global-route wire 4.32 m; stopped
 newberg_mgi_route_9,60bc85a,newberg_mgi,route,-2.51,,-0.03,531,4,,,setup-only repair after the tree (-0.56 after chain removal); global routing -1.00 before and -2.51 after its repair (flow estimate; 527 cells sized up and legalized); global-route wire 3.22 m; detailed routing ended after 20 passes with 4 markers (3 shorts to the supply) in 72 minutes with 8 threads
 signoff_newberg_mgi_8,60bc85a,newberg_mgi,signoff,-4.637,,-0.080,531,4,456479,21825,routed top of newberg_mgi_route_9 before its ECO (a copy of signoff/newberg_mgi.toml on the base layout; no bench coverage mutants drc); SIGNOFF FAIL (18 passed): routing (3 shorts) lvs (2 shorts) antenna (128) slack (-4.637 real_high into real_rounded; 262 endpoints; hold -0.080 fast) electrical (53 slews; 29 loads; 4 clock roots at 16) clocks (21 clock pins at 537 ps); ir passes (VDD 0.787% VSS 0.978%); power 385.1 mW
 newberg_mgi_eco_6,6e1ed50,newberg_mgi,eco,,,,,,,,make eco-newberg_mgi on newberg_mgi_route_9: 395 hold buffers; 85 rebuffer chains of 1076 cells taken out after the setup repair; the repair after that stopped with GRT-0703; no database written
-signoff_newberg_mgi_bench_9,4b51077,newberg_mgi,bench,,,,,,,,signoff run --only lock,design,bench,mutants,coverage on the RTL of the correction unit's new pipeline: bench 16 of 16; coverage 99.572% lines 99.175% branches; mutants 28 of 30 and 15 of 20 (survivors in runs/mutants.rst)
-signoff_mgi_channel_bench_9,4b51077,mgi_channel,bench,,,,,,,,signoff run --only lock,design,bench,mutants,coverage: bench 14 of 14; coverage 100% lines and branches; mutants 28 of 30 and 20 of 20
+signoff_newberg_mgi_bench_9,4b51077,newberg_mgi,bench,,,,,,,,"signoff run --only lock,design,bench,mutants,coverage on the RTL of the correction unit's new pipeline: bench 16 of 16; coverage 99.572% lines 99.175% branches; mutants 28 of 30 and 15 of 20 (survivors in runs/mutants.rst)"
+signoff_mgi_channel_bench_9,4b51077,mgi_channel,bench,,,,,,,,"signoff run --only lock,design,bench,mutants,coverage: bench 14 of 14; coverage 100% lines and branches; mutants 28 of 30 and 20 of 20"
 newberg_mgi_eco_7,247b396,newberg_mgi,eco,-1.806,,0.211,,,,,make eco-newberg_mgi on newberg_mgi_route_9 with the incremental route closed around the chain removal: setup repair -4.637 to -1.780 on the estimate with 1448 buffers and 395 hold buffers; 85 chains of 1076 cells out; -1.806 after the repair that follows; every signal net routed again; detailed routing stopped in its ninth pass with 2306 markers after the eighth; no database written
 newberg_mgi_route_10,8cb4453,newberg_mgi,route,-0.83,,-0.10,1098,8,,,correction unit mapped on its own without the generic abc -fast step (Sklansky carry trees); placement repair +0.59; tree -0.66 (scenario bank 0 capture gate enable); global routing -0.11 before and -0.83 after its repair (758 hold endpoints; 29689 to 30724 cells); wire 3.28 m; detailed routing 20 passes in 27 min; 8 shorts of one net at u_ch1
 newberg_mgi_eco_8,8cb4453,newberg_mgi,eco,,,,,,,,make eco-newberg_mgi on newberg_mgi_route_10: before -1.553 slow and hold -0.214 on sign-off's extraction; the repair stopped with GRT-0703 after 14 moves and the sizing-only repair after it stopped the same way; no database
