@@ -123,7 +123,7 @@ dict for {leaf pins} $leaves {
   }
   lassign [$inst getLocation] x y
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_leaf -net_name clock_leaf
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_leaf -net_name clock_leaf_net
   incr split
 }
 estimate_parasitics -placement
