@@ -60,9 +60,9 @@ hook balances the leaves before the usual setup and hold repair:
 - each leaf more than 0.04 ns early gets up to three cells of each step
   ahead of it, from sg13g2_dlygate4sd3_1 (0.68 ns) through
   sg13g2_dlygate4sd1_1 (0.30 ns) and sg13g2_buf_2 (0.15 ns) to
-  sg13g2_buf_8 (0.10 ns), in two rounds (265 cells);
+  sg13g2_buf_8 (0.10 ns), in two rounds (267 cells);
 - what remains is taken up by a weaker leaf buffer, kept only if its sinks'
-  slew stays under 0.18 ns at slow (107 leaves).
+  slew stays under 0.18 ns at slow (103 leaves).
 
 The hook finds every object by query and counts nothing in advance, so it
 follows a change in the number of registers behind a gate. Its own lines
@@ -71,7 +71,7 @@ in the flow's log::
     Split 73 branch buffers that drove sinks
     Clock sinks 3314 on 612 leaves from 1.562 to 2.028 ns, pin 0.159 ns, target 1.827 ns
     Removed 1 delay buffers of the tree builder, target 1.827 ns
-    Clock sinks from 1.651 to 2.028 ns, mean 1.836, after 265 delay cells and 107 weaker leaves
+    Clock sinks from 1.651 to 2.028 ns, mean 1.836, after 267 delay cells and 103 weaker leaves
     worst slack max 0.10
     worst slack min 0.10
 
@@ -79,7 +79,7 @@ Results
 -------
 
 Arrivals by group on the placed tree, before (the previous flow's
-``4_cts.odb``) and after (``make cts-mgi_channel``, commit 0b3f8cd), in ns.
+``4_cts.odb``) and after (``make cts-mgi_channel``, commit 2c69707), in ns.
 Before, the ungated row also holds the four SRAM pins that are timed as
 registers.
 
