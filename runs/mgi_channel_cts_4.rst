@@ -372,7 +372,7 @@ What was not checked
   where the partition's d is taken, and the skew target at both.
 - The routed figures rest on the flow's own extraction, read at both
   corners. The first route of this tree (commit 0b3f8cd) is not used,
-  because its split leaf nets shared their buffers' names and the SPEF
+  because its split leaf nets had the same names as their buffers and the SPEF
   reader dropped their nodes (STA-1652). The ECO, sign-off's extraction and the sign-off checks (clocks,
   slack, electrical) were not run on this layout, so the port-register skew
   and the clock-pin slew limit at typical are not yet judged.

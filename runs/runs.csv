@@ -72,5 +72,5 @@ newberg_mgi_eco_10,20299ea,newberg_mgi,eco,-1.619,,0.162,,,,,as newberg_mgi_eco_
 signoff_newberg_mgi_9,8cb4453,newberg_mgi,signoff,-1.553,-49.41,-0.141,1098,0,463950,23540,whole signoff run of newberg_mgi_route_10 before its ECO (a copy of signoff/newberg_mgi.toml on the base layout); SIGNOFF FAIL (23 passed): routing (8 shorts of net10524 at u_ch1) lvs (15 faults at u_ch1's edge) antenna (110) slack (setup at u_correction/g_gate[5] enable; hold -0.139 fast) clocks (19 clock pins over 150 ps at typ) electrical (50 slews; 8 loads; 3 roots at 16) levels; record errs on the copy's name; DRC 862 rules clean (74 min); IR VDD 0.790% VSS 0.982%; power 385.72 mW; bench 16/16; coverage 99.572/99.175%; mutants 28/30 and 14/20
 newberg_mgi_eco_11,00fc92c,newberg_mgi,eco,-1.619,,0.162,,,,,as newberg_mgi_eco_10 (a second variant folder; seven threads) with a database written whatever markers remain: the same repair and full route (19 markers after 20 passes); the antenna round's route (127 nets; 12575 markers at its start) ran its seventh pass on one thread for 40 min and was stopped; no database
 mgi_channel_cts_4,2c69707,mgi_channel,cts,0.10,,0.10,,,,,tree buffers 300 um apart and leaf balancing hook (73 leaves split; 1 delay buffer out; 267 delay cells; 103 weaker leaves); placed tree 1.750 to 2.028 ns slow (skew 0.278; insertion 1.684) and 0.835 to 1.058 ns fast (0.223); flow estimate after repair
-mgi_channel_route_7,0b3f8cd,mgi_channel,route,0.02,,,0,0,,,route of the first leaf-balanced tree; not measured: split leaf nets shared their buffers' names and the SPEF reader dropped their nodes (STA-1652)
+mgi_channel_route_7,0b3f8cd,mgi_channel,route,0.02,,,0,0,,,route of the first leaf-balanced tree; not measured: split leaf nets had the same names as their buffers and the SPEF reader dropped their nodes (STA-1652)
 mgi_channel_route_8,2c69707,mgi_channel,route,0.09,0.00,,0,0,,,route of mgi_channel_cts_4; flow SPEF: sinks 1.563 to 2.347 ns slow (skew 0.784; insertion 1.544) and 0.720 to 1.055 ns fast (0.335); u_regs/u_refl_gate 0.33 ns later than placed; no ECO or sign-off
