@@ -80,3 +80,6 @@ newberg_mgi_cts_11e,4a663fa,newberg_mgi,cts,-0.67,,-0.60,,,,28974,committed hook
 newberg_mgi_grt_11e,4a663fa,newberg_mgi,grt,-0.01,,-0.10,891,,,30646,global-route stage on newberg_mgi_cts_11e (flow estimate): its hold repair found 632 endpoints (-0.537 ns; TNS -23.17 ns) against 758 (-0.604; -51.33) on newberg_mgi_route_10; 732 delay cells after it against 1045; setup -0.01 against -0.83
 newberg_mgi_grt_eco_12,976d7b5,newberg_mgi,route,,,,2,,,,full global route of newberg_mgi_route_10's layout with every signal wire removed (not an ECO): flow adjustments (Metal2 0.3 Metal3 0.2 Metal4-5 0.1) 817 congested gcells 1276 overflow 62 inside a partition 23 guides of 3 nets inside a block; Metal3 0.1 Metal4-5 0.05: 32 and 35 and none; Metal3-5 at 0: 2 and 2 and none; antenna repair on that global route 116 or 126 nets to 0 in 35 or 26 s
 newberg_mgi_eco_12,7465cef,newberg_mgi,eco,-1.619,,0.162,3,149,,,make eco-newberg_mgi NUM_CORES=6 on newberg_mgi_route_10 with antennas repaired on the full global route (117 nets to 0; 113 jumpers 14 diodes) and no spare capacity on Metal3-5: global overflow 3 (1361 before) and no guide inside a partition (102 gcells of 4 nets before); wire 3.188 m (3.445); one detailed route converged slowly (32271 980 529 158 149 markers after passes 0 6 9 13 14; Metal2 shorts most); stopped in pass 15 after 2 h; no database; setup and hold are the ECO's estimate before routing
+mgi_channel_cts_4,2c69707,mgi_channel,cts,0.10,,0.10,,,,,tree buffers 300 um apart and leaf balancing hook (73 leaves split; 1 delay buffer out; 267 delay cells; 103 weaker leaves); placed tree 1.750 to 2.028 ns slow (skew 0.278; insertion 1.684) and 0.835 to 1.058 ns fast (0.223); flow estimate after repair
+mgi_channel_route_7,0b3f8cd,mgi_channel,route,0.02,,,0,0,,,route of the first leaf-balanced tree; not measured: split leaf nets had the same names as their buffers and the SPEF reader dropped their nodes (STA-1652)
+mgi_channel_route_8,2c69707,mgi_channel,route,0.09,0.00,,0,0,,,route of mgi_channel_cts_4; flow SPEF: sinks 1.563 to 2.347 ns slow (skew 0.784; insertion 1.544) and 0.720 to 1.055 ns fast (0.335); u_regs/u_refl_gate 0.33 ns later than placed; no ECO or sign-off
