@@ -517,6 +517,64 @@ load condition, and every SRAM's read capture on an access in the cycle
 before, so that an idle block clocks only its free-running accumulators,
 its slot frame and its valid pipelines.
 
+Clock gates
+~~~~~~~~~~~
+
+Every gate below also opens while the core reset is asserted and while
+``test_mode`` or ``scan_en`` is 1. Channel instances are given under
+``u_chN``, and ``g_tap[t]`` is one diffuse tap.
+
+====================  ===============================================  ==========================================
+group                 gate instance                                    opens when
+====================  ===============================================  ==========================================
+input register        ``u_chN.u_input_gate``                           a valid sample is at the input or in stage 1
+direct path           ``u_chN.u_direct_path.u_gate``                   a valid word is in the direct path
+delay line run        ``u_chN.u_delay_line.u_run_gate``                the line runs, its fill counter is not zero,
+                                                                       or BIST holds the SRAMs
+delay line chain      ``u_chN.u_delay_line.u_chain_gate``              a valid image word is read or in the chain
+phase ramp            ``u_chN.u_phase_ramp.u_gate``                    the delay line or a tap holds a valid word
+image parameters      ``u_chN.u_image.u_param_gate``                   an apply reaches stage 4
+image pipeline        ``u_chN.u_image.u_gate``                         a valid image word is in stages 5 to 9
+tap interpolation     ``u_chN.g_tap[t].u_tap.u_coef_gate``             as the phase ramp
+tap parameters        ``u_chN.g_tap[t].u_tap.u_param_gate``            an apply reaches stage 4
+tap pipeline          ``u_chN.g_tap[t].u_tap.u_tap_gate``              a valid tap word is in stages 5 to 8
+tap fetch lines       ``u_chN.g_tap[t].u_tap.g_line[k].u_gate``        the frame's fetch for line ``k`` returns
+monopulse parameters  ``u_chN.u_monopulse.u_param_gate``               an apply reaches stage 9
+monopulse pipeline    ``u_chN.u_monopulse.u_gate``                     a valid word is in stages 9 to 11
+shadow registers      ``u_chN.u_regs.g_shadow[k].u_gate``              the host writes word ``k``
+table requests        ``u_chN.u_regs.u_table_gate``                    a table access or an angle write
+reflection capture    ``u_chN.u_regs.u_refl_gate``                     a reflection read for the shadow returns
+channel response      ``u_chN.u_regs.u_response_gate``                 a configuration access is answered
+active parameters     ``u_chN.u_regs.u_apply_gate``                    an apply arrives
+SRAM read capture     ``u_chN.u_refl_ram``, ``u_chN.u_delay_ram``,     the SRAM was accessed in the cycle before
+                      ``u_chN.u_fade_ram``, ``u_scen_ram0``,
+                      ``u_scen_ram1`` (each ``.u_capture_gate``)
+host settings         ``u_regs.u_setting_gate``                        the host writes a top register
+host answer           ``u_regs.u_answer_gate``                         a host access finishes
+sequencer timer       ``u_seq.u_timer_gate``                           the sequencer is started or runs
+sequencer word        ``u_seq.u_word_gate``                            a scenario word returns
+sequencer request     ``u_seq.u_request_gate``                         a scenario read is granted or the host
+                                                                       starts a table access
+channel request       ``u_cfg.u_request_gate``                         a configuration access starts
+channel read data     ``u_cfg.g_channel[N].u_rdata_gate``              channel N answers, or its held read data
+                                                                       is not zero
+channel capture       ``u_combiner.g_capture_gate[N].u_gate``          channel N's output or its capture is valid
+pair and sum          ``u_combiner.u_pair_gate``, ``u_sum_gate``       a valid word is in that stage
+correction gains      ``u_correction.u_gain_gate``                     an apply, until the gains are loaded
+correction stages     ``u_correction.g_gate[s].u_gate``                a valid word enters or is in stage ``s``
+====================  ===============================================  ==========================================
+
+The block is idle when the core and AXI resets have been released for 64
+cycles, no valid target sample has arrived for 300 cycles and no AXI
+handshake signal has been high for 64 cycles, with no BIST running and the
+sequencer stopped. The 300 cycles cover the 256 cycles for which the delay
+line runs on, the 16-stage tap chain and the pipeline to the output. While
+idle, every gate in the table must stay closed, with one exception. The slot
+frame fetches a fading entry for each tap in every frame of four cycles, so
+the fading SRAM's read capture and one tap fetch line open once per frame
+and tap. The testbench checks this in every idle cycle of its idle, workload
+and sparse runs (``make check-idle-gates``).
+
 RTL freeze
 ----------
 
