@@ -59,28 +59,49 @@ or register that the specification defines.
 
 In ``signoff_newberg_mgi_9`` (commit ``8cb4453``, the same RTL) mutant 99
 survived as well, and the control mutants read 14 of 20 (at least 70% are
-required):
+required).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 30 50
-
-   * - mutant
-     - change
-     - why the bench cannot always see it
-   * - 99 (top)
-     - ``u_ch0``'s delay SRAM BIST compare pipeline (``check_read``) is not
-       cleared in reset
-     - The pipeline takes a new read flag every cycle, so a start value
-       leaves it two cycles after reset, while no BIST runs; it could only
-       show if a wrong word were compared then, and the kit's SRAM model
-       never returns one. It was caught in ``signoff_newberg_mgi_bench_9``
-       and not here. Why was not traced: the bench starts from random
-       states, which is one possible cause. It was not run at the ports
-       outside sign-off as the others were, and is listed as a weakness.
+Mutant 99 (``u_ch0.u_delay_ram``) loses the reset of the BIST compare
+pipeline ``check_read``. The pipeline shifts in
+``mbist_en & mbist_men & mbist_ren`` in every cycle, in reset or not, so its
+start value is gone two cycles into the core reset. The only reader is the
+fail flag, and the same reset clears that flag with priority, so nothing the
+start value does in reset can reach ``mbist_fail``. In the reset cycles the
+BIST controller is itself in reset and drives all three enables low, so at
+release the pipeline holds zeros in both designs. No port can show the
+mutant once the core reset has been held for its minimum of 32 cycles, and
+no test was added. The earlier kill in ``signoff_newberg_mgi_bench_9`` has
+no log left to trace.
 
 Mutants 90, 92, 93 and 102 change only how often clocks run while the
-block idles. The bench observes ports alone, and ``make check-power``,
-which compares idle power with the 15% limit, was not run on them. Catching
-them would take a check of clock activity while idle, which the project
-does not have. This is a known weakness of the verification.
+block idles, which the idle power limit depends on. Sign-off's bench may not
+look inside the design, and its mutants are simulated on a flattened netlist,
+so no sign-off run can see them. ``make check-idle-gates`` was added to cover
+them outside sign-off. It runs the top's idle, workload and sparse runs with
+a monitor bound into every clock-gate wrapper, and fails when a gate of the
+specification's clock-gate table opens while the block is idle. Mutant 93
+opens the delay line's run gate whenever reset is released, 92 holds the
+phase ramp and tap interpolation gates open, 90 holds ``u_ch3``'s
+reflection-table capture open, and 102 keeps the delay line running.
+
+Not yet checked: the first build of that bench (Verilator, kit cell and SRAM
+models) had not finished when this record was written, so neither
+``make check-idle-gates`` on the RTL nor ``make test-idle-gates-fault`` has
+been seen to pass or fail, and the check was not run on the four mutants.
+
+Mutant counts
+-------------
+
+The sign-off bench and the RTL are unchanged by this work, so sign-off's
+counts cannot move.
+
+=================================  ============  ============  =========
+run                                all (of 30)   control       result
+=================================  ============  ============  =========
+``signoff_newberg_mgi_mut_before``  28 caught     14 of 20      PASS
+``signoff_newberg_mgi_mut_after``   not finished  not finished  not run
+=================================  ============  ============  =========
+
+Before, the survivors were 7 and 12 (all) and 90, 92, 93, 96, 99 and 102
+(control), with one other mutant (24) proved equivalent. The partition's
+bench passes at the same commit (``--only lock,design,bench``).
