@@ -95,12 +95,12 @@ Mutant counts
 The sign-off bench and the RTL are unchanged by this work, so sign-off's
 counts cannot move.
 
-=================================  ============  ============  =========
-run                                all (of 30)   control       result
-=================================  ============  ============  =========
-``signoff_newberg_mgi_mut_before``  28 caught     14 of 20      PASS
-``signoff_newberg_mgi_mut_after``   not finished  not finished  not run
-=================================  ============  ============  =========
+====================================  ============  ============  =========
+run                                   all (of 30)   control       result
+====================================  ============  ============  =========
+``signoff_newberg_mgi_mut_before``    28 caught     14 of 20      PASS
+``signoff_newberg_mgi_mut_after``     not finished  not finished  not run
+====================================  ============  ============  =========
 
 Before, the survivors were 7 and 12 (all) and 90, 92, 93, 96, 99 and 102
 (control), with one other mutant (24) proved equivalent. The partition's
