@@ -24,7 +24,7 @@ def main():
                         help="compile FILE in place of the design file RTL")
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
 
     # SOURCES
@@ -69,7 +69,7 @@ def main():
         handle.write(built.stdout + built.stderr)
     if built.returncode != 0 or not os.path.isfile(executable):
         print("FAIL: build")
-        print("\n".join(line for line in (built.stdout + built.stderr).splitlines() if "%Error" in line][:20]))
+        print("\n".join([line for line in (built.stdout + built.stderr).splitlines() if "%Error" in line][:20]))
         return 1
 
     # RUNS

@@ -56,13 +56,18 @@ module idle_gates_window (
   int since_target = 0;
   int since_host = 0;
 
+  // The window is judged on the values ahead of each edge, as the gates are, so a
+  // target that arrives in a cycle ends the window in that same cycle.
+  always @* begin
+    idle = since_reset >= RESET_QUIET && since_target >= TARGET_QUIET && since_host >= HOST_QUIET
+           && !test_mode && !scan_en && rst_n && axi_aresetn && !(|target_valid) && !(|host_handshake);
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     since_reset <= (!rst_n || !axi_aresetn) ? 0 : since_reset + 1;
     since_target <= (|target_valid) ? 0 : since_target + 1;
     since_host <= (|host_handshake) ? 0 : since_host + 1;
-    idle <= since_reset >= RESET_QUIET && since_target >= TARGET_QUIET && since_host >= HOST_QUIET
-            && !test_mode && !scan_en && rst_n && axi_aresetn && !(|target_valid) && !(|host_handshake);
     if (idle)
       idle_cycles <= idle_cycles + 1;
   end
