@@ -462,3 +462,144 @@ review, and are kept here with the same columns.
      - ``make bench``, ``make check-reset-states``; sign-off setup at the
        top
      - bench and reset states pass; no layout has been run with this RTL
+
+Closure classes
+---------------
+
+The violations left after the first full pass, grouped by the stage that
+owns them. Runs named here are in ``runs/runs.csv``, each with its record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - C1
+     - high
+     - Skew inside the partition 0.809 ns at slow (gated groups from
+       1.60 ns, ungated registers up to 2.46 ns) against 0.3 ns. The tree
+       builder pads the ungated branches and SRAMs with 13 to 15 buffers and
+       the big gated groups with 8 to 10, and routing moves the two ends
+       apart by a further 0.17 to 0.33 ns.
+     - Attempt 1: buffers 300 um apart, and leaf-by-leaf balancing after
+       the tree (``flow/mgi_channel/cts_balance.tcl``). Attempt 2: the same
+       balance on the extraction, in the partition's ECO.
+     - ``runs/mgi_channel_cts_4.rst``; own check ``clock_arrival``
+       (partition scope)
+     - open: 0.278 ns placed, 0.784 ns routed at slow (``mgi_channel_route_8``)
+   * - C2
+     - medium
+     - Partition setup -0.179 ns from ``u_regs/amplitude`` into the direct
+       path's multiplier, and six slews at the delay SRAM's ``A_DIN``
+       (0.928 ns against 0.595). The path held a chain of 25 rebuffer
+       cells (2.7 ns) that the ECO's setup repair had strung, and each slow
+       ``A_DIN`` net was driven by a hold delay cell of the ECO 60 to 180 um
+       from the pin.
+     - Rebuffer chains of three or more are taken out after the ECO's
+       repair (``REBUFFER_CHAIN_LIMIT``), and slew and load are repaired
+       again after its hold repair.
+     - sign-off ``slack`` and ``electrical`` at the partition
+     - open until the ECO of the current RTL is signed off
+   * - C3
+     - medium
+     - The partition's timing views carry one arc for each output, so the
+       top times hold from the latest clock path.
+     - None yet. The spread between the earliest and latest output paths
+       follows the partition's port-register skew, which C1 narrows. The
+       top's ECO keeps its 0.84 derate of the partitions' early delays
+       until the flat check and the top's sign-off agree.
+     - ``make check-flat-timing`` against the top's sign-off
+     - open
+   * - C4
+     - high
+     - Eight shorts and 15 LVS faults of net10524 against ``u_ch1``. The
+       abstract does block Metal1 to Metal5 over the whole outline. The
+       global route, with about 1,100 gcell edges of overflow, sent the net
+       through gcells inside ``u_ch1`` (``route.guide`` holds its boxes at
+       y = 1,497 to 1,533 um, under the partition's north edge at 1,546 um),
+       and the detailed router could not leave them.
+     - Layer adjustments of 0.1 on Metal3 and 0.05 on Metal4 and Metal5 at
+       the top. On the layout of ``newberg_mgi_route_10`` they took the
+       overflow from 1,276 gcell edges to 35, and the congested gcells
+       inside a partition from 62 to none.
+     - sign-off ``routing`` and ``lvs`` at the top
+     - open until the next top route
+   * - C5
+     - high
+     - Flat skew 1.220 ns slow, top registers +0.26 to +0.90 ns from the
+       partitions' registers; hold misses at the boundary.
+     - The top's tree hook splits far leaf nets and fanout over 8, balances
+       gated branches, ``axi_clk`` and leaf nets at both corners, and
+       places the partition pins against the partition's mean register
+       arrival timed from its netlist and SPEF.
+     - ``runs/newberg_mgi_cts_11.rst``; ``make check-clock-arrival``
+     - open: top registers -0.147 to +0.126 ns slow and -0.106 to +0.153 ns
+       fast at the tree; the partition's own skew (C1) remains
+   * - C6
+     - high
+     - The core reset reached the gate enables (L10, L13).
+     - Registered flush beside each gate (L13).
+     - bench, mutants, ``make check-reset-states``; top sign-off setup
+     - open until the next top route
+   * - C7
+     - high
+     - 1,098 gcell edges of overflow; 582 to 838 nets cross the strip's
+       cuts, up to 376 of them inside the correction unit.
+     - Crossing table by group (``runs/newberg_mgi_strip_crossings.rst``);
+       the layer adjustments of C4.
+     - global and detailed routing of the top
+     - open
+   * - C8
+     - high
+     - Combiner pair sums -1.512 ns at sign-off. The path from
+       ``capture[112]`` into ``pair[29]`` held five hold delay cells (3.6 ns
+       at slow) from the global route's hold repair of 758 endpoints, and
+       sign-off's fast-corner hold slack through them was +0.52 to +0.83 ns.
+     - The capture and pair subtrees balanced at both corners (C5), so the
+       hold repair has less to do (632 endpoints, 732 delay cells against
+       1,045 on the global route of ``newberg_mgi_grt_11e``).
+     - sign-off ``slack`` at the top
+     - open until the next top route
+   * - C9
+     - medium
+     - 110 antenna nets, 50 slews, 8 loads, 3 clock roots at fanout 16 and
+       19 clock pins over 150 ps at the top before its ECO.
+     - Antennas repaired on the global route; root fanout and far leaves in
+       the tree hook; enable slews through C6.
+     - sign-off ``antenna``, ``electrical``, ``clocks`` at the top
+     - open: at the tree no clock driver over 8 and no clock pin over
+       150 ps (``newberg_mgi_cts_11e``)
+   * - C10
+     - high
+     - The top's ECO stalled in its antenna round's detailed route.
+     - Every ``detailed_route`` call starts again from every net, so the
+       ECO repairs antennas on its full global route and takes no later
+       round; it fails when markers remain and after ``ECO_TIME_LIMIT``.
+     - ``runs/newberg_mgi_eco_12.rst``
+     - open: 149 markers after 14 passes with no spare capacity; the next
+       run uses the adjustments of C4
+   * - C11
+     - medium
+     - Four control mutants change only how often clocks run while idle.
+       Sign-off's bench may not reach inside the design, so it cannot see
+       them.
+     - Own check ``make check-idle-gates``: a monitor in every clock gate
+       wrapper fails when a gate opens while the block is idle, judged from
+       the top's ports. Mutant 99 is traced to no port.
+     - ``make check-idle-gates``, ``make test-idle-gates-fault``;
+       ``runs/mutants.rst``
+     - check passes on the current RTL; the four mutants stay listed
+   * - C12
+     - low
+     - ``make test-power-fault`` was not run after the power check's VCD
+       change.
+     - Run on the layout of ``newberg_mgi_route_10``: both limits fail as
+       intended (idle 105.6%, virus 15.4% of the workload).
+     - ``make test-power-fault``
+     - done for the power check; the other bad cases not rerun on the new
+       layouts
