@@ -51,8 +51,10 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
 }
 
 # ANTENNAS
+# The repair reroutes the nets that it changes, and where the level accepts
+# congestion that reroute must too, or it stops with GRT-0232.
 if {$::env(GRT_ANTENNA_ITERATIONS) > 0} {
-  repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+  repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(GRT_ANTENNA_MARGIN) {*}$incremental_args
   check_placement -verbose
 }
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
