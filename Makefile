@@ -158,7 +158,7 @@ abstract-mgi_channel: $(partition_target)
 # top's check of its levels finds it. Own checks all run, whatever fails, and
 # the target fails if any of them did.
 OWN_CHECKS = check-scan-mgi_channel check-scan-newberg_mgi check-reset-states check-netlist-bist \
-  check-power check-flat-timing check-clock-arrival check-utilization check-topmetal2
+  check-power check-flat-timing check-clock-arrival check-utilization check-topmetal2 check-idle-gates
 
 signoff: eco-mgi_channel eco-newberg_mgi
 	status=0; \

@@ -174,6 +174,7 @@ the bad cases on which the own checks must fail.
 | `make bench` | `signoff` bench, mutants and coverage at both levels |
 | `make signoff-early` | early sign-off of both levels |
 | `make picture` | the layout pictures in `doc/images` |
+| `make strip-crossings` | nets across vertical cuts of the top's north strip, by group, from a routed or globally routed database |
 
 The own checks cover what `signoff` does not measure. Each fails when it
 cannot run, and each has a bad case on which it is shown failing.
@@ -188,7 +189,8 @@ cannot run, and each has a bad case on which it is shown failing.
 | `make check-clock-arrival` | core-clock insertion at most 5.1 ns and skew at most 0.7 ns, flat over both levels |
 | `make check-utilization` | utilization of each level's own area |
 | `make check-topmetal2` | TopMetal2 spacing (TM2.bR) on the top's GDS |
-| `make test-checks`, `test-scan-fault`, `test-reset-states-fault`, `test-netlist-bist-fault`, `test-power-fault`, `test-layout-checks` | the bad cases |
+| `make check-idle-gates` | no clock gate opens while the block is idle, judged from the top's ports, in the top's bench runs on the RTL (Verilator, kit cell models) |
+| `make test-checks`, `test-scan-fault`, `test-reset-states-fault`, `test-netlist-bist-fault`, `test-power-fault`, `test-layout-checks`, `test-idle-gates-fault` | the bad cases |
 
 No SDC uses `set_max_transition -clock_path`, so no clock-pin slew check of
 our own is needed. A stage reruns when the content of its inputs changes.
