@@ -292,6 +292,34 @@ if {[env_var_exists_and_non_empty REBUFFER_CHAIN_LIMIT]} {
   report_slack "after the chain removal"
 }
 
+# ORPHANED CELLS
+# A repair stopped by GRT-0703 in the middle of a buffer removal left that
+# buffer in place with none of its pins connected (hold15304 in the
+# partition), which sign-off's structure check fails as undriven. Such cells
+# are taken out.
+set orphans {}
+foreach inst [$block getInsts] {
+  set signals 0
+  set connected 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    incr signals
+    if {[$iterm getNet] ne "NULL"} {
+      set connected 1
+      break
+    }
+  }
+  if {$signals > 0 && !$connected} {
+    lappend orphans $inst
+  }
+}
+foreach inst $orphans {
+  puts "ECO took out [$inst getName], which had no signal pin connected"
+  odb::dbInst_destroy $inst
+}
+
 # SLEW AFTER THE REPAIR
 # The hold repair puts its delay cells at the driver end of a net. In the
 # partition five of them drove 200 um of wire into the delay SRAM's A_DIN
