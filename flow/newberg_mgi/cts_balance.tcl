@@ -147,8 +147,10 @@ proc drive_group {net loads} {
   set tolerance 0.1
   set pins [lmap load $loads {sta_pin [lindex $load 2]}]
   set center [centroid $loads]
+  # New nets are named apart from their buffers: SPEF readers and Yosys took a
+  # net and a cell of one name for the same object.
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $center \
-    -buffer_name clock_group -net_name clock_group
+    -buffer_name clock_group -net_name clock_group_net
   set input [sta::sta_to_db_pin [chain_head [lindex $pins 0]]]
 
   set driver [$net getFirstOutput]
@@ -187,7 +189,7 @@ proc drive_group {net loads} {
     set fraction [expr {double($step) / ($repeaters + 1)}]
     set location [list [expr {$from_x + ($x - $from_x) * $fraction}] [expr {$from_y + ($y - $from_y) * $fraction}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $load] -location $location \
-      -buffer_name clock_repeater -net_name clock_repeater
+      -buffer_name clock_repeater -net_name clock_repeated
     set load [chain_head $load]
   }
   return $repeaters
@@ -238,7 +240,7 @@ foreach net $nets {
       set group [lrange $loads $first [expr {$first + $size - 1}]]
       set pins [lmap load $group {sta_pin [lindex $load 2]}]
       insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [centroid $group] \
-        -buffer_name clock_split -net_name clock_split
+        -buffer_name clock_split -net_name clock_split_net
     }
     incr split_nets
   }
