@@ -300,15 +300,15 @@ afterwards. The delay lines restart with empty fill counters.
 Resets
 ------
 
-=================  ==========  =====================================  ===========
-reset              domain      effect                                 minimum
-=================  ==========  =====================================  ===========
-``rst_n``          ``clk``     channels, top datapath, registers,     32 cycles
-                               sequencer, BIST controller             of ``clk``
-``axi_aresetn``    ``axi_clk`` AXI4-Lite slave                        16 cycles of
-                                                                      ``axi_clk``
-``jtag_trst_n``    ``tck``     TAP (to Test-Logic-Reset, IDCODE)      100 ns
-=================  ==========  =====================================  ===========
+=================  ===========  =====================================  ============
+reset              domain       effect                                 minimum
+=================  ===========  =====================================  ============
+``rst_n``          ``clk``      channels, top datapath, registers,     32 cycles
+                                sequencer, BIST controller             of ``clk``
+``axi_aresetn``    ``axi_clk``  AXI4-Lite slave                        16 cycles of
+                                                                       ``axi_clk``
+``jtag_trst_n``    ``tck``      TAP (to Test-Logic-Reset, IDCODE)      100 ns
+=================  ===========  =====================================  ============
 
 ``rst_n`` and ``axi_aresetn`` are sampled by their clocks through two-stage
 synchronizers, both at assertion and at release. The core reset reaches all
@@ -318,6 +318,13 @@ reset, and every datapath clock gate is open while it is asserted, so that
 every pipeline register is cleared (32 cycles covers the 20-stage pipeline,
 the synchronizers and the bus stages). SRAM contents are not changed by any
 reset.
+
+A clock gate never takes the reset into its enable directly. Each gate
+registers the reset stage ahead of the one its registers use (``rst_n`` at
+the partition pin, ``core_stage_n`` at the top) in a flop beside the gate,
+and that flop holds the gate open. The gate therefore opens in the first
+cycle of reset and closes in the cycle of release, as the registers' own
+reset does, and the large reset net is timed only into ordinary flops.
 
 A reset of one domain alone behaves as follows.
 
@@ -357,14 +364,14 @@ as held data, read only while the synchronized done flag is set.
 Modes
 -----
 
-==========  =============  ==========  =======================================
-mode        ``test_mode``  ``scan_en`` clocks
-==========  =============  ==========  =======================================
-``func``    0              0           ``clk`` 7.14 ns, ``axi_clk`` 14.28 ns,
-                                       ``tck`` 50 ns
-``shift``   1              1           ``clk`` and ``axi_clk`` 40 ns,
-                                       ``tck`` 50 ns
-==========  =============  ==========  =======================================
+==========  =============  ===========  =======================================
+mode        ``test_mode``  ``scan_en``  clocks
+==========  =============  ===========  =======================================
+``func``    0              0            ``clk`` 7.14 ns, ``axi_clk`` 14.28 ns,
+                                        ``tck`` 50 ns
+``shift``   1              1            ``clk`` and ``axi_clk`` 40 ns,
+                                        ``tck`` 50 ns
+==========  =============  ===========  =======================================
 
 BIST runs in ``func``. In test mode the reset synchronizers are bypassed, so
 that scan controls the resets, and the clock gates are opened by their test
@@ -492,12 +499,50 @@ The root is the ``clk`` pin at the centre of the north edge. A trunk in the
 strip feeds the four partition clock pins, the top's registers and its SRAMs,
 and each partition builds its own tree from its pin. Skew is judged flat over
 every core register of both levels, so the budgets are arrival targets.
-After the top's tree is built, a buffer and delay cells go in ahead of each
-partition's clock pin until the pin arrives at the top registers' mean
-arrival less d, where d is the mean of the earliest and latest clock tree
-paths in the partition's slow timing view. ``axi_clk`` gets delay cells at
-its root in the same way until its registers meet the mean of the ``clk``
-registers.
+At both levels the tree builder clusters up to 8 sinks within 60 um, uses
+sg13g2_buf_8 and sg13g2_buf_16, and balances levels. The built tree is then
+balanced against the targets below.
+
+In the partition the builder places its buffers 300 um apart. The leaves
+are then balanced one by one at the slow corner.
+
+- A branch buffer that drives sinks beside other buffers gets a leaf buffer
+  of its own for those sinks, so that their delay can be set apart.
+- The target is the clock pin's arrival plus 1.4 ns. Where the latest leaf
+  lies more than 0.2 ns beyond that, the target is the latest leaf less
+  0.2 ns, because no leaf can be made earlier.
+- The builder's own delay buffers are taken out of branches whose leaves
+  arrive late on average.
+- Delay cells go in ahead of each leaf buffer whose sinks arrive early. A
+  remainder smaller than one delay cell is taken up by a weaker leaf buffer,
+  as long as the slew at its sinks stays within 0.18 ns.
+
+At the top the tree is reworked after the builder, and arrivals are
+balanced at the slow and the fast corner together. Cells and wires scale
+differently between the corners, so a balance at the slow corner alone left
+groups early at the fast corner.
+
+- Register, SRAM and partition clock pins more than 150 um from their driver
+  are regrouped, up to 8 within 100 um along the strip, behind a
+  sg13g2_buf_8 of their own. Its input is taken from a tree net of the same
+  clock gate or port within 300 um whose loads arrive closest to the old
+  driver's input. Only where no such net is near do repeaters lead back to
+  the old driver. Buffers left driving nothing are taken out.
+- A clock net that still has more than 8 loads is split into equal groups,
+  each behind a sg13g2_buf_16.
+- Delay cells go in after each clock gate whose registers arrive early, at
+  the root of ``axi_clk``, and then ahead of each early leaf net of ``clk``
+  and ``axi_clk`` registers, until the group's mean arrival meets the mean of
+  the top's ``clk`` registers. A cell stays only if it reduces the worse of
+  the two corners' errors.
+- Each partition clock pin is driven by a sg13g2_buf_16, and delay cells go
+  in ahead of it until the pin arrives at the top registers' mean less d at
+  both corners. Here d is the partition's mean register arrival after its
+  pin, timed from the partition's netlist and SPEF at each corner. The
+  midpoint of the earliest and latest clock tree paths in the partition's
+  timing views lies later than that mean, because most of its registers sit
+  near the earliest path. The midpoint is used only for views that have no
+  netlist, and the flow warns when it is.
 
 ==============================================  ==============================
 item                                            target
