@@ -16,102 +16,7 @@ set steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8}
 set inserted 0
 set removed 0
 
-proc slow_arrival {pin} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times clk slow]} {
-    utl::error FLW 931 "No slow clk arrival at [get_full_name $pin]"
-  }
-  return [sta::time_sta_ui [dict get $times clk slow]]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-proc is_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
-}
-
-# Every register and SRAM clock pin of clk is a sink, grouped by the buffer
-# that drives it.
-proc leaf_sinks {} {
-  set pins [all_registers -clock_pins]
-  foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
-    lappend pins {*}[get_pins -of_objects $cell -filter "direction == input && lib_pin_name =~ *_CLK"]
-  }
-  set leaves [dict create]
-  foreach pin [lsort -unique $pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match *lgcp* [get_property $cell ref_name]]} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    dict lappend leaves [[[$net getFirstOutput] getInst] getName] $pin
-  }
-  return $leaves
-}
-
-# A leaf drives sinks only. Where a branch buffer of the tree drives sinks
-# beside other buffers, those sinks get a leaf buffer of their own, so that
-# their delay can be set apart from the branch.
-proc drives_buffers {inst} {
-  foreach load [[[$inst findITerm X] getNet] getITerms] {
-    if {[$load isInputSignal] && ([is_buffer [$load getInst]] || [string match *lgcp* [[[$load getInst] getMaster] getName]])} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc measure_leaves {leaves} {
-  sta::worst_slack_cmd max
-  set means [dict create]
-  dict for {leaf pins} $leaves {
-    dict set means $leaf [mean [lmap pin $pins {slow_arrival $pin}]]
-  }
-  return $means
-}
-
-# The sinks below a cell, found through buffers and clock gates.
-proc sinks_below {inst sinks} {
-  set found {}
-  if {[dict exists $sinks [$inst getName]]} {
-    lappend found [$inst getName]
-  }
-  set queue [list $inst]
-  while {[llength $queue]} {
-    set queue [lassign $queue current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set load_inst [$load getInst]
-        set name [$load_inst getName]
-        if {[dict exists $sinks $name]} {
-          lappend found $name
-        } elseif {[is_buffer $load_inst] || [string match *lgcp* [[$load_inst getMaster] getName]]} {
-          lappend queue $load_inst
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
-# The cell that now drives the input of a given load pin
-proc head_of {load_pin} {
-  set iterm [sta::sta_to_db_pin $load_pin]
-  set driver [[$iterm getNet] getFirstOutput]
-  return [$driver getInst]
-}
+source $::env(PROJECT_ROOT)/flow/mgi_channel/cts_leaves.tcl
 
 # SPLIT BRANCHES
 set leaves [leaf_sinks]
@@ -133,12 +38,12 @@ set leaves [leaf_sinks]
 set means [measure_leaves $leaves]
 set all {}
 dict for {leaf pins} $leaves {
-  lappend all {*}[lmap pin $pins {slow_arrival $pin}]
+  lappend all {*}[lmap pin $pins {sink_arrival $pin}]
 }
 # The target is the plan's insertion after the clock pin, unless the latest
 # leaf lies more than 0.2 ns beyond it. No leaf can be made earlier here, and
 # 0.1 ns of the skew budget is kept for the spread inside leaves.
-set pin_arrival [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {slow_arrival $pin}]]
+set pin_arrival [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {sink_arrival $pin}]]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 set target [expr {max($pin_arrival + 1.4, $latest - 0.2)}]
 puts [format "Clock sinks %d on %d leaves from %.3f to %.3f ns, pin %.3f ns, target %.3f ns" [llength $all] \
@@ -213,7 +118,7 @@ foreach round {1 2} {
         if {![dict exists $delays $cell]} {
           estimate_parasitics -placement
           sta::worst_slack_cmd max
-          set now [mean [lmap pin $pins {slow_arrival $pin}]]
+          set now [mean [lmap pin $pins {sink_arrival $pin}]]
           set delay [expr {$now - ($target - $gap)}]
           dict set delays $cell $delay
           puts [format "%s adds %.3f ns ahead of a leaf" $cell $delay]
@@ -263,7 +168,7 @@ dict for {leaf pins} $leaves {
     }
     replace_cell [get_cells [$inst getName]] $cell
     sta::worst_slack_cmd max
-    set now [mean [lmap pin $pins {slow_arrival $pin}]]
+    set now [mean [lmap pin $pins {sink_arrival $pin}]]
     set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
     if {$now > $target + $tolerance || $slew > $slew_limit} {
       replace_cell [get_cells [$inst getName]] $master
@@ -280,7 +185,7 @@ dict for {leaf pins} $leaves {
 set means [measure_leaves $leaves]
 set all {}
 dict for {leaf pins} $leaves {
-  lappend all {*}[lmap pin $pins {slow_arrival $pin}]
+  lappend all {*}[lmap pin $pins {sink_arrival $pin}]
 }
 puts [format "Clock sinks from %.3f to %.3f ns, mean %.3f, after %d delay cells and %d weaker leaves" \
   [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [mean $all] $inserted $resized]
