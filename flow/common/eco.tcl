@@ -127,13 +127,6 @@ foreach line [split $slew_report "\n"] {
   }
 }
 
-# LEVEL REPAIRS
-# A level can add repairs of its own on the extracted parasitics.
-set level_repairs $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/eco_loads.tcl
-if {[file exists $level_repairs]} {
-  source $level_repairs
-}
-
 # CLOCK FANOUT
 # The kit's fanout limit of 8 holds on clock nets too, and the tree builder left
 # two roots driving 16 loads. Their loads are split by position into groups of
@@ -235,6 +228,15 @@ dict for {net_name pins} $slow_clock_pins {
   }
 }
 puts "ECO inserted $leaf_buffers clock leaf buffers"
+
+# LEVEL REPAIRS
+# A level can add repairs of its own on the extracted parasitics. They come
+# after the clock repairs above, so that a level that balances its clock
+# leaves sees every new clock buffer.
+set level_repairs $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/eco_loads.tcl
+if {[file exists $level_repairs]} {
+  source $level_repairs
+}
 
 est::set_parasitics_src placement
 repair_design_helper
