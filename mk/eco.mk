@@ -31,11 +31,13 @@ eco-$(1): parasitics-$(1)
 	  $$(call eco_results,$(1))/6_final.v $$(call eco_results,$(1))/6_final.spef \
 	  $$(call eco_results,$(1))/6_final.sdc -- \
 	  sh -c 'rm -f $$(call eco_results,$(1))/6_* && \
-	    timeout $(ECO_TIME_LIMIT)m $$(call eco_orfs,$(1)) ECO_SOURCE=$(PROJECT_ROOT)/$$(call results,$(1)) \
+	    timeout $(ECO_TIME_LIMIT)m $$(call eco_orfs,$(1)) $(2) ECO_SOURCE=$(PROJECT_ROOT)/$$(call results,$(1)) \
 	      ECO_SPEF_DIR=$(PROJECT_ROOT)/$$(call routed_parasitics,$(1)) \
 	      RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	    $$(call eco_orfs,$(1)) do-6_report do-gds'
 endef
 
-$(eval $(call eco_rules,mgi_channel))
+# The partition balances its clock leaves in the ECO, so no buffer goes on
+# one of its register clock pins there.
+$(eval $(call eco_rules,mgi_channel,ECO_CLOCK_PIN_BUFFERS=0))
 $(eval $(call eco_rules,newberg_mgi))

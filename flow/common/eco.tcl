@@ -183,7 +183,14 @@ puts "ECO split $split_nets clock nets over the fanout limit"
 set clock_pin_slew 0.16
 set group_reach [ord::microns_to_dbu 150]
 set slow_clock_pins [dict create]
-foreach pin [all_registers -clock_pins] {
+# A level that balances its leaves in the ECO sets ECO_CLOCK_PIN_BUFFERS to 0,
+# because a buffer on a register's clock pin would move that register away
+# from its leaf's balanced arrival.
+set clock_pin_candidates {}
+if {![env_var_equals ECO_CLOCK_PIN_BUFFERS 0]} {
+  set clock_pin_candidates [all_registers -clock_pins]
+}
+foreach pin $clock_pin_candidates {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     continue
   }
