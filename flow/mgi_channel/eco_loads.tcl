@@ -50,7 +50,10 @@ puts [format "ECO leaf target %.3f ns at the slow corner" $target]
 # The clock gates come in one size only. Where a late group's gate drives a
 # long wire into its subtree's root buffer, a buffer goes in beside the gate's
 # output and takes that net over. Gates that drive registers directly are left,
-# as no buffer may go on a register's clock pin here.
+# as no buffer may go on a register's clock pin here. On the rebuilt layout
+# every gate drove its root buffer within 35 um, where the buffer only added
+# its own delay, so a gate's farthest load must lie 100 um away or more.
+set gate_reach [ord::microns_to_dbu 100]
 set gate_buffers 0
 foreach gate [get_cells -filter "ref_name =~ sg13g2_*lgcp_*" *] {
   set inst [sta::sta_to_db_inst $gate]
@@ -59,20 +62,26 @@ foreach gate [get_cells -filter "ref_name =~ sg13g2_*lgcp_*" *] {
   if {$net eq "NULL"} {
     continue
   }
+  lassign [$output getAvgXY] found x y
   set sinks 0
+  set reach 0
   foreach load [$net getITerms] {
-    if {[$load isInputSignal] && ![is_buffer [$load getInst]]} {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    if {![is_buffer [$load getInst]]} {
       incr sinks
     }
+    lassign [$load getAvgXY] found load_x load_y
+    set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
   }
-  if {$sinks} {
+  if {$sinks || $reach < $gate_reach} {
     continue
   }
   set below [sinks_below $inst $leaves]
   if {![llength $below] || [leaf_mean $means $below] < $target + $leaf_late_tolerance} {
     continue
   }
-  lassign [$output getAvgXY] found x y
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clock_gate_buffer -net_name clock_gate_net
