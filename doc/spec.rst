@@ -517,6 +517,14 @@ are then balanced one by one at the slow corner.
   remainder smaller than one delay cell is taken up by a weaker leaf buffer,
   as long as the slew at its sinks stays within 0.18 ns.
 
+The placement estimate reads the partition's trunk too slow and its short
+leaf nets too fast, so the routed tree comes apart again. The partition's
+ECO therefore balances the leaves once more on sign-off's extraction, to
+the mean arrival of every sink at the slow corner. A late clock gate that
+drives buffers only gets a sg13g2_buf_8 at its output, late branches lose
+the builder's delay buffers, and early leaf buffers get delay cells. No
+buffer goes on a register's clock pin in the ECO.
+
 At the top the tree is reworked after the builder, and arrivals are
 balanced at the slow and the fast corner together. Cells and wires scale
 differently between the corners, so a balance at the slow corner alone left

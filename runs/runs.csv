@@ -83,3 +83,5 @@ newberg_mgi_cts_11e,4a663fa,newberg_mgi,cts,-0.67,,-0.60,,,,28974,committed hook
 newberg_mgi_grt_11e,4a663fa,newberg_mgi,grt,-0.01,,-0.10,891,,,30646,global-route stage on newberg_mgi_cts_11e (flow estimate): its hold repair found 632 endpoints (-0.537 ns; TNS -23.17 ns) against 758 (-0.604; -51.33) on newberg_mgi_route_10; 732 delay cells after it against 1045; setup -0.01 against -0.83
 newberg_mgi_grt_eco_12,976d7b5,newberg_mgi,route,,,,2,,,,full global route of newberg_mgi_route_10's layout with every signal wire removed (not an ECO): flow adjustments (Metal2 0.3 Metal3 0.2 Metal4-5 0.1) 817 congested gcells 1276 overflow 62 inside a partition 23 guides of 3 nets inside a block; Metal3 0.1 Metal4-5 0.05: 32 and 35 and none; Metal3-5 at 0: 2 and 2 and none; antenna repair on that global route 116 or 126 nets to 0 in 35 or 26 s
 newberg_mgi_eco_12,7465cef,newberg_mgi,eco,-1.619,,0.162,3,149,,,make eco-newberg_mgi NUM_CORES=6 on newberg_mgi_route_10 with antennas repaired on the full global route (117 nets to 0; 113 jumpers 14 diodes) and no spare capacity on Metal3-5: global overflow 3 (1361 before) and no guide inside a partition (102 gcells of 4 nets before); wire 3.188 m (3.445); one detailed route converged slowly (32271 980 529 158 149 markers after passes 0 6 9 13 14; Metal2 shorts most); stopped in pass 15 after 2 h; no database; setup and hold are the ECO's estimate before routing
+mgi_channel_route_9,e5efff8,mgi_channel,route,-0.45,-0.45,-0.01,0,0,,,partition rebuilt from synthesis on the merged RTL (clock gate flush; early_rst_n) with the unchanged tree hook: placed tree 1.794 to 2.121 ns slow (210 delay cells; 183 weaker leaves); flow SPEF: sinks 1.723 to 2.177 ns slow (skew 0.454; insertion 1.649) and 0.788 to 1.043 ns fast (0.254); 0 routing and antenna violations
+mgi_channel_eco_4,bb0f12a,mgi_channel,eco,0.278,,0.101,,,,,make eco-mgi_channel NUM_CORES=4 on mgi_channel_route_9 with the clock leaf balance on sign-off's extraction (ECO estimate): 8 gate buffers (later made conditional on 100 um of gate wire) 10 delay buffers out 140 delay cells; sinks 1.792 to 2.273 -> 1.745 to 2.140 ns slow (skew 0.481 -> 0.395) and 0.755 to 0.992 -> 0.721 to 0.940 ns fast (0.237 -> 0.219); no register clock pin buffered; routed arrivals and sign-off not read
