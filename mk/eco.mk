@@ -26,16 +26,18 @@ parasitics-$(1): final-$(1)
 
 eco-$(1): parasitics-$(1)
 	$$(call stage,$(1)) --stage eco --after parasitics --inputs $$(call config_files,$(1)) flow/common/route.mk \
-	  flow/common/cts.mk flow/common/eco.tcl $$(wildcard flow/$(1)/eco_loads.tcl) \
+	  flow/common/cts.mk flow/common/eco.tcl $$(wildcard flow/$(1)/eco_loads.tcl flow/$(1)/cts_leaves.tcl) \
 	  --outputs $$(call eco_results,$(1))/6_final.odb $$(call eco_results,$(1))/6_final.gds \
 	  $$(call eco_results,$(1))/6_final.v $$(call eco_results,$(1))/6_final.spef \
 	  $$(call eco_results,$(1))/6_final.sdc -- \
 	  sh -c 'rm -f $$(call eco_results,$(1))/6_* && \
-	    timeout $(ECO_TIME_LIMIT)m $$(call eco_orfs,$(1)) ECO_SOURCE=$(PROJECT_ROOT)/$$(call results,$(1)) \
+	    timeout $(ECO_TIME_LIMIT)m $$(call eco_orfs,$(1)) $(2) ECO_SOURCE=$(PROJECT_ROOT)/$$(call results,$(1)) \
 	      ECO_SPEF_DIR=$(PROJECT_ROOT)/$$(call routed_parasitics,$(1)) \
 	      RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	    $$(call eco_orfs,$(1)) do-6_report do-gds'
 endef
 
-$(eval $(call eco_rules,mgi_channel))
+# The partition balances its clock leaves in the ECO, so no buffer goes on
+# one of its register clock pins there.
+$(eval $(call eco_rules,mgi_channel,ECO_CLOCK_PIN_BUFFERS=0))
 $(eval $(call eco_rules,newberg_mgi))

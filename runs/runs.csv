@@ -71,6 +71,9 @@ newberg_mgi_eco_9,a1aa8b7,newberg_mgi,eco,,,,,,,,as newberg_mgi_eco_8 with the r
 newberg_mgi_eco_10,20299ea,newberg_mgi,eco,-1.619,,0.162,,,,,as newberg_mgi_eco_8 with the incremental route closed after GRT-0703: repair -1.445 (174 sized up; 38 buffers; 234 hold buffers); 1 chain of 3 cells out; -1.619 after (flow estimate; 3 setup violators); full route 20 passes with 19 markers (seventh pass single-threaded for 18 min); antenna round (127 nets) rerouted from 12575 markers and was stopped in its seventh pass after 28 min; no database
 signoff_newberg_mgi_9,8cb4453,newberg_mgi,signoff,-1.553,-49.41,-0.141,1098,0,463950,23540,whole signoff run of newberg_mgi_route_10 before its ECO (a copy of signoff/newberg_mgi.toml on the base layout); SIGNOFF FAIL (23 passed): routing (8 shorts of net10524 at u_ch1) lvs (15 faults at u_ch1's edge) antenna (110) slack (setup at u_correction/g_gate[5] enable; hold -0.139 fast) clocks (19 clock pins over 150 ps at typ) electrical (50 slews; 8 loads; 3 roots at 16) levels; record errs on the copy's name; DRC 862 rules clean (74 min); IR VDD 0.790% VSS 0.982%; power 385.72 mW; bench 16/16; coverage 99.572/99.175%; mutants 28/30 and 14/20
 newberg_mgi_eco_11,00fc92c,newberg_mgi,eco,-1.619,,0.162,,,,,as newberg_mgi_eco_10 (a second variant folder; seven threads) with a database written whatever markers remain: the same repair and full route (19 markers after 20 passes); the antenna round's route (127 nets; 12575 markers at its start) ran its seventh pass on one thread for 40 min and was stopped; no database
+mgi_channel_cts_4,2c69707,mgi_channel,cts,0.10,,0.10,,,,,tree buffers 300 um apart and leaf balancing hook (73 leaves split; 1 delay buffer out; 267 delay cells; 103 weaker leaves); placed tree 1.750 to 2.028 ns slow (skew 0.278; insertion 1.684) and 0.835 to 1.058 ns fast (0.223); flow estimate after repair
+mgi_channel_route_7,0b3f8cd,mgi_channel,route,0.02,,,0,0,,,route of the first leaf-balanced tree; not measured: split leaf nets had the same names as their buffers and the SPEF reader dropped their nodes (STA-1652)
+mgi_channel_route_8,2c69707,mgi_channel,route,0.09,0.00,,0,0,,,route of mgi_channel_cts_4; flow SPEF: sinks 1.563 to 2.347 ns slow (skew 0.784; insertion 1.544) and 0.720 to 1.055 ns fast (0.335); u_regs/u_refl_gate 0.33 ns later than placed; no ECO or sign-off
 newberg_mgi_cts_11a,d23e54f,newberg_mgi,cts,-0.67,,-0.92,,,,,working copy of the tree hook from 3_place.odb: far sinks behind repeaters from their old driver; fanout and clock-pin slew met; 13 ungated registers up to 1.0 ns late (slow) behind their repeaters
 newberg_mgi_cts_11b,d23e54f,newberg_mgi,cts,-0.68,,-0.57,,,,,far sinks moved to near taps (164 of 165 groups); two-corner balance; top registers -0.207 to +0.170 ns (slow) and -0.088 to +0.184 ns (fast) around the partitions' mean register arrival
 newberg_mgi_cts_11c,d23e54f,newberg_mgi,cts,-0.68,,-0.60,,,,,leaf nets balanced too with delay cells first; -0.091 to +0.179 ns (slow) and -0.084 to +0.188 ns (fast); 11 min 34 s
@@ -80,6 +83,5 @@ newberg_mgi_cts_11e,4a663fa,newberg_mgi,cts,-0.67,,-0.60,,,,28974,committed hook
 newberg_mgi_grt_11e,4a663fa,newberg_mgi,grt,-0.01,,-0.10,891,,,30646,global-route stage on newberg_mgi_cts_11e (flow estimate): its hold repair found 632 endpoints (-0.537 ns; TNS -23.17 ns) against 758 (-0.604; -51.33) on newberg_mgi_route_10; 732 delay cells after it against 1045; setup -0.01 against -0.83
 newberg_mgi_grt_eco_12,976d7b5,newberg_mgi,route,,,,2,,,,full global route of newberg_mgi_route_10's layout with every signal wire removed (not an ECO): flow adjustments (Metal2 0.3 Metal3 0.2 Metal4-5 0.1) 817 congested gcells 1276 overflow 62 inside a partition 23 guides of 3 nets inside a block; Metal3 0.1 Metal4-5 0.05: 32 and 35 and none; Metal3-5 at 0: 2 and 2 and none; antenna repair on that global route 116 or 126 nets to 0 in 35 or 26 s
 newberg_mgi_eco_12,7465cef,newberg_mgi,eco,-1.619,,0.162,3,149,,,make eco-newberg_mgi NUM_CORES=6 on newberg_mgi_route_10 with antennas repaired on the full global route (117 nets to 0; 113 jumpers 14 diodes) and no spare capacity on Metal3-5: global overflow 3 (1361 before) and no guide inside a partition (102 gcells of 4 nets before); wire 3.188 m (3.445); one detailed route converged slowly (32271 980 529 158 149 markers after passes 0 6 9 13 14; Metal2 shorts most); stopped in pass 15 after 2 h; no database; setup and hold are the ECO's estimate before routing
-mgi_channel_cts_4,2c69707,mgi_channel,cts,0.10,,0.10,,,,,tree buffers 300 um apart and leaf balancing hook (73 leaves split; 1 delay buffer out; 267 delay cells; 103 weaker leaves); placed tree 1.750 to 2.028 ns slow (skew 0.278; insertion 1.684) and 0.835 to 1.058 ns fast (0.223); flow estimate after repair
-mgi_channel_route_7,0b3f8cd,mgi_channel,route,0.02,,,0,0,,,route of the first leaf-balanced tree; not measured: split leaf nets had the same names as their buffers and the SPEF reader dropped their nodes (STA-1652)
-mgi_channel_route_8,2c69707,mgi_channel,route,0.09,0.00,,0,0,,,route of mgi_channel_cts_4; flow SPEF: sinks 1.563 to 2.347 ns slow (skew 0.784; insertion 1.544) and 0.720 to 1.055 ns fast (0.335); u_regs/u_refl_gate 0.33 ns later than placed; no ECO or sign-off
+mgi_channel_route_9,e5efff8,mgi_channel,route,-0.45,-0.45,-0.01,0,0,,,partition rebuilt from synthesis on the merged RTL (clock gate flush; early_rst_n) with the unchanged tree hook: placed tree 1.794 to 2.121 ns slow (210 delay cells; 183 weaker leaves); flow SPEF: sinks 1.723 to 2.177 ns slow (skew 0.454; insertion 1.649) and 0.788 to 1.043 ns fast (0.254); 0 routing and antenna violations
+mgi_channel_eco_4,bb0f12a,mgi_channel,eco,0.278,,0.101,,,,,make eco-mgi_channel NUM_CORES=4 on mgi_channel_route_9 with the clock leaf balance on sign-off's extraction (ECO estimate): 8 gate buffers (later made conditional on 100 um of gate wire) 10 delay buffers out 140 delay cells; sinks 1.792 to 2.273 -> 1.745 to 2.140 ns slow (skew 0.481 -> 0.395) and 0.755 to 0.992 -> 0.721 to 0.940 ns fast (0.237 -> 0.219); no register clock pin buffered; routed arrivals and sign-off not read

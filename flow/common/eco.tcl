@@ -127,13 +127,6 @@ foreach line [split $slew_report "\n"] {
   }
 }
 
-# LEVEL REPAIRS
-# A level can add repairs of its own on the extracted parasitics.
-set level_repairs $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/eco_loads.tcl
-if {[file exists $level_repairs]} {
-  source $level_repairs
-}
-
 # CLOCK FANOUT
 # The kit's fanout limit of 8 holds on clock nets too, and the tree builder left
 # two roots driving 16 loads. Their loads are split by position into groups of
@@ -190,7 +183,14 @@ puts "ECO split $split_nets clock nets over the fanout limit"
 set clock_pin_slew 0.16
 set group_reach [ord::microns_to_dbu 150]
 set slow_clock_pins [dict create]
-foreach pin [all_registers -clock_pins] {
+# A level that balances its leaves in the ECO sets ECO_CLOCK_PIN_BUFFERS to 0,
+# because a buffer on a register's clock pin would move that register away
+# from its leaf's balanced arrival.
+set clock_pin_candidates {}
+if {![env_var_equals ECO_CLOCK_PIN_BUFFERS 0]} {
+  set clock_pin_candidates [all_registers -clock_pins]
+}
+foreach pin $clock_pin_candidates {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     continue
   }
@@ -235,6 +235,15 @@ dict for {net_name pins} $slow_clock_pins {
   }
 }
 puts "ECO inserted $leaf_buffers clock leaf buffers"
+
+# LEVEL REPAIRS
+# A level can add repairs of its own on the extracted parasitics. They come
+# after the clock repairs above, so that a level that balances its clock
+# leaves sees every new clock buffer.
+set level_repairs $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/eco_loads.tcl
+if {[file exists $level_repairs]} {
+  source $level_repairs
+}
 
 est::set_parasitics_src placement
 repair_design_helper
