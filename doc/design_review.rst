@@ -491,7 +491,11 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        balance on the extraction, in the partition's ECO.
      - ``runs/mgi_channel_cts_4.rst``; own check ``clock_arrival``
        (partition scope)
-     - open: 0.278 ns placed, 0.784 ns routed at slow (``mgi_channel_route_8``)
+     - open: attempt 1 read 0.278 ns placed and 0.784 ns routed at slow
+       (``mgi_channel_route_8``); the partition of ``mgi_channel_eco_5``,
+       with its ECO's clock-pin buffers, reads 0.587 ns slow and 0.291 ns
+       fast; attempt 2 reached 0.395 ns on the ECO's estimate and has not
+       been routed (``runs/mgi_channel_eco_4.rst``)
    * - C2
      - medium
      - Partition setup -0.179 ns from ``u_regs/amplitude`` into the direct
@@ -504,7 +508,9 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        repair (``REBUFFER_CHAIN_LIMIT``), and slew and load are repaired
        again after its hold repair.
      - sign-off ``slack`` and ``electrical`` at the partition
-     - open until the ECO of the current RTL is signed off
+     - open: setup -0.032 ns at one endpoint (``cfg_addr`` into
+       ``cfg_rdata``) and one slew, ``A_WEN`` at 0.661 ns
+       (``signoff_mgi_channel_8``); the ``A_DIN`` slews are gone
    * - C3
      - medium
      - The partition's timing views carry one arc for each output, so the
@@ -528,7 +534,8 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        overflow from 1,276 gcell edges to 35, and the congested gcells
        inside a partition from 62 to none.
      - sign-off ``routing`` and ``lvs`` at the top
-     - open until the next top route
+     - no short against a partition on ``newberg_mgi_route_11``; one short
+       against VDD in the correction unit remains (``signoff_newberg_mgi_10``)
    * - C5
      - high
      - Flat skew 1.220 ns slow, top registers +0.26 to +0.90 ns from the
@@ -538,14 +545,18 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        places the partition pins against the partition's mean register
        arrival timed from its netlist and SPEF.
      - ``runs/newberg_mgi_cts_11.rst``; ``make check-clock-arrival``
-     - open: top registers -0.147 to +0.126 ns slow and -0.106 to +0.153 ns
-       fast at the tree; the partition's own skew (C1) remains
+     - open: flat skew 1.072 ns slow and 0.398 ns fast on
+       ``newberg_mgi_route_11`` (1.220 and 0.634 ns before); top registers
+       +0.256 to +0.879 ns from the partitions at slow after routing
    * - C6
      - high
      - The core reset reached the gate enables (L10, L13).
      - Registered flush beside each gate (L13).
      - bench, mutants, ``make check-reset-states``; top sign-off setup
-     - open until the next top route
+     - met at the top before its ECO: no enable among the 100 worst setup
+       endpoints and none over the slew limit (``signoff_newberg_mgi_10``);
+       in the partition three enables are among its 100 worst, at +0.38 to
+       +0.53 ns
    * - C7
      - high
      - 1,098 gcell edges of overflow; 582 to 838 nets cross the strip's
@@ -553,7 +564,8 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
      - Crossing table by group (``runs/newberg_mgi_strip_crossings.rst``);
        the layer adjustments of C4.
      - global and detailed routing of the top
-     - open
+     - open: 103 gcell edges of overflow on ``newberg_mgi_route_11``, and one
+       marker after 18 passes
    * - C8
      - high
      - Combiner pair sums -1.512 ns at sign-off. The path from
@@ -564,7 +576,9 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        hold repair has less to do (632 endpoints, 732 delay cells against
        1,045 on the global route of ``newberg_mgi_grt_11e``).
      - sign-off ``slack`` at the top
-     - open until the next top route
+     - open: the pair sums are 4 of the 100 worst endpoints on
+       ``newberg_mgi_route_11``, and the worst is now in the correction
+       unit's quarter sums (-0.938 ns)
    * - C9
      - medium
      - 110 antenna nets, 50 slews, 8 loads, 3 clock roots at fanout 16 and
@@ -572,8 +586,8 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
      - Antennas repaired on the global route; root fanout and far leaves in
        the tree hook; enable slews through C6.
      - sign-off ``antenna``, ``electrical``, ``clocks`` at the top
-     - open: at the tree no clock driver over 8 and no clock pin over
-       150 ps (``newberg_mgi_cts_11e``)
+     - ``clocks`` passes at the top (``signoff_newberg_mgi_10``); open: 47
+       antenna nets, 76 slews and 15 loads before the ECO
    * - C10
      - high
      - The top's ECO stalled in its antenna round's detailed route.
@@ -593,7 +607,8 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        the top's ports. Mutant 99 is traced to no port.
      - ``make check-idle-gates``, ``make test-idle-gates-fault``;
        ``runs/mutants.rst``
-     - check passes on the current RTL; the four mutants stay listed
+     - the check passes on the current RTL and fails on its bad case; the
+       four mutants stay listed
    * - C12
      - low
      - ``make test-power-fault`` was not run after the power check's VCD

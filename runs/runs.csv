@@ -85,3 +85,8 @@ newberg_mgi_grt_eco_12,976d7b5,newberg_mgi,route,,,,2,,,,full global route of ne
 newberg_mgi_eco_12,7465cef,newberg_mgi,eco,-1.619,,0.162,3,149,,,make eco-newberg_mgi NUM_CORES=6 on newberg_mgi_route_10 with antennas repaired on the full global route (117 nets to 0; 113 jumpers 14 diodes) and no spare capacity on Metal3-5: global overflow 3 (1361 before) and no guide inside a partition (102 gcells of 4 nets before); wire 3.188 m (3.445); one detailed route converged slowly (32271 980 529 158 149 markers after passes 0 6 9 13 14; Metal2 shorts most); stopped in pass 15 after 2 h; no database; setup and hold are the ECO's estimate before routing
 mgi_channel_route_9,e5efff8,mgi_channel,route,-0.45,-0.45,-0.01,0,0,,,partition rebuilt from synthesis on the merged RTL (clock gate flush; early_rst_n) with the unchanged tree hook: placed tree 1.794 to 2.121 ns slow (210 delay cells; 183 weaker leaves); flow SPEF: sinks 1.723 to 2.177 ns slow (skew 0.454; insertion 1.649) and 0.788 to 1.043 ns fast (0.254); 0 routing and antenna violations
 mgi_channel_eco_4,bb0f12a,mgi_channel,eco,0.278,,0.101,,,,,make eco-mgi_channel NUM_CORES=4 on mgi_channel_route_9 with the clock leaf balance on sign-off's extraction (ECO estimate): 8 gate buffers (later made conditional on 100 um of gate wire) 10 delay buffers out 140 delay cells; sinks 1.792 to 2.273 -> 1.745 to 2.140 ns slow (skew 0.481 -> 0.395) and 0.755 to 0.992 -> 0.721 to 0.940 ns fast (0.237 -> 0.219); no register clock pin buffered; routed arrivals and sign-off not read
+mgi_channel_route_10,9800e9b,mgi_channel,route,0.05,,0.10,0,0,,,registered gate flush RTL with the leaf-balanced tree (make final-mgi_channel at 9800e9b); global route -2.79 ns before its repair; flow's antenna loop after detailed routing ran 5 times (74 min)
+mgi_channel_eco_5,ebefd5b,mgi_channel,eco,-0.576,,0.234,,0,,,make abstract-mgi_channel: before -0.542/+0.103 on sign-off's extraction; repair stopped with GRT-0703 so the level was routed again in full; 13 clock-pin leaf buffers; one orphaned delay cell (hold15304); ECO's own extraction after
+signoff_mgi_channel_8,2669313,mgi_channel,signoff,-0.032,,0.014,,0,773132,53762,whole run on mgi_channel_eco_5; SIGNOFF FAIL (25 passed): structure (hold15304) record; open slack (cfg_addr into cfg_rdata) clocks (8 pins over 150 ps typical) electrical (A_WEN 0.661 ns); IR 0.084%; power 85.7 mW
+newberg_mgi_route_11,2669313,newberg_mgi,route,-0.39,-12.53,0.02,103,1,464200,23574,"registered flush RTL, tree hook of runs/newberg_mgi_cts_11.rst, strip adjustments 0.1/0.05, antennas on the global route; built on the partition's views before its ECO; one VDD short left after 18 passes"
+signoff_newberg_mgi_10,d30c47e,newberg_mgi,signoff,-0.938,-29.84,-0.037,103,,464200,23574,newberg_mgi_route_11 with 192 clock nets renamed apart from their buffers; all but DRC bench coverage mutants; FAIL (19 passed): routing lvs (1 VDD short) antenna (47) slack electrical (76 slews 15 loads) levels; clocks pass; IR VDD 0.815% VSS 1.012%; power 397.8 mW

@@ -21,25 +21,24 @@ picture is drawn by `scripts/layout_picture.py` (`make picture`);
 `doc/images` also holds the partition, with its delay line in the south and
 its reflection and fading tables stacked at the west edge above it.
 
-The design is **not signed off**. The partition is handed off after a
-scripted ECO on sign-off's extraction, and its sign-off passes every check
-but slack, clocks and electrical. The top's correction unit registers its
-inputs and adds its quarter products in pairs over two stages, with the
-latency unchanged, and it is now mapped on its own without the generic gate
-step of synthesis, which had turned its carry trees into ripple chains
-(design review L8). On the first layout of that mapping
-(`newberg_mgi_route_10`, commit `8cb4453`) setup reads -1.553 ns before the
-ECO (`signoff_newberg_mgi_9`, a whole sign-off run of that layout), against
--4.637 ns on the layout before (`newberg_mgi_route_9`); the worst paths are
-now clock-gate enables (L10) and the combiner's pair sums. That layout's ECO
-was stopped in the detailed route of its antenna round. It now repairs
-antennas on its global route and takes one detailed route, which still had
-149 markers after 15 passes and was stopped (`newberg_mgi_eco_12`), so the
-top has no finished ECO of the current RTL, and the last one
-(`newberg_mgi_eco_5`) is of commit `ca75f0f`. The RTL is frozen (see the
-specification's section RTL freeze); the changes after the freeze are the
-gating of idle register groups (L5) and the correction unit's pipeline (L8),
-each with its reason in the design review.
+The design is **not signed off**. Every clock gate now holds its reset flush
+in a flop beside the cell (design review L13), so the core reset no longer
+reaches a gate enable. On the layouts of that RTL the partition's ECO passes
+every sign-off check but slack (-0.032 ns at one endpoint), clocks (eight clock
+pins over 150 ps at the typical corner), electrical (one slew), structure (one
+unconnected delay cell that the ECO now takes out) and the record of its
+figures (`signoff_mgi_channel_8`). The top, routed before its ECO
+(`newberg_mgi_route_11`, `signoff_newberg_mgi_10`), reads setup -0.938 ns in
+the correction unit's quarter sums (-1.553 ns on `newberg_mgi_route_10`),
+hold -0.037 ns, one short, 47 antenna nets, and passes `clocks`; its global
+route overflows 103 gcell edges (1,098 before), and no net runs through a
+partition any more. The top's ECO of that layout has not run, so the top has
+no finished ECO of the current RTL, and the last one (`newberg_mgi_eco_5`)
+is of commit `ca75f0f`. The run record is `runs/newberg_mgi_route_11.rst`,
+and the closure classes stand in the design review. The RTL is frozen (see
+the specification's section RTL freeze); the changes after the freeze are the
+gating of idle register groups (L5), the correction unit's pipeline (L8) and
+the registered gate flush (L13), each with its reason in the design review.
 
 ## Targets and results
 
@@ -51,10 +50,12 @@ top's ECO of commit `ca75f0f` (runs `newberg_mgi_route_8` and
 variant), all listed in `runs/runs.csv`, unless stated. Where the top's
 routed layout before its ECO is named, the figures are from
 `signoff_newberg_mgi_6` and the own checks on that layout. Figures marked
-"current RTL" are from the top of commit `8cb4453` routed before its ECO
-(`newberg_mgi_route_10`, sign-off `signoff_newberg_mgi_9`, own checks on that
-layout), and the partition's bench figures of the current RTL from
-`signoff_mgi_channel_bench_9`. The outline is the
+"current RTL" are from the registered-flush RTL: the partition's ECO of this
+round (`mgi_channel_eco_5`, sign-off `signoff_mgi_channel_8`) and the top
+routed before its ECO (`newberg_mgi_route_11`, sign-off
+`signoff_newberg_mgi_10` of every check but DRC, bench, coverage and mutants,
+own checks on that layout); the bench figures of the current RTL are from
+CI and `signoff_mgi_channel_8`. The outline is the
 frozen one (die 4,462.08 x 1,769.04 um, partition 1,092.00 x 1,515.78 um).
 Timing is at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV and 0.21 ns
 of setup uncertainty.
@@ -63,27 +64,27 @@ of setup uncertainty.
 |---|---|---|---|
 | throughput | one sample per cycle on every stream | 100% (`bench_throughput_pct`) | `signoff` bench |
 | latency beyond the image delay | at most 24 cycles, equal in all channels | 20 cycles (`bench_latency_cycles`) | `signoff` bench |
-| bench on the RTL | every run passes, at both levels | current RTL: 14 of 14 as `dut.u_ch0` to `u_ch3`, 16 of 16 at the top (`signoff_newberg_mgi_9`) | `signoff` bench |
-| coverage | 90% of lines and branches | current RTL: partition 100% and 100%, top 99.57% and 99.17% (`signoff_newberg_mgi_9`) | `signoff` coverage |
-| mutants | 26 of 30 and 14 of 20 | current RTL: partition 28 of 30 and 20 of 20, top 28 of 30 and 14 of 20 (`signoff_newberg_mgi_9`; 15 of 20 in `signoff_newberg_mgi_bench_9`); the survivors and why no port shows them are in `runs/mutants.rst` | `signoff` mutants |
+| bench on the RTL | every run passes, at both levels | current RTL: 14 of 14 as `dut.u_ch0` to `u_ch3` (`signoff_mgi_channel_8`), 16 of 16 at the top (CI) | `signoff` bench |
+| coverage | 90% of lines and branches | current RTL: partition 100% and 100% (`signoff_mgi_channel_8`), top 99.57% and 99.17% (CI) | `signoff` coverage |
+| mutants | 26 of 30 and 14 of 20 | current RTL: partition 26 of 30 and 19 of 20, top 27 of 30 and 16 of 20 (runs of the bench on this RTL); the survivors and why no port shows them are in `runs/mutants.rst` | `signoff` mutants |
 | bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
-| setup and hold, every mode, slow and fast | met | partition setup -0.179 ns (9 endpoints), hold met; top setup -2.486 ns (153 endpoints, correction unit; -1.387 ns before its ECO), hold met (+0.011 ns); current RTL before its ECO: setup -1.553 ns (181 endpoints, a clock-gate enable), hold -0.141 ns slow and -0.139 ns fast | `signoff` slack |
-| flat timing over both levels | met | func: setup -2.163 ns slow (correction unit), hold +0.084 ns slow and -0.011 ns fast (a partition's BIST flag into the top); shift setup met, same hold; 89 nets had no parasitics then, because the check read the flow's netlist without its diodes; current RTL before its ECO, every net annotated: func setup -1.251 ns slow (the combiner's pair sums), hold -0.184 ns slow (a partition's BIST flag into the top) and -0.163 ns fast (a partition's output valid into the combiner); shift setup met, same hold | `make check-flat-timing` |
-| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.435 ns and 1.458 ns (slow), 2.164 ns and 0.768 ns (fast); before the ECO 4.196 ns and 1.226 ns (slow); current RTL before its ECO 4.219 ns and 1.220 ns (slow), 2.026 ns and 0.634 ns (fast) | `make check-clock-arrival` |
-| partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.54 ns, skew 0.809 ns (flat, slow) | `make check-clock-arrival` |
-| partition clock pins (plan) | within 0.1 ns | 0.061 ns apart (flat, slow); current RTL before the top's ECO 0.077 ns | `make check-clock-arrival` |
-| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.096% (1.16 mV); top VDD 0.788% (9.45 mV), VSS 0.978% (11.7 mV); current RTL before its ECO VDD 0.790% (9.48 mV), VSS 0.982% (11.8 mV) | `signoff` ir |
-| idle power | at most 15% of full load | 11.4% (35.4 of 310.2 mW, typical corner, final netlists and SPEF of both levels after their ECOs); current RTL before the top's ECO 11.7% (36.4 of 311.7 mW, `newberg_mgi_route_10`) | `make check-power` |
-| virus power | at least the sustained workload's | 108.9% (337.8 mW, same netlists); current RTL before the top's ECO 108.8% (339.0 mW) | `make check-power` |
-| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the final netlists of both levels after their ECOs, and on the current RTL's top before its ECO (`newberg_mgi_route_10`) | `make check-netlist-bist` |
-| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the final netlist after its ECO); current RTL before the top's ECO 4 chains of 3,927 and 3,931 and one of 92 (pass on `newberg_mgi_route_10`) | `make check-scan-LEVEL` |
-| routing | clean | no marker and no open at either level; current RTL before its ECO: 8 shorts of one net with `u_ch1` at its edge | `signoff` routing |
-| antennas | clean | partition clean; top 12 nets after its ECO (101 before); current RTL before its ECO 110 | `signoff` antenna |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC not finished on this layout (clean on `newberg_mgi_route_4`, 862 rules); current RTL before its ECO: LVS 15 faults where one net touches `u_ch1`'s inner Metal3, DRC clean (862 rules) | `signoff` drc, lvs |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) on the top's GDS after its ECO, and on the current RTL's routed top before its ECO | `make check-topmetal2` |
-| utilization of own area | 52% partition, 54% top at the start | partition 53.3% start and 58.6% final (`signoff_3.rst`); top 54.5% start and 66.7% final (after its ECO); current RTL 57.0% start and 66.4% routed before its ECO | `make check-utilization` |
-| partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,618 | `signoff` size |
+| setup and hold, every mode, slow and fast | met | partition setup -0.179 ns (9 endpoints), hold met; top setup -2.486 ns (153 endpoints, correction unit; -1.387 ns before its ECO), hold met (+0.011 ns); current RTL: partition setup -0.032 ns (1 endpoint), hold met; top before its ECO setup -0.938 ns (129 endpoints, the correction unit's quarter sums), hold -0.037 ns slow and -0.008 ns fast | `signoff` slack |
+| flat timing over both levels | met | func: setup -2.163 ns slow (correction unit), hold +0.084 ns slow and -0.011 ns fast (a partition's BIST flag into the top); shift setup met, same hold; 89 nets had no parasitics then, because the check read the flow's netlist without its diodes; current RTL before the top's ECO, sign-off's extraction of the top: func setup -0.938 ns slow (correction unit), hold -0.058 ns slow (a partition's output into the combiner); shift setup met, same hold; fast corner not run | `make check-flat-timing` |
+| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.435 ns and 1.458 ns (slow), 2.164 ns and 0.768 ns (fast); before the ECO 4.196 ns and 1.226 ns (slow); current RTL before the top's ECO 4.353 ns and 1.072 ns (slow), 1.899 ns and 0.398 ns (fast) | `make check-clock-arrival` |
+| partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.54 ns, skew 0.809 ns (flat, slow); current RTL mean 1.595 ns, skew 0.566 ns (flat, slow) and 0.281 ns (fast) | `make check-clock-arrival` |
+| partition clock pins (plan) | within 0.1 ns | 0.061 ns apart (flat, slow); `newberg_mgi_route_10` 0.077 ns; current RTL before the top's ECO 0.134 ns (slow) and 0.041 ns (fast) | `make check-clock-arrival` |
+| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.096% (1.16 mV); top VDD 0.788% (9.45 mV), VSS 0.978% (11.7 mV); current RTL partition 0.084% (1.01 mV), top before its ECO VDD 0.815% (9.78 mV), VSS 1.012% (12.1 mV) | `signoff` ir |
+| idle power | at most 15% of full load | 11.4% (35.4 of 310.2 mW, typical corner, final netlists and SPEF of both levels after their ECOs); 11.7% on the top of `newberg_mgi_route_10` (36.4 of 311.7 mW, the RTL before the registered flush); not run on the current RTL's layouts | `make check-power` |
+| virus power | at least the sustained workload's | 108.9% (337.8 mW, same netlists); 108.8% on `newberg_mgi_route_10` (339.0 mW) | `make check-power` |
+| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the final netlists of both levels after their ECOs, and on the the top of `newberg_mgi_route_10` before its ECO; not run on the current RTL's layouts | `make check-netlist-bist` |
+| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the final netlist after its ECO); `newberg_mgi_route_10` before the top's ECO 4 chains of 3,927 and 3,931 and one of 92 (pass); not run on the current RTL's layouts | `make check-scan-LEVEL` |
+| routing | clean | no marker and no open at either level; current RTL: partition clean; top before its ECO one short between VDD and a correction-unit net (none against a partition) | `signoff` routing |
+| antennas | clean | partition clean; top 12 nets after its ECO (101 before); current RTL: partition clean; top before its ECO 47 (110 on `newberg_mgi_route_10`) | `signoff` antenna |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC not finished on this layout (clean on `newberg_mgi_route_4`, 862 rules); current RTL: partition DRC and LVS clean; top before its ECO LVS shows the one VDD short, DRC not run | `signoff` drc, lvs |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) on the top's GDS after its ECO, and on the routed top of `newberg_mgi_route_10` before its ECO | `make check-topmetal2` |
+| utilization of own area | 52% partition, 54% top at the start | partition 53.3% start and 58.6% final (`signoff_3.rst`); top 54.5% start and 66.7% final (after its ECO); `newberg_mgi_route_10` 57.0% start and 66.4% routed before its ECO | `make check-utilization` |
+| partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,618; current RTL 53,762 | `signoff` size |
 
 The maps of the drop at the virus power are in `doc/images`: `ir_before_*`
 from the first grids (`runs/signoff_1.rst`) and `ir_after_*` from
@@ -98,51 +99,40 @@ full-adder cell.
 
 ## What is open
 
-Every miss of the sign-off runs stands in `signoff/pending` with its figure.
+Every miss of the sign-off runs stands in `signoff/pending` with its figure,
+and the closure classes C1 to C12 in the design review say what was tried.
 In short:
 
-- Top setup: with the correction unit mapped on its own (L8) the first
-  layout reads -1.553 ns before its ECO (`signoff_newberg_mgi_9`, 181
-  endpoints), against -4.637 ns on `newberg_mgi_route_9`. The worst paths
-  are now the enables of clock gates that the tree builder moved to the
-  middle of their registers (L10: `core_rst_n` reaches
-  `u_correction/g_gate[5]` through one `nand3_1` driving 323 fF with a
-  4.36 ns slew), and the combiner's pair sums (-1.251 ns in flat timing).
-  That layout's ECO repaired setup to -1.619 ns on its estimate (its repair
-  closes the incremental route after GRT-0703 and goes on without it), and
-  its detailed routing was stopped in the route of its antenna round, whose
-  seventh pass ran single-threaded in one tile for more than 25 minutes
-  (`runs/newberg_mgi_route_10.rst`). Its full global route had sent four
-  nets through `u_ch1`; without spare capacity on Metal3 to Metal5 no guide
-  enters a partition, but the one detailed route then converged slowly
-  (149 markers after pass 14, `newberg_mgi_eco_12`). The frozen RTL's ECO read -2.486 ns
-  (`signoff_newberg_mgi_7`).
-- Clock trees: flat skew 1.458 ns against 0.7 after the ECO (1.226 ns
-  before), with 0.809 ns inside each partition and 0.905 ns over the top
-  registers; port register skew 0.533 ns at `u_correction/out_valid` (0.5
-  allowed), which a clock-pin buffer of the ECO moved late.
-- Top antennas and electrical after the ECO: 12 antenna nets (one round of
-  antenna repair, since the second round's detailed route stalled for half
-  an hour), 22 slews at the slow corner (worst 2.89 ns at a diode at a
-  partition's edge) and 7 loads 5% over.
-- Flat timing: hold -0.011 ns at the fast corner from a partition's BIST
-  flag into the top (L9) after the frozen RTL's ECO; on the current RTL's
-  layout before its ECO, hold -0.184 ns slow from a partition's BIST flag
-  and -0.163 ns fast from a partition's output valid into the combiner. The check now reads netlists written from the final
-  databases, which hold the diodes at the partitions' edges (L12), so every
-  loaded net is annotated.
-- Partition: setup -0.179 ns from `u_regs/amplitude` into the direct path's
-  multiplier and -0.103 ns on the configuration read path; the ECO's
-  clock-pin buffer puts `u_regs/fade_pending` 0.569 ns after the mean of the
-  port registers (0.5 allowed); six slews at the delay SRAM's data inputs.
-- Not run on the current RTL's top: its ECO to the end and its sign-off
-  after the ECO; its own checks ran on its routed netlist before the ECO.
+- Top setup before its ECO: -0.938 ns in the correction unit's quarter sums
+  (`signoff_newberg_mgi_10`); the gate enables (L10, L13) and the
+  combiner's pair sums are no longer the worst paths.
+- The top's ECO of the current layout has not run. The ECO now repairs
+  antennas on its full global route, takes out unconnected cells, fails on
+  leftover markers and stops after 180 minutes; its last run on the
+  previous layout had 149 markers after 14 passes without spare capacity
+  (`newberg_mgi_eco_12`), and the next one takes the flow's new strip
+  adjustments.
+- Clock trees: flat skew 1.072 ns at slow (0.398 ns at fast passes). Inside
+  the partition 0.587 ns at slow, because routing moves its leaves apart
+  from the placement estimate; the balance on the extraction in the
+  partition's ECO (`runs/mgi_channel_eco_4.rst`) is not yet routed. The top
+  registers stand +0.26 to +0.88 ns after the partitions at slow.
+- Top electrical and antennas before the ECO: 76 slews (70 at scenario bank
+  1's data inputs), 15 loads, 47 antenna nets, one short against VDD.
+- Partition: setup -0.032 ns on the configuration read path, one slew at
+  the reflection SRAM's write enable, eight clock pins over 150 ps at the
+  typical corner behind the ECO's clock-pin buffers, and one unconnected
+  delay cell that the ECO now takes out.
+- The partition's timing views carry one arc for each output (C3), and the
+  top's ECO keeps its 0.84 derate of the partitions' early delays.
+- Not run on the current RTL's layouts: power, BIST, scan, utilization and
+  TopMetal2 checks, flat timing at the fast corner, the top's DRC.
   `make signoff` has not been run from a clean checkout on the current
   commit. The diodes at the partitions' edges were not checked with a
   stricter antenna deck.
 - Mutants that survive the bench (`runs/mutants.rst`): four change only how
-  often clocks run while idle, which no port shows and no own check
-  measures.
+  often clocks run while idle; sign-off's bench may not look inside the
+  design, so `make check-idle-gates` covers them as an own check.
 
 ## Using the repository
 
