@@ -84,10 +84,11 @@ opens the delay line's run gate whenever reset is released, 92 holds the
 phase ramp and tap interpolation gates open, 90 holds ``u_ch3``'s
 reflection-table capture open, and 102 keeps the delay line running.
 
-Not yet checked: the first build of that bench (Verilator, kit cell and SRAM
-models) had not finished when this record was written, so neither
-``make check-idle-gates`` on the RTL nor ``make test-idle-gates-fault`` has
-been seen to pass or fail, and the check was not run on the four mutants.
+``make check-idle-gates`` passes on the current RTL (520 idle cycles in the
+idle run, 136 gates, no failure), and ``make test-idle-gates-fault`` fails as
+it must, naming ``u_ch0.u_direct_path.u_gate`` open while idle. The check was
+not run on the four mutants themselves, whose numbers belong to the RTL
+before the registered flush.
 
 Mutant counts
 -------------
@@ -105,3 +106,18 @@ run                                   all (of 30)   control       result
 Before, the survivors were 7 and 12 (all) and 90, 92, 93, 96, 99 and 102
 (control), with one other mutant (24) proved equivalent. The partition's
 bench passes at the same commit (``--only lock,design,bench``).
+
+Mutants of the registered flush
+-------------------------------
+
+The registered flush (design review L13) changed the RTL, so sign-off drew a
+new sample. The bench runs on that RTL caught 26 of 30 and 19 of 20 at the
+partition and 27 of 30 and 16 of 20 at the top, above both bars. Three of
+the new survivors touch the flush: the partition's
+``g_tap[0].u_tap.u_coef_gate.flush_held`` stuck at 0, the top's
+``u_ch0 ... g_line[0].u_gate.flush_held`` stuck at 0, and the top's
+``early_rst_n`` stuck at 0 at the monopulse former's gate, which holds that
+gate open. A flush flop stuck at 0 leaves its group's registers uncleared
+during reset until the group's first valid sample loads them, and a gate held
+open only costs power. No port has been shown to see either, and they are
+listed here as weaknesses, not traced further.
