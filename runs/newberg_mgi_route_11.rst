@@ -191,11 +191,19 @@ layout (``make strip-crossings``) gives 612, 886, 781, 654, 770, 633 and
 593 nets at x = 1,100, 1,500, 2,000, 2,230, 2,500, 3,000 and 3,350 um, the
 correction unit's own nets 420 of them at 1,500 um.
 
+At the fast corner flat timing met setup and read hold -0.019 ns (from
+``u_ch2``'s ``chout_az_i[8]`` into ``u_combiner/capture[232]``; -0.163 ns
+before). Memory BIST through the TAP passed on all 14 SRAMs after 5,386
+cycles on the netlists of both levels, the partition's four scan chains
+(833 and 834 flops) shifted clean, utilization read 53.4% at the start and
+59.1% final in the partition and 57.2% and 66.4% at the top, and TopMetal2
+spacing passed on the top's GDS (69 straps).
+
 Not run or not finished
 -----------------------
 
-- The top's ECO of this layout, its DRC, and the own checks at the fast
-  corner, power, BIST, scan, utilization and TopMetal2 on it.
+- The top's ECO of this layout and its DRC. The power check and the top's
+  scan shift were still running when this record was written.
 - A partition ECO with the leaf balance of ``runs/mgi_channel_eco_4.rst``
   and without clock-pin buffers; the partition of this round still has
   its ECO's 13 clock-pin buffers.

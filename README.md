@@ -70,20 +70,20 @@ of setup uncertainty.
 | bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
 | setup and hold, every mode, slow and fast | met | partition setup -0.179 ns (9 endpoints), hold met; top setup -2.486 ns (153 endpoints, correction unit; -1.387 ns before its ECO), hold met (+0.011 ns); current RTL: partition setup -0.032 ns (1 endpoint), hold met; top before its ECO setup -0.938 ns (129 endpoints, the correction unit's quarter sums), hold -0.037 ns slow and -0.008 ns fast | `signoff` slack |
-| flat timing over both levels | met | func: setup -2.163 ns slow (correction unit), hold +0.084 ns slow and -0.011 ns fast (a partition's BIST flag into the top); shift setup met, same hold; 89 nets had no parasitics then, because the check read the flow's netlist without its diodes; current RTL before the top's ECO, sign-off's extraction of the top: func setup -0.938 ns slow (correction unit), hold -0.058 ns slow (a partition's output into the combiner); shift setup met, same hold; fast corner not run | `make check-flat-timing` |
+| flat timing over both levels | met | func: setup -2.163 ns slow (correction unit), hold +0.084 ns slow and -0.011 ns fast (a partition's BIST flag into the top); shift setup met, same hold; 89 nets had no parasitics then, because the check read the flow's netlist without its diodes; current RTL before the top's ECO, sign-off's extraction of the top: func setup -0.938 ns slow (correction unit), hold -0.058 ns slow and -0.019 ns fast (a partition's output into the combiner); shift setup met, same hold | `make check-flat-timing` |
 | core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.435 ns and 1.458 ns (slow), 2.164 ns and 0.768 ns (fast); before the ECO 4.196 ns and 1.226 ns (slow); current RTL before the top's ECO 4.353 ns and 1.072 ns (slow), 1.899 ns and 0.398 ns (fast) | `make check-clock-arrival` |
 | partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.54 ns, skew 0.809 ns (flat, slow); current RTL mean 1.595 ns, skew 0.566 ns (flat, slow) and 0.281 ns (fast) | `make check-clock-arrival` |
 | partition clock pins (plan) | within 0.1 ns | 0.061 ns apart (flat, slow); `newberg_mgi_route_10` 0.077 ns; current RTL before the top's ECO 0.134 ns (slow) and 0.041 ns (fast) | `make check-clock-arrival` |
 | static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.096% (1.16 mV); top VDD 0.788% (9.45 mV), VSS 0.978% (11.7 mV); current RTL partition 0.084% (1.01 mV), top before its ECO VDD 0.815% (9.78 mV), VSS 1.012% (12.1 mV) | `signoff` ir |
 | idle power | at most 15% of full load | 11.4% (35.4 of 310.2 mW, typical corner, final netlists and SPEF of both levels after their ECOs); 11.7% on the top of `newberg_mgi_route_10` (36.4 of 311.7 mW, the RTL before the registered flush); not run on the current RTL's layouts | `make check-power` |
 | virus power | at least the sustained workload's | 108.9% (337.8 mW, same netlists); 108.8% on `newberg_mgi_route_10` (339.0 mW) | `make check-power` |
-| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the final netlists of both levels after their ECOs, and on the the top of `newberg_mgi_route_10` before its ECO; not run on the current RTL's layouts | `make check-netlist-bist` |
+| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the final netlists of both levels after their ECOs, and on the the top of `newberg_mgi_route_10` before its ECO; current RTL: passes (5,386 cycles) on the partition's ECO of this round and the top of `newberg_mgi_route_11` before its ECO | `make check-netlist-bist` |
 | scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the final netlist after its ECO); `newberg_mgi_route_10` before the top's ECO 4 chains of 3,927 and 3,931 and one of 92 (pass); not run on the current RTL's layouts | `make check-scan-LEVEL` |
 | routing | clean | no marker and no open at either level; current RTL: partition clean; top before its ECO one short between VDD and a correction-unit net (none against a partition) | `signoff` routing |
 | antennas | clean | partition clean; top 12 nets after its ECO (101 before); current RTL: partition clean; top before its ECO 47 (110 on `newberg_mgi_route_10`) | `signoff` antenna |
 | DRC and LVS | clean | partition clean; top LVS clean, DRC not finished on this layout (clean on `newberg_mgi_route_4`, 862 rules); current RTL: partition DRC and LVS clean; top before its ECO LVS shows the one VDD short, DRC not run | `signoff` drc, lvs |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) on the top's GDS after its ECO, and on the routed top of `newberg_mgi_route_10` before its ECO | `make check-topmetal2` |
-| utilization of own area | 52% partition, 54% top at the start | partition 53.3% start and 58.6% final (`signoff_3.rst`); top 54.5% start and 66.7% final (after its ECO); `newberg_mgi_route_10` 57.0% start and 66.4% routed before its ECO | `make check-utilization` |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) on the top's GDS after its ECO, and on the routed top of `newberg_mgi_route_10` before its ECO, and on the current RTL's routed top of `newberg_mgi_route_11` | `make check-topmetal2` |
+| utilization of own area | 52% partition, 54% top at the start | partition 53.3% start and 58.6% final (`signoff_3.rst`); top 54.5% start and 66.7% final (after its ECO); `newberg_mgi_route_10` 57.0% start and 66.4% routed before its ECO; current RTL partition 53.4% start and 59.1% final, top 57.2% start and 66.4% routed before its ECO | `make check-utilization` |
 | partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,618; current RTL 53,762 | `signoff` size |
 
 The maps of the drop at the virus power are in `doc/images`: `ir_before_*`
@@ -125,8 +125,8 @@ In short:
   delay cell that the ECO now takes out.
 - The partition's timing views carry one arc for each output (C3), and the
   top's ECO keeps its 0.84 derate of the partitions' early delays.
-- Not run on the current RTL's layouts: power, BIST, scan, utilization and
-  TopMetal2 checks, flat timing at the fast corner, the top's DRC.
+- Not run on the current RTL's layouts: the top's DRC; power and the top's
+  scan shift were still running when this was written.
   `make signoff` has not been run from a clean checkout on the current
   commit. The diodes at the partitions' edges were not checked with a
   stricter antenna deck.
