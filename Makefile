@@ -155,16 +155,44 @@ abstract-mgi_channel: $(partition_target)
 # SIGN-OFF
 # Every level is rebuilt to GDS, the partition first because the top reads its
 # views. The partition's run must stay in build/signoff/mgi_channel, where the
-# top's check of its levels finds it. Own checks all run, whatever fails, and
-# the target fails if any of them did.
+# top's check of its levels finds it. The partition's sign-off runs while the
+# top is built, and the own checks beside the top's sign-off, so one run from
+# a clean checkout fits in a working day. Every check runs, whatever fails
+# (make -k), each sign-off run leaves its exit code beside its folder, and the
+# target fails if any of them or any own check failed. SIGNOFF_JOBS is the
+# number of make jobs side by side; each flow or sign-off run takes
+# NUM_CORES threads.
 OWN_CHECKS = check-scan-mgi_channel check-scan-newberg_mgi check-reset-states check-netlist-bist \
   check-power check-flat-timing check-clock-arrival check-utilization check-topmetal2 check-idle-gates
+SIGNOFF_JOBS ?= 3
+SIGNOFF_OUT = build/signoff
 
-signoff: eco-mgi_channel eco-newberg_mgi
+.PHONY: signoff-all signoff-run-mgi_channel signoff-run-newberg_mgi own-checks-finished
+signoff:
+	rm -f $(SIGNOFF_OUT)/mgi_channel.rc $(SIGNOFF_OUT)/newberg_mgi.rc
 	status=0; \
-	  $(MAKE) --no-print-directory signoff-levels || status=1; \
-	  $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  $(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-all || status=1; \
+	  for level in mgi_channel newberg_mgi; do \
+	    test "$$(cat $(SIGNOFF_OUT)/$$level.rc 2>/dev/null)" = 0 || { echo "signoff of $$level did not pass"; status=1; }; \
+	  done; \
 	  exit $$status
+
+signoff-all: signoff-run-mgi_channel signoff-run-newberg_mgi own-checks-finished
+
+# A failed sign-off run must not stop the runs after it, so its recipe
+# succeeds and writes the exit code, which the signoff target reads.
+signoff-run-mgi_channel: eco-mgi_channel
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/mgi_channel.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mgi_channel; \
+	  echo $$? > $(SIGNOFF_OUT)/mgi_channel.rc
+
+signoff-run-newberg_mgi: eco-newberg_mgi signoff-run-mgi_channel
+	signoff run signoff/newberg_mgi.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/newberg_mgi; \
+	  echo $$? > $(SIGNOFF_OUT)/newberg_mgi.rc
+
+# The own checks read the finished levels and never build them.
+own-checks-finished: eco-mgi_channel eco-newberg_mgi
+	$(MAKE) --no-print-directory -k own-checks
 
 signoff-levels:
 	signoff run signoff/mgi_channel.toml -j $(NUM_CORES) --out build/signoff/mgi_channel; \

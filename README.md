@@ -160,7 +160,7 @@ the bad cases on which the own checks must fail.
 | `make eco-LEVEL` | setup, hold, slew, load, clock-pin and antenna repair on the routed database with sign-off's extraction, as the variant `eco`, which is the level's hand-off |
 | `make abstract-mgi_channel` | the partition's LEF and its Liberty views, one corner a session |
 | `make views-LEVEL` | hand-off views in `build/views/LEVEL`: database, GDS, LVS netlist, netlist, LEF, Liberty, SPEF, SDC |
-| `make signoff` | every level from the current checkout to GDS, `signoff run` of both, then every own check |
+| `make signoff` | every level from the current checkout to GDS, `signoff run` of both and every own check; the partition's sign-off runs while the top is built and the own checks beside the top's sign-off (`SIGNOFF_JOBS`, default 3, make jobs side by side; `NUM_CORES` threads each) |
 | `make bench` | `signoff` bench, mutants and coverage at both levels |
 | `make signoff-early` | early sign-off of both levels |
 | `make picture` | the layout pictures in `doc/images` |
