@@ -21,8 +21,8 @@ stage = python3 scripts/flow_stage.py --work $(WORK) --level $(1)
 rtl_files = $(shell python3 scripts/design_files.py $(DESIGNS)/$(1).json 2>/dev/null)
 config_files = flow/$(1)/config.mk flow/common/ihp.mk flow/common/outline.mk constraints/$(1)_func.sdc \
   constraints/$(1)_flow.sdc
-floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl %/correction_map.tcl %/cts_balance.tcl %/cts_leaves.tcl %/global_route.tcl %/timing_view.tcl %/eco_loads.tcl,$(wildcard flow/$(1)/*.tcl)) \
-  $(filter-out %/cts_repair.tcl %/global_route.tcl %/global_route_stage.tcl %/eco.tcl %/rebuffer_chains.tcl,$(wildcard flow/common/*.tcl))
+floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl %/correction_map.tcl %/cts_balance.tcl %/cts_partition_depth.tcl %/global_route.tcl %/timing_view.tcl %/eco_loads.tcl,$(wildcard flow/$(1)/*.tcl)) \
+  $(filter-out %/clock_leaves.tcl %/cts_repair.tcl %/global_route.tcl %/global_route_stage.tcl %/eco.tcl %/rebuffer_chains.tcl,$(wildcard flow/common/*.tcl))
 
 # Views of the partition that the top reads: from its ECO once it is finished,
 # from the base variant's placement or tree before that
@@ -70,7 +70,8 @@ place-$(1): gpl-$(1)
 # The tree's hook repairs setup and hold once the budgets follow the tree.
 cts-$(1): place-$(1)
 	$$(call stage,$(1)) --stage cts --after place --inputs $$(call config_files,$(1)) \
-	  flow/common/cts.mk flow/common/cts_repair.tcl flow/common/rebuffer_chains.tcl $$(wildcard flow/$(1)/cts_*.tcl) --outputs $$(call results,$(1))/4_cts.odb -- \
+	  flow/common/cts.mk flow/common/cts_repair.tcl flow/common/rebuffer_chains.tcl flow/common/clock_leaves.tcl \
+	  $$(wildcard flow/$(1)/cts_*.tcl) --outputs $$(call results,$(1))/4_cts.odb -- \
 	  $$(call orfs,$(1)) do-cts
 
 route-$(1): cts-$(1)

@@ -16,7 +16,7 @@ set steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8}
 set inserted 0
 set removed 0
 
-source $::env(PROJECT_ROOT)/flow/mgi_channel/cts_leaves.tcl
+source $::env(PROJECT_ROOT)/flow/common/clock_leaves.tcl
 
 # SPLIT BRANCHES
 set leaves [leaf_sinks]

@@ -8,7 +8,7 @@
 # length. The leaves are balanced again here on the extraction,
 # to the mean arrival of every sink at the slow corner. Nets changed here are
 # timed on placement estimates until the ECO routes them.
-source $::env(PROJECT_ROOT)/flow/mgi_channel/cts_leaves.tcl
+source $::env(PROJECT_ROOT)/flow/common/clock_leaves.tcl
 
 set block [ord::get_db_block]
 set leaf_tolerance 0.04
@@ -126,7 +126,7 @@ foreach inst [$block getInsts] {
   }
   puts [format "ECO removed %s above %d leaves, %.3f ns late" $name [llength $below] \
     [expr {[leaf_mean $means $below] - $target}]]
-  remove_buffers [list [get_full_name [get_cells [$inst getName]]]]
+  remove_buffer [$inst getName]
   set means [measure_leaves $leaves]
   incr removed_delays
 }
@@ -173,7 +173,7 @@ dict for {leaf pins} $leaves {
       sta::worst_slack_cmd max
       set now [mean [lmap pin $pins {sink_arrival $pin}]]
       if {$now > $target + $leaf_tolerance} {
-        remove_buffers [list [get_full_name [get_cells [$head getName]]]]
+        remove_buffer [$head getName]
         break
       }
       dict set means $leaf $now

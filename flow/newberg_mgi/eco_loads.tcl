@@ -1,3 +1,211 @@
+# CLOCK ARRIVAL
+# The tree hook balanced the top registers and the partitions' clock pins on
+# placement estimates. On the routed extraction of newberg_mgi_route_11 the top
+# registers came 0.24 to 0.85 ns after the partitions' registers at the slow
+# corner, and spread over 0.62 ns, so flat skew read 1.07 ns. Every clk leaf of
+# the top is balanced again here to the top's mean sink arrival, and each
+# partition's clock pin is delayed until the partition's registers, one
+# partition tree deeper, meet the same mean. Nets changed here are timed on
+# placement estimates until the ECO routes them.
+source $::env(PROJECT_ROOT)/flow/common/clock_leaves.tcl
+source $::env(PROJECT_ROOT)/flow/newberg_mgi/cts_partition_depth.tcl
+
+set block [ord::get_db_block]
+set leaf_tolerance 0.04
+set leaf_late_tolerance 0.08
+set leaf_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set leaf_fanout_limit 8
+
+# Register and SRAM clock pins of clk, grouped by the cell that drives them.
+# The TAP's and the AXI side's registers keep their own trees.
+proc clk_leaves {} {
+  lassign [::clock_arrival::measure clk] name registers means
+  set pins [dict keys $registers]
+  foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    lappend pins {*}[get_pins -of_objects $cell -filter "direction == input && lib_pin_name =~ *_CLK"]
+  }
+  set leaves [dict create]
+  foreach pin [lsort -unique $pins] {
+    if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    dict lappend leaves [[[$net getFirstOutput] getInst] getName] $pin
+  }
+  return $leaves
+}
+
+proc clk_times {leaves corner} {
+  set times {}
+  dict for {leaf pins} $leaves {
+    lappend times {*}[lmap pin $pins {sink_arrival $pin $corner}]
+  }
+  return $times
+}
+
+proc report_clk {when leaves} {
+  sta::worst_slack_cmd max
+  foreach corner {slow fast} {
+    set times [clk_times $leaves $corner]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "ECO top clk sinks %s, %s: %d from %.3f to %.3f ns, mean %.3f, skew %.3f ns" $when $corner \
+      [llength $times] $low $high [mean $times] [expr {$high - $low}]]
+  }
+}
+
+proc leaf_mean {means leaves} {
+  return [mean [lmap leaf $leaves {dict get $means $leaf}]]
+}
+
+est::set_parasitics_src placement
+set leaves [clk_leaves]
+report_clk "before the balance" $leaves
+set means [measure_leaves $leaves]
+set targets [dict create]
+foreach corner {slow fast} {
+  dict set targets $corner [mean [clk_times $leaves $corner]]
+}
+set target [dict get $targets slow]
+puts [format "ECO top clk target %.3f ns slow, %.3f ns fast" $target [dict get $targets fast]]
+
+# Late branches. A delay buffer of the tree builder or of the tree hook comes
+# out where the leaves below it are late on average, unless its driver would
+# then drive more than the fanout limit or the net is a port's. The incremental
+# global route is closed around the removals, as in the partition's ECO, and
+# one load of each rejoined net is connected again afterwards.
+global_route -end_incremental -allow_congestion
+set rejoined {}
+set removed_delays 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {(![string match *delaybuf_* $name] && ![string match *clock_delay* $name]) || ![is_buffer $inst]} {
+    continue
+  }
+  set below [sinks_below $inst $leaves]
+  if {![llength $below] || [leaf_mean $means $below] < $target + $leaf_late_tolerance} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  if {[llength [$input_net getBTerms]] || [llength [$input_net getITerms]] - 2 + [llength [$output_net getITerms]] - 1 > $leaf_fanout_limit} {
+    continue
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend rejoined [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  puts [format "ECO removed %s above %d leaves, %.3f ns late" $name [llength $below] \
+    [expr {[leaf_mean $means $below] - $target}]]
+  remove_buffer $name
+  set means [measure_leaves $leaves]
+  incr removed_delays
+}
+global_route -start_incremental -allow_congestion
+set touched_nets [dict create]
+foreach load $rejoined {
+  lassign $load inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $touched_nets [$net getName]]} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $net
+  dict set touched_nets [$net getName] 1
+}
+puts "ECO removed $removed_delays delay buffers above late top leaves, [dict size $touched_nets] nets rejoined"
+report_clk "after the removals" $leaves
+
+# Early leaves. Delay cells go in ahead of the input of a leaf buffer whose
+# sinks come early, the slowest cell first, and a cell that overshoots the
+# target by more than the tolerance comes out again.
+set delay_cells 0
+dict for {leaf pins} $leaves {
+  set inst [$block findInst $leaf]
+  if {$inst eq "NULL" || ![is_buffer $inst]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  foreach cell $leaf_steps {
+    set count 0
+    while {$count < 3 && $target - [dict get $means $leaf] > $leaf_tolerance} {
+      incr count
+      set load [get_pins $leaf/A]
+      insert_buffer -buffer_cell $cell -load_pins [list $load] -location $location \
+        -buffer_name clock_balance -net_name clock_balanced
+      set head [head_of $load]
+      sta::worst_slack_cmd max
+      set now [mean [lmap pin $pins {sink_arrival $pin}]]
+      if {$now > $target + $leaf_tolerance} {
+        remove_buffer [$head getName]
+        break
+      }
+      dict set means $leaf $now
+      incr delay_cells
+    }
+  }
+}
+puts "ECO inserted $delay_cells delay cells ahead of early top leaves"
+report_clk "after the leaf balance" $leaves
+
+# Partition clock pins. Each pin's driver gets delay cells ahead of its input
+# while they bring the pin closer to the top's mean less the partition's
+# insertion, judged at the corner where it is furthest off. The partition's
+# insertion grows less from the fast to the slow corner than the top's, so a
+# cell may pass the target at one corner while it comes nearer at the other.
+set depths [partition_depths $::env(PARTITION_VIEWS) {slow fast} 6_0_eco]
+set pin_targets [dict map {corner time} $targets {expr {$time - [dict get $depths $corner]}}]
+puts "ECO partition clock pins target [dict map {corner time} $pin_targets {format %.3f $time}] ns (insertion $depths)"
+
+proc pin_error {pin targets} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  dict for {corner target} $targets {
+    set error [expr {[sink_arrival $pin $corner] - $target}]
+    if {abs($error) > abs($worst)} {
+      set worst $error
+    }
+  }
+  return $worst
+}
+
+foreach partition [get_cells -filter "ref_name == mgi_channel" *] {
+  set pin [get_pins [get_full_name $partition]/clk]
+  set error [pin_error $pin $pin_targets]
+  set before $error
+  set inserted 0
+  foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+    while {$error < -$leaf_tolerance && $inserted < 12} {
+      set driver [head_of $pin]
+      set load [get_pins [$driver getName]/A]
+      lassign [$driver getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins [list $load] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_pin_delay -net_name clock_pin_delayed
+      set added [head_of $load]
+      set next [pin_error $pin $pin_targets]
+      if {abs($next) >= abs($error)} {
+        remove_buffer [$added getName]
+        break
+      }
+      set error $next
+      incr inserted
+    }
+  }
+  puts [format "ECO %s clk: %+.3f ns from its target before, %+.3f ns after %d delay cells" \
+    [get_full_name $partition] $before $error $inserted]
+}
+
 # LONG NETS AND LOADS
 # The tree builder moves each clock gate to its registers, and the nets into
 # the correction unit's and the combiner's gate enables then run 0.7 and 0.9 mm

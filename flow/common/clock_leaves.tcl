@@ -94,3 +94,14 @@ proc head_of {load_pin} {
   set driver [[$iterm getNet] getFirstOutput]
   return [$driver getInst]
 }
+
+# remove_buffers looks its arguments up by pattern and strips every buffer
+# when none matches, and get_full_name drops the escapes of bracketed names.
+# A buffer is therefore removed as the object found from its database name.
+proc remove_buffer {name} {
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    utl::error FLW 934 "Buffer $name not found for removal"
+  }
+  remove_buffers $cell
+}
