@@ -548,6 +548,67 @@ proc marker_nets {report_file} {
   return [dict values $nets]
 }
 
+# A signal pin right beside a TopMetal1 strap's via stack kept its net shorted
+# to VDD at the top through two complete routes. The cells with a pin of a net
+# shorted to a supply within 3 um of the marker therefore move 6 um along
+# their row, away from it, before their nets are routed again. Only the moved
+# cells may move in legalization.
+proc move_supply_short_cells {report_file} {
+  set block [ord::get_db_block]
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+  set margin [ord::microns_to_dbu 3]
+  set step [ord::microns_to_dbu 6]
+  set moved [dict create]
+  foreach {-> sources x1 y1 x2 y2} [regexp -all -inline \
+    {violation type: Short\s+srcs: ([^\n]*)\n\s+bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+    set names [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    if {[llength $names] != 2 || ([lsearch -exact $names VDD] < 0 && [lsearch -exact $names VSS] < 0)} {
+      continue
+    }
+    set signal [lsearch -inline -not -regexp $names {^(VDD|VSS)$}]
+    set net [$block findNet $signal]
+    if {$signal eq "" || $net eq "NULL"} {
+      continue
+    }
+    set box_x1 [expr {[ord::microns_to_dbu $x1] - $margin}]
+    set box_y1 [expr {[ord::microns_to_dbu $y1] - $margin}]
+    set box_x2 [expr {[ord::microns_to_dbu $x2] + $margin}]
+    set box_y2 [expr {[ord::microns_to_dbu $y2] + $margin}]
+    set centre [expr {([ord::microns_to_dbu $x1] + [ord::microns_to_dbu $x2]) / 2}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isFixed] || [dict exists $moved [$inst getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found || $x < $box_x1 || $x > $box_x2 || $y < $box_y1 || $y > $box_y2} {
+        continue
+      }
+      lassign [$inst getLocation] inst_x inst_y
+      set shift [expr {$x < $centre ? -$step : $step}]
+      $inst setLocation [expr {$inst_x + $shift}] $inst_y
+      dict set moved [$inst getName] $inst
+      puts "ECO moved [$inst getName] [expr {$shift > 0 ? {east} : {west}}] off a short of $signal to a supply"
+    }
+  }
+  if {[dict size $moved]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return [dict values $moved]
+}
+
 # Each of these rounds is a whole detailed route again, so a level can take
 # fewer.
 set marker_rounds 2
@@ -556,12 +617,26 @@ if {[info exists ::eco_marker_rounds]} {
 }
 set violations [drt::detailed_route_num_drvs]
 for {set round 0} {$round < $marker_rounds && $violations > 0} {incr round} {
-  set nets [marker_nets $::env(REPORTS_DIR)/6_eco_drc.rpt]
   global_route -start_incremental {*}$antenna_args
+  set moved [move_supply_short_cells $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  set nets [dict create]
+  foreach net [marker_nets $::env(REPORTS_DIR)/6_eco_drc.rpt] {
+    dict set nets [$net getName] $net
+  }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
   set unwired 0
-  foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
-    incr unwired
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
   }
   global_route -end_incremental {*}$antenna_args
   puts "ECO routes $unwired nets again for $violations violations"

@@ -283,10 +283,13 @@ set ::eco_full_route 1
 # still had 149 markers after 14 passes and two hours.
 set ::eco_route_adjustments {Metal3 0.1 Metal4-Metal5 0.05}
 
-# Antennas are repaired on the full route's global route. Another repair, or
-# a reroute of the nets at markers, would need a second detailed route of the
-# whole level, which started again from 12,575 markers and stalled in its
-# seventh pass, so the top takes neither. The antennas that remain are left to
-# sign-off's antenna check.
+# Antennas are repaired on the full route's global route. Another antenna
+# repair on the detailed wires would need a second detailed route of the whole
+# level, which started again from 12,575 markers and stalled in its seventh
+# pass, so the top takes none, and the antennas that remain are left to
+# sign-off's antenna check. The full route of newberg_mgi_eco_13 ended with
+# three markers on two nets, two of them a pin beside a TopMetal1 via stack
+# shorted to VDD, as in newberg_mgi_route_11, so one marker round reroutes the
+# few nets at its markers after moving such cells.
 set ::eco_antenna_rounds 0
-set ::eco_marker_rounds 0
+set ::eco_marker_rounds 1
