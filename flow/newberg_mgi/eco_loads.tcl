@@ -158,11 +158,11 @@ dict for {leaf pins} $leaves {
 puts "ECO inserted $delay_cells delay cells ahead of early top leaves"
 report_clk "after the leaf balance" $leaves
 
-# Partition clock pins. Each pin's driver gets delay cells ahead of its input
-# while they bring the pin closer to the top's mean less the partition's
-# insertion, judged at the corner where it is furthest off. The partition's
-# insertion grows less from the fast to the slow corner than the top's, so a
-# cell may pass the target at one corner while it comes nearer at the other.
+# Partition clock pins. Each pin's driver gets delay cells ahead of its input,
+# each time the one that brings the pin nearest to the top's mean less the
+# partition's insertion, judged at the corner where it is furthest off. The
+# partition's insertion grows less from the fast to the slow corner than the
+# top's, so the best cell may pass the target at one corner.
 set depths [partition_depths $::env(PARTITION_VIEWS) {slow fast} 6_0_eco]
 set pin_targets [dict map {corner time} $targets {expr {$time - [dict get $depths $corner]}}]
 puts "ECO partition clock pins target [dict map {corner time} $pin_targets {format %.3f $time}] ns (insertion $depths)"
@@ -184,23 +184,31 @@ foreach partition [get_cells -filter "ref_name == mgi_channel" *] {
   set error [pin_error $pin $pin_targets]
   set before $error
   set inserted 0
-  foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
-    while {$error < -$leaf_tolerance && $inserted < 12} {
-      set driver [head_of $pin]
-      set load [get_pins [$driver getName]/A]
-      lassign [$driver getLocation] x y
-      insert_buffer -buffer_cell $cell -load_pins [list $load] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+  while {abs($error) > $leaf_tolerance && $inserted < 12} {
+    set driver [head_of $pin]
+    set load [get_pins [$driver getName]/A]
+    lassign [$driver getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set best ""
+    set best_error $error
+    foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+      insert_buffer -buffer_cell $cell -load_pins [list $load] -location $location \
         -buffer_name clock_pin_delay -net_name clock_pin_delayed
       set added [head_of $load]
       set next [pin_error $pin $pin_targets]
-      if {abs($next) >= abs($error)} {
-        remove_buffer [$added getName]
-        break
+      remove_buffer [$added getName]
+      if {abs($next) < abs($best_error)} {
+        set best $cell
+        set best_error $next
       }
-      set error $next
-      incr inserted
     }
+    if {$best eq ""} {
+      break
+    }
+    insert_buffer -buffer_cell $best -load_pins [list $load] -location $location \
+      -buffer_name clock_pin_delay -net_name clock_pin_delayed
+    set error [pin_error $pin $pin_targets]
+    incr inserted
   }
   puts [format "ECO %s clk: %+.3f ns from its target before, %+.3f ns after %d delay cells" \
     [get_full_name $partition] $before $error $inserted]
