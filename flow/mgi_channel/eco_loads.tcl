@@ -184,3 +184,12 @@ dict for {leaf pins} $leaves {
 set means [measure_leaves $leaves]
 puts "ECO inserted $delay_cells delay cells ahead of early leaves"
 report_leaves "after the leaf balance" $leaves
+
+# FULL ROUTE
+# The incremental global route kept the old guide of a rejoined net, because
+# none of its pins changed gcell: delaynet_32_clk, rejoined to the leaves of
+# u_input_gate/delaybuf_29_clk 200 um away, was routed off its guide along
+# Metal5 and left 17 to 34 shorts against the straps through three detailed
+# routes (mgi_channel_eco_6). The partition is therefore routed again in full,
+# as its ECO of mgi_channel_route_10 was, which ended clean.
+set ::eco_full_route 1
