@@ -1,0 +1,171 @@
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("database")
+parser.add_argument("output")
+parser.add_argument("--run", required=True, help="run that wrote the database, named in the table's header")
+arguments = parser.parse_args()
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def stop():
+    print(f"pin_table: FAILED, {len(failures)} faults, {arguments.output} not written")
+    sys.exit(1)
+
+
+# DATABASE
+if not os.path.isfile(arguments.database):
+    fail(f"no database {arguments.database}")
+    stop()
+database = odb.dbDatabase.create()
+try:
+    odb.read_db(database, arguments.database)
+except Exception as error:
+    fail(f"cannot read {arguments.database}: {error}")
+    stop()
+if database.getChip() is None or database.getChip().getBlock() is None:
+    fail(f"no block in {arguments.database}")
+    stop()
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+
+
+def microns(value):
+    return value / dbu
+
+
+# PIN SHAPES
+# A pin is on an edge when its shape reaches that side of the die and lies
+# inside it. Supply ports are left out, because their taps are listed with the
+# power grid.
+signal_ports = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+if not signal_ports:
+    fail(f"{block.getName()} in {arguments.database} has no signal ports")
+    stop()
+
+directions = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}
+bits = []
+for bterm in signal_ports:
+    name = bterm.getName()
+    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+    if not boxes:
+        fail(f"port {name} has no pin shape")
+        continue
+    box = boxes[0]
+    if len(boxes) > 1:
+        print(f"note: port {name} has {len(boxes)} pin shapes, the first is listed")
+    inside = (box.xMin() >= die.xMin() and box.xMax() <= die.xMax()
+              and box.yMin() >= die.yMin() and box.yMax() <= die.yMax())
+    edges = [edge for edge, touches in (("north", box.yMax() == die.yMax()), ("south", box.yMin() == die.yMin()),
+                                        ("east", box.xMax() == die.xMax()), ("west", box.xMin() == die.xMin()))
+             if touches]
+    if not inside or len(edges) != 1:
+        where = f"({microns(box.xMin()):.3f} {microns(box.yMin()):.3f}) to ({microns(box.xMax()):.3f} {microns(box.yMax()):.3f}) um"
+        fail(f"port {name} at {where} is not on one edge of the die")
+        continue
+    edge = edges[0]
+    if edge in ("north", "south"):
+        position = (box.xMin() + box.xMax()) / 2
+    else:
+        position = (box.yMin() + box.yMax()) / 2
+    match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    base, index = (match.group(1), int(match.group(2))) if match else (name, None)
+    layer = box.getTechLayer().getName() if box.getTechLayer() else "none"
+    bits.append({"base": base, "index": index, "direction": directions.get(bterm.getIoType(), bterm.getIoType()),
+                 "edge": edge, "layer": layer, "position": position})
+
+if failures:
+    stop()
+
+# BUS ROWS
+# A bus is one row while its bits keep one direction, edge and layer in
+# consecutive order; it is split where they change.
+by_base = {}
+for bit in bits:
+    by_base.setdefault(bit["base"], []).append(bit)
+
+rows = []
+for base, members in by_base.items():
+    members.sort(key=lambda bit: -1 if bit["index"] is None else bit["index"])
+    runs = [[members[0]]]
+    for bit in members[1:]:
+        last = runs[-1][-1]
+        same = all(bit[key] == last[key] for key in ("direction", "edge", "layer"))
+        if same and bit["index"] == last["index"] + 1:
+            runs[-1].append(bit)
+        else:
+            runs.append([bit])
+    for run in runs:
+        first, last = run[0], run[-1]
+        if first["index"] is None:
+            name = base
+        elif len(run) == 1:
+            name = f"{base}[{first['index']}]"
+        else:
+            name = f"{base}[{last['index']}:{first['index']}]"
+        steps = {abs(b["position"] - a["position"]) for a, b in zip(run, run[1:])}
+        if len(run) == 1:
+            pitch = ""
+        elif len(steps) == 1 or max(steps) - min(steps) <= 1:
+            pitch = f"{microns(max(steps)):.3f}"
+        else:
+            pitch = "irregular"
+        rows.append({"name": name, "width": len(run), "direction": first["direction"], "edge": first["edge"],
+                     "layer": first["layer"], "first": microns(first["position"]), "last": microns(last["position"]),
+                     "pitch": pitch})
+
+edge_order = {"north": 0, "east": 1, "south": 2, "west": 3}
+rows.sort(key=lambda row: (edge_order[row["edge"]], min(row["first"], row["last"])))
+
+# TABLE
+width_um = microns(die.xMax() - die.xMin())
+height_um = microns(die.yMax() - die.yMin())
+lines = [
+    f".. Generated by scripts/pin_table.py from {os.path.basename(arguments.database)} of run {arguments.run}; "
+    "regenerate it from the release database.",
+    "",
+    f".. list-table:: Signal pins of {block.getName()}, die {width_um:,.2f} x {height_um:,.2f} um",
+    "   :header-rows: 1",
+    "",
+    "   * - port",
+    "     - bits",
+    "     - dir",
+    "     - edge",
+    "     - layer",
+    "     - lowest bit (um)",
+    "     - highest bit (um)",
+    "     - pitch (um)",
+]
+for row in rows:
+    lines += [
+        f"   * - ``{row['name']}``",
+        f"     - {row['width']}",
+        f"     - {row['direction']}",
+        f"     - {row['edge']}",
+        f"     - {row['layer']}",
+        f"     - {row['first']:.3f}",
+        f"     - {row['last']:.3f}" if row["width"] > 1 else "     -",
+        f"     - {row['pitch']}" if row["pitch"] else "     -",
+    ]
+os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
+with open(arguments.output, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+
+ports = sum(row["width"] for row in rows)
+for edge in edge_order:
+    count = sum(row["width"] for row in rows if row["edge"] == edge)
+    if count:
+        print(f"EDGE {edge}: {count} pins")
+print(f"pin_table: {ports} ports in {len(rows)} rows written to {arguments.output}")
