@@ -165,6 +165,9 @@ the bad cases on which the own checks must fail.
 | `make signoff-early` | early sign-off of both levels |
 | `make picture` | the layout pictures in `doc/images` |
 | `make strip-crossings` | nets across vertical cuts of the top's north strip, by group, from a routed or globally routed database |
+| `make pin-table` | the top's pin table, `doc/generated/newberg_mgi_pins.rst`, from the routed database `PIN_DATABASE` of the run `PIN_RUN`; fails on a port without a pin or a pin off the die edge |
+| `make read-views` | the top's LEF and `CORNER`'s Liberty view in `VIEWS_DIR` read back in a wrapper of their own and timed with the func SDC: each port group's budget and slack, and the window of neighbour clock arrivals (`VIEWS_RUN` names the run) |
+| `make test-pin-table-fault`, `test-read-views-fault` | the bad cases of the two targets above |
 
 The own checks cover what `signoff` does not measure. Each fails when it
 cannot run, and each has a bad case on which it is shown failing.
@@ -200,5 +203,5 @@ Outputs go to `build/`.
 | `mk/` | the make targets of the own checks |
 | `signoff/` | sign-off configuration, with the specification's limits |
 | `designs/` | the design descriptions that sign-off reads |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review and integration notes; `doc/generated` holds the pin table that `make pin-table` writes |
 | `runs/` | the run table and a record of each run that decided something |
