@@ -90,3 +90,4 @@ mgi_channel_eco_5,ebefd5b,mgi_channel,eco,-0.576,,0.234,,0,,,make abstract-mgi_c
 signoff_mgi_channel_8,2669313,mgi_channel,signoff,-0.032,,0.014,,0,773132,53762,whole run on mgi_channel_eco_5; SIGNOFF FAIL (25 passed): structure (hold15304) record; open slack (cfg_addr into cfg_rdata) clocks (8 pins over 150 ps typical) electrical (A_WEN 0.661 ns); IR 0.084%; power 85.7 mW
 newberg_mgi_route_11,2669313,newberg_mgi,route,-0.39,-12.53,0.02,103,1,464200,23574,"registered flush RTL, tree hook of runs/newberg_mgi_cts_11.rst, strip adjustments 0.1/0.05, antennas on the global route; built on the partition's views before its ECO; one VDD short left after 18 passes"
 signoff_newberg_mgi_10,d30c47e,newberg_mgi,signoff,-0.938,-29.84,-0.037,103,,464200,23574,newberg_mgi_route_11 with 192 clock nets renamed apart from their buffers; all but DRC bench coverage mutants; FAIL (19 passed): routing lvs (1 VDD short) antenna (47) slack electrical (76 slews 15 loads) levels; clocks pass; IR VDD 0.815% VSS 1.012%; power 397.8 mW
+newberg_mgi_views_11,887d84a,newberg_mgi,views,,,,,,,,"LEF and Liberty views of newberg_mgi_route_11 before its ECO, with signoff_newberg_mgi_10's extraction and the partition views of mgi_channel_route_10; make read-views passes at slow typical and fast; the views' input checks are up to 0.42 ns optimistic against the layout"
