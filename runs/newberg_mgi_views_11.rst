@@ -79,5 +79,22 @@ both windows (clk 3.930 ns, ``axi_clk`` 4.029 ns and tck 0.911 ns at slow;
   mode bypass of its synchronizer, which the func SDC turns off in the
   layout. It sets the late end of the views' ``clk`` window at slow.
 
+Scan shift on the views' netlist
+--------------------------------
+
+The flow's own ``6_final.v`` of this layout does not compile in Icarus,
+because it declares the renamed clock nets twice (``'clock_group11203' has
+already been declared``). The netlist that ``views.tcl`` writes from
+``6_final_renamed.odb`` compiles, and ``make check-scan-newberg_mgi`` on it,
+with the partition netlist of ``mgi_channel_route_10``, passed:
+
+.. code-block:: text
+
+   chain 0: 3961 flops (u_ch0 833 + u_ch1 833 + u_ch2 833 + u_ch3 833 + own 629)
+   chain 1: 3965 flops (u_ch0 834 + u_ch1 834 + u_ch2 834 + u_ch3 834 + own 629)
+   chain 4: 92 flops (own 92)
+   Simulation: 3096.8 s
+   PASS: 5 chains of 3961, 3965, 3961, 3965, 92 flops
+
 Not checked: the read-back of the shift SDC, and the views' GDS, LVS netlist
 and SPEF, which a chip team reads in other tools.

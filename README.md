@@ -78,7 +78,7 @@ of setup uncertainty.
 | idle power | at most 15% of full load | 11.4% (35.4 of 310.2 mW, typical corner, final netlists and SPEF of both levels after their ECOs); 11.7% on the top of `newberg_mgi_route_10` (36.4 of 311.7 mW, the RTL before the registered flush); not run on the current RTL's layouts | `make check-power` |
 | virus power | at least the sustained workload's | 108.9% (337.8 mW, same netlists); 108.8% on `newberg_mgi_route_10` (339.0 mW) | `make check-power` |
 | BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the final netlists of both levels after their ECOs, and on the the top of `newberg_mgi_route_10` before its ECO; current RTL: passes (5,386 cycles) on the partition's ECO of this round and the top of `newberg_mgi_route_11` before its ECO | `make check-netlist-bist` |
-| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the final netlist after its ECO); `newberg_mgi_route_10` before the top's ECO 4 chains of 3,927 and 3,931 and one of 92 (pass); not run on the current RTL's layouts | `make check-scan-LEVEL` |
+| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the final netlist after its ECO); `newberg_mgi_route_10` before the top's ECO 4 chains of 3,927 and 3,931 and one of 92 (pass); current RTL: `newberg_mgi_route_11` before its ECO, with the partition of `mgi_channel_route_10`, 4 chains of 3,961 and 3,965 and one of 92 (pass, `runs/newberg_mgi_views_11.rst`) | `make check-scan-LEVEL` |
 | routing | clean | no marker and no open at either level; current RTL: partition clean; top before its ECO one short between VDD and a correction-unit net (none against a partition) | `signoff` routing |
 | antennas | clean | partition clean; top 12 nets after its ECO (101 before); current RTL: partition clean; top before its ECO 47 (110 on `newberg_mgi_route_10`) | `signoff` antenna |
 | DRC and LVS | clean | partition clean; top LVS clean, DRC not finished on this layout (clean on `newberg_mgi_route_4`, 862 rules); current RTL: partition DRC and LVS clean; top before its ECO LVS shows the one VDD short, DRC not run | `signoff` drc, lvs |
@@ -125,8 +125,10 @@ In short:
   delay cell that the ECO now takes out.
 - The partition's timing views carry one arc for each output (C3), and the
   top's ECO keeps its 0.84 derate of the partitions' early delays.
-- Not run on the current RTL's layouts: the top's DRC; power and the top's
-  scan shift were still running when this was written.
+- Not run on the current RTL's layouts: the top's DRC and power. The top's
+  scan shift passes on `newberg_mgi_route_11`, on the netlist written from
+  its renamed database, because the flow's own `6_final.v` declares the
+  renamed clock nets twice and does not compile in Icarus.
   `make signoff` has not been run from a clean checkout on the current
   commit. The diodes at the partitions' edges were not checked with a
   stricter antenna deck.
