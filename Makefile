@@ -170,11 +170,11 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff-all signoff-run-mgi_channel signoff-run-newberg_mgi own-checks-finished
 signoff:
-	rm -f $(SIGNOFF_OUT)/mgi_channel.rc $(SIGNOFF_OUT)/newberg_mgi.rc
+	rm -f $(SIGNOFF_OUT)/mgi_channel.exit $(SIGNOFF_OUT)/newberg_mgi.exit
 	status=0; \
 	  $(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-all || status=1; \
 	  for level in mgi_channel newberg_mgi; do \
-	    test "$$(cat $(SIGNOFF_OUT)/$$level.rc 2>/dev/null)" = 0 || { echo "signoff of $$level did not pass"; status=1; }; \
+	    test "$$(cat $(SIGNOFF_OUT)/$$level.exit 2>/dev/null)" = 0 || { echo "signoff of $$level did not pass"; status=1; }; \
 	  done; \
 	  exit $$status
 
@@ -185,11 +185,11 @@ signoff-all: signoff-run-mgi_channel signoff-run-newberg_mgi own-checks-finished
 signoff-run-mgi_channel: eco-mgi_channel
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/mgi_channel.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mgi_channel; \
-	  echo $$? > $(SIGNOFF_OUT)/mgi_channel.rc
+	  echo $$? > $(SIGNOFF_OUT)/mgi_channel.exit
 
 signoff-run-newberg_mgi: eco-newberg_mgi signoff-run-mgi_channel
 	signoff run signoff/newberg_mgi.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/newberg_mgi; \
-	  echo $$? > $(SIGNOFF_OUT)/newberg_mgi.rc
+	  echo $$? > $(SIGNOFF_OUT)/newberg_mgi.exit
 
 # The own checks read the finished levels and never build them.
 own-checks-finished: eco-mgi_channel eco-newberg_mgi
