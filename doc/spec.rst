@@ -550,7 +550,16 @@ groups early at the fast corner.
   midpoint of the earliest and latest clock tree paths in the partition's
   timing views lies later than that mean, because most of its registers sit
   near the earliest path. The midpoint is used only for views that have no
-  netlist, and the flow warns when it is.
+  netlist, and the flow warns when it is. The partition's clock port is
+  driven by a sg13g2_buf_16 in that timing, as at the top, because its SDC's
+  sg13g2_buf_4 read d 0.34 ns longer than flat timing.
+
+As in the partition, routing moves the top's leaves apart from the placement
+estimate. The top's ECO therefore balances its ``clk`` leaves once more on
+sign-off's extraction, to the mean arrival of the top's ``clk`` sinks at the
+slow corner, by the same steps as the partition's ECO, and brings each
+partition clock pin to that mean less d at both corners with delay cells
+ahead of its driver, each time the cell that brings it nearest.
 
 ==============================================  ==============================
 item                                            target

@@ -91,3 +91,8 @@ signoff_mgi_channel_8,2669313,mgi_channel,signoff,-0.032,,0.014,,0,773132,53762,
 newberg_mgi_route_11,2669313,newberg_mgi,route,-0.39,-12.53,0.02,103,1,464200,23574,"registered flush RTL, tree hook of runs/newberg_mgi_cts_11.rst, strip adjustments 0.1/0.05, antennas on the global route; built on the partition's views before its ECO; one VDD short left after 18 passes"
 signoff_newberg_mgi_10,d30c47e,newberg_mgi,signoff,-0.938,-29.84,-0.037,103,,464200,23574,newberg_mgi_route_11 with 192 clock nets renamed apart from their buffers; all but DRC bench coverage mutants; FAIL (19 passed): routing lvs (1 VDD short) antenna (47) slack electrical (76 slews 15 loads) levels; clocks pass; IR VDD 0.815% VSS 1.012%; power 397.8 mW
 newberg_mgi_views_11,887d84a,newberg_mgi,views,,,,,,,,"LEF and Liberty views of newberg_mgi_route_11 before its ECO, with signoff_newberg_mgi_10's extraction and the partition views of mgi_channel_route_10; make read-views passes at slow typical and fast; the views' input checks are up to 0.42 ns optimistic against the layout"
+newberg_mgi_eco_13,3b94453,newberg_mgi,eco,-0.194,,0.106,151,2,,,"ECO of newberg_mgi_route_11 (renamed copy) on sign-off's extraction, partition views of mgi_channel_route_10, 8 threads: repair -1.039 to -0.194 ns (ECO estimate); full route; stopped in detailed pass 16 with 2 markers (u_correction/_02820_ shorted to VDD beside a TopMetal1 via stack, as in newberg_mgi_route_11)"
+mgi_channel_eco_6,3b94453,mgi_channel,eco,0.287,,0.271,,34,,,"ECO of mgi_channel_route_10 with the leaf balance on the extraction (skew 0.486 -> 0.328 ns slow on the estimate); incremental route kept the old guide of rejoined delaynet_32_clk: 17 shorts after 20 passes and 34 after the antenna round; stopped in its marker rounds"
+mgi_channel_eco_7,acd258f,mgi_channel,eco,-0.230,,0.136,0,0,,,"as mgi_channel_eco_6 with a full route after the repair; 0 markers and 0 antenna nets; slacks are the ECO's own extraction; 78 min with 4 threads to the abstract"
+newberg_mgi_eco_14,5382abb,newberg_mgi,eco,-0.110,,0.096,112,0,,,"as newberg_mgi_eco_13 with the top's clock balance on the extraction (top clk sinks 0.622 -> 0.468 ns slow; partition pins +0.05 to +0.17 ns from target after 1 or 2 delay cells); full route clean after 20 passes; 56 antenna nets left; slacks are the ECO's own extraction; 62 min with 8 threads"
+signoff_mgi_channel_9,5382abb,mgi_channel,signoff,0.015,,0.011,,0,773615,53762,"whole run on mgi_channel_eco_7; SIGNOFF FAIL (25 passed) only on the pending rows of slack and structure, which no longer fail; open clocks (26 clock pins over 150 ps typical, worst 211.2 ps) electrical (A_DOUT[29] 64.08 fF) record; IR 0.079%; power 85.7 mW"
