@@ -18,7 +18,7 @@ if {$level eq "mgi_channel"} {
   read_liberty build/flow/results/ihp-sg13g2/mgi_channel/base/mgi_channel_slow.lib
 }
 read_db $::env(ODB)
-source $::env(PROJECT_ROOT)/flow/common/layer_rc.tcl
+source $platform/setRC.tcl
 
 # CONSTRAINTS
 # Every name in the SDC must match something, and nothing may be left untimed.

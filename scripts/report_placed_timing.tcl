@@ -22,7 +22,7 @@ if {$level eq "newberg_mgi"} {
 }
 read_db $::env(ODB)
 read_sdc constraints/${level}_func.sdc
-source $::env(PROJECT_ROOT)/flow/common/layer_rc.tcl
+source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # SUMMARY

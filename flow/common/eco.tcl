@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
-source $::env(PROJECT_ROOT)/flow/common/layer_rc.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # A partition's timing view has one arc for each output, from its latest clock
 # path, while flat timing found the earliest path up to 0.37 ns shorter (1.93

@@ -11,7 +11,7 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} 
   read_liberty $sram/${macro}_$sram_suffix.lib
 }
 read_db $::env(ODB)
-source $::env(PROJECT_ROOT)/flow/common/layer_rc.tcl
+source $platform/setRC.tcl
 
 # CONSTRAINTS
 # The view serves both modes, so test mode and scan enable stay free in it and

@@ -12,7 +12,7 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist R
 }
 read_liberty $::env(PARTITION_VIEWS)/mgi_channel_$corner.lib
 read_db $::env(ODB)
-source $::env(PROJECT_ROOT)/flow/common/layer_rc.tcl
+source $platform/setRC.tcl
 
 # CONSTRAINTS
 # Both modes in one view: test mode and scan enable stay free. The driving
