@@ -488,14 +488,15 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        apart by a further 0.17 to 0.33 ns.
      - Attempt 1: buffers 300 um apart, and leaf-by-leaf balancing after
        the tree (``flow/mgi_channel/cts_balance.tcl``). Attempt 2: the same
-       balance on the extraction, in the partition's ECO.
-     - ``runs/mgi_channel_cts_4.rst``; own check ``clock_arrival``
-       (partition scope)
+       balance on the extraction, in the partition's ECO, with no buffer
+       on a register's clock pin and a full route after it.
+     - ``runs/mgi_channel_cts_4.rst``, ``runs/mgi_channel_eco_7.rst``;
+       ``make check-clock-arrival``
      - open: attempt 1 read 0.278 ns placed and 0.784 ns routed at slow
-       (``mgi_channel_route_8``); the partition of ``mgi_channel_eco_5``,
-       with its ECO's clock-pin buffers, reads 0.587 ns slow and 0.291 ns
-       fast; attempt 2 reached 0.395 ns on the ECO's estimate and has not
-       been routed (``runs/mgi_channel_eco_4.rst``)
+       (``mgi_channel_route_8``); attempt 2 took the skew from 0.486 to
+       0.328 ns on the ECO's estimate and 0.437 ns slow and 0.243 ns fast
+       once routed (``mgi_channel_eco_7``, flat check), and ``clocks`` reads
+       26 clock pins over 150 ps at typical (``signoff_mgi_channel_10``)
    * - C2
      - medium
      - Partition setup -0.179 ns from ``u_regs/amplitude`` into the direct
@@ -508,9 +509,9 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        repair (``REBUFFER_CHAIN_LIMIT``), and slew and load are repaired
        again after its hold repair.
      - sign-off ``slack`` and ``electrical`` at the partition
-     - open: setup -0.032 ns at one endpoint (``cfg_addr`` into
-       ``cfg_rdata``) and one slew, ``A_WEN`` at 0.661 ns
-       (``signoff_mgi_channel_8``); the ``A_DIN`` slews are gone
+     - ``slack`` passes (setup +0.015 ns, hold +0.011 ns,
+       ``signoff_mgi_channel_10``); open: one load, the fade table's
+       ``A_DOUT[29]`` at 64.08 fF against 64
    * - C3
      - medium
      - The partition's timing views carry one arc for each output, so the
@@ -544,10 +545,16 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        gated branches, ``axi_clk`` and leaf nets at both corners, and
        places the partition pins against the partition's mean register
        arrival timed from its netlist and SPEF.
-     - ``runs/newberg_mgi_cts_11.rst``; ``make check-clock-arrival``
-     - open: flat skew 1.072 ns slow and 0.398 ns fast on
-       ``newberg_mgi_route_11`` (1.220 and 0.634 ns before); top registers
-       +0.256 to +0.879 ns from the partitions at slow after routing
+       The top's ECO balances the top's leaves and the partition pins again
+       on the extraction, and the partition's insertion is timed with its
+       clock port driven as at the top (it read 0.34 ns long before).
+     - ``runs/newberg_mgi_cts_11.rst``, ``runs/newberg_mgi_eco_14.rst``;
+       ``make check-clock-arrival``, ``make check-flat-timing``
+     - met on ``newberg_mgi_eco_14``: flat skew 0.648 ns slow and 0.372 ns
+       fast, insertion 4.301 ns, top registers -0.10 to +0.35 ns from the
+       partitions' pins plus insertion, flat hold +0.096 ns slow and
+       +0.035 ns fast; the partition pins stand 0.211 ns apart against
+       0.1 ns
    * - C6
      - high
      - The core reset reached the gate enables (L10, L13).
@@ -586,17 +593,19 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
      - Antennas repaired on the global route; root fanout and far leaves in
        the tree hook; enable slews through C6.
      - sign-off ``antenna``, ``electrical``, ``clocks`` at the top
-     - ``clocks`` passes at the top (``signoff_newberg_mgi_10``); open: 47
-       antenna nets, 76 slews and 15 loads before the ECO
+     - ``clocks`` passes at the top (``signoff_newberg_mgi_11``); open after
+       the ECO: 56 antenna nets, 29 slews (``u_scen_ram0``'s ``A_DIN``, worst
+       0.778 ns) and 9 loads
    * - C10
      - high
      - The top's ECO stalled in its antenna round's detailed route.
      - Every ``detailed_route`` call starts again from every net, so the
        ECO repairs antennas on its full global route and takes no later
        round; it fails when markers remain and after ``ECO_TIME_LIMIT``.
-     - ``runs/newberg_mgi_eco_12.rst``
-     - open: 149 markers after 14 passes with no spare capacity; the next
-       run uses the adjustments of C4
+     - ``runs/newberg_mgi_eco_12.rst``, ``runs/newberg_mgi_eco_14.rst``
+     - met: ``newberg_mgi_eco_14`` ended its full route clean after 20
+       passes, 62 minutes in all; cells at a short to a supply are moved in
+       the marker rounds, which that run did not need
    * - C11
      - medium
      - Four control mutants change only how often clocks run while idle.
