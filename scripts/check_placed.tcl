@@ -18,7 +18,7 @@ if {$level eq "mgi_channel"} {
   read_liberty build/flow/results/ihp-sg13g2/mgi_channel/base/mgi_channel_slow.lib
 }
 read_db $::env(ODB)
-source $platform/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/common/layer_rc.tcl
 
 # CONSTRAINTS
 # Every name in the SDC must match something, and nothing may be left untimed.

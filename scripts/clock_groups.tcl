@@ -20,7 +20,7 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} 
 
 # DESIGN AND PARASITICS
 read_db $odb_file
-source $platform/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/common/layer_rc.tcl
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/constraints/mgi_channel_func.sdc
 set_propagated_clock [all_clocks]

@@ -22,7 +22,7 @@ if {$level eq "newberg_mgi"} {
 }
 read_db $::env(ODB)
 read_sdc constraints/${level}_func.sdc
-source $platform/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/common/layer_rc.tcl
 estimate_parasitics -placement
 
 # SUMMARY

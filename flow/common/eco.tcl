@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/common/layer_rc.tcl
 
 # A partition's timing view has one arc for each output, from its latest clock
 # path, while flat timing found the earliest path up to 0.37 ns shorter (1.93
@@ -37,12 +37,13 @@ if {[env_var_exists_and_non_empty PARTITION_EARLY_DERATE]} {
 # run's parasitics; the flow's single extraction otherwise.
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 foreach corner $::env(CORNERS) {
-  set spef $source_dir/6_final.spef
   if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     set spef $::env(ECO_SPEF_DIR)/[dict get $corner_names $corner].spef
     if {![file exists $spef]} {
       error "ECO input $spef is missing"
     }
+  } else {
+    set spef [corner_spef $source_dir/6_final.spef $corner $::env(OBJECTS_DIR)/6_final_$corner.spef]
   }
   puts "ECO reads $spef at the $corner corner"
   read_spef -corner $corner $spef
@@ -674,8 +675,10 @@ file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sd
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/6_eco.spef
+
+# The extraction is nominal, and each corner reads it at its own scale.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco.spef
+  read_spef -corner $corner [corner_spef $::env(OBJECTS_DIR)/6_eco.spef $corner $::env(OBJECTS_DIR)/6_eco_$corner.spef]
 }
 report_slack after
 report_tns -digits 3

@@ -11,6 +11,9 @@ export ADDITIONAL_FAST_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(
 export ADDITIONAL_TYP_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS += $(SRAM_SLOW_LIBS)
 
+# Layer parasitics at each corner's RC scale
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/layer_rc.tcl
+
 # The platform adds its pad views whenever FOOTPRINT_TCL is set. Our FOOTPRINT_TCL
 # places the outline and pins of a block without pads, so keep them out.
 export LOAD_ADDITIONAL_FILES = 0

@@ -11,7 +11,7 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} 
   read_liberty $sram/${macro}_$sram_suffix.lib
 }
 read_db $::env(ODB)
-source $platform/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/common/layer_rc.tcl
 
 # CONSTRAINTS
 # The view serves both modes, so test mode and scan enable stay free in it and
@@ -24,7 +24,7 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 set_drive 0 [all_inputs]
 if {$::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+  read_spef [corner_spef $::env(SPEF) $corner $::env(VIEWS)/6_final_$corner.spef]
 } else {
   estimate_parasitics -placement
 }

@@ -32,6 +32,7 @@ proc partition_depths {views corners stem} {
     set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
     set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
     set log $::env(LOG_DIR)/${stem}_partition_insertion_$corner.log
+    set spef [corner_spef $views/6_final.spef $corner $::env(OBJECTS_DIR)/${stem}_partition_$corner.spef]
     set run [open "|sta -no_init -no_splash -threads 1 >& $log" w]
     puts $run [subst -nocommands {
       read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$suffix.lib
@@ -40,7 +41,7 @@ proc partition_depths {views corners stem} {
       }
       read_verilog $views/6_final.v
       link_design mgi_channel
-      read_spef $views/6_final.spef
+      read_spef $spef
       set ::clock_tree_built 1
       source $::env(PROJECT_ROOT)/constraints/mgi_channel_func.sdc
       set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports clk]

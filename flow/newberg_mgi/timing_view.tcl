@@ -12,7 +12,7 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist R
 }
 read_liberty $::env(PARTITION_VIEWS)/mgi_channel_$corner.lib
 read_db $::env(ODB)
-source $platform/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/common/layer_rc.tcl
 
 # CONSTRAINTS
 # Both modes in one view: test mode and scan enable stay free. The driving
@@ -22,7 +22,7 @@ read_sdc constraints/newberg_mgi_func.sdc
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 set_drive 0 [all_inputs]
-read_spef $::env(SPEF)
+read_spef [corner_spef $::env(SPEF) $corner $::env(VIEWS)/6_final_$corner.spef]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
