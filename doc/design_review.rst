@@ -494,9 +494,10 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        ``make check-clock-arrival``
      - open: attempt 1 read 0.278 ns placed and 0.784 ns routed at slow
        (``mgi_channel_route_8``); attempt 2 took the skew from 0.486 to
-       0.328 ns on the ECO's estimate and 0.437 ns slow and 0.243 ns fast
-       once routed (``mgi_channel_eco_7``, flat check), and ``clocks`` reads
-       26 clock pins over 150 ps at typical (``signoff_mgi_channel_10``)
+       0.328 ns on the ECO's estimate and 0.452 ns slow and 0.224 ns fast
+       once routed (``mgi_channel_eco_7``, flat check at the kit's RC
+       corners), and ``clocks`` reads
+       26 clock pins over 150 ps at typical (``signoff_mgi_channel_9``)
    * - C2
      - medium
      - Partition setup -0.179 ns from ``u_regs/amplitude`` into the direct
@@ -510,7 +511,7 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        again after its hold repair.
      - sign-off ``slack`` and ``electrical`` at the partition
      - ``slack`` passes (setup +0.015 ns, hold +0.011 ns,
-       ``signoff_mgi_channel_10``); open: one load, the fade table's
+       ``signoff_mgi_channel_9``); open: one load, the fade table's
        ``A_DOUT[29]`` at 64.08 fF against 64
    * - C3
      - medium
@@ -550,11 +551,11 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        clock port driven as at the top (it read 0.34 ns long before).
      - ``runs/newberg_mgi_cts_11.rst``, ``runs/newberg_mgi_eco_14.rst``;
        ``make check-clock-arrival``, ``make check-flat-timing``
-     - met on ``newberg_mgi_eco_14``: flat skew 0.648 ns slow and 0.372 ns
-       fast, insertion 4.301 ns, top registers -0.10 to +0.35 ns from the
-       partitions' pins plus insertion, flat hold +0.096 ns slow and
-       +0.035 ns fast; the partition pins stand 0.211 ns apart against
-       0.1 ns
+     - met on ``newberg_mgi_eco_14`` at the kit's RC corners: flat skew
+       0.664 ns slow and 0.346 ns fast, insertion 4.421 ns, top registers
+       -0.12 to +0.33 ns from the partitions' pins plus insertion, flat hold
+       +0.096 ns slow and +0.032 ns fast; the partition pins stand 0.212 ns
+       apart against 0.1 ns
    * - C6
      - high
      - The core reset reached the gate enables (L10, L13).
@@ -571,8 +572,9 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
      - Crossing table by group (``runs/newberg_mgi_strip_crossings.rst``);
        the layer adjustments of C4.
      - global and detailed routing of the top
-     - open: 103 gcell edges of overflow on ``newberg_mgi_route_11``, and one
-       marker after 18 passes
+     - open: the ECO's full route of ``newberg_mgi_eco_14`` overflowed 112
+       gcell edges and its detailed route ended without a marker; the
+       correction unit's area is unchanged
    * - C8
      - high
      - Combiner pair sums -1.512 ns at sign-off. The path from
@@ -582,10 +584,14 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
      - The capture and pair subtrees balanced at both corners (C5), so the
        hold repair has less to do (632 endpoints, 732 delay cells against
        1,045 on the global route of ``newberg_mgi_grt_11e``).
+       The flow estimates and extracts at each corner's RC scale, as
+       sign-off does (commit ``10be37c``).
      - sign-off ``slack`` at the top
-     - open: the pair sums are 4 of the 100 worst endpoints on
-       ``newberg_mgi_route_11``, and the worst is now in the correction
-       unit's quarter sums (-0.938 ns)
+     - open: -0.642 ns after the ECO of ``newberg_mgi_eco_14``
+       (``signoff_newberg_mgi_11``), in the correction unit's final sum; the
+       ECO had read +0.305 ns on its nominal estimates and -0.110 ns on its
+       own nominal extraction, against sign-off's 1.12 times the
+       capacitance at slow; no layout has been built with the scaling
    * - C9
      - medium
      - 110 antenna nets, 50 slews, 8 loads, 3 clock roots at fanout 16 and

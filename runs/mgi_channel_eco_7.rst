@@ -57,9 +57,11 @@ The last two lines are the ECO's own extraction, which has read the
 partition up to 0.5 ns worse than sign-off before. Sign-off of this layout
 (``signoff_mgi_channel_9``, commit ``5382abb``, a whole run) read setup
 +0.015 ns and hold +0.011 ns, and failed only on its pending rows for
-slack and structure, which no longer fail. With the rows and the record
-brought up to date, ``signoff_mgi_channel_10`` ran again on the same
-layout (below).
+slack and structure, which no longer fail. The rows are gone and
+``runs/signoff.csv`` holds the run's figures (``scripts/record_figures.py``).
+A second run on the same layout, to show the verdict that follows, was
+stopped after 21 minutes, because its DRC and the top's ran out of memory
+together, and it was not repeated.
 
 .. list-table:: Partition before and after
    :header-rows: 1
@@ -80,11 +82,12 @@ layout (below).
      - passes
      - passes (0.331 ns)
    * - skew inside the partition, slow and fast (flat check)
-     - 0.566 and 0.281 ns
-     - 0.437 and 0.243 ns
+     - 0.566 and 0.281 ns (nominal capacitance)
+     - 0.452 and 0.224 ns at the kit's RC corners (0.437 and 0.243 ns
+       at nominal)
    * - mean insertion from the pin (flat check, slow)
-     - 1.595 ns
-     - 1.584 ns
+     - 1.595 ns (nominal)
+     - 1.627 ns (1.584 ns at nominal)
    * - structure
      - one unconnected delay cell
      - passes
@@ -96,7 +99,7 @@ layout (below).
      - pass (mutants 26 of 30 and 19 of 20, coverage 100% and 100%)
 
 Routing moved the leaves apart again, from 0.328 ns on the estimate to
-0.437 ns at slow, so the plan's 0.3 ns is still missed at the slow corner
+0.452 ns at slow, so the plan's 0.3 ns is still missed at the slow corner
 (C1). The 26 slow clock pins sit behind leaf buffers whose nets the full
 route made longer; the ECO no longer buffers clock pins, so they stay open
 under ``clocks``. The one load over its limit is an SRAM data output 0.08 fF

@@ -86,4 +86,78 @@ clean after 20 passes without a marker round. Antenna repair on the global
 route took 84 nets to none, but 56 nets broke the rule on the detailed
 wires, and the top takes no antenna round after its detailed route.
 
-TBD sign-off and own checks.
+Sign-off and own checks
+-----------------------
+
+The GDS was merged again with the partition's GDS of ``mgi_channel_eco_7``,
+whose views sign-off reads. Sign-off of the ECO variant
+(``signoff_newberg_mgi_11``, a whole run at ``5382abb``) read::
+
+    fail setup/func/slow_1p08V_125C: -0.64162 ns (at least 0), u_correction/g_difference[0].real_low[22]$_DFF_P_/Q to u_correction/g_difference[0].real_rounded[20]$_DFF_P_/D; 30 of 6108 endpoints miss, by 3.02 ns in all
+    fail slew/func/slow_1p08V_125C: 29 pins over; worst u_scen_ram0/u_macro/A_DIN[22] 0.7783 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 9 pins over; worst u_axi/request_wdata[31]$_DFFE_PP_/Q 320.5 fF (at most 300)
+    fail nets: 56 nets break an antenna rule
+
+Hold is met at both corners, and ``clocks``, ``routing``, ``structure``,
+``equiv``, ``crossings``, ``gatesim``, ``bench`` and ``coverage`` pass.
+TOP_REST
+
+The ECO had read its worst path at -0.110 ns on its own extraction. The
+same layout timed in the flat check at nominal capacitance read the path
+-0.301 ns worst (a BIST address into the partition) and the correction
+unit's path better still, and at the kit's RC corners, with the SPEF's
+capacitance 1.12 times at slow as sign-off takes it, exactly sign-off's
+-0.642 ns. The kit's via resistances, a tenth of which the platform sets,
+changed nothing (-0.110 ns with them). The ECO repaired this path on
+sign-off's extraction of the layout before it, which is scaled, but every
+new or moved net on placement estimates at nominal capacitance, and the
+full route then replaced every wire. The flow now scales capacitance at each
+corner in its estimates, in the ECO's own extraction and in both levels'
+timing views, and the flat checks read the final SPEF at the corners' scale
+(commits ``174462f`` and ``10be37c``). No layout has been built with the
+scaling yet.
+
+Own checks on the final netlists and SPEF of both levels, at the kit's RC
+corners where timing is read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before the ECO (``newberg_mgi_route_11``)
+     - after (``newberg_mgi_eco_14``, ``mgi_channel_eco_7``)
+   * - flat setup, func, slow
+     - -0.938 ns
+     - -0.642 ns (correction unit)
+   * - flat hold, func, slow and fast
+     - -0.058 and -0.019 ns
+     - +0.096 and +0.032 ns
+   * - flat core-clock skew, slow and fast
+     - 1.072 and 0.398 ns
+     - 0.664 and 0.346 ns (pass)
+   * - insertion, slow
+     - 4.353 ns
+     - 4.421 ns
+   * - skew inside the partition, slow
+     - 0.566 ns
+     - 0.452 ns
+   * - partition clock pins apart, slow
+     - 0.199 ns
+     - 0.212 ns
+   * - top registers from the partitions' pins plus insertion, slow
+     - +0.240 to +0.852 ns
+     - -0.122 to +0.331 ns
+   * - idle and virus power
+     - not run
+     - 10.4% (33.7 of 324.0 mW) and 108.6% (351.7 mW), pass
+   * - BIST, scan, reset states, idle gates
+     - BIST and scan pass
+     - all pass (BIST done after 5,386 cycles; chains of 3,961, 3,965
+       and 92 at the top, 833 and 834 in the partition)
+   * - utilization, TopMetal2 spacing
+     - 57.2% and 66.4%, pass
+     - 57.2% and 67.0%, pass
+
+Still open after this round: the correction unit's final sum at slow, the
+56 antenna nets, the slews at scenario bank 0's ``A_DIN`` pins, the
+partition pins 0.21 ns apart against 0.1 ns, and the partition's own skew.
