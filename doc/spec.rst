@@ -408,7 +408,10 @@ test equipment on the next rising edge, so the whole window is half a
 period. The block must drive TDO within that half period, and the test
 equipment keeps the rest. Drivers are sg13g2_buf_4 and loads 10 fF unless
 stated. Uncertainty is 0.21 ns for setup and 50 ps for hold, with 5%
-on-chip variation on cells and nets.
+on-chip variation on cells and nets. The kit's extraction rules are
+nominal, so wire capacitance is taken 1.12 times at the slow corner and 0.88
+times at the fast one, in sign-off, in the flow's estimates and extractions
+and in the flat checks.
 
 The partition's own budgets follow from the top's placement. Its target
 inputs arrive 2.9 ns after the clock at the top's pins plus up to 0.3 ns of
