@@ -536,8 +536,10 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        overflow from 1,276 gcell edges to 35, and the congested gcells
        inside a partition from 62 to none.
      - sign-off ``routing`` and ``lvs`` at the top
-     - no short against a partition on ``newberg_mgi_route_11``; one short
-       against VDD in the correction unit remains (``signoff_newberg_mgi_10``)
+     - ``routing`` passes after the ECO of ``newberg_mgi_eco_14``
+       (``signoff_newberg_mgi_11``), the VDD short of ``newberg_mgi_route_11``
+       gone; ``lvs`` was not judged in that run, which found no finished run
+       of the partition
    * - C5
      - high
      - Flat skew 1.220 ns slow, top registers +0.26 to +0.90 ns from the

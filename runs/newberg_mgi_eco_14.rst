@@ -100,7 +100,26 @@ whose views sign-off reads. Sign-off of the ECO variant
 
 Hold is met at both corners, and ``clocks``, ``routing``, ``structure``,
 ``equiv``, ``crossings``, ``gatesim``, ``bench`` and ``coverage`` pass.
-TOP_REST
+Bench (16 of 16), coverage (99.57% of lines, 99.17% of branches) and mutants
+(27 of 30 and 16 of 20) pass on the RTL. The run ended SIGNOFF FAIL with 24
+passed, and three of its failures come from how the runs of this round
+overlapped, not from the layout:
+
+- A second sign-off run of the partition on the same layout had emptied the
+  partition's run folder and was then stopped to free memory. ``lvs``
+  (``inside/mgi_channel: nothing shows that this macro is clean``) and
+  ``levels`` failed on that, and ``ir`` and ``power`` counted each
+  partition as 0.09 mW, which left the top at 55.6 mW and 0.18% of drop.
+- One of the six DRC decks was killed for memory (``klayout exited with
+  -9``), so the top's DRC is not judged.
+- ``record`` failed on figures of the layout before, now replaced in
+  ``runs/signoff.csv`` (``scripts/record_figures.py``).
+
+The partition's report of ``signoff_mgi_channel_9`` was put back in its run
+folder, and ``ir`` and ``power`` ran again alone (``signoff_newberg_mgi_11ir``):
+each partition counts with the 85.7 mW of its own run, 398.4 mW in all, and
+the drop is 0.82% on VDD and 1.012% on VSS against 1.1%. DRC, LVS and
+``levels`` were not run again.
 
 The ECO had read its worst path at -0.110 ns on its own extraction. The
 same layout timed in the flat check at nominal capacitance read the path

@@ -96,3 +96,5 @@ mgi_channel_eco_6,3b94453,mgi_channel,eco,0.287,,0.271,,34,,,"ECO of mgi_channel
 mgi_channel_eco_7,acd258f,mgi_channel,eco,-0.230,,0.136,0,0,,,"as mgi_channel_eco_6 with a full route after the repair; 0 markers and 0 antenna nets; slacks are the ECO's own extraction; 78 min with 4 threads to the abstract"
 newberg_mgi_eco_14,5382abb,newberg_mgi,eco,-0.110,,0.096,112,0,,,"as newberg_mgi_eco_13 with the top's clock balance on the extraction (top clk sinks 0.622 -> 0.468 ns slow; partition pins +0.05 to +0.17 ns from target after 1 or 2 delay cells); full route clean after 20 passes; 56 antenna nets left; slacks are the ECO's own extraction; 62 min with 8 threads"
 signoff_mgi_channel_9,5382abb,mgi_channel,signoff,0.015,,0.011,,0,773615,53762,"whole run on mgi_channel_eco_7; SIGNOFF FAIL (25 passed) only on the pending rows of slack and structure, which no longer fail; open clocks (26 clock pins over 150 ps typical, worst 211.2 ps) electrical (A_DOUT[29] 64.08 fF) record; IR 0.079%; power 85.7 mW"
+signoff_newberg_mgi_11,5382abb,newberg_mgi,signoff,-0.642,-3.02,0.032,,,470090,23574,"whole run on newberg_mgi_eco_14 (GDS merged with mgi_channel_eco_7's); SIGNOFF FAIL (24 passed): drc (one deck killed for memory, not judged) lvs and levels (no finished partition run in its folder at the time) record (old figures); open antenna (56) slack (real_low into real_rounded, 30 endpoints) electrical (29 slews 9 loads); hold clocks routing bench coverage mutants (27/30 16/20) pass"
+signoff_newberg_mgi_11ir,5382abb,newberg_mgi,signoff,,,,,,,,"signoff run --only ir,power on newberg_mgi_eco_14 with signoff_mgi_channel_9's report back in the partition's folder: power 398.4 mW (each partition 85.7 mW), IR VDD 0.82% VSS 1.012%; both pass"

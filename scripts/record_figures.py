@@ -7,15 +7,32 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("report", help="report.json of a whole sign-off run")
+parser.add_argument("--override", nargs="*", default=[],
+                    help="report.json of --only runs on the same layout, whose figures replace the whole run's")
 parser.add_argument("--record", default="runs/signoff.csv")
 args = parser.parse_args()
 
-with open(args.report) as file:
-    report = json.load(file)
+
+def load(path):
+    with open(path) as file:
+        return json.load(file)
+
+
+report = load(args.report)
 level = report["name"]
-figures = report["figures"]
+figures = dict(report["figures"])
 if report.get("not_run"):
     sys.exit(f"FAIL {args.report} left checks out ({', '.join(report['not_run'])}); record a whole run")
+
+# A later run of some checks on the same layout replaces the figures it holds.
+for path in args.override:
+    partial = load(path)
+    if partial["name"] != level:
+        sys.exit(f"FAIL {path} is a run of {partial['name']}, not {level}")
+    for name, value in partial["figures"].items():
+        if name in figures and figures[name] != value:
+            print(f"record_figures: {name} {figures[name]:.6g} replaced by {value:.6g} from {path}")
+        figures[name] = value
 
 with open(args.record, newline="") as file:
     rows = list(csv.DictReader(file))

@@ -21,70 +21,68 @@ picture is drawn by `scripts/layout_picture.py` (`make picture`);
 `doc/images` also holds the partition, with its delay line in the south and
 its reflection and fading tables stacked at the west edge above it.
 
-The design is **not signed off**. Every clock gate now holds its reset flush
-in a flop beside the cell (design review L13), so the core reset no longer
-reaches a gate enable. On the layouts of that RTL the partition's ECO passes
-every sign-off check but slack (-0.032 ns at one endpoint), clocks (eight clock
-pins over 150 ps at the typical corner), electrical (one slew), structure (one
-unconnected delay cell that the ECO now takes out) and the record of its
-figures (`signoff_mgi_channel_8`). The top, routed before its ECO
-(`newberg_mgi_route_11`, `signoff_newberg_mgi_10`), reads setup -0.938 ns in
-the correction unit's quarter sums (-1.553 ns on `newberg_mgi_route_10`),
-hold -0.037 ns, one short, 47 antenna nets, and passes `clocks`; its global
-route overflows 103 gcell edges (1,098 before), and no net runs through a
-partition any more. The top's ECO of that layout has not run, so the top has
-no finished ECO of the current RTL, and the last one (`newberg_mgi_eco_5`)
-is of commit `ca75f0f`. The run record is `runs/newberg_mgi_route_11.rst`,
-and the closure classes stand in the design review. The RTL is frozen (see
-the specification's section RTL freeze); the changes after the freeze are the
-gating of idle register groups (L5), the correction unit's pipeline (L8) and
-the registered gate flush (L13), each with its reason in the design review.
+The design is **not signed off**. Both levels of the current RTL now have a
+finished ECO, routed without a marker: the partition's of
+`mgi_channel_eco_7` and the top's of `newberg_mgi_eco_14`, which balanced
+both levels' clock leaves on sign-off's extraction. The partition passes
+every sign-off check but `clocks` (26 register clock pins over 150 ps at the
+typical corner) and `electrical` (one SRAM output 0.08 fF over its load
+limit), both open in `signoff/pending`; its setup and hold are met. The top
+misses setup at the slow corner by 0.642 ns in the correction unit's final
+sum and leaves 56 antenna nets and 29 slews at scenario bank 0's data pins;
+its hold, clocks, routing and IR drop pass, and the flat core-clock skew now
+meets 0.7 ns. The top's DRC and LVS were not judged on this layout (see What
+is open). The run records are `runs/mgi_channel_eco_7.rst` and
+`runs/newberg_mgi_eco_14.rst`, and the closure classes stand in the design
+review. The RTL is frozen (see the specification's section RTL freeze); the
+changes after the freeze are the gating of idle register groups (L5), the
+correction unit's pipeline (L8) and the registered gate flush (L13), each
+with its reason in the design review.
+
+![The top after its ECO](doc/images/newberg_mgi_eco.png)
+
+The top of `newberg_mgi_eco_14` after its ECO, drawn the same way from the
+routed database.
 
 ## Targets and results
 
-Figures are from the partition's ECO of commit `b109efa` (runs
-`mgi_channel_route_6` and `mgi_channel_eco_3`, sign-off
-`signoff_mgi_channel_7` of commit `7e652b2` on that layout) and from the
-top's ECO of commit `ca75f0f` (runs `newberg_mgi_route_8` and
-`newberg_mgi_eco_5`, sign-off `signoff_newberg_mgi_7`, own checks on that
-variant), all listed in `runs/runs.csv`, unless stated. Where the top's
-routed layout before its ECO is named, the figures are from
-`signoff_newberg_mgi_6` and the own checks on that layout. Figures marked
-"current RTL" are from the registered-flush RTL: the partition's ECO of this
-round (`mgi_channel_eco_5`, sign-off `signoff_mgi_channel_8`) and the top
-routed before its ECO (`newberg_mgi_route_11`, sign-off
-`signoff_newberg_mgi_10` of every check but DRC, bench, coverage and mutants,
-own checks on that layout); the bench figures of the current RTL are from
-CI and `signoff_mgi_channel_8`. The outline is the
-frozen one (die 4,462.08 x 1,769.04 um, partition 1,092.00 x 1,515.78 um).
-Timing is at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV and 0.21 ns
-of setup uncertainty.
+Figures are from the partition's ECO `mgi_channel_eco_7` (sign-off
+`signoff_mgi_channel_9`, a whole run at commit `5382abb`) and the top's ECO
+`newberg_mgi_eco_14` (sign-off `signoff_newberg_mgi_11`, a whole run at
+commit `5382abb` with the top's pending rows of that commit; its `ir` and
+`power` again in `signoff_newberg_mgi_11ir`, below), and from the own checks on the final netlists and SPEF of both. All runs are listed in
+`runs/runs.csv`. The outline is the frozen one (die 4,462.08 x 1,769.04 um,
+partition 1,092.00 x 1,515.78 um). Timing is at slow_1p08V_125C and
+fast_1p32V_m40C, with 5% OCV, 0.21 ns of setup uncertainty, and the kit's RC
+corners (capacitance 1.12 times at slow and 0.88 times at fast). The flat
+checks were timed at those RC corners after the run; at nominal capacitance
+they had read the top's setup 0.34 ns better.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | one sample per cycle on every stream | 100% (`bench_throughput_pct`) | `signoff` bench |
 | latency beyond the image delay | at most 24 cycles, equal in all channels | 20 cycles (`bench_latency_cycles`) | `signoff` bench |
-| bench on the RTL | every run passes, at both levels | current RTL: 14 of 14 as `dut.u_ch0` to `u_ch3` (`signoff_mgi_channel_8`), 16 of 16 at the top (CI) | `signoff` bench |
-| coverage | 90% of lines and branches | current RTL: partition 100% and 100% (`signoff_mgi_channel_8`), top 99.57% and 99.17% (CI) | `signoff` coverage |
-| mutants | 26 of 30 and 14 of 20 | current RTL: partition 26 of 30 and 19 of 20, top 27 of 30 and 16 of 20 (runs of the bench on this RTL); the survivors and why no port shows them are in `runs/mutants.rst` | `signoff` mutants |
+| bench on the RTL | every run passes, at both levels | 14 of 14 as `dut.u_ch0` to `u_ch3`, 16 of 16 at the top | `signoff` bench |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.57% and 99.17% | `signoff` coverage |
+| mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20; top 27 of 30 and 16 of 20 (90% and 80%); the survivors and why no port shows them are in `runs/mutants.rst` | `signoff` mutants |
 | bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
-| setup and hold, every mode, slow and fast | met | partition setup -0.179 ns (9 endpoints), hold met; top setup -2.486 ns (153 endpoints, correction unit; -1.387 ns before its ECO), hold met (+0.011 ns); current RTL: partition setup -0.032 ns (1 endpoint), hold met; top before its ECO setup -0.938 ns (129 endpoints, the correction unit's quarter sums), hold -0.037 ns slow and -0.008 ns fast | `signoff` slack |
-| flat timing over both levels | met | func: setup -2.163 ns slow (correction unit), hold +0.084 ns slow and -0.011 ns fast (a partition's BIST flag into the top); shift setup met, same hold; 89 nets had no parasitics then, because the check read the flow's netlist without its diodes; current RTL before the top's ECO, sign-off's extraction of the top: func setup -0.938 ns slow (correction unit), hold -0.058 ns slow and -0.019 ns fast (a partition's output into the combiner); shift setup met, same hold | `make check-flat-timing` |
-| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.435 ns and 1.458 ns (slow), 2.164 ns and 0.768 ns (fast); before the ECO 4.196 ns and 1.226 ns (slow); current RTL before the top's ECO 4.353 ns and 1.072 ns (slow), 1.899 ns and 0.398 ns (fast) | `make check-clock-arrival` |
-| partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.54 ns, skew 0.809 ns (flat, slow); current RTL mean 1.595 ns, skew 0.566 ns (flat, slow) and 0.281 ns (fast) | `make check-clock-arrival` |
-| partition clock pins (plan) | within 0.1 ns | 0.061 ns apart (flat, slow); `newberg_mgi_route_10` 0.077 ns; current RTL before the top's ECO 0.134 ns (slow) and 0.041 ns (fast) | `make check-clock-arrival` |
-| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.096% (1.16 mV); top VDD 0.788% (9.45 mV), VSS 0.978% (11.7 mV); current RTL partition 0.084% (1.01 mV), top before its ECO VDD 0.815% (9.78 mV), VSS 1.012% (12.1 mV) | `signoff` ir |
-| idle power | at most 15% of full load | 11.4% (35.4 of 310.2 mW, typical corner, final netlists and SPEF of both levels after their ECOs); 11.7% on the top of `newberg_mgi_route_10` (36.4 of 311.7 mW, the RTL before the registered flush); not run on the current RTL's layouts | `make check-power` |
-| virus power | at least the sustained workload's | 108.9% (337.8 mW, same netlists); 108.8% on `newberg_mgi_route_10` (339.0 mW) | `make check-power` |
-| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes (done after 5,386 cycles) on the final netlists of both levels after their ECOs, and on the the top of `newberg_mgi_route_10` before its ECO; current RTL: passes (5,386 cycles) on the partition's ECO of this round and the top of `newberg_mgi_route_11` before its ECO | `make check-netlist-bist` |
-| scan shift through every chain | every chain, final netlists | partition 4 chains of 826 and 827 (pass, ECO of `b109efa`); top 4 chains of 3,894 and 3,898 and one of 92 (pass on the final netlist after its ECO); `newberg_mgi_route_10` before the top's ECO 4 chains of 3,927 and 3,931 and one of 92 (pass); current RTL: `newberg_mgi_route_11` before its ECO, with the partition of `mgi_channel_route_10`, 4 chains of 3,961 and 3,965 and one of 92 (pass, `runs/newberg_mgi_views_11.rst`) | `make check-scan-LEVEL` |
-| routing | clean | no marker and no open at either level; current RTL: partition clean; top before its ECO one short between VDD and a correction-unit net (none against a partition) | `signoff` routing |
-| antennas | clean | partition clean; top 12 nets after its ECO (101 before); current RTL: partition clean; top before its ECO 47 (110 on `newberg_mgi_route_10`) | `signoff` antenna |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC not finished on this layout (clean on `newberg_mgi_route_4`, 862 rules); current RTL: partition DRC and LVS clean; top before its ECO LVS shows the one VDD short, DRC not run | `signoff` drc, lvs |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) on the top's GDS after its ECO, and on the routed top of `newberg_mgi_route_10` before its ECO, and on the current RTL's routed top of `newberg_mgi_route_11` | `make check-topmetal2` |
-| utilization of own area | 52% partition, 54% top at the start | partition 53.3% start and 58.6% final (`signoff_3.rst`); top 54.5% start and 66.7% final (after its ECO); `newberg_mgi_route_10` 57.0% start and 66.4% routed before its ECO; current RTL partition 53.4% start and 59.1% final, top 57.2% start and 66.4% routed before its ECO | `make check-utilization` |
-| partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,618; current RTL 53,762 | `signoff` size |
+| setup and hold, every mode, slow and fast | met | partition setup +0.015 ns, hold +0.011 ns; top setup -0.642 ns at slow (30 of 6,108 endpoints, 3.02 ns in all, the correction unit's `real_low` into `real_rounded`), hold met at both corners | `signoff` slack |
+| flat timing over both levels | met | func setup -0.642 ns slow (the same path), hold +0.096 ns slow and +0.032 ns fast; shift setup met, same hold | `make check-flat-timing` |
+| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.421 ns and 0.664 ns (slow), 1.963 ns and 0.346 ns (fast) | `make check-clock-arrival` |
+| partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.627 ns, skew 0.452 ns (slow); 0.728 ns and 0.224 ns (fast) | `make check-clock-arrival` |
+| partition clock pins (plan) | within 0.1 ns | 0.212 ns apart (slow), 0.122 ns (fast); the top registers stand -0.122 to +0.331 ns from the partitions' pins plus insertion (slow) | `make check-clock-arrival` |
+| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.079% (0.95 mV); top VDD 0.82% (9.79 mV), VSS 1.012% (12.1 mV), at 398.4 mW (`signoff_newberg_mgi_11ir`, below) | `signoff` ir |
+| idle power | at most 15% of full load | 10.4% (33.7 of 324.0 mW, typical corner) | `make check-power` |
+| virus power | at least the sustained workload's | 108.6% (351.7 mW) | `make check-power` |
+| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes, done after 5,386 cycles | `make check-netlist-bist` |
+| scan shift through every chain | every chain, final netlists | partition 4 chains of 833 and 834; top 4 chains of 3,961 and 3,965 and one of 92; all pass | `make check-scan-LEVEL` |
+| routing | clean | no marker and no open at either level | `signoff` routing |
+| antennas | clean | partition clean; top 56 nets | `signoff` antenna |
+| DRC and LVS | clean | partition clean; top not judged in this round: its DRC run was killed for memory in one of six decks, and LVS and `levels` found no finished run of the partition, which a stopped second run had emptied (below) | `signoff` drc, lvs |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) | `make check-topmetal2` |
+| utilization of own area | 52% partition, 54% top at the start | partition 53.4% start and 59.1% final; top 57.2% start and 67.0% final | `make check-utilization` |
+| partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,762 | `signoff` size |
 
 The maps of the drop at the virus power are in `doc/images`: `ir_before_*`
 from the first grids (`runs/signoff_1.rst`) and `ir_after_*` from
@@ -103,33 +101,34 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure,
 and the closure classes C1 to C12 in the design review say what was tried.
 In short:
 
-- Top setup before its ECO: -0.938 ns in the correction unit's quarter sums
-  (`signoff_newberg_mgi_10`); the gate enables (L10, L13) and the
-  combiner's pair sums are no longer the worst paths.
-- The top's ECO of the current layout has not run. The ECO now repairs
-  antennas on its full global route, takes out unconnected cells, fails on
-  leftover markers and stops after 180 minutes; its last run on the
-  previous layout had 149 markers after 14 passes without spare capacity
-  (`newberg_mgi_eco_12`), and the next one takes the flow's new strip
-  adjustments.
-- Clock trees: flat skew 1.072 ns at slow (0.398 ns at fast passes). Inside
-  the partition 0.587 ns at slow, because routing moves its leaves apart
-  from the placement estimate; the balance on the extraction in the
-  partition's ECO (`runs/mgi_channel_eco_4.rst`) is not yet routed. The top
-  registers stand +0.26 to +0.88 ns after the partitions at slow.
-- Top electrical and antennas before the ECO: 76 slews (70 at scenario bank
-  1's data inputs), 15 loads, 47 antenna nets, one short against VDD.
-- Partition: setup -0.032 ns on the configuration read path, one slew at
-  the reflection SRAM's write enable, eight clock pins over 150 ps at the
-  typical corner behind the ECO's clock-pin buffers, and one unconnected
-  delay cell that the ECO now takes out.
+- Top setup at slow, -0.642 ns in the correction unit's final sum
+  (`real_low` into `real_rounded`). The ECO repaired it to +0.305 ns on its
+  estimate, but the flow estimated and extracted at nominal capacitance
+  while sign-off takes 1.12 times at slow, and the ECO's full route then
+  read -0.110 ns. The flow now scales capacitance at each corner as sign-off
+  does (commit `10be37c`); no layout has been built with it yet.
+- Top antennas (56 nets after the ECO's detailed route, none on its global
+  route) and 29 slews at scenario bank 0's `A_DIN` (worst 0.778 ns) with 9
+  loads; the top takes no antenna round after its detailed route.
+- Partition clock pins: 26 over 150 ps at typical, and its skew is 0.452 ns
+  at slow against the plan's 0.3 ns. The four partition clock pins stand
+  0.21 ns apart against 0.1 ns.
 - The partition's timing views carry one arc for each output (C3), and the
   top's ECO keeps its 0.84 derate of the partitions' early delays.
-- Not run on the current RTL's layouts: the top's DRC and power. The top's
-  scan shift passes on `newberg_mgi_route_11`, on the netlist written from
-  its renamed database, because the flow's own `6_final.v` declares the
-  renamed clock nets twice and does not compile in Icarus.
-  `make signoff` has not been run from a clean checkout on the current
+- The runs of this round overlapped, and that cost three of the top's
+  checks. A second sign-off run of the partition, on the same layout, was
+  stopped after it had emptied the partition's run folder, to free memory
+  for the top's DRC. The top's run then found no finished partition run:
+  `lvs` and `levels` failed on that, and its `ir` and `power` counted the
+  partitions as nothing. One of the top's six DRC decks was killed for
+  memory (klayout exit -9), so the top's DRC is not judged. The partition's
+  report of `signoff_mgi_channel_9` was put back in its folder and the top's
+  `ir` and `power` ran again on it (`signoff_newberg_mgi_11ir`, `--only
+  ir,power`); DRC, LVS and `levels` of the top were not run again.
+- The partition's sign-off of this layout failed only on two pending rows
+  that no longer fail (slack and structure); the rows are gone and the
+  record holds its figures.
+- `make signoff` has not been run from a clean checkout on the current
   commit. The diodes at the partitions' edges were not checked with a
   stricter antenna deck.
 - Mutants that survive the bench (`runs/mutants.rst`): four change only how
