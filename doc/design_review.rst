@@ -538,8 +538,8 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
      - sign-off ``routing`` and ``lvs`` at the top
      - ``routing`` passes after the ECO of ``newberg_mgi_eco_14``
        (``signoff_newberg_mgi_11``), the VDD short of ``newberg_mgi_route_11``
-       gone; ``lvs`` passes when run again with the partition's report in
-       its folder (``signoff_newberg_mgi_11drc``)
+       gone; ``lvs`` and ``drc`` pass when run again with the partition's
+       report in its folder (``signoff_newberg_mgi_11drc``)
    * - C5
      - high
      - Flat skew 1.220 ns slow, top registers +0.26 to +0.90 ns from the

@@ -119,9 +119,9 @@ The partition's report of ``signoff_mgi_channel_9`` was put back in its run
 folder, and ``ir`` and ``power`` ran again alone (``signoff_newberg_mgi_11ir``):
 each partition counts with the 85.7 mW of its own run, 398.4 mW in all, and
 the drop is 0.82% on VDD and 1.012% on VSS against 1.1%. ``drc``, ``lvs``
-and ``levels`` then ran again alone (``signoff_newberg_mgi_11drc``): LVS
-passed, 11 of 11 items; the DRC had not finished when this record was
-written.
+and ``levels`` then ran again alone (``signoff_newberg_mgi_11drc``): DRC
+passed (3 of 3 items, 54 minutes with 4 threads) and LVS passed (11 of 11),
+and ``levels`` stays open because the partition's own run is not PASS.
 
 The ECO had read its worst path at -0.110 ns on its own extraction. The
 same layout timed in the flat check at nominal capacitance read the path

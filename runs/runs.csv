@@ -98,4 +98,4 @@ newberg_mgi_eco_14,5382abb,newberg_mgi,eco,-0.110,,0.096,112,0,,,"as newberg_mgi
 signoff_mgi_channel_9,5382abb,mgi_channel,signoff,0.015,,0.011,,0,773615,53762,"whole run on mgi_channel_eco_7; SIGNOFF FAIL (25 passed) only on the pending rows of slack and structure, which no longer fail; open clocks (26 clock pins over 150 ps typical, worst 211.2 ps) electrical (A_DOUT[29] 64.08 fF) record; IR 0.079%; power 85.7 mW"
 signoff_newberg_mgi_11,5382abb,newberg_mgi,signoff,-0.642,-3.02,0.032,,,470090,23574,"whole run on newberg_mgi_eco_14 (GDS merged with mgi_channel_eco_7's); SIGNOFF FAIL (24 passed): drc (one deck killed for memory, not judged) lvs and levels (no finished partition run in its folder at the time) record (old figures); open antenna (56) slack (real_low into real_rounded, 30 endpoints) electrical (29 slews 9 loads); hold clocks routing bench coverage mutants (27/30 16/20) pass"
 signoff_newberg_mgi_11ir,5382abb,newberg_mgi,signoff,,,,,,,,"signoff run --only ir,power on newberg_mgi_eco_14 with signoff_mgi_channel_9's report back in the partition's folder: power 398.4 mW (each partition 85.7 mW), IR VDD 0.82% VSS 1.012%; both pass"
-signoff_newberg_mgi_11drc,5382abb,newberg_mgi,signoff,,,,,,,,"signoff run --only drc,lvs,levels on newberg_mgi_eco_14 with signoff_mgi_channel_9's report back in the partition's folder: LVS passes (11 of 11); DRC not finished at landing"
+signoff_newberg_mgi_11drc,5382abb,newberg_mgi,signoff,,,,,,,,"signoff run --only drc,lvs,levels on newberg_mgi_eco_14 with signoff_mgi_channel_9's report back in the partition's folder: DRC passes (3 of 3, 54 min with 4 threads), LVS passes (11 of 11); levels open (partition run not PASS)"

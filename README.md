@@ -31,8 +31,8 @@ limit), both open in `signoff/pending`; its setup and hold are met. The top
 misses setup at the slow corner by 0.642 ns in the correction unit's final
 sum and leaves 56 antenna nets and 29 slews at scenario bank 0's data pins;
 its hold, clocks, routing and IR drop pass, and the flat core-clock skew now
-meets 0.7 ns. The top's LVS is clean; its DRC of this layout was not finished at landing
-(see What is open). The run records are `runs/mgi_channel_eco_7.rst` and
+meets 0.7 ns. The top's DRC and LVS are clean in a second run of those checks (see What
+is open). The run records are `runs/mgi_channel_eco_7.rst` and
 `runs/newberg_mgi_eco_14.rst`, and the closure classes stand in the design
 review. The RTL is frozen (see the specification's section RTL freeze); the
 changes after the freeze are the gating of idle register groups (L5), the
@@ -79,7 +79,7 @@ they had read the top's setup 0.34 ns better.
 | scan shift through every chain | every chain, final netlists | partition 4 chains of 833 and 834; top 4 chains of 3,961 and 3,965 and one of 92; all pass | `make check-scan-LEVEL` |
 | routing | clean | no marker and no open at either level | `signoff` routing |
 | antennas | clean | partition clean; top 56 nets | `signoff` antenna |
-| DRC and LVS | clean | partition clean; top LVS clean (`signoff_newberg_mgi_11drc`, `--only drc,lvs,levels` with the partition's report back in its folder); the top's DRC of this layout was killed for memory in one of six decks in `signoff_newberg_mgi_11` and was still running in `signoff_newberg_mgi_11drc` at landing | `signoff` drc, lvs |
+| DRC and LVS | clean | clean at both levels; the top's from `signoff_newberg_mgi_11drc` (`--only drc,lvs,levels` with the partition's report back in its folder), since one DRC deck of `signoff_newberg_mgi_11` was killed for memory | `signoff` drc, lvs |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) | `make check-topmetal2` |
 | utilization of own area | 52% partition, 54% top at the start | partition 53.4% start and 59.1% final; top 57.2% start and 67.0% final | `make check-utilization` |
 | partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,762 | `signoff` size |
@@ -125,8 +125,8 @@ In short:
   report of `signoff_mgi_channel_9` was put back in its folder and the top's
   `ir` and `power` ran again on it (`signoff_newberg_mgi_11ir`, `--only
   ir,power`), and `drc`, `lvs` and `levels` ran again in
-  `signoff_newberg_mgi_11drc`: LVS is clean there, and its DRC had not
-  finished when this was written.
+  `signoff_newberg_mgi_11drc`: DRC and LVS are clean there, and `levels`
+  stays open because the partition's run is not PASS.
 - The partition's sign-off of this layout failed only on two pending rows
   that no longer fail (slack and structure); the rows are gone and the
   record holds its figures.
