@@ -204,6 +204,14 @@ signoff-levels:
 
 own-checks: $(OWN_CHECKS)
 
+# The bad case of every own check on the finished levels. The views' bad case
+# reads the views that make views-newberg_mgi wrote, and test-checks the
+# partition's placement.
+OWN_CHECK_FAULTS = test-netlist-bist-fault test-power-fault test-scan-fault test-reset-states-fault \
+  test-idle-gates-fault test-layout-checks test-pin-table-fault test-read-views-fault test-checks
+.PHONY: own-check-faults
+own-check-faults: $(OWN_CHECK_FAULTS)
+
 # EARLY SIGN-OFF
 # The partition is judged on its placed database, the top on its netlist.
 .PHONY: signoff-early-mgi_channel signoff-early-newberg_mgi
@@ -279,7 +287,17 @@ ir-maps:
 # doc/images holds the committed pictures that this target draws.
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-.PHONY: picture
+.PHONY: picture picture-finished
+# The README's picture of the top after its ECO. The target never builds the
+# database.
+picture-finished:
+	mkdir -p build/picture
+	test -f $(call finished,newberg_mgi)/6_final.odb || { echo "FAIL the top has no finished database"; exit 1; }
+	ODB=$(call finished,newberg_mgi)/6_final.odb DEF=build/picture/newberg_mgi_eco.def \
+	  openroad -no_init -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/newberg_mgi_eco.def doc/images/newberg_mgi_eco.png \
+	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(ABSTRACT)/mgi_channel.lef
+
 picture: place-mgi_channel place-newberg_mgi
 	mkdir -p build/picture
 	for level in mgi_channel newberg_mgi; do \

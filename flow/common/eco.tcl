@@ -497,12 +497,17 @@ detailed_route {*}$route_args
 # only a few nets are new, so antennas are repaired whatever the main route
 # was told. A diode's own reroute left one net over the rule once, so the
 # repair goes round up to three times.
+# A level can give these rounds arguments of its own (::eco_antenna_round_args).
 set antenna_rounds 3
 if {[info exists ::eco_antenna_rounds]} {
   set antenna_rounds $::eco_antenna_rounds
 }
+set antenna_round_args $antenna_args
+if {[info exists ::eco_antenna_round_args]} {
+  lappend antenna_round_args {*}$::eco_antenna_round_args
+}
 for {set round 0} {$round < $antenna_rounds} {incr round} {
-  if {![repair_antennas {*}$antenna_args]} {
+  if {![repair_antennas {*}$antenna_round_args]} {
     break
   }
   detailed_route {*}$route_args
