@@ -25,7 +25,11 @@ floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl %/correction_map.tc
   $(filter-out %/clock_leaves.tcl %/cts_repair.tcl %/global_route.tcl %/global_route_stage.tcl %/eco.tcl %/rebuffer_chains.tcl,$(wildcard flow/common/*.tcl))
 
 # Views of the partition that the top reads: from its ECO once it is finished,
-# from the base variant's placement or tree before that
+# from the base variant's placement or tree before that. PARTITION_STAGE =
+# 3_place or 4_cts gives the top earlier views. It is set here, before the
+# top's stage rules expand ABSTRACT_FILES: set further down, it was still
+# empty there, and a clean build looked for the views in the base variant.
+PARTITION_STAGE ?= 6_final
 ABSTRACT = $(if $(filter 6_final,$(PARTITION_STAGE)),$(call finished,mgi_channel),$(call results,mgi_channel))
 ABSTRACT_FILES = $(ABSTRACT)/mgi_channel.lef $(ABSTRACT)/mgi_channel_slow.lib \
   $(ABSTRACT)/mgi_channel_fast.lib $(ABSTRACT)/mgi_channel_typ.lib
@@ -136,9 +140,7 @@ views-mgi_channel views-newberg_mgi:
 	fi
 
 # PARTITION VIEWS
-# The top reads the views of the partition after its ECO. PARTITION_STAGE =
-# 3_place or 4_cts gives the top earlier views, from placement or from the tree.
-PARTITION_STAGE ?= 6_final
+# PARTITION_STAGE is set with the views' folder above.
 partition_target = $(if $(filter 3_place,$(PARTITION_STAGE)),place,$(if \
   $(filter 4_cts,$(PARTITION_STAGE)),cts,eco))-mgi_channel
 partition_spef = $(if $(filter 6_final,$(PARTITION_STAGE)),$(ABSTRACT)/6_final.spef)
