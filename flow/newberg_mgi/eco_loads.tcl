@@ -274,6 +274,67 @@ dict for {driver_name net} [violating_drivers] {
 }
 puts "ECO sized $sized drivers and buffered $buffered nets over their limits"
 
+# SRAM INPUTS ON LONG NETS
+# Each bit of a scenario bank's write data goes to two pins of its 64-bit
+# SRAM, about 430 um apart, from one cell. In newberg_mgi_eco_14 the
+# sg13g2_buf_2 that drives A_DIN[22] and A_DIN[54] of u_scen_ram0 stood
+# 625 um from A_DIN[22], which read 0.778 ns of slew at the slow corner
+# against the pin's 0.595 ns after the full route. Those nets had been judged
+# before that route, and an SRAM data pin allows 0.595 ns at the slow corner
+# where a standard cell input allows 2.51 ns. A buffer beside the far pin
+# alone was not enough: in newberg_mgi_eco_15 the near pin of such a net
+# still read up to 0.77 ns, since the weak driver still drove the whole wire.
+# Every SRAM signal input on a net whose pins span more than 250 um (half the
+# perimeter of their box) therefore gets a buffer of its own beside the pin,
+# so that the long wire ends at standard cell inputs.
+proc sram_pin_buffers {span_um} {
+  set block [ord::get_db_block]
+  set span [ord::microns_to_dbu $span_um]
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]
+          || [string match *CLK* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      set x1 $x
+      set x2 $x
+      set y1 $y
+      set y2 $y
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] found_other other_x other_y
+        if {$found_other} {
+          set x1 [expr {min($x1, $other_x)}]
+          set x2 [expr {max($x2, $other_x)}]
+          set y1 [expr {min($y1, $other_y)}]
+          set y2 [expr {max($y2, $other_y)}]
+        }
+      }
+      set extent [expr {$x2 - $x1 + $y2 - $y1}]
+      if {$extent > $span} {
+        lappend loads [list [$inst getName]/[[$iterm getMTerm] getName] $x $y $extent]
+      }
+    }
+  }
+  foreach load $loads {
+    lassign $load name x y extent
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_pin_buffer -net_name sram_pin_buffered
+    puts [format "ECO buffered %s beside the pin, on a net of %.0f um" $name [ord::dbu_to_microns $extent]]
+  }
+  return [llength $loads]
+}
+puts "ECO buffered [sram_pin_buffers 250] SRAM input pins on long nets"
+
 # FULL ROUTE
 # At the top the incremental route of the ECO left 35 to 71 shorts at the
 # pins of one partition after 20 passes, with the nets named by the markers
@@ -291,13 +352,22 @@ set ::eco_full_route 1
 # still had 149 markers after 14 passes and two hours.
 set ::eco_route_adjustments {Metal3 0.1 Metal4-Metal5 0.05}
 
-# Antennas are repaired on the full route's global route. Another antenna
-# repair on the detailed wires would need a second detailed route of the whole
-# level, which started again from 12,575 markers and stalled in its seventh
-# pass, so the top takes none, and the antennas that remain are left to
-# sign-off's antenna check. The full route of newberg_mgi_eco_13 ended with
-# three markers on two nets, two of them a pin beside a TopMetal1 via stack
-# shorted to VDD, as in newberg_mgi_route_11, so one marker round reroutes the
-# few nets at its markers after moving such cells.
-set ::eco_antenna_rounds 0
+# Antennas are repaired on the full route's global route first. On the
+# detailed wires of newberg_mgi_eco_14, 56 nets were still over the rule, most
+# of them long Metal3 runs into one gate (up to 3.8 times the ratio), which the
+# global route's estimate had not shown. An earlier round on the detailed
+# wires, with jumpers as well as diodes, started its detailed route again from
+# 12,575 markers and stalled in its seventh pass (newberg_mgi_eco_11). With
+# diodes alone the same repair on eco_14's finished database put in 104 diodes
+# and its detailed route ended clean after four passes in 8 minutes, with no
+# antenna net left. The top therefore takes diode-only rounds, three as the
+# partition: in a whole ECO of that layout (newberg_mgi_eco_15) the first
+# round found 78 nets (152 diodes, 6,142 markers to none in 7 passes), the
+# second 6 (25 diodes, 631 markers to none), and one net was left. The full route
+# of newberg_mgi_eco_13 ended with three markers on two nets, two of them a
+# pin beside a TopMetal1 via stack shorted to VDD, as in newberg_mgi_route_11,
+# so one marker round reroutes the few nets at its markers after moving such
+# cells.
+set ::eco_antenna_rounds 3
+set ::eco_antenna_round_args {-diode_only}
 set ::eco_marker_rounds 1

@@ -77,3 +77,42 @@ if {$diodes_placed == 0} {
 } else {
   puts "The partitions' edges hold $diodes_placed diodes already"
 }
+
+# LEGALIZATION AFTER THE REPAIRS
+# In the clean build at commit d669c21 the global-route stage's timing repair
+# sized 112 cells up and put in 3 hold cells, and the detailed placement after
+# it then moved all 31,404 cells of the strip (145,589 um in all, up to
+# 189 um, wire length +6%), which took setup on the routed estimate from
+# -0.756 to -3.55 ns. In this stage every detailed placement therefore moves
+# only the cells that changed since the one before, as the ECO's does, and
+# the cells that it locks for it are free again afterwards. The ECO sources
+# this hook too (ECO_SOURCE is set there) and keeps its own legalization.
+if {![info exists ::env(ECO_SOURCE)]} {
+  proc placed_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+  }
+  set ::route_placed_cells [placed_cells]
+  rename detailed_placement flow_detailed_placement
+  proc detailed_placement {args} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::route_placed_cells $name]
+          && [dict get $::route_placed_cells $name]
+             eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    puts "Detailed placement of the changed cells only: [llength $locked] unchanged cells locked"
+    flow_detailed_placement {*}$args
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set ::route_placed_cells [placed_cells]
+  }
+}
