@@ -116,7 +116,11 @@ $(eval $(call level_rules,newberg_mgi,abstract-mgi_channel,$(ABSTRACT_FILES)))
 # HAND-OFF VIEWS
 # Database, GDS, netlists, LEF, Liberty, SPEF and SDC of each finished level.
 # The Liberty views are the ones that the partition gives the top, written one
-# corner a session; the top's own are written the same way.
+# corner a session; the top's own are written the same way. The extraction is
+# nominal, so LEVEL_slow.spef and LEVEL_fast.spef carry the corners'
+# capacitance units (1.12 and 0.88) and LEVEL_typ.spef is the extraction
+# itself. LEVEL_func.sdc and LEVEL_shift.sdc are the modes' constraints, and
+# LEVEL.sdc the flow's own.
 VIEWS = build/views
 .PHONY: views-mgi_channel views-newberg_mgi
 views-mgi_channel: eco-mgi_channel abstract-mgi_channel
@@ -129,15 +133,25 @@ views-mgi_channel views-newberg_mgi:
 	cp $(call finished,$(@:views-%=%))/6_final.gds $(VIEWS)/$(@:views-%=%)/$(@:views-%=%).gds
 	cp $(call finished,$(@:views-%=%))/6_final.spef $(VIEWS)/$(@:views-%=%)/$(@:views-%=%).spef
 	cp $(call finished,$(@:views-%=%))/6_final.sdc $(VIEWS)/$(@:views-%=%)/$(@:views-%=%).sdc
+	for mode in func shift; do \
+	  cp constraints/$(@:views-%=%)_$$mode.sdc $(VIEWS)/$(@:views-%=%)/$(@:views-%=%)_$$mode.sdc || exit 1; \
+	done
 	if [ $(@:views-%=%) = mgi_channel ]; then \
 	  cp $(ABSTRACT)/mgi_channel_*.lib $(ABSTRACT)/mgi_channel.lef $(VIEWS)/mgi_channel/; \
+	  for corner in slow fast; do \
+	    cp $(ABSTRACT)/6_final_$$corner.spef $(VIEWS)/mgi_channel/mgi_channel_$$corner.spef || exit 1; \
+	  done; \
 	else \
 	  for corner in slow fast typ; do \
 	    CORNER=$$corner ODB=$(call finished,newberg_mgi)/6_final.odb SPEF=$(call finished,newberg_mgi)/6_final.spef \
 	      PARTITION_VIEWS=$(ABSTRACT) VIEWS=$(VIEWS)/newberg_mgi \
 	      openroad -no_init -threads $(NUM_CORES) -exit flow/newberg_mgi/timing_view.tcl || exit 1; \
 	  done; \
+	  for corner in slow fast; do \
+	    mv $(VIEWS)/newberg_mgi/6_final_$$corner.spef $(VIEWS)/newberg_mgi/newberg_mgi_$$corner.spef || exit 1; \
+	  done; \
 	fi
+	cp $(VIEWS)/$(@:views-%=%)/$(@:views-%=%).spef $(VIEWS)/$(@:views-%=%)/$(@:views-%=%)_typ.spef
 
 # PARTITION VIEWS
 # PARTITION_STAGE is set with the views' folder above.

@@ -512,7 +512,11 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
      - sign-off ``slack`` and ``electrical`` at the partition
      - ``slack`` passes (setup +0.015 ns, hold +0.011 ns,
        ``signoff_mgi_channel_9``); open: one load, the fade table's
-       ``A_DOUT[29]`` at 64.08 fF against 64
+       ``A_DOUT[29]`` at 64.08 fF against 64. In the clean-checkout build
+       (``signoff_mgi_channel_10``) setup passes by 0.171 ns, but two
+       ``A_DIN`` slews are back (0.952 ns, a hold delay cell 230 um from
+       the pin) and hold misses by 0.064 ns at fast on one scan link behind
+       the ECO's clock split buffer (``runs/release_1.rst``); open
    * - C3
      - medium
      - The partition's timing views carry one arc for each output, so the
@@ -599,21 +603,34 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
      - 110 antenna nets, 50 slews, 8 loads, 3 clock roots at fanout 16 and
        19 clock pins over 150 ps at the top before its ECO.
      - Antennas repaired on the global route; root fanout and far leaves in
-       the tree hook; enable slews through C6.
-     - sign-off ``antenna``, ``electrical``, ``clocks`` at the top
-     - ``clocks`` passes at the top (``signoff_newberg_mgi_11``); open after
-       the ECO: 56 antenna nets, 29 slews (``u_scen_ram0``'s ``A_DIN``, worst
-       0.778 ns) and 9 loads
+       the tree hook; enable slews through C6. After ``newberg_mgi_eco_14``:
+       three diode-only antenna rounds after the ECO's detailed route, and a
+       buffer beside every SRAM input on a net whose pins span more than
+       250 um, since one weak cell drove both halves of bank 0's write data
+       430 um apart.
+     - sign-off ``antenna``, ``electrical``, ``clocks`` at the top;
+       ``runs/newberg_mgi_eco_15.rst``
+     - ``clocks`` passes at the top (``signoff_newberg_mgi_11``); after the
+       ECO of ``newberg_mgi_eco_14``: 56 antenna nets, 29 slews
+       (``u_scen_ram0``'s ``A_DIN``, worst 0.778 ns) and 9 loads. On the same
+       routed layout the new ECO left no antenna net and one slew, with
+       three SRAM outputs over their load on the diodes
+       (``newberg_mgi_eco_16``, ECO's own extraction, no sign-off run);
+       open until the top of the clean-checkout run is signed off
    * - C10
      - high
      - The top's ECO stalled in its antenna round's detailed route.
-     - Every ``detailed_route`` call starts again from every net, so the
-       ECO repairs antennas on its full global route and takes no later
-       round; it fails when markers remain and after ``ECO_TIME_LIMIT``.
-     - ``runs/newberg_mgi_eco_12.rst``, ``runs/newberg_mgi_eco_14.rst``
+     - The ECO repairs antennas on its full global route first; it fails
+       when markers remain and after ``ECO_TIME_LIMIT``. The stalled round
+       had put in jumpers as well as diodes and rerouted 127 nets globally
+       in a strip with 1,361 gcell edges of overflow; the top's rounds now
+       put in diodes only.
+     - ``runs/newberg_mgi_eco_12.rst``, ``runs/newberg_mgi_eco_14.rst``,
+       ``runs/newberg_mgi_eco_15.rst``
      - met: ``newberg_mgi_eco_14`` ended its full route clean after 20
-       passes, 62 minutes in all; cells at a short to a supply are moved in
-       the marker rounds, which that run did not need
+       passes, 62 minutes in all; ``newberg_mgi_eco_16`` ended its full
+       route and three diode-only rounds clean in 68 minutes with 4
+       threads (5,149 and 310 markers after the rounds' first passes)
    * - C11
      - medium
      - Four control mutants change only how often clocks run while idle.
@@ -631,7 +648,18 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
      - ``make test-power-fault`` was not run after the power check's VCD
        change.
      - Run on the layout of ``newberg_mgi_route_10``: both limits fail as
-       intended (idle 105.6%, virus 15.4% of the workload).
-     - ``make test-power-fault``
-     - done for the power check; the other bad cases not rerun on the new
-       layouts
+       intended (idle 105.6%, virus 15.4% of the workload). ``make
+       own-check-faults`` now runs every own check's bad case on the
+       finished levels.
+     - ``make test-power-fault``; the bad cases of the BIST, power, scan,
+       reset, idle-gate, layout and pin-table checks
+     - run on the finished ECOs of ``newberg_mgi_eco_14`` and
+       ``mgi_channel_eco_7``: each fails for its own reason (idle 105.2% and
+       virus 13.8% of the workload; the stuck read bit fails the four delay
+       lines and passes the other 10 SRAMs; the broken, swapped and stuck
+       scan links; the two unreset outputs; the open direct-path gate;
+       TM2.bR at 4 um, the tight flat SDC, the cut SPEF, the tight skew
+       limit, the utilization bar; the pin off the edge, the pin without a
+       shape, no ports). Not yet run on the clean-checkout build, and
+       ``test-read-views-fault`` and ``test-checks`` were not part of that
+       run

@@ -99,3 +99,9 @@ signoff_mgi_channel_9,5382abb,mgi_channel,signoff,0.015,,0.011,,0,773615,53762,"
 signoff_newberg_mgi_11,5382abb,newberg_mgi,signoff,-0.642,-3.02,0.032,,,470090,23574,"whole run on newberg_mgi_eco_14 (GDS merged with mgi_channel_eco_7's); SIGNOFF FAIL (24 passed): drc (one deck killed for memory, not judged) lvs and levels (no finished partition run in its folder at the time) record (old figures); open antenna (56) slack (real_low into real_rounded, 30 endpoints) electrical (29 slews 9 loads); hold clocks routing bench coverage mutants (27/30 16/20) pass"
 signoff_newberg_mgi_11ir,5382abb,newberg_mgi,signoff,,,,,,,,"signoff run --only ir,power on newberg_mgi_eco_14 with signoff_mgi_channel_9's report back in the partition's folder: power 398.4 mW (each partition 85.7 mW), IR VDD 0.82% VSS 1.012%; both pass"
 signoff_newberg_mgi_11drc,5382abb,newberg_mgi,signoff,,,,,,,,"signoff run --only drc,lvs,levels on newberg_mgi_eco_14 with signoff_mgi_channel_9's report back in the partition's folder: DRC passes (3 of 3, 54 min with 4 threads), LVS passes (11 of 11); levels open (partition run not PASS)"
+newberg_mgi_eco_14a,81f945f,newberg_mgi,eco,,,,,0,,,"one diode-only antenna repair (repair_antennas -diode_only) on newberg_mgi_eco_14's finished database and one detailed route: 56 antenna nets to none with 104 diodes; 54 markers to none in 4 passes, 8 minutes with 5 threads"
+newberg_mgi_eco_15,81f945f,newberg_mgi,eco,-0.372,,0.031,,0,,,"ECO of newberg_mgi_route_11 (as eco_14) with two diode-only antenna rounds and a buffer beside each SRAM input over 250 um from its driver (102 pins); 0 markers, 1 antenna net; ECO's own extraction at the RC corners: 6 slews (u_scen_ram0 A_DIN near pins, 0.77 ns) and 4 loads; 50 min with 6 threads; not a hand-off layout"
+newberg_mgi_eco_16,e547fea,newberg_mgi,eco,-0.487,,-0.004,,0,,,"as newberg_mgi_eco_15 with every SRAM input on a net over 250 um buffered (151 pins) and three rounds: 0 markers, 0 antenna nets; 1 slew (0.63 ns) and 6 loads on its own extraction (three SRAM A_DOUT at 0.07 pF, diodes counted); hold -0.110 ns slow with the partitions' 0.84 early derate; 68 min with 4 threads; not a hand-off layout"
+mgi_channel_route_11,e547fea,mgi_channel,route,,,,0,0,,,"clean-checkout make signoff (NUM_CORES=8): partition rebuilt from synthesis with the flow's RC-corner scaling; global route -1.55 ns before its repair and +0.07 ns after; detailed route clean, 19 min with 8 threads"
+mgi_channel_eco_8,e547fea,mgi_channel,eco,0.235,,-0.064,,0,,,"ECO of mgi_channel_route_11 in the clean-checkout run: leaf skew 0.626 to 0.318 ns slow on the estimate; 0 markers, 0 antenna nets; 40 min with 8 threads; own extraction after: hold -0.064 ns fast (clock split buffer on g_shadow[0]), 99 slews"
+signoff_mgi_channel_10,e547fea,mgi_channel,signoff,0.171,,-0.064,,0,773199,53762,"whole run in the clean-checkout make signoff on mgi_channel_eco_8; SIGNOFF FAIL (26 passed): slack (hold -0.064 ns fast on one scan link) and record (setup moved from +0.015 ns); open clocks (21 pins over 150 ps typical, worst 218.0 ps) electrical (2 A_DIN slews, 0.952 ns); IR VDD 0.074% VSS 0.098%; power 84.3 mW; DRC LVS antenna routing pass"

@@ -21,18 +21,36 @@ picture is drawn by `scripts/layout_picture.py` (`make picture`);
 `doc/images` also holds the partition, with its delay line in the south and
 its reflection and fading tables stacked at the west edge above it.
 
-The design is **not signed off**. Both levels of the current RTL now have a
-finished ECO, routed without a marker: the partition's of
-`mgi_channel_eco_7` and the top's of `newberg_mgi_eco_14`, which balanced
-both levels' clock leaves on sign-off's extraction. The partition passes
-every sign-off check but `clocks` (26 register clock pins over 150 ps at the
-typical corner) and `electrical` (one SRAM output 0.08 fF over its load
-limit), both open in `signoff/pending`; its setup and hold are met. The top
-misses setup at the slow corner by 0.642 ns in the correction unit's final
-sum and leaves 56 antenna nets and 29 slews at scenario bank 0's data pins;
-its hold, clocks, routing and IR drop pass, and the flat core-clock skew now
-meets 0.7 ns. The top's DRC and LVS are clean in a second run of those checks (see What
-is open). The run records are `runs/mgi_channel_eco_7.rst` and
+The design is **not signed off**, and release 1.0 has not been made.
+
+The first `make signoff` from a clean checkout (`runs/release_1.rst`, last
+started at commit `e547fea`) rebuilt the partition from synthesis with the
+flow's capacitance scaled at each RC corner. Its sign-off
+(`signoff_mgi_channel_10`) is SIGNOFF FAIL: hold misses by 0.064 ns at the
+fast corner on one scan link, where the ECO's split of a clock net added
+0.26 ns to the capture clock after its full reroute, and the record check
+failed because setup moved (+0.015 to +0.171 ns). `clocks` (21 register
+clock pins over 150 ps at the typical corner) and `electrical` (two slews at
+the delay SRAM's `A_DIN`, 0.952 ns) stay open in `signoff/pending`. DRC, LVS,
+antennas, routing, IR drop (0.098%) and every other check pass. The same run
+found two faults that only a clean build shows (the top's floorplan looked
+for the partition's views in the wrong folder, and the top's global-route
+stage legalized every cell after its repair, which cost 2.8 ns of setup);
+both are fixed. The top of that run had not finished its detailed route at
+this record, so its ECO, its sign-off and the own checks on both levels of
+that build are still to come.
+
+The table below is still that of the previous round, on the finished ECOs
+`mgi_channel_eco_7` and `newberg_mgi_eco_14`. There the partition passed
+every sign-off check but `clocks` and `electrical`, with setup and hold met;
+the top missed setup at the slow corner by 0.642 ns in the correction unit's
+final sum and left 56 antenna nets and 29 slews at scenario bank 0's data
+pins, with its hold, clocks, routing, DRC, LVS and IR drop passing and the
+flat core-clock skew within 0.7 ns. The top's ECO now takes diode-only
+antenna rounds after its detailed route and buffers SRAM inputs on long
+nets; on the routed layout of `newberg_mgi_route_11` that left no antenna
+net and one slew (`runs/newberg_mgi_eco_15.rst`, not a hand-off layout).
+The run records are `runs/mgi_channel_eco_7.rst` and
 `runs/newberg_mgi_eco_14.rst`, and the closure classes stand in the design
 review. The RTL is frozen (see the specification's section RTL freeze); the
 changes after the freeze are the gating of idle register groups (L5), the
@@ -101,38 +119,37 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure,
 and the closure classes C1 to C12 in the design review say what was tried.
 In short:
 
+- The clean-checkout run of `runs/release_1.rst` is not finished: its top
+  has no ECO and no sign-off yet, and no own check has run on its build.
+- Partition hold in that run: -0.064 ns at fast on the scan link
+  `u_regs/g_shadow[4].value[4]` into `g_shadow[0].value[4]`, from the
+  ECO's clock split buffer after the full reroute; and two slews at the
+  delay SRAM's `A_DIN`, each driven by an ECO hold delay cell about 230 um
+  from the pin (C2). Neither is fixed yet.
+- Partition clock pins: 21 over 150 ps at typical in that run (26 in
+  `mgi_channel_eco_7`), and its skew was 0.452 ns at slow against the plan's
+  0.3 ns in `mgi_channel_eco_7`. The four partition clock pins stood 0.21 ns
+  apart against 0.1 ns.
 - Top setup at slow, -0.642 ns in the correction unit's final sum
-  (`real_low` into `real_rounded`). The ECO repaired it to +0.305 ns on its
-  estimate, but the flow estimated and extracted at nominal capacitance
-  while sign-off takes 1.12 times at slow, and the ECO's full route then
-  read -0.110 ns. The flow now scales capacitance at each corner as sign-off
-  does (commit `10be37c`); no layout has been built with it yet.
-- Top antennas (56 nets after the ECO's detailed route, none on its global
-  route) and 29 slews at scenario bank 0's `A_DIN` (worst 0.778 ns) with 9
-  loads; the top takes no antenna round after its detailed route.
-- Partition clock pins: 26 over 150 ps at typical, and its skew is 0.452 ns
-  at slow against the plan's 0.3 ns. The four partition clock pins stand
-  0.21 ns apart against 0.1 ns.
+  (`real_low` into `real_rounded`) in `newberg_mgi_eco_14`. That layout was
+  built with nominal capacitance; the flow now scales it at each corner as
+  sign-off does, and the top of the clean-checkout run is the first layout
+  built so.
+- Top antennas and slews: 56 nets and 29 slews at scenario bank 0's
+  `A_DIN` in `newberg_mgi_eco_14`. The ECO's new antenna rounds and SRAM
+  input buffers left none and one on the same routed layout
+  (`newberg_mgi_eco_16`), but three SRAM outputs then read 0.07 pF against
+  0.064 pF, since sign-off counts the new diodes as load. No sign-off run of
+  that layout was made.
 - The partition's timing views carry one arc for each output (C3), and the
   top's ECO keeps its 0.84 derate of the partitions' early delays.
-- The runs of this round overlapped, and that cost three of the top's
-  checks. A second sign-off run of the partition, on the same layout, was
-  stopped after it had emptied the partition's run folder, to free memory
-  for the top's DRC. The top's run then found no finished partition run:
-  `lvs` and `levels` failed on that, and its `ir` and `power` counted the
-  partitions as nothing. One of the top's six DRC decks was killed for
-  memory (klayout exit -9), so the top's DRC is not judged. The partition's
-  report of `signoff_mgi_channel_9` was put back in its folder and the top's
-  `ir` and `power` ran again on it (`signoff_newberg_mgi_11ir`, `--only
-  ir,power`), and `drc`, `lvs` and `levels` ran again in
-  `signoff_newberg_mgi_11drc`: DRC and LVS are clean there, and `levels`
-  stays open because the partition's run is not PASS.
-- The partition's sign-off of this layout failed only on two pending rows
-  that no longer fail (slack and structure); the rows are gone and the
-  record holds its figures.
-- `make signoff` has not been run from a clean checkout on the current
-  commit. The diodes at the partitions' edges were not checked with a
-  stricter antenna deck.
+- In the previous round the runs overlapped and cost three of the top's
+  checks (one DRC deck killed for memory, and a partition run folder
+  emptied under the top's run); `drc`, `lvs`, `ir` and `power` were run
+  again with `--only` (`signoff_newberg_mgi_11ir`,
+  `signoff_newberg_mgi_11drc`) and pass there.
+- The diodes at the partitions' edges were not checked with a stricter
+  antenna deck.
 - Mutants that survive the bench (`runs/mutants.rst`): four change only how
   often clocks run while idle; sign-off's bench may not look inside the
   design, so `make check-idle-gates` covers them as an own check.
@@ -162,11 +179,12 @@ the bad cases on which the own checks must fail.
 | `make parasitics-LEVEL` | sign-off's extraction of the routed level at each corner, the input of its ECO |
 | `make eco-LEVEL` | setup, hold, slew, load, clock-pin and antenna repair on the routed database with sign-off's extraction, as the variant `eco`, which is the level's hand-off |
 | `make abstract-mgi_channel` | the partition's LEF and its Liberty views, one corner a session |
-| `make views-LEVEL` | hand-off views in `build/views/LEVEL`: database, GDS, LVS netlist, netlist, LEF, Liberty, SPEF, SDC |
+| `make views-LEVEL` | hand-off views in `build/views/LEVEL`: database, GDS, LVS netlist, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode |
 | `make signoff` | every level from the current checkout to GDS, `signoff run` of both and every own check; the partition's sign-off runs while the top is built and the own checks beside the top's sign-off (`SIGNOFF_JOBS`, default 3, make jobs side by side; `NUM_CORES` threads each) |
 | `make bench` | `signoff` bench, mutants and coverage at both levels |
 | `make signoff-early` | early sign-off of both levels |
-| `make picture` | the layout pictures in `doc/images` |
+| `make picture` | the placement pictures in `doc/images` |
+| `make picture-finished` | the picture of the top after its ECO, `doc/images/newberg_mgi_eco.png`, from its finished database |
 | `make strip-crossings` | nets across vertical cuts of the top's north strip, by group, from a routed or globally routed database |
 | `make pin-table` | the top's pin table, `doc/generated/newberg_mgi_pins.rst`, from the routed database `PIN_DATABASE` of the run `PIN_RUN`; fails on a port without a pin or a pin off the die edge |
 | `make read-views` | the top's LEF and `CORNER`'s Liberty view in `VIEWS_DIR` read back in a wrapper of their own and timed with the func SDC: each port group's budget and slack, and the window of neighbour clock arrivals (`VIEWS_RUN` names the run) |
@@ -187,6 +205,7 @@ cannot run, and each has a bad case on which it is shown failing.
 | `make check-topmetal2` | TopMetal2 spacing (TM2.bR) on the top's GDS |
 | `make check-idle-gates` | no clock gate opens while the block is idle, judged from the top's ports, in the top's bench runs on the RTL (Verilator, kit cell models) |
 | `make test-checks`, `test-scan-fault`, `test-reset-states-fault`, `test-netlist-bist-fault`, `test-power-fault`, `test-layout-checks`, `test-idle-gates-fault` | the bad cases |
+| `make own-check-faults` | every bad case above, with those of the pin table and of the views' read-back (after `make views-newberg_mgi`), on the finished levels |
 
 No SDC uses `set_max_transition -clock_path`, so no clock-pin slew check of
 our own is needed. A stage reruns when the content of its inputs changes.
