@@ -38,7 +38,8 @@ to those of the last commit.
    * - 18:43
      - ``e547fea``
      - partition up to date; top route onwards; partition sign-off, whole
-     - running at this record
+     - partition signed off (below); stopped by hand at 20:51 in the top's
+       detailed route, which could not end in the time left
 
 ``81f945f`` changed only the ECO's antenna rounds (the partition's behaviour
 is the same) and was in place before the partition's ECO began. ``d669c21``
@@ -138,6 +139,24 @@ ECO's, and neither was fixed in this run.
 Top
 ---
 
-At this record the top's detailed route of the third start was in its sixth
-pass (3,739 markers after the fifth, about 8 minutes a pass with 8
-threads). The top's ECO, its sign-off and the own checks follow it.
+The top's base route of the third start ran 10 of its 20 passes in 100
+minutes with 8 threads, and the later passes grew longer as the markers
+fell slowly::
+
+    pass             1      2      3      4      5      6      7      8      9     10
+    markers     39,311 21,816 20,156  6,061  4,226  3,739  3,243  3,076  2,686  2,215
+    minutes        9.7    8.7    7.7   10.2    8.3    7.6    6.5    6.1   14.1   20.8
+
+Its global route had ended with 537 gcell edges of overflow (221 on Metal3,
+304 on Metal5). The run was stopped in the tenth pass, because the top's
+ECO (about an hour), its sign-off (about two hours) and the own checks could
+not have ended within the working day. So this run has no top ECO, no top
+sign-off and no own check on its build, and release 1.0 was not made from
+it.
+
+The top's ECO takes every signal wire out and routes the level again in
+full, so the base route serves only as the extraction that the ECO's repair
+reads. The base route now ends after 6 passes, and the ECO's own detailed
+route keeps its limit of 20 (``ECO_DETAILED_ROUTE_END_ITERATION``). That
+takes about an hour off the top's build; the next clean-checkout run is the
+test of it.

@@ -36,9 +36,10 @@ antennas, routing, IR drop (0.098%) and every other check pass. The same run
 found two faults that only a clean build shows (the top's floorplan looked
 for the partition's views in the wrong folder, and the top's global-route
 stage legalized every cell after its repair, which cost 2.8 ns of setup);
-both are fixed. The top of that run had not finished its detailed route at
-this record, so its ECO, its sign-off and the own checks on both levels of
-that build are still to come.
+both are fixed. The run was stopped in the top's base detailed route, whose
+passes had grown to 21 minutes each after 100 minutes, so that build has no
+top ECO, no top sign-off and no own check. The top's base route now ends
+after 6 passes, since its ECO routes the level again in full.
 
 The table below is still that of the previous round, on the finished ECOs
 `mgi_channel_eco_7` and `newberg_mgi_eco_14`. There the partition passed
@@ -119,8 +120,10 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure,
 and the closure classes C1 to C12 in the design review say what was tried.
 In short:
 
-- The clean-checkout run of `runs/release_1.rst` is not finished: its top
-  has no ECO and no sign-off yet, and no own check has run on its build.
+- The clean-checkout run of `runs/release_1.rst` was stopped in the top's
+  base route: its top has no ECO and no sign-off, and no own check ran on
+  its build. No `make signoff` from a clean checkout has yet run to its
+  end.
 - Partition hold in that run: -0.064 ns at fast on the scan link
   `u_regs/g_shadow[4].value[4]` into `g_shadow[0].value[4]`, from the
   ECO's clock split buffer after the full reroute; and two slews at the
