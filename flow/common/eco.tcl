@@ -131,7 +131,12 @@ foreach line [split $slew_report "\n"] {
 # CLOCK FANOUT
 # The kit's fanout limit of 8 holds on clock nets too, and the tree builder left
 # two roots driving 16 loads. Their loads are split by position into groups of
-# at most 8, each behind a buffer of its own beside the group.
+# at most 8, each behind a buffer of its own beside the group. The loads are
+# ordered along the longer side of their box: ordered by x alone, the groups
+# of a tall net each spanned its whole height, and in the clean-checkout build
+# one such buffer in the partition drove 206 fF once routed and put a
+# register's clock 0.26 ns late, 0.064 ns past a scan link's hold
+# (signoff_mgi_channel_10).
 set clock_fanout_limit 8
 set split_nets 0
 foreach net [$block getNets] {
@@ -148,7 +153,11 @@ foreach net [$block getNets] {
   if {[llength $loads] <= $clock_fanout_limit} {
     continue
   }
-  set loads [lsort -integer -index 0 $loads]
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$height > $width ? 1 : 0}] $loads]
   set groups [expr {([llength $loads] + $clock_fanout_limit - 1) / $clock_fanout_limit}]
   set size [expr {([llength $loads] + $groups - 1) / $groups}]
   for {set start 0} {$start < [llength $loads]} {incr start $size} {
@@ -338,6 +347,16 @@ foreach inst $orphans {
 est::set_parasitics_src placement
 repair_design_helper
 
+# That repair judges the new nets on placement estimates, and in the
+# clean-checkout build (signoff_mgi_channel_10) two delay cells 230 um from
+# the delay SRAM's A_DIN pins still read 0.95 and 0.84 ns once routed. A level
+# that sets ::eco_sram_pin_span gives each SRAM input on a net that long, or
+# driven by a delay cell, a buffer beside the pin.
+if {[info exists ::eco_sram_pin_span]} {
+  source $::env(PROJECT_ROOT)/flow/common/sram_pins.tcl
+  puts "ECO buffered [sram_pin_buffers $::eco_sram_pin_span 1] SRAM input pins after the repair"
+}
+
 # Only new, resized or moved cells may move in legalization, so that the
 # routing of their neighbours stands.
 set placed {}
@@ -487,7 +506,13 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# A level can end the ECO's detailed route after another number of passes
+# than its base route.
+if {[env_var_exists_and_non_empty ECO_DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(ECO_DETAILED_ROUTE_END_ITERATION)
+} else {
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+}
 # The markers of every pass are written, because the log names no worker, and
 # a pass that stalls can only be placed by the markers that it started from.
 lappend route_args -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 1 -verbose 1

@@ -193,3 +193,9 @@ report_leaves "after the leaf balance" $leaves
 # routes (mgi_channel_eco_6). The partition is therefore routed again in full,
 # as its ECO of mgi_channel_route_10 was, which ended clean.
 set ::eco_full_route 1
+
+# SRAM INPUTS AFTER THE REPAIR
+# The hold repair's delay cells drive the delay SRAM's A_DIN pins from the
+# driver end of their nets (C2); SRAM inputs driven by a delay cell or on a net
+# over 150 um get a buffer beside the pin after the repair (flow/common/eco.tcl).
+set ::eco_sram_pin_span 150

@@ -69,9 +69,18 @@ export GRT_REPAIR_TIMING_ARGS = -skip_buffering -skip_buffer_removal
 # overflow that is left too. Antennas are repaired on the global route, which
 # took 35 seconds for 116 nets once the route had almost no overflow (it had
 # stopped with GRT-0232 after 28 minutes on 1,100 edges of overflow).
-# Detailed routing of the strip needed 14 passes to end without a marker.
 export GRT_ANTENNA_ITERATIONS = 5
-export DETAILED_ROUTE_END_ITERATION = 20
+# The top's ECO takes every signal wire out and routes the level again in
+# full, so the base route serves only as the extraction that the ECO's repair
+# reads. In the clean-checkout build at e547fea that route had 3,739 markers
+# after its first 6 passes (52 minutes with 8 threads), and its 9th and 10th
+# passes took 14 and 21 minutes with 2,686 and 2,215 left; it was stopped
+# there, 100 minutes in, with half its passes to go. The base route therefore
+# ends after 6 passes, and the ECO's full route, which must end without a
+# marker, takes up to 20 (it needed 20 in newberg_mgi_eco_14 and
+# newberg_mgi_eco_16).
+export DETAILED_ROUTE_END_ITERATION = 6
+export ECO_DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 include $(PROJECT_ROOT)/flow/common/outline.mk

@@ -287,52 +287,7 @@ puts "ECO sized $sized drivers and buffered $buffered nets over their limits"
 # Every SRAM signal input on a net whose pins span more than 250 um (half the
 # perimeter of their box) therefore gets a buffer of its own beside the pin,
 # so that the long wire ends at standard cell inputs.
-proc sram_pin_buffers {span_um} {
-  set block [ord::get_db_block]
-  set span [ord::microns_to_dbu $span_um]
-  set loads {}
-  foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]
-          || [string match *CLK* [[$iterm getMTerm] getName]]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        continue
-      }
-      set x1 $x
-      set x2 $x
-      set y1 $y
-      set y2 $y
-      foreach other [$net getITerms] {
-        lassign [$other getAvgXY] found_other other_x other_y
-        if {$found_other} {
-          set x1 [expr {min($x1, $other_x)}]
-          set x2 [expr {max($x2, $other_x)}]
-          set y1 [expr {min($y1, $other_y)}]
-          set y2 [expr {max($y2, $other_y)}]
-        }
-      }
-      set extent [expr {$x2 - $x1 + $y2 - $y1}]
-      if {$extent > $span} {
-        lappend loads [list [$inst getName]/[[$iterm getMTerm] getName] $x $y $extent]
-      }
-    }
-  }
-  foreach load $loads {
-    lassign $load name x y extent
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name sram_pin_buffer -net_name sram_pin_buffered
-    puts [format "ECO buffered %s beside the pin, on a net of %.0f um" $name [ord::dbu_to_microns $extent]]
-  }
-  return [llength $loads]
-}
+source $::env(PROJECT_ROOT)/flow/common/sram_pins.tcl
 puts "ECO buffered [sram_pin_buffers 250] SRAM input pins on long nets"
 
 # FULL ROUTE
