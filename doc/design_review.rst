@@ -497,7 +497,13 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        0.328 ns on the ECO's estimate and 0.452 ns slow and 0.224 ns fast
        once routed (``mgi_channel_eco_7``, flat check at the kit's RC
        corners), and ``clocks`` reads
-       26 clock pins over 150 ps at typical (``signoff_mgi_channel_9``)
+       26 clock pins over 150 ps at typical (``signoff_mgi_channel_9``); 21
+       in the clean-checkout build (``signoff_mgi_channel_10``). On the
+       ECO's own extraction at typical the same 21 pins are 18 behind
+       ``sg13g2_buf_16`` nets of 4 to 6 sinks spread over the shadow, apply
+       and reflection registers (0.16 to 0.20 ns), two behind
+       ``sg13g2_buf_8`` leaves and one behind a ``sg13g2_buf_4`` leaf that
+       the balance chose (0.218 ns)
    * - C2
      - medium
      - Partition setup -0.179 ns from ``u_regs/amplitude`` into the direct
@@ -516,7 +522,11 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        (``signoff_mgi_channel_10``) setup passes by 0.171 ns, but two
        ``A_DIN`` slews are back (0.952 ns, a hold delay cell 230 um from
        the pin) and hold misses by 0.064 ns at fast on one scan link behind
-       the ECO's clock split buffer (``runs/release_1.rst``); open
+       the ECO's clock split buffer (``runs/release_1.rst``). With clock
+       splits along the longer side and SRAM inputs buffered after the hold
+       repair, the ECO of the same routed partition read hold -0.013 ns on
+       one other scan link and no ``A_DIN`` slew (``mgi_channel_eco_9``, its
+       own extraction, ``runs/mgi_channel_eco_9.rst``); open
    * - C3
      - medium
      - The partition's timing views carry one arc for each output, so the

@@ -105,3 +105,4 @@ newberg_mgi_eco_16,e547fea,newberg_mgi,eco,-0.487,,-0.004,,0,,,"as newberg_mgi_e
 mgi_channel_route_11,e547fea,mgi_channel,route,,,,0,0,,,"clean-checkout make signoff (NUM_CORES=8): partition rebuilt from synthesis with the flow's RC-corner scaling; global route -1.55 ns before its repair and +0.07 ns after; detailed route clean, 19 min with 8 threads"
 mgi_channel_eco_8,e547fea,mgi_channel,eco,0.235,,-0.064,,0,,,"ECO of mgi_channel_route_11 in the clean-checkout run: leaf skew 0.626 to 0.318 ns slow on the estimate; 0 markers, 0 antenna nets; 40 min with 8 threads; own extraction after: hold -0.064 ns fast (clock split buffer on g_shadow[0]), 99 slews"
 signoff_mgi_channel_10,e547fea,mgi_channel,signoff,0.171,,-0.064,,0,773199,53762,"whole run in the clean-checkout make signoff on mgi_channel_eco_8; SIGNOFF FAIL (26 passed): slack (hold -0.064 ns fast on one scan link) and record (setup moved from +0.015 ns); open clocks (21 pins over 150 ps typical, worst 218.0 ps) electrical (2 A_DIN slews, 0.952 ns); IR VDD 0.074% VSS 0.098%; power 84.3 mW; DRC LVS antenna routing pass"
+mgi_channel_eco_9,7fd289d,mgi_channel,eco,0.309,,-0.013,,0,,,"ECO of the clean-checkout build's routed partition with clock splits along the longer side and SRAM inputs buffered after the hold repair (233 pins): 0 markers, 0 antenna nets; own extraction: hold -0.013 ns fast on one scan link (-0.064 in mgi_channel_eco_8), no A_DIN slew; 31 min with 6 threads; a first attempt failed at its end because its script was edited while it ran; not a hand-off layout"
