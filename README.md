@@ -123,12 +123,17 @@ In short:
 - The clean-checkout run of `runs/release_1.rst` was stopped in the top's
   base route: its top has no ECO and no sign-off, and no own check ran on
   its build. No `make signoff` from a clean checkout has yet run to its
-  end.
+  end. The fixes since (`7fd289d`) are in no sign-off run yet.
 - Partition hold in that run: -0.064 ns at fast on the scan link
   `u_regs/g_shadow[4].value[4]` into `g_shadow[0].value[4]`, from the
   ECO's clock split buffer after the full reroute; and two slews at the
   delay SRAM's `A_DIN`, each driven by an ECO hold delay cell about 230 um
-  from the pin (C2). Neither is fixed yet.
+  from the pin (C2). The ECO now splits clock nets along the longer side of
+  their loads and buffers SRAM inputs after its hold repair; on the same
+  routed partition that left hold at -0.013 ns on another scan link and no
+  `A_DIN` slew (`runs/mgi_channel_eco_9.rst`, the ECO's own extraction, not
+  signed off). The ECO repairs hold to a 0.1 ns margin before its full
+  route, which moved these scan links by up to 0.17 ns.
 - Partition clock pins: 21 over 150 ps at typical in that run (26 in
   `mgi_channel_eco_7`), and its skew was 0.452 ns at slow against the plan's
   0.3 ns in `mgi_channel_eco_7`. The four partition clock pins stood 0.21 ns
