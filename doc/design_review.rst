@@ -590,7 +590,10 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
      - global and detailed routing of the top
      - open: the ECO's full route of ``newberg_mgi_eco_14`` overflowed 112
        gcell edges and its detailed route ended without a marker; the
-       correction unit's area is unchanged
+       correction unit's area is unchanged. The clean-checkout build's base
+       global route overflowed 537 edges (221 on Metal3, 304 on Metal5),
+       and its detailed route still had 2,215 markers after 10 passes, the
+       later passes 14 and 21 minutes long (``runs/release_1.rst``)
    * - C8
      - high
      - Combiner pair sums -1.512 ns at sign-off. The path from
@@ -607,7 +610,12 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        (``signoff_newberg_mgi_11``), in the correction unit's final sum; the
        ECO had read +0.305 ns on its nominal estimates and -0.110 ns on its
        own nominal extraction, against sign-off's 1.12 times the
-       capacitance at slow; no layout has been built with the scaling
+       capacitance at slow. In the clean-checkout build, the first layout
+       with the scaling, the global-route stage's legalization after its
+       repair moved every cell of the strip and took setup on the routed
+       estimate from -0.756 to -3.55 ns; with only the changed cells free
+       it read -0.92 ns (``e547fea``, ``runs/release_1.rst``). That build's
+       top was stopped before its ECO
    * - C9
      - medium
      - 110 antenna nets, 50 slews, 8 loads, 3 clock roots at fanout 16 and
