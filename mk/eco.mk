@@ -26,7 +26,8 @@ parasitics-$(1): final-$(1)
 
 eco-$(1): parasitics-$(1)
 	$$(call stage,$(1)) --stage eco --after parasitics --inputs $$(call config_files,$(1)) flow/common/route.mk \
-	  flow/common/cts.mk flow/common/eco.tcl flow/common/clock_leaves.tcl flow/common/sram_pins.tcl \
+	  flow/common/cts.mk flow/common/eco.tcl flow/common/eco_nets.tcl flow/common/eco_hold.tcl \
+	  flow/common/clock_leaves.tcl flow/common/sram_pins.tcl \
 	  $$(wildcard flow/$(1)/eco_loads.tcl flow/$(1)/cts_partition_depth.tcl) \
 	  --outputs $$(call eco_results,$(1))/6_final.odb $$(call eco_results,$(1))/6_final.gds \
 	  $$(call eco_results,$(1))/6_final.v $$(call eco_results,$(1))/6_final.spef \
@@ -35,6 +36,8 @@ eco-$(1): parasitics-$(1)
 	    timeout $(ECO_TIME_LIMIT)m $$(call eco_orfs,$(1)) $(2) ECO_SOURCE=$(PROJECT_ROOT)/$$(call results,$(1)) \
 	      ECO_SPEF_DIR=$(PROJECT_ROOT)/$$(call routed_parasitics,$(1)) \
 	      RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	    timeout $(ECO_TIME_LIMIT)m $$(call eco_orfs,$(1)) $(2) \
+	      RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run && \
 	    $$(call eco_orfs,$(1)) do-6_report do-gds'
 endef
 

@@ -30,5 +30,10 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/mgi_channel/cts_balance.tcl
 # -0.179 ns path), so chains of three or more are taken out after it.
 export REBUFFER_CHAIN_LIMIT = 3
 
+# The full route moved the scan links between shadow groups by up to 0.23 ns
+# after the ECO's hold repair, so hold is repaired once more on the routed
+# ECO (flow/common/eco_hold.tcl).
+export ECO_ROUTED_HOLD_MARGIN = 0.03
+
 include $(PROJECT_ROOT)/flow/common/outline.mk
 include $(PROJECT_ROOT)/flow/common/ihp.mk
