@@ -32,8 +32,9 @@ export REBUFFER_CHAIN_LIMIT = 3
 
 # The full route moved the scan links between shadow groups by up to 0.23 ns
 # after the ECO's hold repair, so hold is repaired once more on the routed
-# ECO (flow/common/eco_hold.tcl).
-export ECO_ROUTED_HOLD_MARGIN = 0.03
+# ECO (flow/common/eco_hold.tcl). A repair to 0.03 ns on the ECO's extraction
+# read +0.001 ns in sign-off, so the margin is 0.06 ns.
+export ECO_ROUTED_HOLD_MARGIN = 0.06
 
 include $(PROJECT_ROOT)/flow/common/outline.mk
 include $(PROJECT_ROOT)/flow/common/ihp.mk
