@@ -503,7 +503,9 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        ``sg13g2_buf_16`` nets of 4 to 6 sinks spread over the shadow, apply
        and reflection registers (0.16 to 0.20 ns), two behind
        ``sg13g2_buf_8`` leaves and one behind a ``sg13g2_buf_4`` leaf that
-       the balance chose (0.218 ns)
+       the balance chose (0.218 ns). Release run 2 (``signoff_mgi_channel_11``)
+       reads 38 pins over 150 ps at typical, worst 224.0 ps, with the port
+       register skew at 0.339 ns
    * - C2
      - medium
      - Partition setup -0.179 ns from ``u_regs/amplitude`` into the direct
@@ -526,7 +528,15 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        splits along the longer side and SRAM inputs buffered after the hold
        repair, the ECO of the same routed partition read hold -0.013 ns on
        one other scan link and no ``A_DIN`` slew (``mgi_channel_eco_9``, its
-       own extraction, ``runs/mgi_channel_eco_9.rst``); open
+       own extraction, ``runs/mgi_channel_eco_9.rst``). In release run 2
+       (``531c9ac``, ``signoff_mgi_channel_11``) setup passes by 0.256 ns
+       and no slew, load or fanout misses, but hold misses by 0.070 ns at
+       fast on the same scan link behind a new split buffer, because the
+       ECO repairs hold before its full route. A hold repair on the routed
+       ECO (``flow/common/eco_hold.tcl``) put in three hold cells and read
+       +0.032 ns on the ECO's extraction with no marker
+       (``mgi_channel_eco_10h``, ``runs/release_2.rst``); open until a
+       clean-checkout run includes it
    * - C3
      - medium
      - The partition's timing views carry one arc for each output, so the
@@ -593,7 +603,13 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        correction unit's area is unchanged. The clean-checkout build's base
        global route overflowed 537 edges (221 on Metal3, 304 on Metal5),
        and its detailed route still had 2,215 markers after 10 passes, the
-       later passes 14 and 21 minutes long (``runs/release_1.rst``)
+       later passes 14 and 21 minutes long (``runs/release_1.rst``). In
+       release run 2 the base route overflowed 323 edges, but the ECO's full
+       route after 1,277 changed cells overflowed 962, and its detailed
+       route stood at 222 markers after 14 passes, 114 of them at the east
+       end, where the AXI nets cross the 40 um between scenario bank 1 and
+       the east edge and short against the bank and the supply on Metal4
+       and Metal2 (``newberg_mgi_eco_17``, ``runs/release_2.rst``)
    * - C8
      - high
      - Combiner pair sums -1.512 ns at sign-off. The path from
@@ -645,10 +661,14 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        put in diodes only.
      - ``runs/newberg_mgi_eco_12.rst``, ``runs/newberg_mgi_eco_14.rst``,
        ``runs/newberg_mgi_eco_15.rst``
-     - met: ``newberg_mgi_eco_14`` ended its full route clean after 20
-       passes, 62 minutes in all; ``newberg_mgi_eco_16`` ended its full
+     - open: ``newberg_mgi_eco_14`` ended its full route clean after 20
+       passes, 62 minutes in all, and ``newberg_mgi_eco_16`` ended its full
        route and three diode-only rounds clean in 68 minutes with 4
-       threads (5,149 and 310 markers after the rounds' first passes)
+       threads (5,149 and 310 markers after the rounds' first passes), but
+       in release run 2 the ECO's detailed route passes grew to 13.6 and
+       19.1 minutes at 222 markers, and the run was stopped in pass 15
+       (``newberg_mgi_eco_17``); its time limit would have stopped it
+       48 minutes later
    * - C11
      - medium
      - Four control mutants change only how often clocks run while idle.
@@ -678,6 +698,6 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        scan links; the two unreset outputs; the open direct-path gate;
        TM2.bR at 4 um, the tight flat SDC, the cut SPEF, the tight skew
        limit, the utilization bar; the pin off the edge, the pin without a
-       shape, no ports). Not yet run on the clean-checkout build, and
-       ``test-read-views-fault`` and ``test-checks`` were not part of that
-       run
+       shape, no ports). Not yet run on a clean-checkout build: neither
+       clean-checkout run finished its top, so no own check and no bad
+       case ran on either

@@ -106,3 +106,11 @@ mgi_channel_route_11,e547fea,mgi_channel,route,,,,0,0,,,"clean-checkout make sig
 mgi_channel_eco_8,e547fea,mgi_channel,eco,0.235,,-0.064,,0,,,"ECO of mgi_channel_route_11 in the clean-checkout run: leaf skew 0.626 to 0.318 ns slow on the estimate; 0 markers, 0 antenna nets; 40 min with 8 threads; own extraction after: hold -0.064 ns fast (clock split buffer on g_shadow[0]), 99 slews"
 signoff_mgi_channel_10,e547fea,mgi_channel,signoff,0.171,,-0.064,,0,773199,53762,"whole run in the clean-checkout make signoff on mgi_channel_eco_8; SIGNOFF FAIL (26 passed): slack (hold -0.064 ns fast on one scan link) and record (setup moved from +0.015 ns); open clocks (21 pins over 150 ps typical, worst 218.0 ps) electrical (2 A_DIN slews, 0.952 ns); IR VDD 0.074% VSS 0.098%; power 84.3 mW; DRC LVS antenna routing pass"
 mgi_channel_eco_9,7fd289d,mgi_channel,eco,0.309,,-0.013,,0,,,"ECO of the clean-checkout build's routed partition with clock splits along the longer side and SRAM inputs buffered after the hold repair (233 pins): 0 markers, 0 antenna nets; own extraction: hold -0.013 ns fast on one scan link (-0.064 in mgi_channel_eco_8), no A_DIN slew; 31 min with 6 threads; a first attempt failed at its end because its script was edited while it ran; not a hand-off layout"
+mgi_channel_route_12,531c9ac,mgi_channel,route,,,,0,0,,,"release run 2 (clean-checkout make signoff, NUM_CORES=10): partition rebuilt from synthesis; global route +0.02 ns setup after its repair; detailed route clean, 17 min with 10 threads"
+mgi_channel_eco_10,531c9ac,mgi_channel,eco,0.256,,-0.070,,0,,,"ECO of mgi_channel_route_12 in release run 2: 2 clock nets split, 235 SRAM inputs buffered; 0 markers, 0 antenna nets; 35 min with 10 threads; own extraction after: hold -0.070 ns fast on the scan link into g_shadow[0].value[4] behind clock_split16030"
+signoff_mgi_channel_11,531c9ac,mgi_channel,signoff,0.256,,-0.070,,0,777957,53762,"whole run in release run 2 on mgi_channel_eco_10; SIGNOFF FAIL (27 passed): electrical failed only on its stale pending row (no slew, load or fanout miss); open slack (hold -0.070 ns fast, 1 endpoint) and clocks (38 pins over 150 ps typical, worst 224.0 ps); record passes; IR VDD 0.069% VSS 0.092%; power 84.6 mW; DRC LVS antenna routing pass; 33 min with 10 threads"
+signoff_mgi_channel_11p,4df5702,mgi_channel,signoff,0.256,,-0.070,,0,777957,53762,"whole run again on the layout of signoff_mgi_channel_11 with the stale electrical row removed from signoff/pending: SIGNOFF OPEN (28 passed; open slack, clocks)"
+mgi_channel_eco_10h,3c853f5,mgi_channel,eco,0.083,,0.032,,0,,,"routed hold repair (flow/common/eco_hold.tcl) on mgi_channel_eco_10's database and extraction: 3 hold cells, hold -0.070 to +0.032 ns fast on the ECO's extraction, 0 markers, 0 antenna nets; 12 min with 4 threads; setup figure is the flow SDC's estimate"
+signoff_mgi_channel_12h,3c853f5,mgi_channel,signoff,0.256,,0.001,,0,778006,53762,"whole run (4 threads) on mgi_channel_eco_10h, the routed hold repair of release run 2's partition: every check passes but clocks (38 pins over 150 ps typical, worst 230.8 ps, pending) and slack, which fails only on its pending row with nothing under it; hold +0.001 ns fast, +0.048 ns typical; IR VDD 0.069% VSS 0.092%; power 84.6 mW"
+newberg_mgi_route_12,531c9ac,newberg_mgi,route,-0.24,,-0.18,323,872,,,"release run 2: top floorplan to base route on mgi_channel_eco_10's views; global route 323 edges of overflow (Metal3 100, Metal5 221), setup -0.24 ns on its estimate after the repair; base detailed route ended after its 6 passes with 872 markers, 55 min with 10 threads"
+newberg_mgi_eco_17,531c9ac,newberg_mgi,eco,-0.340,,0.100,962,222,,,"ECO of newberg_mgi_route_12 in release run 2: setup -1.724 ns on sign-off's extraction before (650 endpoints), -0.340 ns on its estimate after its repair (1,277 cells changed); full global route 962 edges of overflow; detailed route 41,149 to 222 markers in 14 passes, the last two 13.6 and 19.1 min; stopped by hand at 02:36 in pass 15; 114 of the 178 markers of pass 13 at the east end (AXI nets against u_scen_ram1 and the supply on Metal4 and Metal2)"

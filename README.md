@@ -23,23 +23,26 @@ its reflection and fading tables stacked at the west edge above it.
 
 The design is **not signed off**, and release 1.0 has not been made.
 
-The first `make signoff` from a clean checkout (`runs/release_1.rst`, last
-started at commit `e547fea`) rebuilt the partition from synthesis with the
-flow's capacitance scaled at each RC corner. Its sign-off
-(`signoff_mgi_channel_10`) is SIGNOFF FAIL: hold misses by 0.064 ns at the
-fast corner on one scan link, where the ECO's split of a clock net added
-0.26 ns to the capture clock after its full reroute, and the record check
-failed because setup moved (+0.015 to +0.171 ns). `clocks` (21 register
-clock pins over 150 ps at the typical corner) and `electrical` (two slews at
-the delay SRAM's `A_DIN`, 0.952 ns) stay open in `signoff/pending`. DRC, LVS,
-antennas, routing, IR drop (0.098%) and every other check pass. The same run
-found two faults that only a clean build shows (the top's floorplan looked
-for the partition's views in the wrong folder, and the top's global-route
-stage legalized every cell after its repair, which cost 2.8 ns of setup);
-both are fixed. The run was stopped in the top's base detailed route, whose
-passes had grown to 21 minutes each after 100 minutes, so that build has no
-top ECO, no top sign-off and no own check. The top's base route now ends
-after 6 passes, since its ECO routes the level again in full.
+The second `make signoff` from a clean checkout (`runs/release_2.rst`,
+commit `531c9ac`, one start) rebuilt the partition from synthesis. In its
+sign-off (`signoff_mgi_channel_11`) setup passes by 0.256 ns, no slew, load
+or fanout misses, and DRC, LVS, antennas, routing, IR drop (0.092%) and the
+record pass. The partition stays open on hold, -0.070 ns at the fast corner on one scan link
+behind a clock split buffer of the ECO, and on `clocks`, 38 register clock
+pins over 150 ps at the typical corner (worst 224.0 ps). The run read the
+`electrical` row of `signoff/pending`, which had nothing left under it, as
+a failure; with that row removed the same layout is SIGNOFF OPEN
+(`signoff_mgi_channel_11p`). A hold repair on the routed ECO, added after
+the run (`flow/common/eco_hold.tcl`), met that hold on the same layout
+(+0.001 ns at fast, `signoff_mgi_channel_12h`), leaving only `clocks`.
+
+The top of that run did not finish. Its ECO started from -1.724 ns of
+setup on sign-off's extraction, against -0.24 ns on the global route's
+estimate, changed 1,277 cells, and its full global route overflowed 962
+gcell edges. Its detailed route was stopped after 14 passes with 222
+markers, most of them AXI nets shorted against scenario bank 1 and the
+supply at the east end. So this run has no top sign-off, no own check and
+no views, and release 1.0 was not made.
 
 The table below is still that of the previous round, on the finished ECOs
 `mgi_channel_eco_7` and `newberg_mgi_eco_14`. There the partition passed
@@ -120,22 +123,17 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure,
 and the closure classes C1 to C12 in the design review say what was tried.
 In short:
 
-- The clean-checkout run of `runs/release_1.rst` was stopped in the top's
-  base route: its top has no ECO and no sign-off, and no own check ran on
-  its build. No `make signoff` from a clean checkout has yet run to its
-  end. The fixes since (`7fd289d`) are in no sign-off run yet.
-- Partition hold in that run: -0.064 ns at fast on the scan link
-  `u_regs/g_shadow[4].value[4]` into `g_shadow[0].value[4]`, from the
-  ECO's clock split buffer after the full reroute; and two slews at the
-  delay SRAM's `A_DIN`, each driven by an ECO hold delay cell about 230 um
-  from the pin (C2). The ECO now splits clock nets along the longer side of
-  their loads and buffers SRAM inputs after its hold repair; on the same
-  routed partition that left hold at -0.013 ns on another scan link and no
-  `A_DIN` slew (`runs/mgi_channel_eco_9.rst`, the ECO's own extraction, not
-  signed off). The ECO repairs hold to a 0.1 ns margin before its full
-  route, which moved these scan links by up to 0.17 ns.
-- Partition clock pins: 21 over 150 ps at typical in that run (26 in
-  `mgi_channel_eco_7`), and its skew was 0.452 ns at slow against the plan's
+- No `make signoff` from a clean checkout has yet run to its end. In
+  release run 2 (`runs/release_2.rst`) the top's ECO did not finish its
+  detailed route (C7, C10): 222 markers after 14 passes, 114 of them at
+  the east end, where the AXI nets pass bank 1 on their way from the pins.
+- Partition hold in that run: -0.070 ns at fast on the scan link
+  `u_regs/g_shadow[4].value[4]` into `g_shadow[0].value[4]`, behind the
+  ECO's clock split buffer, because the ECO repairs hold before its full
+  route (C2). The routed hold repair added since met it on that layout
+  (`signoff_mgi_channel_12h`); it is in no clean-checkout run yet.
+- Partition clock pins: 38 over 150 ps at typical in that run (21 in
+  release run 1), and its skew was 0.452 ns at slow against the plan's
   0.3 ns in `mgi_channel_eco_7`. The four partition clock pins stood 0.21 ns
   apart against 0.1 ns.
 - Top setup at slow, -0.642 ns in the correction unit's final sum
@@ -185,7 +183,7 @@ the bad cases on which the own checks must fail.
 |---|---|
 | `make synth-LEVEL` ... `make final-LEVEL` | the flow of `mgi_channel` or `newberg_mgi` by stage: synth, floorplan, gpl, place, cts, route, final (GDS) |
 | `make parasitics-LEVEL` | sign-off's extraction of the routed level at each corner, the input of its ECO |
-| `make eco-LEVEL` | setup, hold, slew, load, clock-pin and antenna repair on the routed database with sign-off's extraction, as the variant `eco`, which is the level's hand-off |
+| `make eco-LEVEL` | setup, hold, slew, load, clock-pin and antenna repair on the routed database with sign-off's extraction, as the variant `eco`, which is the level's hand-off; the partition then repairs hold once more on the routed ECO (`flow/common/eco_hold.tcl`) |
 | `make abstract-mgi_channel` | the partition's LEF and its Liberty views, one corner a session |
 | `make views-LEVEL` | hand-off views in `build/views/LEVEL`: database, GDS, LVS netlist, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode |
 | `make signoff` | every level from the current checkout to GDS, `signoff run` of both and every own check; the partition's sign-off runs while the top is built and the own checks beside the top's sign-off (`SIGNOFF_JOBS`, default 3, make jobs side by side; `NUM_CORES` threads each) |
