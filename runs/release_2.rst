@@ -179,7 +179,25 @@ connected them from new guides. Sign-off of that layout
        under it
 
 Sign-off's extraction read 0.031 ns less hold than the ECO's after the
-repair, so the partition's margin is now 0.06 ns.
+repair, so the partition's margin is now 0.06 ns (``b3c6f75``).
+
+The committed scripts were then run as a whole partition ECO on the same
+routed partition (``mgi_channel_eco_11r``, variant beside the build, 4
+threads, 73 minutes), since the two ECO scripts now share their procedures
+(``flow/common/eco_nets.tcl``). The ECO itself ended as in the run, with
+hold at -0.085 ns at fast on three endpoints, and the routed repair put in
+24 cells and read +0.060 ns, with no marker and no antenna net. Its
+sign-off (``signoff_mgi_channel_13r``, 10 threads) read setup +0.367 ns,
+hold +0.060 ns at fast and +0.116 ns at typical, and 20 register clock
+pins over 150 ps at typical (worst 215.3 ps)::
+
+    SIGNOFF FAIL mgi_channel (not signed off): 27 passed; failed: slack, record; open: clocks; not applicable: frozen, rebuilt, levels, faults
+
+``slack`` fails only on its pending row, which now has nothing under it,
+and ``record`` because setup moved from the recorded +0.171 ns to
++0.367 ns. DRC, LVS, antennas, routing and IR drop pass. Neither of these
+layouts comes from a clean-checkout run, so the pending rows stay as that
+run left them.
 
 Top
 ---

@@ -114,3 +114,5 @@ mgi_channel_eco_10h,3c853f5,mgi_channel,eco,0.083,,0.032,,0,,,"routed hold repai
 signoff_mgi_channel_12h,3c853f5,mgi_channel,signoff,0.256,,0.001,,0,778006,53762,"whole run (4 threads) on mgi_channel_eco_10h, the routed hold repair of release run 2's partition: every check passes but clocks (38 pins over 150 ps typical, worst 230.8 ps, pending) and slack, which fails only on its pending row with nothing under it; hold +0.001 ns fast, +0.048 ns typical; IR VDD 0.069% VSS 0.092%; power 84.6 mW"
 newberg_mgi_route_12,531c9ac,newberg_mgi,route,-0.24,,-0.18,323,872,,,"release run 2: top floorplan to base route on mgi_channel_eco_10's views; global route 323 edges of overflow (Metal3 100, Metal5 221), setup -0.24 ns on its estimate after the repair; base detailed route ended after its 6 passes with 872 markers, 55 min with 10 threads"
 newberg_mgi_eco_17,531c9ac,newberg_mgi,eco,-0.340,,0.100,962,222,,,"ECO of newberg_mgi_route_12 in release run 2: setup -1.724 ns on sign-off's extraction before (650 endpoints), -0.340 ns on its estimate after its repair (1,277 cells changed); full global route 962 edges of overflow; detailed route 41,149 to 222 markers in 14 passes, the last two 13.6 and 19.1 min; stopped by hand at 02:36 in pass 15; 114 of the 178 markers of pass 13 at the east end (AXI nets against u_scen_ram1 and the supply on Metal4 and Metal2)"
+mgi_channel_eco_11r,b3c6f75,mgi_channel,eco,0.279,,0.060,,0,,,"whole partition ECO with the committed scripts (eco.tcl on eco_nets.tcl, then eco_hold.tcl at 0.06 ns) on mgi_channel_route_12, variant beside the build: ECO 0 markers, hold -0.085 ns fast on 3 endpoints; routed repair 24 cells, hold +0.060 ns on its extraction, 0 markers, 0 antenna nets; 73 min with 4 threads"
+signoff_mgi_channel_13r,b3c6f75,mgi_channel,signoff,0.367,,0.060,,0,778300,53762,"whole run (10 threads) on mgi_channel_eco_11r: SIGNOFF FAIL (27 passed): slack fails only on its pending row with nothing under it, record on setup moved from +0.171 ns; open clocks (20 pins over 150 ps typical, worst 215.3 ps); hold +0.060 ns fast, +0.116 ns typical; DRC LVS antenna routing IR pass; not a clean-checkout run"

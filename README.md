@@ -34,7 +34,10 @@ pins over 150 ps at the typical corner (worst 224.0 ps). The run read the
 a failure; with that row removed the same layout is SIGNOFF OPEN
 (`signoff_mgi_channel_11p`). A hold repair on the routed ECO, added after
 the run (`flow/common/eco_hold.tcl`), met that hold on the same layout
-(+0.001 ns at fast, `signoff_mgi_channel_12h`), leaving only `clocks`.
+(+0.001 ns at fast, `signoff_mgi_channel_12h`), leaving only `clocks`. A
+whole partition ECO with the committed scripts and a 0.06 ns margin then
+read hold +0.060 ns at fast and 20 clock pins over 150 ps
+(`signoff_mgi_channel_13r`); neither layout is from a clean-checkout run.
 
 The top of that run did not finish. Its ECO started from -1.724 ns of
 setup on sign-off's extraction, against -0.24 ns on the global route's
