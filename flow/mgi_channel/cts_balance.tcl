@@ -18,6 +18,61 @@ set removed 0
 
 source $::env(PROJECT_ROOT)/flow/common/clock_leaves.tcl
 
+# FAR SINKS
+# The tree builder hangs small groups of sinks on a branch buffer wherever the
+# branch ends. In the clean-checkout build at 531c9ac such buffers stood 240 to
+# 460 um from their sinks, clkbuf_3_5__f_u_regs/g_shadow[4].shadow_clk drove
+# four shadow registers 430 um away, and sign-off read up to 215 ps of slew at
+# those clock pins at the typical corner against 150 (signoff_mgi_channel_13r,
+# 20 pins, all behind such leaves). The sinks of each leaf that lie within
+# 150 um of each other form a group, and a group whose centre lies more than
+# 100 um from the leaf's driver gets a leaf buffer of its own at that centre.
+# The balance below then sets the new leaves' delay with all the others.
+set far_reach [ord::microns_to_dbu 100]
+set group_reach [ord::microns_to_dbu 150]
+set far_groups 0
+dict for {leaf pins} [leaf_sinks] {
+  set inst [$block findInst $leaf]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set groups {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
+        lset groups $index [concat [lindex $groups $index] [list [list $x $y $pin]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $x $y] [list $x $y $pin]]
+    }
+  }
+  foreach group $groups {
+    set sinks [lrange $group 1 end]
+    set center_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set distance [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
+    if {$distance <= $far_reach} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap sink $sinks {lindex $sink 2}] \
+      -location [list [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y]] \
+      -buffer_name clock_near -net_name clock_near_net
+    puts [format "Leaf %s: %d sinks %.0f um away get a buffer of their own" $leaf [llength $sinks] \
+      [ord::dbu_to_microns $distance]]
+    incr far_groups
+  }
+}
+estimate_parasitics -placement
+puts "Buffered $far_groups sink groups far from their leaf"
+
 # SPLIT BRANCHES
 set leaves [leaf_sinks]
 set split 0
