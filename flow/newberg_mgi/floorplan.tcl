@@ -69,10 +69,25 @@ set half [expr {[llength $outputs] / 2}]
 place_edge_pins [concat [lrange $outputs 0 [expr {$half - 1}]] [port_names {clk rst_n}] [lrange $outputs $half end]] \
   north $center 8 Metal4
 
-# East edge, along the strip, from north to south: AXI, then JTAG and scan,
-# beside the host interface, the TAP and the BIST controller.
-set east_pins [port_names {axi_clk axi_aresetn axi_aw* axi_w* axi_b* axi_ar* axi_r*
-  jtag_tck jtag_tms jtag_tdi jtag_trst_n jtag_tdo jtag_tdo_en test_mode scan_en scan_in[*] scan_out[*]}]
-set tracks [expr {max(2, min(4, int(($strip - 20.0) / ([llength $east_pins] * 0.42))))}]
-set span [expr {([llength $east_pins] - 1) * $tracks * 0.42}]
-place_edge_pins [lreverse $east_pins] east [expr {$margin_y + $core_height - 10.0 - $span / 2.0}] $tracks Metal3
+# East edge, along the strip. The AXI pins lie below scenario bank 1, two
+# tracks apart, so that their wires run west under the bank straight to the
+# host interface; with them beside the bank (newberg_mgi_eco_17) the AXI nets
+# had to come down the 40 um between the bank and the edge, and 114 of the
+# 178 markers of the ECO's detailed route were AXI nets shorted against the
+# bank and the supply there. The JTAG and scan pins follow above them, beside
+# the bank. Each group is listed from north to south.
+set bank_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
+set bank_bottom [expr {$margin_y + $core_height - [ord::dbu_to_microns [$bank_master getHeight]]}]
+set strip_bottom [expr {$margin_y + $band + $partition_height}]
+set pin_track [ord::dbu_to_microns [[[ord::get_db_tech] findLayer Metal3] getPitchY]]
+set axi_pins [port_names {axi_clk axi_aresetn axi_aw* axi_w* axi_b* axi_ar* axi_r*}]
+set axi_span [expr {([llength $axi_pins] - 1) * 2 * $pin_track}]
+if {$axi_span > $bank_bottom - $strip_bottom - 2.0} {
+  utl::error FLW 911 [format "%d AXI pins need %.1f um, and the east edge below bank 1 has %.1f um" \
+    [llength $axi_pins] $axi_span [expr {$bank_bottom - $strip_bottom}]]
+}
+place_edge_pins [lreverse $axi_pins] east [expr {($strip_bottom + $bank_bottom) / 2.0}] 2 Metal3
+set test_pins [port_names {jtag_tck jtag_tms jtag_tdi jtag_trst_n jtag_tdo jtag_tdo_en test_mode scan_en
+  scan_in[*] scan_out[*]}]
+set test_span [expr {([llength $test_pins] - 1) * 3 * $pin_track}]
+place_edge_pins [lreverse $test_pins] east [expr {$bank_bottom + 3.0 + $test_span / 2.0}] 3 Metal3
