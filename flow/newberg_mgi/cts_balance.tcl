@@ -408,11 +408,21 @@ dict for {gate_name pins} $branches {
 # axi_clk is clk divided by two outside the block and phase-aligned at its pin,
 # and its registers exchange data with clk registers. The tree builder balances
 # each clock alone, so delay cells go in at the root of the axi_clk tree.
+# The delay cells stood at the pin in release run 2, and the last of them, a
+# sg13g2_dlygate4sd3_1, drove the 1.1 mm to the tree's root buffer: 343 fF,
+# 2.17 ns of slew and 2.03 ns of delay at the slow corner on sign-off's
+# extraction, in the capture clock of the top's worst setup path
+# (newberg_mgi.routed at 531c9ac). A sg13g2_buf_16 beside the pin now drives
+# that wire, and the delay cells go in beside the root buffer.
 set port [$block findBTerm axi_clk]
 lassign [$port getFirstPinLocation] found pin_x pin_y
-set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+set root_loads [load_pins [$port getNet]]
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $root_loads \
+  -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+  -buffer_name axi_clk_port -net_name axi_clk_port_net
+set location [location_near [sta::sta_to_db_pin [lindex $root_loads 0]] 4.0]
 lassign [::clock_arrival::measure axi_clk] axi_name axi_pins axi_means
-balance axi_clk [load_pins [$port getNet]] [dict keys $axi_pins] [clock_targets clk] $location
+balance axi_clk $root_loads [dict keys $axi_pins] [clock_targets clk] $location
 
 # LEAF NETS
 # Within a group, leaf nets that reach across the strip left registers up to
