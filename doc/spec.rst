@@ -446,7 +446,10 @@ the figures below, so that later RTL changes do not move the outline.
   at the centre under the output pins. AXI, registers, sequencer, BIST
   controller and TAP sit at the east end next to their pins. Scenario bank 0
   lies at the west end and bank 1 at the east end of the north edge, 40 um
-  from the east edge so that the AXI pins beside it can reach the strip.
+  from the east edge.
+- The AXI pins lie on the 100 um of east edge below bank 1, two Metal3
+  tracks apart, so that their wires run west under the bank to the host
+  interface. The JTAG and scan pins follow above them, beside the bank.
 - Under each bank the strip is only 100 um high. No partition pin lies there,
   and global placement keeps the cells under a bank to a quarter of its area,
   so that the wires passing under it find tracks (design review L4).
