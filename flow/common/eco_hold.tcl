@@ -8,8 +8,21 @@
 # session of its own on the database that the ECO wrote ahead of its
 # extraction, because extraction leaves the wires unfit for another detailed
 # route (DRT-1010).
-if {![info exists ::env(ECO_ROUTED_HOLD_MARGIN)] || $::env(ECO_ROUTED_HOLD_MARGIN) eq ""} {
-  puts "ECO hold: ECO_ROUTED_HOLD_MARGIN is not set, no repair"
+#
+# At the top the full route took the ECO's setup from +0.248 ns on its
+# estimates to -0.317 ns, and left nine slews at bank 0's BIST data pins and
+# one load (newberg_mgi_eco_18, signoff_newberg_mgi_12). A level that sets
+# ECO_ROUTED_SETUP_MARGIN repairs slew, load and setup here as well.
+set hold_margin ""
+if {[info exists ::env(ECO_ROUTED_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_ROUTED_HOLD_MARGIN)
+}
+set setup_margin ""
+if {[info exists ::env(ECO_ROUTED_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_ROUTED_SETUP_MARGIN)
+}
+if {$hold_margin eq "" && $setup_margin eq ""} {
+  puts "ECO hold: ECO_ROUTED_HOLD_MARGIN and ECO_ROUTED_SETUP_MARGIN are not set, no repair"
   exit
 }
 
@@ -37,8 +50,16 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 report_slack "hold, routed"
-if {[sta::endpoint_violation_count min] == 0} {
-  puts "ECO hold: no hold violator on the routed level"
+set misses 0
+if {$hold_margin ne ""} {
+  incr misses [sta::endpoint_violation_count min]
+}
+if {$setup_margin ne ""} {
+  incr misses [expr {[sta::endpoint_violation_count max] + [sta::max_slew_violation_count]
+    + [sta::max_capacitance_violation_count]}]
+}
+if {$misses == 0} {
+  puts "ECO hold: nothing to repair on the routed level"
   exit
 }
 
@@ -49,8 +70,52 @@ remove_fillers
 global_route -start_incremental -allow_congestion
 set cells_before [cell_states]
 set pins_before [net_states]
+if {$setup_margin ne ""} {
+  # SLEW AND LOAD ON THE EXTRACTION
+  # repair_design judges nets on their placement estimates, where the nine
+  # slews at bank 0's BIST data pins and the one load of newberg_mgi_eco_18
+  # looked clean, and it left them. Each SRAM input over its slew limit on the
+  # extraction gets a buffer beside the pin, and each driver over its load
+  # limit one drive strength more.
+  set fixed [dict create]
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]
+          || [dict exists $fixed $pin_name]} {
+        continue
+      }
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      dict set fixed $pin_name 1
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      if {$check eq "-max_slew" && [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name sram_pin_buffer -net_name sram_pin_buffered
+        puts "ECO hold: buffered $pin_name beside the pin"
+      } elseif {$check eq "-max_capacitance" && [$iterm isOutputSignal]
+          && [regexp {^(sg13g2_\w+_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive]
+          && [llength [get_lib_cells -quiet */$stem[expr {$drive * 2}]]] > 0} {
+        replace_cell [get_cells -of_objects $pin] $stem[expr {$drive * 2}]
+        puts "ECO hold: sized [$inst getName] up to $stem[expr {$drive * 2}] for its load"
+      }
+    }
+  }
+  est::set_parasitics_src placement
+  repair_design_helper
+  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_buffer_removal -verbose
+}
 est::set_parasitics_src placement
-repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -match_cell_footprint -verbose
+if {$hold_margin ne ""} {
+  repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
+}
 place_new_cells $cells_before
 
 # ROUTE
@@ -63,6 +128,24 @@ puts "ECO hold: detailed routing left $violations markers and $antenna_violation
 if {$violations > 0} {
   orfs_write_db $::env(RESULTS_DIR)/6_eco_hold_markers.odb
   error "ECO hold repair left $violations markers, see $::env(REPORTS_DIR)/6_eco_hold_drc.rpt"
+}
+# One diode round, as the ECO's own rounds. A level whose global route
+# accepts congestion passes that to the repair's reroute too, or the detailed
+# route stops with DRT-0352.
+if {$antenna_violations > 0 && $setup_margin ne ""} {
+  set antenna_args {-diode_only}
+  if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+    lappend antenna_args {*}[lsearch -inline -all -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
+  }
+  repair_antennas {*}$antenna_args
+  detailed_route {*}[eco_route_args 6_eco_hold_antenna_drc.rpt]
+  set violations [drt::detailed_route_num_drvs]
+  set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_hold_antennas.log]
+  puts "ECO hold: the diode round left $violations markers and $antenna_violations antenna nets"
+  if {$violations > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/6_eco_hold_markers.odb
+    error "ECO hold's diode round left $violations markers, see $::env(REPORTS_DIR)/6_eco_hold_antenna_drc.rpt"
+  }
 }
 if {$antenna_violations > 0} {
   puts "ECO WARNING: $antenna_violations antenna violations are left for sign-off, see $::env(REPORTS_DIR)/6_eco_hold_antennas.log"

@@ -77,12 +77,14 @@ proc unwire_changed {cells_before pins_before} {
   puts "ECO changed $changed_cells cells and removed the wires of $unwired of [dict size $touched] touched nets"
 }
 
-# Only cells that are not in cells_before may move in legalization, so that
-# the routing of their neighbours stands.
+# Only new and resized cells may move in legalization, so that the routing of
+# their neighbours stands.
 proc place_new_cells {cells_before} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -82,6 +82,11 @@ export GRT_ANTENNA_ITERATIONS = 5
 export DETAILED_ROUTE_END_ITERATION = 6
 export ECO_DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The full route took the ECO's setup from +0.248 ns on its estimates to
+# -0.317 ns on its extraction (newberg_mgi_eco_18), so slew, load and setup
+# are repaired once more on the routed ECO. A repair to 0.1 ns there read
+# -0.073 ns once routed, so the margin is the ECO's own.
+export ECO_ROUTED_SETUP_MARGIN = 0.3
 
 include $(PROJECT_ROOT)/flow/common/outline.mk
 include $(PROJECT_ROOT)/flow/common/ihp.mk
