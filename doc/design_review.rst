@@ -505,7 +505,15 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        ``sg13g2_buf_8`` leaves and one behind a ``sg13g2_buf_4`` leaf that
        the balance chose (0.218 ns). Release run 2 (``signoff_mgi_channel_11``)
        reads 38 pins over 150 ps at typical, worst 224.0 ps, with the port
-       register skew at 0.339 ns
+       register skew at 0.339 ns. Attempt 3: every slow pin sat behind a
+       leaf up to 460 um from its sinks, since the tree builder makes no
+       leaf buffers for most gated nets, so the tree hook puts a
+       ``sg13g2_buf_8`` at the centre of each sink group more than 100 um
+       from its driver (``runs/mgi_channel_route_14.rst``). Sign-off
+       ``clocks`` then passes, worst clock pin 64.7 ps at typical
+       (``signoff_mgi_channel_15``); the skew inside the partition is
+       still 0.549 ns at slow against the plan's 0.3 ns, and the insertion
+       1.97 ns against 1.4 ns, so the plan's window stays open
    * - C2
      - medium
      - Partition setup -0.179 ns from ``u_regs/amplitude`` into the direct
@@ -535,8 +543,12 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        ECO repairs hold before its full route. A hold repair on the routed
        ECO (``flow/common/eco_hold.tcl``) put in three hold cells and read
        +0.032 ns on the ECO's extraction with no marker
-       (``mgi_channel_eco_10h``, ``runs/release_2.rst``); open until a
-       clean-checkout run includes it
+       (``mgi_channel_eco_10h``, ``runs/release_2.rst``). The
+       clean-checkout partition run at ``055afe6``, which includes it,
+       passes ``slack`` and ``electrical`` (setup +0.217 ns, hold
+       +0.062 ns at fast, ``signoff_mgi_channel_14``); with the leaf
+       buffers of C1, hold at fast is +0.027 ns
+       (``signoff_mgi_channel_15``)
    * - C3
      - medium
      - The partition's timing views carry one arc for each output, so the
@@ -609,7 +621,15 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        route stood at 222 markers after 14 passes, 114 of them at the east
        end, where the AXI nets cross the 40 um between scenario bank 1 and
        the east edge and short against the bank and the supply on Metal4
-       and Metal2 (``newberg_mgi_eco_17``, ``runs/release_2.rst``)
+       and Metal2 (``newberg_mgi_eco_17``, ``runs/release_2.rst``). With
+       the AXI pins below bank 1 the host interface sits together at the
+       east end, and on release run 2's synthesis and views the base global
+       route has no overflow (3.10 m against 3.61 m), the base detailed
+       route ends at 4 markers after its 6 passes, and the ECO's full route
+       has no overflow and ends clean after 11 passes
+       (``newberg_mgi_route_14``, ``newberg_mgi_eco_18``,
+       ``runs/newberg_mgi_route_14.rst``); not yet in a clean-checkout
+       run
    * - C8
      - high
      - Combiner pair sums -1.512 ns at sign-off. The path from
@@ -631,7 +651,13 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        repair moved every cell of the strip and took setup on the routed
        estimate from -0.756 to -3.55 ns; with only the changed cells free
        it read -0.92 ns (``e547fea``, ``runs/release_1.rst``). That build's
-       top was stopped before its ECO
+       top was stopped before its ECO. With the AXI pins below bank 1
+       (C7) the ECO started from -0.200 ns on sign-off's extraction instead
+       of -1.724 ns and ended at -0.317 ns on six host-interface paths
+       (``signoff_newberg_mgi_12``); the routed repair after the ECO then
+       read +0.195 ns at slow and hold +0.009 ns at fast
+       (``newberg_mgi_eco_19``, ``signoff_newberg_mgi_13p``,
+       ``runs/newberg_mgi_route_14.rst``). Not yet in a clean-checkout run
    * - C9
      - medium
      - 110 antenna nets, 50 slews, 8 loads, 3 clock roots at fanout 16 and
@@ -649,8 +675,13 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        (``u_scen_ram0``'s ``A_DIN``, worst 0.778 ns) and 9 loads. On the same
        routed layout the new ECO left no antenna net and one slew, with
        three SRAM outputs over their load on the diodes
-       (``newberg_mgi_eco_16``, ECO's own extraction, no sign-off run);
-       open until the top of the clean-checkout run is signed off
+       (``newberg_mgi_eco_16``, ECO's own extraction, no sign-off run).
+       ``newberg_mgi_eco_18`` left one antenna net, nine slews at bank 0's
+       ``A_BIST_DIN`` and one load; the routed repair buffers SRAM inputs
+       over their slew limit on the extraction and takes one diode round,
+       and left only 64.06 fF against 64 at bank 0's ``A_DOUT[18]``
+       (``signoff_newberg_mgi_13p``); open until the top of a
+       clean-checkout run is signed off
    * - C10
      - high
      - The top's ECO stalled in its antenna round's detailed route.
@@ -668,7 +699,11 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        in release run 2 the ECO's detailed route passes grew to 13.6 and
        19.1 minutes at 222 markers, and the run was stopped in pass 15
        (``newberg_mgi_eco_17``); its time limit would have stopped it
-       48 minutes later
+       48 minutes later. On the layout with the AXI pins below bank 1 the
+       ECO changed 461 cells instead of 1,277, kept its incremental route,
+       and ended with no marker and one antenna net in 100 minutes with 8
+       threads; one pass of its second diode round took 25.6 minutes on
+       43 markers under the output pins (``newberg_mgi_eco_18``)
    * - C11
      - medium
      - Four control mutants change only how often clocks run while idle.

@@ -116,3 +116,15 @@ newberg_mgi_route_12,531c9ac,newberg_mgi,route,-0.24,,-0.18,323,872,,,"release r
 newberg_mgi_eco_17,531c9ac,newberg_mgi,eco,-0.340,,0.100,962,222,,,"ECO of newberg_mgi_route_12 in release run 2: setup -1.724 ns on sign-off's extraction before (650 endpoints), -0.340 ns on its estimate after its repair (1,277 cells changed); full global route 962 edges of overflow; detailed route 41,149 to 222 markers in 14 passes, the last two 13.6 and 19.1 min; stopped by hand at 02:36 in pass 15; 114 of the 178 markers of pass 13 at the east end (AXI nets against u_scen_ram1 and the supply on Metal4 and Metal2)"
 mgi_channel_eco_11r,b3c6f75,mgi_channel,eco,0.279,,0.060,,0,,,"whole partition ECO with the committed scripts (eco.tcl on eco_nets.tcl, then eco_hold.tcl at 0.06 ns) on mgi_channel_route_12, variant beside the build: ECO 0 markers, hold -0.085 ns fast on 3 endpoints; routed repair 24 cells, hold +0.060 ns on its extraction, 0 markers, 0 antenna nets; 73 min with 4 threads"
 signoff_mgi_channel_13r,b3c6f75,mgi_channel,signoff,0.367,,0.060,,0,778300,53762,"whole run (10 threads) on mgi_channel_eco_11r: SIGNOFF FAIL (27 passed): slack fails only on its pending row with nothing under it, record on setup moved from +0.171 ns; open clocks (20 pins over 150 ps typical, worst 215.3 ps); hold +0.060 ns fast, +0.116 ns typical; DRC LVS antenna routing IR pass; not a clean-checkout run"
+mgi_channel_route_13,055afe6,mgi_channel,route,0.07,,0.10,0,0,,,"clean-checkout partition run (make signoff-run-mgi_channel NUM_CORES=6 in a fresh clone, empty build and HOME, 04:23 to 07:07 UTC): global route -1.98 ns before its repair and +0.07 ns after, no overflow; detailed route no marker"
+mgi_channel_eco_12,055afe6,mgi_channel,eco,0.232,,0.062,,0,,,"ECO of mgi_channel_route_13 in that run: 480 cells changed, hold -0.051 ns at fast after it; routed hold repair 12 cells, +0.062 ns; 0 markers, 0 antenna nets (ECO's own extraction)"
+signoff_mgi_channel_14,055afe6,mgi_channel,signoff,0.217,,0.062,,0,776766,53762,"whole run (6 threads) in that clean-checkout partition run: SIGNOFF FAIL (28 passed): slack fails only on its pending row with nothing under it; open clocks (30 pins over 150 ps typical, worst 199.9 ps); record, DRC, LVS, antenna, routing and electrical pass; IR VDD 0.073% VSS 0.096%; power 84.6 mW"
+mgi_channel_route_14,a25020f,mgi_channel,route,0.02,,0.10,0,0,,,"tree hook with a leaf buffer beside each of 80 far sink groups, from release run 2's placement, 6 threads, worktree: sinks 1.936 to 2.251 ns at slow after the hook; global route +0.02 ns after its repair, no overflow; detailed route no marker"
+mgi_channel_eco_13,a25020f,mgi_channel,eco,0.157,,0.061,,0,,,"ECO of mgi_channel_route_14: 638 cells changed, hold -0.017 ns at fast after it; routed hold repair 12 cells, +0.061 ns; 0 markers, 0 antenna nets (ECO's own extraction)"
+signoff_mgi_channel_15,a25020f,mgi_channel,signoff,0.242,,0.027,,0,784879,53762,"whole run (6 threads) on mgi_channel_eco_13: SIGNOFF FAIL (27 passed): slack and clocks fail only on their pending rows with nothing under them, record on power (86.3 mW against the recorded 84.3 mW); no clock pin over 150 ps typical (worst 64.7 ps); IR VDD 0.091% VSS 0.090%; not a clean-checkout run"
+newberg_mgi_route_13,8133ba0,newberg_mgi,grt,0.02,,-0.01,0,,,,"AXI pins below bank 1, from the floorplan on, on release run 2's synthesis and partition views, 4 threads, worktree: host interface cells at x 3,869 to 4,444 um (10% to 90%); global route no overflow, 3.10 m; setup -0.45 ns before its repair and +0.02 ns after"
+newberg_mgi_route_14,5200e12,newberg_mgi,route,0.08,,0.06,0,4,,,"adds the axi_clk port buffer and the root's delay cells beside the root buffer, from the tree on: global route no overflow, setup -0.41 ns before its repair and +0.08 ns after; base detailed route 6 passes to 4 markers, 45 min with 4 threads; sign-off's extraction before the ECO read -0.200 ns setup (31 endpoints), 3 slews and 3 loads"
+newberg_mgi_eco_18,5200e12,newberg_mgi,eco,-0.317,,0.010,0,0,,,"ECO of newberg_mgi_route_14, 8 threads, 100 min: 461 cells changed, +0.248 ns on its estimate after the repair, no GRT-0703; full global route no overflow, no guide inside a partition; antennas on the global route 80 jumpers and 7 diodes; detailed route 22,580 to 0 markers in 11 passes; three diode rounds for 75, 9 and 3 nets (123, 19 and 7 diodes), each route ending clean, the second's last pass 25.6 min; 1 antenna net left; setup -0.317 ns (6 endpoints) and hold +0.010 ns at fast on its own extraction after"
+signoff_mgi_channel_16,da83376,mgi_channel,signoff,0.242,,0.027,,0,784879,53762,"whole run with --record (8 threads) on mgi_channel_eco_13 after the partition's pending rows went: SIGNOFF PASS (29 passed; record not applicable while recording); renews the partition's rows of runs/signoff.csv; not a clean-checkout run"
+newberg_mgi_eco_19,9c35922,newberg_mgi,eco,0.043,,0.009,,0,,,"routed repair (eco_hold.tcl with ECO_ROUTED_SETUP_MARGIN 0.3) on newberg_mgi_eco_18, 6 threads, 11 min: 9 SRAM input buffers, 1 flop sized up for its load, 13 buffers and 46 cells sized up; changed nets routed 1,191 to 0 markers in 4 passes; diode round 2 diodes, 25 to 0 markers; setup +0.043 ns and hold +0.009 ns at fast on its own extraction, no slew, load or antenna net. Two earlier tries at 0.1 ns: DRT-0352 in the diode round, then -0.073 ns with 9 slews and 1 load"
+signoff_newberg_mgi_13p,9c35922,newberg_mgi,signoff,0.195,,0.009,,0,,,"--only slack,electrical,antenna,routing,clocks (6 threads) on newberg_mgi_eco_19: setup +0.195 ns at slow, hold +0.009 ns; slack and antenna fail only on their pending rows with nothing under them; electrical 1 load (u_scen_ram0 A_DOUT[18] 64.06 fF against 64); routing and clocks pass. Rerun with the rows updated: slack and antenna pass, electrical open"

@@ -21,61 +21,61 @@ picture is drawn by `scripts/layout_picture.py` (`make picture`);
 `doc/images` also holds the partition, with its delay line in the south and
 its reflection and fading tables stacked at the west edge above it.
 
-The design is **not signed off**, and release 1.0 has not been made.
+The design is **not signed off**, and release 1.0 has not been made. No
+`make signoff` from a clean checkout has yet finished both levels.
 
-The second `make signoff` from a clean checkout (`runs/release_2.rst`,
-commit `531c9ac`, one start) rebuilt the partition from synthesis. In its
-sign-off (`signoff_mgi_channel_11`) setup passes by 0.256 ns, no slew, load
-or fanout misses, and DRC, LVS, antennas, routing, IR drop (0.092%) and the
-record pass. The partition stays open on hold, -0.070 ns at the fast corner on one scan link
-behind a clock split buffer of the ECO, and on `clocks`, 38 register clock
-pins over 150 ps at the typical corner (worst 224.0 ps). The run read the
-`electrical` row of `signoff/pending`, which had nothing left under it, as
-a failure; with that row removed the same layout is SIGNOFF OPEN
-(`signoff_mgi_channel_11p`). A hold repair on the routed ECO, added after
-the run (`flow/common/eco_hold.tcl`), met that hold on the same layout
-(+0.001 ns at fast, `signoff_mgi_channel_12h`), leaving only `clocks`. A
-whole partition ECO with the committed scripts and a 0.06 ns margin then
-read hold +0.060 ns at fast and 20 clock pins over 150 ps
-(`signoff_mgi_channel_13r`); neither layout is from a clean-checkout run.
+The partition has passed sign-off once: `signoff_mgi_channel_16` is SIGNOFF
+PASS, a whole run on the ECO of `mgi_channel_route_14`
+(`runs/mgi_channel_route_14.rst`). Its tree hook now gives every group of
+sinks that hangs far from its leaf a buffer of its own, which took the worst
+register clock pin from 199.9 ps to 64.7 ps at the typical corner; setup is
++0.242 ns at slow and hold +0.027 ns at fast. That layout was built in a
+worktree from the placement of release run 2, not from a clean checkout.
+The last clean-checkout partition run (`signoff_mgi_channel_14`, commit
+`055afe6`, partition only) met setup and hold with the routed hold repair
+and failed only on `clocks` (30 pins over 150 ps) and its stale `slack`
+row.
 
-The top of that run did not finish. Its ECO started from -1.724 ns of
-setup on sign-off's extraction, against -0.24 ns on the global route's
-estimate, changed 1,277 cells, and its full global route overflowed 962
-gcell edges. Its detailed route was stopped after 14 passes with 222
-markers, most of them AXI nets shorted against scenario bank 1 and the
-supply at the east end. So this run has no top sign-off, no own check and
-no views, and release 1.0 was not made.
+The top's ECO finishes again. In release run 2 (`runs/release_2.rst`) it
+had started 1.5 ns below its estimate and its detailed route did not end,
+because the AXI pins beside scenario bank 1 pulled the host interface apart
+across the bank. With the AXI pins below the bank and a buffer at the
+`axi_clk` pin, the top's global route has no overflow and its ECO ends with
+no marker (`runs/newberg_mgi_route_14.rst`).
 
-The table below is still that of the previous round, on the finished ECOs
-`mgi_channel_eco_7` and `newberg_mgi_eco_14`. There the partition passed
-every sign-off check but `clocks` and `electrical`, with setup and hold met;
-the top missed setup at the slow corner by 0.642 ns in the correction unit's
-final sum and left 56 antenna nets and 29 slews at scenario bank 0's data
-pins, with its hold, clocks, routing, DRC, LVS and IR drop passing and the
-flat core-clock skew within 0.7 ns. The top's ECO now takes diode-only
-antenna rounds after its detailed route and buffers SRAM inputs on long
-nets; on the routed layout of `newberg_mgi_route_11` that left no antenna
-net and one slew (`runs/newberg_mgi_eco_15.rst`, not a hand-off layout).
-The run records are `runs/mgi_channel_eco_7.rst` and
-`runs/newberg_mgi_eco_14.rst`, and the closure classes stand in the design
-review. The RTL is frozen (see the specification's section RTL freeze); the
-changes after the freeze are the gating of idle register groups (L5), the
-correction unit's pipeline (L8) and the registered gate flush (L13), each
-with its reason in the design review.
+On that layout (`newberg_mgi_eco_18`, sign-off `signoff_newberg_mgi_12`)
+setup missed by 0.317 ns at slow on six host-interface paths, and nine
+slews, one load and one antenna net were left. A repair of slew, load and
+setup on the routed ECO, which routes only the nets that it changes, now
+follows the top's ECO (`flow/common/eco_hold.tcl`). On its result
+(`newberg_mgi_eco_19`) sign-off's timing, electrical, antenna, routing and
+clock checks (`signoff_newberg_mgi_13p`, not a whole run) read setup
++0.195 ns at slow and hold +0.009 ns at fast, with one miss left: a load of
+64.06 fF against 64 at bank 0's `A_DOUT[18]`. The top was built in a
+worktree on release run 2's synthesis and partition views, so it is not a
+hand-off layout either, and no own check has run on it.
+
+The RTL is frozen (see the specification's section RTL freeze); the changes
+after the freeze are the gating of idle register groups (L5), the correction
+unit's pipeline (L8) and the registered gate flush (L13), each with its
+reason in the design review.
 
 ![The top after its ECO](doc/images/newberg_mgi_eco.png)
 
-The top of `newberg_mgi_eco_14` after its ECO, drawn the same way from the
-routed database.
+The top of `newberg_mgi_eco_18` after its ECO, drawn the same way from the
+routed database. The host interface now fills the east end under bank 1.
 
 ## Targets and results
 
-Figures are from the partition's ECO `mgi_channel_eco_7` (sign-off
-`signoff_mgi_channel_9`, a whole run at commit `5382abb`) and the top's ECO
-`newberg_mgi_eco_14` (sign-off `signoff_newberg_mgi_11`, a whole run at
-commit `5382abb` with the top's pending rows of that commit; its `ir` and
-`power` again in `signoff_newberg_mgi_11ir`, below), and from the own checks on the final netlists and SPEF of both. All runs are listed in
+Sign-off figures are from the partition's `signoff_mgi_channel_16` (a whole
+run on `mgi_channel_eco_13`, SIGNOFF PASS) and from the top's
+`signoff_newberg_mgi_12` (a whole run on `newberg_mgi_eco_18`) and
+`signoff_newberg_mgi_13p` (timing, electrical, antennas, routing and clocks
+on `newberg_mgi_eco_19`, the same layout after its routed repair); each row
+names its run. The own checks have not run on these layouts, so their rows
+are still those of the finished ECOs `mgi_channel_eco_7` and
+`newberg_mgi_eco_14` (sign-off `signoff_mgi_channel_9` and
+`signoff_newberg_mgi_11`, commit `5382abb`). All runs are listed in
 `runs/runs.csv`. The outline is the frozen one (die 4,462.08 x 1,769.04 um,
 partition 1,092.00 x 1,515.78 um). Timing is at slow_1p08V_125C and
 fast_1p32V_m40C, with 5% OCV, 0.21 ns of setup uncertainty, and the kit's RC
@@ -92,18 +92,18 @@ they had read the top's setup 0.34 ns better.
 | mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20; top 27 of 30 and 16 of 20 (90% and 80%); the survivors and why no port shows them are in `runs/mutants.rst` | `signoff` mutants |
 | bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
-| setup and hold, every mode, slow and fast | met | partition setup +0.015 ns, hold +0.011 ns; top setup -0.642 ns at slow (30 of 6,108 endpoints, 3.02 ns in all, the correction unit's `real_low` into `real_rounded`), hold met at both corners | `signoff` slack |
+| setup and hold, every mode, slow and fast | met | partition setup +0.242 ns at slow, hold +0.027 ns at fast (`signoff_mgi_channel_16`); top setup +0.195 ns at slow, hold +0.009 ns at fast after the routed repair (`signoff_newberg_mgi_13p`), -0.317 ns setup on 6 host-interface paths before it (`signoff_newberg_mgi_12`) | `signoff` slack |
 | flat timing over both levels | met | func setup -0.642 ns slow (the same path), hold +0.096 ns slow and +0.032 ns fast; shift setup met, same hold | `make check-flat-timing` |
 | core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.421 ns and 0.664 ns (slow), 1.963 ns and 0.346 ns (fast) | `make check-clock-arrival` |
 | partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.627 ns, skew 0.452 ns (slow); 0.728 ns and 0.224 ns (fast) | `make check-clock-arrival` |
 | partition clock pins (plan) | within 0.1 ns | 0.212 ns apart (slow), 0.122 ns (fast); the top registers stand -0.122 to +0.331 ns from the partitions' pins plus insertion (slow) | `make check-clock-arrival` |
-| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.079% (0.95 mV); top VDD 0.82% (9.79 mV), VSS 1.012% (12.1 mV), at 398.4 mW (`signoff_newberg_mgi_11ir`, below) | `signoff` ir |
+| static IR drop at the virus power | 0.5% partition, 1.1% top | partition VDD 0.091% (1.09 mV), VSS 0.090% (`signoff_mgi_channel_16`); top VDD 0.17% (2.07 mV), VSS 0.20% (2.44 mV) (`signoff_newberg_mgi_12`), against 0.82% and 1.012% on `newberg_mgi_eco_14` (`signoff_newberg_mgi_11ir`); that fall is not yet explained (see What is open) | `signoff` ir |
 | idle power | at most 15% of full load | 10.4% (33.7 of 324.0 mW, typical corner) | `make check-power` |
 | virus power | at least the sustained workload's | 108.6% (351.7 mW) | `make check-power` |
 | BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes, done after 5,386 cycles | `make check-netlist-bist` |
 | scan shift through every chain | every chain, final netlists | partition 4 chains of 833 and 834; top 4 chains of 3,961 and 3,965 and one of 92; all pass | `make check-scan-LEVEL` |
-| routing | clean | no marker and no open at either level | `signoff` routing |
-| antennas | clean | partition clean; top 56 nets | `signoff` antenna |
+| routing | clean | no marker and no open at either level (`signoff_mgi_channel_16`, `signoff_newberg_mgi_13p`) | `signoff` routing |
+| antennas | clean | partition clean (`signoff_mgi_channel_16`); top clean after the routed repair (`signoff_newberg_mgi_13p`), one net before it | `signoff` antenna |
 | DRC and LVS | clean | clean at both levels; the top's from `signoff_newberg_mgi_11drc` (`--only drc,lvs,levels` with the partition's report back in its folder), since one DRC deck of `signoff_newberg_mgi_11` was killed for memory | `signoff` drc, lvs |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) | `make check-topmetal2` |
 | utilization of own area | 52% partition, 54% top at the start | partition 53.4% start and 59.1% final; top 57.2% start and 67.0% final | `make check-utilization` |
@@ -126,37 +126,35 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure,
 and the closure classes C1 to C12 in the design review say what was tried.
 In short:
 
-- No `make signoff` from a clean checkout has yet run to its end. In
-  release run 2 (`runs/release_2.rst`) the top's ECO did not finish its
-  detailed route (C7, C10): 222 markers after 14 passes, 114 of them at
-  the east end, where the AXI nets pass bank 1 on their way from the pins.
-- Partition hold in that run: -0.070 ns at fast on the scan link
-  `u_regs/g_shadow[4].value[4]` into `g_shadow[0].value[4]`, behind the
-  ECO's clock split buffer, because the ECO repairs hold before its full
-  route (C2). The routed hold repair added since met it on that layout
-  (`signoff_mgi_channel_12h`); it is in no clean-checkout run yet.
-- Partition clock pins: 38 over 150 ps at typical in that run (21 in
-  release run 1), and its skew was 0.452 ns at slow against the plan's
-  0.3 ns in `mgi_channel_eco_7`. The four partition clock pins stood 0.21 ns
-  apart against 0.1 ns.
-- Top setup at slow, -0.642 ns in the correction unit's final sum
-  (`real_low` into `real_rounded`) in `newberg_mgi_eco_14`. That layout was
-  built with nominal capacitance; the flow now scales it at each corner as
-  sign-off does, and the top of the clean-checkout run is the first layout
-  built so.
-- Top antennas and slews: 56 nets and 29 slews at scenario bank 0's
-  `A_DIN` in `newberg_mgi_eco_14`. The ECO's new antenna rounds and SRAM
-  input buffers left none and one on the same routed layout
-  (`newberg_mgi_eco_16`), but three SRAM outputs then read 0.07 pF against
-  0.064 pF, since sign-off counts the new diodes as load. No sign-off run of
-  that layout was made.
+- No `make signoff` from a clean checkout has yet finished both levels. The
+  layouts that pass or nearly pass (`mgi_channel_eco_13`,
+  `newberg_mgi_eco_19`) were built in worktrees from release run 2's
+  placement, synthesis and partition views, and the top has not yet been
+  built on the views of the partition with the leaf buffers. A whole run
+  takes about five and a half hours on 15 cores (partition 1.7 h, top flow
+  1 h, top ECO 1.7 h with its routed repair, top sign-off 1.5 h).
+- Top: one load of 64.06 fF against 64 at bank 0's `A_DOUT[18]`, on a net
+  that got a diode in the routed repair's antenna round. No whole sign-off
+  of `newberg_mgi_eco_19` ran, so its DRC, LVS, IR drop and power are read
+  on `newberg_mgi_eco_18` only.
+- Top IR drop fell from 0.82% and 1.012% (`signoff_newberg_mgi_11ir`) to
+  0.17% and 0.20% (`signoff_newberg_mgi_12`). Sign-off notes that the
+  partitions' power is only what their Liberty views state; whether the
+  earlier run counted the partitions and this one does not has not been
+  checked, so the new figure is not relied on.
+- The top ECO's full route still costs setup after its repair (+0.248 ns
+  on its estimates, -0.317 ns once routed, L10), which the routed repair now
+  takes back, and one pass of its second antenna round took 25.6 minutes
+  under the output pins (C10).
+- Partition skew: 0.549 ns at slow against the plan's 0.3 ns, and the
+  insertion 1.97 ns against 1.4 ns (C1). Sign-off `clocks` passes.
+- Partition hold at fast is +0.027 ns on sign-off's extraction where the
+  routed repair read +0.061 ns on its own.
 - The partition's timing views carry one arc for each output (C3), and the
   top's ECO keeps its 0.84 derate of the partitions' early delays.
-- In the previous round the runs overlapped and cost three of the top's
-  checks (one DRC deck killed for memory, and a partition run folder
-  emptied under the top's run); `drc`, `lvs`, `ir` and `power` were run
-  again with `--only` (`signoff_newberg_mgi_11ir`,
-  `signoff_newberg_mgi_11drc`) and pass there.
+- The own checks (flat timing, clock arrival, BIST, scan, power ratio,
+  utilization, TopMetal2, idle gates) and their bad cases ran last on
+  `newberg_mgi_eco_14` and `mgi_channel_eco_7` (C12).
 - The diodes at the partitions' edges were not checked with a stricter
   antenna deck.
 - Mutants that survive the bench (`runs/mutants.rst`): four change only how
@@ -186,7 +184,7 @@ the bad cases on which the own checks must fail.
 |---|---|
 | `make synth-LEVEL` ... `make final-LEVEL` | the flow of `mgi_channel` or `newberg_mgi` by stage: synth, floorplan, gpl, place, cts, route, final (GDS) |
 | `make parasitics-LEVEL` | sign-off's extraction of the routed level at each corner, the input of its ECO |
-| `make eco-LEVEL` | setup, hold, slew, load, clock-pin and antenna repair on the routed database with sign-off's extraction, as the variant `eco`, which is the level's hand-off; the partition then repairs hold once more on the routed ECO (`flow/common/eco_hold.tcl`) |
+| `make eco-LEVEL` | setup, hold, slew, load, clock-pin and antenna repair on the routed database with sign-off's extraction, as the variant `eco`, which is the level's hand-off; then each level repairs once more on the routed ECO, the partition hold and the top slew, load, setup and antennas (`flow/common/eco_hold.tcl`) |
 | `make abstract-mgi_channel` | the partition's LEF and its Liberty views, one corner a session |
 | `make views-LEVEL` | hand-off views in `build/views/LEVEL`: database, GDS, LVS netlist, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode |
 | `make signoff` | every level from the current checkout to GDS, `signoff run` of both and every own check; the partition's sign-off runs while the top is built and the own checks beside the top's sign-off (`SIGNOFF_JOBS`, default 3, make jobs side by side; `NUM_CORES` threads each) |
