@@ -134,7 +134,10 @@ Repair on the routed ECO
 ------------------------
 
 Sign-off of ``newberg_mgi_eco_18`` (``signoff_newberg_mgi_12``, a whole run
-with ``--record``) read the ECO's own figures: setup -0.317 ns at slow on
+with ``--record``, 8 threads, started 07:36 UTC) had not ended when this
+record was written, since its DRC decks were still running after two
+hours; the figures below are the lines that it had printed, and its DRC,
+LVS and record are not known. It read the ECO's own figures: setup -0.317 ns at slow on
 6 of 6,108 endpoints, all into the host interface (worst
 ``u_regs/state[2]`` into ``u_axi/bresp[0]``), nine slews at bank 0's
 ``A_BIST_DIN`` pins (0.631 ns against 0.595), one load
@@ -195,8 +198,14 @@ to that pin.
 What was not run
 ----------------
 
-- No whole sign-off of ``newberg_mgi_eco_19``: DRC, LVS, IR drop, power
-  and the function checks were read on ``newberg_mgi_eco_18`` only.
+- No whole sign-off of ``newberg_mgi_eco_19``: IR drop, power and the
+  function checks were read on ``newberg_mgi_eco_18`` only, and DRC and
+  LVS on neither layout (the run on ``newberg_mgi_eco_18`` had not ended).
+- The top's rows of ``runs/signoff.csv`` are not renewed, so the next
+  whole run of the top will fail ``record`` until they are.
+- The top's IR drop read 0.17% and 0.20% on ``newberg_mgi_eco_18``,
+  against 0.82% and 1.012% on ``newberg_mgi_eco_14``; the cause of the
+  fall has not been looked into.
 - No own check (flat timing, clock arrival, BIST, scan, power ratio) on
   either layout.
 - The partition views are those of release run 2, not of the partition

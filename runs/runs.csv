@@ -128,3 +128,4 @@ newberg_mgi_eco_18,5200e12,newberg_mgi,eco,-0.317,,0.010,0,0,,,"ECO of newberg_m
 signoff_mgi_channel_16,da83376,mgi_channel,signoff,0.242,,0.027,,0,784879,53762,"whole run with --record (8 threads) on mgi_channel_eco_13 after the partition's pending rows went: SIGNOFF PASS (29 passed; record not applicable while recording); renews the partition's rows of runs/signoff.csv; not a clean-checkout run"
 newberg_mgi_eco_19,9c35922,newberg_mgi,eco,0.043,,0.009,,0,,,"routed repair (eco_hold.tcl with ECO_ROUTED_SETUP_MARGIN 0.3) on newberg_mgi_eco_18, 6 threads, 11 min: 9 SRAM input buffers, 1 flop sized up for its load, 13 buffers and 46 cells sized up; changed nets routed 1,191 to 0 markers in 4 passes; diode round 2 diodes, 25 to 0 markers; setup +0.043 ns and hold +0.009 ns at fast on its own extraction, no slew, load or antenna net. Two earlier tries at 0.1 ns: DRT-0352 in the diode round, then -0.073 ns with 9 slews and 1 load"
 signoff_newberg_mgi_13p,9c35922,newberg_mgi,signoff,0.195,,0.009,,0,,,"--only slack,electrical,antenna,routing,clocks (6 threads) on newberg_mgi_eco_19: setup +0.195 ns at slow, hold +0.009 ns; slack and antenna fail only on their pending rows with nothing under them; electrical 1 load (u_scen_ram0 A_DOUT[18] 64.06 fF against 64); routing and clocks pass. Rerun with the rows updated: slack and antenna pass, electrical open"
+signoff_newberg_mgi_12,5200e12,newberg_mgi,signoff,-0.317,,,,,,,"whole run with --record (8 threads) on newberg_mgi_eco_18, started 07:36 UTC, not ended at landing (DRC decks still running after two hours): printed setup -0.317 ns at slow (6 of 6,108 endpoints, u_regs/state[2] into u_axi/bresp[0]), 9 slews at bank 0's A_BIST_DIN (0.631 ns), 1 load (328.8 fF), 1 antenna net; hold, clocks, routing, IR (VDD 0.17% VSS 0.20%), power, bench, coverage, mutants, gatesim, equiv, rtl pass; DRC, LVS and record not known"

@@ -69,7 +69,8 @@ routed database. The host interface now fills the east end under bank 1.
 
 Sign-off figures are from the partition's `signoff_mgi_channel_16` (a whole
 run on `mgi_channel_eco_13`, SIGNOFF PASS) and from the top's
-`signoff_newberg_mgi_12` (a whole run on `newberg_mgi_eco_18`) and
+`signoff_newberg_mgi_12` (a whole run on `newberg_mgi_eco_18` whose DRC and
+LVS had not ended when this was written) and
 `signoff_newberg_mgi_13p` (timing, electrical, antennas, routing and clocks
 on `newberg_mgi_eco_19`, the same layout after its routed repair); each row
 names its run. The own checks have not run on these layouts, so their rows
@@ -104,7 +105,7 @@ they had read the top's setup 0.34 ns better.
 | scan shift through every chain | every chain, final netlists | partition 4 chains of 833 and 834; top 4 chains of 3,961 and 3,965 and one of 92; all pass | `make check-scan-LEVEL` |
 | routing | clean | no marker and no open at either level (`signoff_mgi_channel_16`, `signoff_newberg_mgi_13p`) | `signoff` routing |
 | antennas | clean | partition clean (`signoff_mgi_channel_16`); top clean after the routed repair (`signoff_newberg_mgi_13p`), one net before it | `signoff` antenna |
-| DRC and LVS | clean | clean at both levels; the top's from `signoff_newberg_mgi_11drc` (`--only drc,lvs,levels` with the partition's report back in its folder), since one DRC deck of `signoff_newberg_mgi_11` was killed for memory | `signoff` drc, lvs |
+| DRC and LVS | clean | partition clean (`signoff_mgi_channel_16`); top clean on `newberg_mgi_eco_14` (`signoff_newberg_mgi_11drc`), not known on `newberg_mgi_eco_18` or `_19` | `signoff` drc, lvs |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) | `make check-topmetal2` |
 | utilization of own area | 52% partition, 54% top at the start | partition 53.4% start and 59.1% final; top 57.2% start and 67.0% final | `make check-utilization` |
 | partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,762 | `signoff` size |
@@ -135,8 +136,10 @@ In short:
   1 h, top ECO 1.7 h with its routed repair, top sign-off 1.5 h).
 - Top: one load of 64.06 fF against 64 at bank 0's `A_DOUT[18]`, on a net
   that got a diode in the routed repair's antenna round. No whole sign-off
-  of `newberg_mgi_eco_19` ran, so its DRC, LVS, IR drop and power are read
-  on `newberg_mgi_eco_18` only.
+  of `newberg_mgi_eco_19` ran, so its IR drop and power are read on
+  `newberg_mgi_eco_18` only, and DRC and LVS of the top are not known for
+  either layout. The top's rows of `runs/signoff.csv` are not renewed, so
+  its `record` will fail until a whole run renews them.
 - Top IR drop fell from 0.82% and 1.012% (`signoff_newberg_mgi_11ir`) to
   0.17% and 0.20% (`signoff_newberg_mgi_12`). Sign-off notes that the
   partitions' power is only what their Liberty views state; whether the
