@@ -92,7 +92,15 @@ A channel samples ``cfg_sel`` and answers each access with exactly one
 ``cfg_ack``. The master starts a new access only after the previous one is
 acknowledged. A register access is acknowledged in the next cycle. A
 reflection table access and an angle write take up to 4 cycles, and a fading
-table access up to 8, because it waits for a host slot.
+table access up to 8, because it waits for a host slot. A reserved offset or
+a misaligned address is acknowledged in the next cycle, like a register. An
+apply in the cycle of a register write's ``cfg_sel`` copies the value from
+before the write.
+
+``rst_n`` is registered at the pin, so the registers leave reset in the
+second cycle with ``rst_n`` high. In the first such cycle the master starts
+no access and no apply, and no target is taken. ``mbist_hold`` acts in the
+cycle in which it is high.
 
 The BIST word for an operation is all ``mbist_data`` on the solid background.
 On the checkerboard it is 0x5555... when ``mbist_data`` equals the address's
@@ -103,7 +111,8 @@ AXI4-Lite slave
 
 The slave serves one transfer at a time. ``AWREADY`` and ``WREADY`` rise
 together, in a cycle in which both ``AWVALID`` and ``WVALID`` are 1, so the
-write address and data are taken in the same cycle. When a write and a read
+write address and data are taken in the same cycle. A write counts as
+offered once ``AWVALID`` and ``WVALID`` are both 1. When a write and a read
 are both offered in the same cycle, the write is served first, and a read of
 the same address then returns the new value. Responses follow the
 configuration access, so their latency is not fixed. Every accepted transfer
@@ -117,7 +126,8 @@ SLVERR (2)   ``WSTRB`` other than 0xF (nothing is written); a write to the
              active scenario bank while the sequencer runs; a write to a
              read-only register; a table access during BIST; an access
              cancelled by the core reset; an address with bits [1:0] not 0
-DECERR (3)   an address outside the map; a read returns 0
+DECERR (3)   an address outside the map, whatever its alignment and strobes; a
+             read returns 0
 ===========  ====================================================================
 
 Address map
@@ -167,9 +177,12 @@ offset  name               type  reset       fields
 0x20    ``BIST_STATUS``    RO    0           [13:0] fail flags, [16] done, [17] busy
 ======  =================  ====  ==========  ==================================================
 
+- Bits outside the fields of ``CONTROL``, ``UPDATE_PERIOD`` and
+  ``SEQ_LENGTH`` read 0.
 - ``COMMAND.APPLY`` sends an apply strobe to the channels and copies
-  ``GAIN_AZ`` and ``GAIN_EL`` to the correction. It is refused with SLVERR
-  while the sequencer runs, since the sequencer owns the apply.
+  ``GAIN_AZ`` and ``GAIN_EL`` to the correction. The strobe reaches the
+  channels before the write is answered. It is refused with SLVERR while
+  the sequencer runs, since the sequencer owns the apply.
 - ``COMMAND.SWAP`` requests a bank swap. While the sequencer runs it takes
   effect at the next update; while it is stopped it takes effect at once.
 - Writing ``SEQ_RUN`` = 1 starts the sequencer at step 0 of the active bank,
@@ -212,7 +225,8 @@ offset  name             type  reset       fields
 ======  ===============  ====  ==========  ===================================================
 
 A write of ``SCEN_LO`` reads the reflection table at the new angle and puts
-the entry into ``REFL``. Its response comes only after that. Table contents
+the entry into ``REFL``. Its response comes only after that. During BIST the
+value put into ``REFL`` is not specified. Table contents
 are not set by reset, and BIST overwrites them.
 
 The scenario word has the fields of ``SCEN_LO`` in bits 31:0 and of
@@ -225,9 +239,10 @@ Shared resources
 requests that meet                     outcome
 =====================================  ===================================================
 host and datapath on the fading table  the datapath reads in slots 0 and 1, the host in
-                                       slots 2 and 3; they never meet. A host write is
-                                       seen by a tap within 16 cycles, in an order that
-                                       is not specified.
+                                       slots 2 and 3; they never meet. A host write
+                                       leaves the coefficients unspecified for input
+                                       times from 24 cycles before the write is
+                                       accepted to 16 cycles after its response.
 host and angle read on the reflection  they cannot meet. An angle write is one bus
 table                                  access, and the bus carries one access at a time.
 host and sequencer on the bus          the sequencer goes first, after the host access
@@ -236,9 +251,15 @@ host and sequencer on a scenario bank  the host writes only the idle bank while 
                                        sequencer runs (SLVERR otherwise). Host reads of
                                        either bank wait for a free SRAM cycle.
 BIST and traffic                       BIST holds the channels and stops the sequencer.
-                                       Target samples during BIST are dropped, and the
-                                       outputs stay invalid. Host table accesses get
-                                       SLVERR. Registers stay accessible.
+                                       Target samples during BIST are dropped. From the
+                                       hold on no image word is read. Taps of image
+                                       words already in the tap chain come out for up
+                                       to 16 more input times with unspecified values,
+                                       and the outputs are invalid after that. An
+                                       update under way is cut short: shadow writes
+                                       already made stay, and no apply follows. Host
+                                       table accesses get SLVERR. Registers stay
+                                       accessible.
 AXI read and write in one cycle        the write goes first
 =====================================  ===================================================
 
@@ -260,7 +281,9 @@ BYPASS       0b1111  1          bypass; every other code selects it too
 ===========  ======  =========  ==================================================
 
 BIST starts on the rising edge of the start bit as seen by ``clk``, so the
-bit must return to 0 before the next start. The start bit reads back in
+bit must return to 0 before the next start. A start while BIST runs is
+ignored. Test-Logic-Reset clears the start bit, whether reached through TRST
+or TMS. The done bit clears when BIST starts. The start bit reads back in
 Capture-DR. The instruction and the start bit take their new values on the
 rising edge of TCK that leaves Update-IR or Update-DR, half a cycle after
 the standard's falling edge. No state reads them in between, and a register

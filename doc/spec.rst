@@ -193,12 +193,15 @@ interpolation. While a restart is armed, the tap fetches entries 0 to 3
 instead, so that they are in place at the first sample.
 
 The formula above holds exactly at every input time, with two exceptions.
-For 16 cycles after a change of the fade rate or a write of the fading
-table, the coefficient is taken from the entries held at the time and is
-not specified. After a restart is armed, the first valid target sample must
-come at least 32 cycles later, or the first coefficients are not specified
-either. Host software therefore programs fade rates and tables while the
-channel is idle.
+A change of the fade rate leaves the coefficient unspecified for the input
+times ``n`` to ``n + 15`` of an apply in cycle ``n`` that changes it. A
+fading-table write leaves the coefficients unspecified for input times from
+12 cycles before its ``cfg_sel`` to 16 cycles after its ``cfg_ack`` (at the
+AXI port, from 24 cycles before the write is accepted to 16 cycles after its
+response). After a restart is armed, the first valid target sample must
+come at least 32 cycles later, or the coefficients of input times up to 47
+cycles after the arm are not specified either. Host software therefore
+programs fade rates and tables while the channel is idle.
 
 Restart
 ~~~~~~~
@@ -206,7 +209,8 @@ Restart
 A host apply with the restart flag arms the channel's restart. The first
 valid target sample after that, at input time ``n0``, restarts ``P`` and every
 ``F_t``: ``P(n0) = 0`` and ``F_t(n0) = 0``, and the accumulators step from
-there. Reset leaves the restart armed. The sequencer's applies never restart,
+there. A valid sample in the cycle of the arming apply is ``n0``. Reset
+leaves the restart armed. The sequencer's applies never restart,
 so the phase ramp and the fading run on continuously through a scenario.
 
 Monopulse former
@@ -261,7 +265,9 @@ When the sequencer runs, it makes an update every ``UPDATE_PERIOD`` cycles.
 At an update it reads the four words of the current step from the active
 bank, writes each into its channel's shadow parameters over the configuration
 bus, waits for every write to be acknowledged and then sends one apply
-strobe, which reaches all four channels in the same cycle. The step number
+strobe, which reaches all four channels in the same cycle. The apply follows
+59 to 62 cycles after the update falls due, later by a host access under
+way. The step number
 then advances, and wraps to 0 after ``SEQ_LENGTH`` steps. A bank swap
 requested by the host takes effect at the next update, which then plays step
 0 of the other bank. While the sequencer runs, the host can write only the
@@ -291,7 +297,11 @@ over AXI. Starting it stops the sequencer and holds the channels, whose
 delay lines stop at once. Target samples are dropped from then on, and the
 outputs are invalid once the pipeline has emptied. Samples that arrive in
 the last two cycles before the hold may lose their image and taps, because
-their reads fall under it. Every SRAM port's
+their reads fall under it. From the hold on no image word is read. Taps of
+image words already in the tap chain come out for up to 16 more input times
+with unspecified values, and the outputs are invalid after that. An update
+under way when BIST starts is cut short: shadow writes already made stay,
+and no apply follows. Every SRAM port's
 memory enable (MEN and BIST_MEN) is held low for one cycle before
 ``*_BIST_EN`` rises and for one cycle after it falls, as the SRAM datasheets
 require. BIST destroys the contents of all tables, and the host reloads them
@@ -319,6 +329,12 @@ every pipeline register is cleared (32 cycles covers the 20-stage pipeline,
 the synchronizers and the bus stages). SRAM contents are not changed by any
 reset.
 
+``out_valid`` is 0 from the sixth cycle with ``rst_n`` low, and target
+samples are taken from the sixth cycle with ``rst_n`` high. No AXI ready
+output rises at an ``axi_clk`` edge that ends the third or a later cycle with
+``rst_n`` low, and the first edge at which one can rise again ends the fifth
+cycle with ``rst_n`` high or a later one.
+
 A clock gate never takes the reset into its enable directly. Each gate
 registers the reset stage ahead of the one its registers use (``rst_n`` at
 the partition pin, ``core_stage_n`` at the top) in a flop beside the gate,
@@ -340,7 +356,8 @@ A reset of one domain alone behaves as follows.
 - ``jtag_trst_n`` alone: the TAP returns to Test-Logic-Reset and the BIST
   start bit clears. A running BIST goes on, and its result stays readable.
 
-The first access in the cycle after a reset ends is served normally.
+At the top's ports, the first access in the cycle after a reset ends is
+served normally.
 
 Clock-domain transfers
 ~~~~~~~~~~~~~~~~~~~~~~

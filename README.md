@@ -108,7 +108,7 @@ they had read the top's setup 0.34 ns better.
 | DRC and LVS | clean | partition clean (`signoff_mgi_channel_16`); top clean on `newberg_mgi_eco_14` (`signoff_newberg_mgi_11drc`), not known on `newberg_mgi_eco_18` or `_19` | `signoff` drc, lvs |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) | `make check-topmetal2` |
 | utilization of own area | 52% partition, 54% top at the start | partition 53.4% start and 59.1% final; top 57.2% start and 67.0% final | `make check-utilization` |
-| partition cells (synthesized) | at most 54,000 (1.5 times 36,000) | 53,762 | `signoff` size |
+| partition cells (synthesized) | at most 81,000 (1.5 times 54,000) | 53,762 | `signoff` size |
 
 The maps of the drop at the virus power are in `doc/images`: `ir_before_*`
 from the first grids (`runs/signoff_1.rst`) and `ir_after_*` from
