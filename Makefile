@@ -286,6 +286,13 @@ ci: model-test bench check-placed-mgi_channel check-floorplan-mgi_channel signof
 # Simulation, timing and layout checks beyond sign-off, one fragment each.
 include $(wildcard mk/*.mk)
 
+# SUPPLY TAPS
+# Prints the top's IR sources for its sign-off configuration from the grid of
+# its floorplan, and fails where a rail cannot reach the die edge at a tap.
+.PHONY: supply-taps
+supply-taps: floorplan-newberg_mgi
+	ODB=$(call results,newberg_mgi)/2_floorplan.odb openroad -no_init -exit scripts/supply_taps.tcl
+
 # IR MAPS
 # Drawn from the node voltages of sign-off's static analysis at the virus load.
 # IR_MAP names the set: before the grid fixes, and after them.

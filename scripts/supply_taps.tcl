@@ -1,32 +1,66 @@
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set width [ord::dbu_to_microns [expr {[$die xMax] - [$die xMin]}]]
+set width [expr {[$die xMax] - [$die xMin]}]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set offset [ord::microns_to_dbu 30.0]
+set inset [ord::microns_to_dbu 5.0]
 
+# TopMetal2 shapes of both rails
+set shapes {}
 foreach net {VDD VSS} {
-  set straps {}
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
-        lappend straps [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+        lappend shapes [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  if {![llength $straps]} {
-    error "$net has no TopMetal2 strap"
-  }
-  # North taps at 1/6, 1/2 and 5/6 of the width, south taps at 1/4 and 3/4
-  set straps [lsort -integer -index 0 $straps]
-  set points {}
-  foreach {strap fractions} [list [lindex $straps end] {0.1667 0.5 0.8333} [lindex $straps 0] {0.25 0.75}] {
-    lassign $strap y x1 x2
-    foreach fraction $fractions {
-      set x [expr {[ord::dbu_to_microns [$die xMin]] + $fraction * $width}]
-      if {$x < [ord::dbu_to_microns $x1] || $x > [ord::dbu_to_microns $x2]} {
-        error "$net tap at $x um is off its strap"
-      }
-      lappend points [format {["TopMetal2", %.2f, %.2f]} $x [ord::dbu_to_microns $y]]
+}
+
+# The outermost shape at x on an edge, which the chip grid reaches
+proc outermost {shapes x edge} {
+  set best {}
+  foreach shape $shapes {
+    lassign $shape net x1 y1 x2 y2
+    if {$x < $x1 || $x > $x2} {
+      continue
+    }
+    if {$best eq ""} {
+      set best $shape
+    } elseif {$edge eq "north" && $y2 > [lindex $best 4]} {
+      set best $shape
+    } elseif {$edge eq "south" && $y1 < [lindex $best 2]} {
+      set best $shape
     }
   }
-  puts "sources.$net = \[[join $points {, }]\]"
+  return $best
+}
+
+# North taps at 1/6, 1/2 and 5/6 of the width, south taps at 1/4 and 3/4.
+# Each tap pairs a point at its position with one 30 um east of it, and
+# both rails must own one of the two.
+set points [dict create VDD {} VSS {}]
+foreach {edge fractions} {north {0.1666667 0.5 0.8333333} south {0.25 0.75}} {
+  foreach fraction $fractions {
+    set center [expr {int(round(([$die xMin] + $fraction * $width) / $grid)) * $grid}]
+    set owners {}
+    foreach x [list $center [expr {$center + $offset}]] {
+      set shape [outermost $shapes $x $edge]
+      if {$shape eq ""} {
+        error "no TopMetal2 shape at x [ord::dbu_to_microns $x] um on the $edge edge"
+      }
+      lassign $shape net x1 y1 x2 y2
+      set y [expr {$edge eq "north" ? $y2 - $inset : $y1 + $inset}]
+      lappend owners $net
+      dict lappend points $net [format {["TopMetal2", %.2f, %.2f]} \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    if {[lsort $owners] ne {VDD VSS}} {
+      error "the $edge tap at [ord::dbu_to_microns $center] um reaches only [lsort -unique $owners]"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  puts "sources.$net = \[[join [dict get $points $net] {, }]\]"
 }

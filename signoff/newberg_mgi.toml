@@ -72,13 +72,14 @@ stage = "layout"
 reason = "the flow swaps in scan flops as the netlist is read and stitches chains 0 to 3 after the partitions' chains and chain 4 through the axi_clk registers, ahead of the test_mode gates in front of scan_out"
 
 # The chip grid's five taps of each rail on TopMetal2, three on the north edge
-# and two on the south. scripts/supply_taps.tcl prints them from the floorplan,
-# and they move with the outline until it is locked.
+# and two on the south, each 5 um inside the end of the rail's shape that
+# reaches the die edge there. make supply-taps prints these two lines from the
+# floorplan and fails where a rail cannot reach the edge at a tap.
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 743.83, 1725.05], ["TopMetal2", 2231.04, 1725.05], ["TopMetal2", 3718.25, 1725.05], ["TopMetal2", 1115.52, 35.78], ["TopMetal2", 3346.56, 35.78]]
-sources.VSS = [["TopMetal2", 743.83, 1752.24], ["TopMetal2", 2231.04, 1752.24], ["TopMetal2", 3718.25, 1752.24], ["TopMetal2", 1115.52, 11.78], ["TopMetal2", 3346.56, 11.78]]
+sources.VDD = [["TopMetal2", 743.68, 1764.04], ["TopMetal2", 2231.04, 1764.04], ["TopMetal2", 3718.40, 1764.04], ["TopMetal2", 1115.52, 5.00], ["TopMetal2", 3346.56, 5.00]]
+sources.VSS = [["TopMetal2", 773.68, 1755.24], ["TopMetal2", 2261.04, 1755.24], ["TopMetal2", 3748.40, 1755.24], ["TopMetal2", 1145.52, 8.78], ["TopMetal2", 3376.56, 8.78]]
 
 # BIST compare in the SRAM collars
 [[coverage.exclude]]

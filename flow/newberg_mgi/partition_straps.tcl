@@ -89,3 +89,5 @@ if {$widened != 6} {
   utl::error FLW 912 "Widened $widened channel straps, where three channels hold six"
 }
 puts "Widened $widened channel straps on TopMetal1"
+
+source $::env(PROJECT_ROOT)/flow/newberg_mgi/supply_taps.tcl
