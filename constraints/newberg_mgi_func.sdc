@@ -6,6 +6,13 @@ create_clock -name axi_clk -period 14.28 [get_ports axi_clk]
 create_clock -name tck -period 50.0 [get_ports jtag_tck]
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The chip's divider can put the two clock pins apart, so paths between clk and
+# axi_clk keep 0.15 ns more on each side. That is the skew between the pins
+# that the block tolerates, early or late.
+set_clock_uncertainty -from clk -to axi_clk -setup 0.36
+set_clock_uncertainty -from axi_clk -to clk -setup 0.36
+set_clock_uncertainty -from clk -to axi_clk -hold 0.20
+set_clock_uncertainty -from axi_clk -to clk -hold 0.20
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

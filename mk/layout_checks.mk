@@ -82,6 +82,20 @@ check-clock-arrival-%: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) \
 	  $(sta_run) scripts/clock_arrival.tcl > $(LAYOUT_CHECKS)/clock_arrival_$*.log 2>&1; \
 	  status=$$?; $(summary) $(LAYOUT_CHECKS)/clock_arrival_$*.log; exit $$status
 
+# CLOCK PIN SKEW
+# The skew between the clk and axi_clk pins that the block tolerates, early and
+# late, from the flat timing of the paths between the two clocks.
+.PHONY: clock-pin-skew
+clock-pin-skew: clock-pin-skew-func-slow clock-pin-skew-func-fast
+
+clock-pin-skew-%: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) \
+  $$(call corner_spef,$(FLAT_TOP_SPEF),top,$$(call corner_of,$$*)) \
+  $$(call corner_spef,$(FLAT_PARTITION_SPEF),partition,$$(call corner_of,$$*))
+	@mkdir -p $(LAYOUT_CHECKS)
+	$(flat_views) MODE=func CORNER=$(call corner_of,$*) SDC= \
+	  $(sta_run) scripts/clock_pin_skew.tcl > $(LAYOUT_CHECKS)/clock_pin_skew_$*.log 2>&1; \
+	  status=$$?; $(summary) $(LAYOUT_CHECKS)/clock_pin_skew_$*.log; exit $$status
+
 # UTILIZATION
 check-utilization: check-utilization-mgi_channel check-utilization-newberg_mgi
 
