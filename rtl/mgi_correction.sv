@@ -149,22 +149,43 @@ module mgi_correction (
   logic [1:0][15:0] sum_delay_7;
 
   always_ff @(posedge stage_clk[4]) begin
-    sum_saturated[0] <= sat16(21'($signed(sum_data[0])));
-    sum_saturated[1] <= sat16(21'($signed(sum_data[1])));
+    if (!rst_n) begin
+      sum_saturated <= '0;
+    end else begin
+      sum_saturated[0] <= sat16(21'($signed(sum_data[0])));
+      sum_saturated[1] <= sat16(21'($signed(sum_data[1])));
+    end
   end
 
-  always_ff @(posedge stage_clk[5])
-    sum_delay_5 <= sum_saturated;
+  always_ff @(posedge stage_clk[5]) begin
+    if (!rst_n)
+      sum_delay_5 <= '0;
+    else
+      sum_delay_5 <= sum_saturated;
+  end
 
-  always_ff @(posedge stage_clk[6])
-    sum_delay_6 <= sum_delay_5;
+  always_ff @(posedge stage_clk[6]) begin
+    if (!rst_n)
+      sum_delay_6 <= '0;
+    else
+      sum_delay_6 <= sum_delay_5;
+  end
 
-  always_ff @(posedge stage_clk[7])
-    sum_delay_7 <= sum_delay_6;
+  always_ff @(posedge stage_clk[7]) begin
+    if (!rst_n)
+      sum_delay_7 <= '0;
+    else
+      sum_delay_7 <= sum_delay_6;
+  end
 
   always_ff @(posedge stage_clk[8]) begin
-    out_data[0] <= sum_delay_7[0];
-    out_data[1] <= sum_delay_7[1];
+    if (!rst_n) begin
+      out_data[0] <= '0;
+      out_data[1] <= '0;
+    end else begin
+      out_data[0] <= sum_delay_7[0];
+      out_data[1] <= sum_delay_7[1];
+    end
   end
 
   // DIFFERENCE OUTPUTS
@@ -178,8 +199,13 @@ module mgi_correction (
     // The adder trees' registers spread over the whole strip, so the samples are
     // taken into the unit's own registers before the Booth rows fan them out.
     always_ff @(posedge stage_clk[4]) begin
-      difference_i <= sum_data[2 + 2 * out];
-      difference_q <= sum_data[3 + 2 * out];
+      if (!rst_n) begin
+        difference_i <= '0;
+        difference_q <= '0;
+      end else begin
+        difference_i <= sum_data[2 + 2 * out];
+        difference_q <= sum_data[3 + 2 * out];
+      end
     end
 
     // gain copy
@@ -207,9 +233,14 @@ module mgi_correction (
     logic [3:0][22:0] imaginary_quarter;
 
     always_ff @(posedge stage_clk[5]) begin
-      for (int k = 0; k < 4; k++) begin
-        real_quarter[k] <= quarter_sum(difference_i, digits(code_real, k), difference_q, digits(code_imaginary, k), 1'b1);
-        imaginary_quarter[k] <= quarter_sum(difference_i, digits(code_imaginary, k), difference_q, digits(code_real, k), 1'b0);
+      if (!rst_n) begin
+        real_quarter <= '0;
+        imaginary_quarter <= '0;
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          real_quarter[k] <= quarter_sum(difference_i, digits(code_real, k), difference_q, digits(code_imaginary, k), 1'b1);
+          imaginary_quarter[k] <= quarter_sum(difference_i, digits(code_imaginary, k), difference_q, digits(code_real, k), 1'b0);
+        end
       end
     end
 
@@ -220,10 +251,17 @@ module mgi_correction (
     logic signed [27:0] imaginary_high;     // in units of 2^8
 
     always_ff @(posedge stage_clk[6]) begin
-      real_low <= 28'($signed(real_quarter[0])) + (28'($signed(real_quarter[1])) <<< 4);
-      real_high <= 28'($signed(real_quarter[2])) + (28'($signed(real_quarter[3])) <<< 4);
-      imaginary_low <= 28'($signed(imaginary_quarter[0])) + (28'($signed(imaginary_quarter[1])) <<< 4);
-      imaginary_high <= 28'($signed(imaginary_quarter[2])) + (28'($signed(imaginary_quarter[3])) <<< 4);
+      if (!rst_n) begin
+        real_low <= '0;
+        real_high <= '0;
+        imaginary_low <= '0;
+        imaginary_high <= '0;
+      end else begin
+        real_low <= 28'($signed(real_quarter[0])) + (28'($signed(real_quarter[1])) <<< 4);
+        real_high <= 28'($signed(real_quarter[2])) + (28'($signed(real_quarter[3])) <<< 4);
+        imaginary_low <= 28'($signed(imaginary_quarter[0])) + (28'($signed(imaginary_quarter[1])) <<< 4);
+        imaginary_high <= 28'($signed(imaginary_quarter[2])) + (28'($signed(imaginary_quarter[3])) <<< 4);
+      end
     end
 
     // The sum wraps at 35 bits exactly as the single sum of four quarters did.
@@ -236,14 +274,24 @@ module mgi_correction (
     assign imaginary_full = 35'sd8192 + 35'(imaginary_low) + (35'(imaginary_high) <<< 8);
 
     always_ff @(posedge stage_clk[7]) begin
-      real_rounded <= 21'(real_full >>> 14);
-      imaginary_rounded <= 21'(imaginary_full >>> 14);
+      if (!rst_n) begin
+        real_rounded <= '0;
+        imaginary_rounded <= '0;
+      end else begin
+        real_rounded <= 21'(real_full >>> 14);
+        imaginary_rounded <= 21'(imaginary_full >>> 14);
+      end
     end
 
     // saturate
     always_ff @(posedge stage_clk[8]) begin
-      out_data[2 + 2 * out] <= sat16($signed(real_rounded));
-      out_data[3 + 2 * out] <= sat16($signed(imaginary_rounded));
+      if (!rst_n) begin
+        out_data[2 + 2 * out] <= '0;
+        out_data[3 + 2 * out] <= '0;
+      end else begin
+        out_data[2 + 2 * out] <= sat16($signed(real_rounded));
+        out_data[3 + 2 * out] <= sat16($signed(imaginary_rounded));
+      end
     end
   end
 
