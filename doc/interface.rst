@@ -115,8 +115,9 @@ response     cause
 OKAY (0)     the access was done
 SLVERR (2)   ``WSTRB`` other than 0xF (nothing is written); a write to the
              active scenario bank while the sequencer runs; a write to a
-             read-only register; a table access during BIST; an access
-             cancelled by the core reset; an address with bits [1:0] not 0
+             read-only register; a table access or a ``CONTROL`` write
+             during BIST; an access cancelled by the core reset; an address
+             with bits [1:0] not 0
 DECERR (3)   an address outside the map; a read returns 0
 ===========  ====================================================================
 
@@ -176,6 +177,8 @@ offset  name               type  reset       fields
   with the first update in the cycle after the write takes effect. Writing 0
   stops it after the update under way. BIST start and the core reset clear
   ``SEQ_RUN``.
+- A ``CONTROL`` write while BIST is busy (``STATUS`` bit 3 is 1) gets SLVERR
+  and has no effect. The sequencer is therefore still stopped when BIST ends.
 - A refused COMMAND write does nothing at all, so a SWAP in the same word as
   a refused APPLY is not done either. RESTART without APPLY does nothing.
 - ``STATUS`` bits [15:8] give the step that the current or next update plays.
@@ -237,8 +240,9 @@ host and sequencer on a scenario bank  the host writes only the idle bank while 
                                        either bank wait for a free SRAM cycle.
 BIST and traffic                       BIST holds the channels and stops the sequencer.
                                        Target samples during BIST are dropped, and the
-                                       outputs stay invalid. Host table accesses get
-                                       SLVERR. Registers stay accessible.
+                                       outputs stay invalid. Host table accesses and
+                                       ``CONTROL`` writes get SLVERR. Every other
+                                       register access is served.
 AXI read and write in one cycle        the write goes first
 =====================================  ===================================================
 

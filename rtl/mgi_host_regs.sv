@@ -143,6 +143,7 @@ module mgi_host_regs (
   logic writable;
   logic command_apply;
   logic command_refused;
+  logic control_refused;
 
   assign top_write = state == IDLE && request && select_top && !unaligned && !strobe_error && request_write;
   assign writable = offset == REG_CONTROL || offset == REG_COMMAND || offset == REG_UPDATE_PERIOD
@@ -150,7 +151,11 @@ module mgi_host_regs (
   assign command_apply = request_wdata[0];
   assign command_refused = command_apply && seq_running;
 
-  assign control_write = top_write && offset == REG_CONTROL;
+  // BIST leaves garbage in the banks, so the sequencer must not be started until the
+  // host has reloaded them. A CONTROL write is refused for the whole test.
+  assign control_refused = offset == REG_CONTROL && bist_busy;
+
+  assign control_write = top_write && offset == REG_CONTROL && !control_refused;
   assign control_run = request_wdata[0];
   assign swap_request = top_write && offset == REG_COMMAND && !command_refused && request_wdata[2];
 
@@ -220,7 +225,7 @@ module mgi_host_regs (
             if (!request_write) begin
               finish = 1'b1;
               finish_rdata = register_rdata;
-            end else if (!writable || (offset == REG_COMMAND && command_refused)) begin
+            end else if (!writable || (offset == REG_COMMAND && command_refused) || control_refused) begin
               finish = 1'b1;
               finish_resp = SLVERR;
             end else if (!(offset == REG_COMMAND && command_apply)) begin

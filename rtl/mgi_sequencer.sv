@@ -93,7 +93,7 @@ module mgi_sequencer (
   logic [23:0] timer;
   logic due;
 
-  assign start = control_write && control_run && !running && !bist_stop;
+  assign start = control_write && control_run && !running;
   assign update_start = state == IDLE && due && seq_run && !bist_hold;
   assign update_end = state == APPLY && bus_grant;
   assign running = seq_run || state != IDLE;
