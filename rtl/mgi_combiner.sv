@@ -30,7 +30,7 @@ module mgi_combiner (
 
   // CLOCK GATES
   // Each group also opens for the valid it still holds, so that it loads the zero of an
-  // invalid sample before it stops, and during reset, so that the reset clears its data.
+  // invalid sample before it stops, and during reset, so that the whole tree is flushed.
   logic [3:0] capture_clk;
   logic       pair_clk;
   logic       sum_clk;
@@ -67,12 +67,8 @@ module mgi_combiner (
   for (genvar ch = 0; ch < 4; ch++) begin : g_capture
     logic [5:0][15:0] bus;
 
-    always_ff @(posedge capture_clk[ch]) begin
-      if (!rst_n)
-        bus <= '0;
-      else
-        bus <= chout_data[ch];
-    end
+    always_ff @(posedge capture_clk[ch])
+      bus <= chout_data[ch];
 
     assign capture[ch] = bus;
   end
@@ -81,23 +77,15 @@ module mgi_combiner (
   logic [1:0][5:0][16:0] pair;
 
   always_ff @(posedge pair_clk) begin
-    if (!rst_n) begin
-      pair <= '0;
-    end else begin
-      for (int part = 0; part < 6; part++) begin
-        pair[0][part] <= 17'($signed(capture[0][part])) + 17'($signed(capture[1][part]));
-        pair[1][part] <= 17'($signed(capture[2][part])) + 17'($signed(capture[3][part]));
-      end
+    for (int part = 0; part < 6; part++) begin
+      pair[0][part] <= 17'($signed(capture[0][part])) + 17'($signed(capture[1][part]));
+      pair[1][part] <= 17'($signed(capture[2][part])) + 17'($signed(capture[3][part]));
     end
   end
 
   always_ff @(posedge sum_clk) begin
-    if (!rst_n) begin
-      sum_data <= '0;
-    end else begin
-      for (int part = 0; part < 6; part++)
-        sum_data[part] <= 18'($signed(pair[0][part])) + 18'($signed(pair[1][part]));
-    end
+    for (int part = 0; part < 6; part++)
+      sum_data[part] <= 18'($signed(pair[0][part])) + 18'($signed(pair[1][part]));
   end
 
 endmodule

@@ -149,35 +149,21 @@ module mgi_correction (
   logic [1:0][15:0] sum_delay_7;
 
   always_ff @(posedge stage_clk[4]) begin
-    if (!rst_n) begin
-      sum_saturated <= '0;
-    end else begin
-      sum_saturated[0] <= sat16(21'($signed(sum_data[0])));
-      sum_saturated[1] <= sat16(21'($signed(sum_data[1])));
-    end
+    sum_saturated[0] <= sat16(21'($signed(sum_data[0])));
+    sum_saturated[1] <= sat16(21'($signed(sum_data[1])));
   end
 
-  always_ff @(posedge stage_clk[5]) begin
-    if (!rst_n)
-      sum_delay_5 <= '0;
-    else
-      sum_delay_5 <= sum_saturated;
-  end
+  always_ff @(posedge stage_clk[5])
+    sum_delay_5 <= sum_saturated;
 
-  always_ff @(posedge stage_clk[6]) begin
-    if (!rst_n)
-      sum_delay_6 <= '0;
-    else
-      sum_delay_6 <= sum_delay_5;
-  end
+  always_ff @(posedge stage_clk[6])
+    sum_delay_6 <= sum_delay_5;
 
-  always_ff @(posedge stage_clk[7]) begin
-    if (!rst_n)
-      sum_delay_7 <= '0;
-    else
-      sum_delay_7 <= sum_delay_6;
-  end
+  always_ff @(posedge stage_clk[7])
+    sum_delay_7 <= sum_delay_6;
 
+  // The output register alone is cleared by the reset. The stages before it are flushed
+  // with zeros while their gates stand open during reset, but only after out_valid falls.
   always_ff @(posedge stage_clk[8]) begin
     if (!rst_n) begin
       out_data[0] <= '0;
@@ -199,13 +185,8 @@ module mgi_correction (
     // The adder trees' registers spread over the whole strip, so the samples are
     // taken into the unit's own registers before the Booth rows fan them out.
     always_ff @(posedge stage_clk[4]) begin
-      if (!rst_n) begin
-        difference_i <= '0;
-        difference_q <= '0;
-      end else begin
-        difference_i <= sum_data[2 + 2 * out];
-        difference_q <= sum_data[3 + 2 * out];
-      end
+      difference_i <= sum_data[2 + 2 * out];
+      difference_q <= sum_data[3 + 2 * out];
     end
 
     // gain copy
@@ -233,14 +214,9 @@ module mgi_correction (
     logic [3:0][22:0] imaginary_quarter;
 
     always_ff @(posedge stage_clk[5]) begin
-      if (!rst_n) begin
-        real_quarter <= '0;
-        imaginary_quarter <= '0;
-      end else begin
-        for (int k = 0; k < 4; k++) begin
-          real_quarter[k] <= quarter_sum(difference_i, digits(code_real, k), difference_q, digits(code_imaginary, k), 1'b1);
-          imaginary_quarter[k] <= quarter_sum(difference_i, digits(code_imaginary, k), difference_q, digits(code_real, k), 1'b0);
-        end
+      for (int k = 0; k < 4; k++) begin
+        real_quarter[k] <= quarter_sum(difference_i, digits(code_real, k), difference_q, digits(code_imaginary, k), 1'b1);
+        imaginary_quarter[k] <= quarter_sum(difference_i, digits(code_imaginary, k), difference_q, digits(code_real, k), 1'b0);
       end
     end
 
@@ -251,17 +227,10 @@ module mgi_correction (
     logic signed [27:0] imaginary_high;     // in units of 2^8
 
     always_ff @(posedge stage_clk[6]) begin
-      if (!rst_n) begin
-        real_low <= '0;
-        real_high <= '0;
-        imaginary_low <= '0;
-        imaginary_high <= '0;
-      end else begin
-        real_low <= 28'($signed(real_quarter[0])) + (28'($signed(real_quarter[1])) <<< 4);
-        real_high <= 28'($signed(real_quarter[2])) + (28'($signed(real_quarter[3])) <<< 4);
-        imaginary_low <= 28'($signed(imaginary_quarter[0])) + (28'($signed(imaginary_quarter[1])) <<< 4);
-        imaginary_high <= 28'($signed(imaginary_quarter[2])) + (28'($signed(imaginary_quarter[3])) <<< 4);
-      end
+      real_low <= 28'($signed(real_quarter[0])) + (28'($signed(real_quarter[1])) <<< 4);
+      real_high <= 28'($signed(real_quarter[2])) + (28'($signed(real_quarter[3])) <<< 4);
+      imaginary_low <= 28'($signed(imaginary_quarter[0])) + (28'($signed(imaginary_quarter[1])) <<< 4);
+      imaginary_high <= 28'($signed(imaginary_quarter[2])) + (28'($signed(imaginary_quarter[3])) <<< 4);
     end
 
     // The sum wraps at 35 bits exactly as the single sum of four quarters did.
@@ -274,13 +243,8 @@ module mgi_correction (
     assign imaginary_full = 35'sd8192 + 35'(imaginary_low) + (35'(imaginary_high) <<< 8);
 
     always_ff @(posedge stage_clk[7]) begin
-      if (!rst_n) begin
-        real_rounded <= '0;
-        imaginary_rounded <= '0;
-      end else begin
-        real_rounded <= 21'(real_full >>> 14);
-        imaginary_rounded <= 21'(imaginary_full >>> 14);
-      end
+      real_rounded <= 21'(real_full >>> 14);
+      imaginary_rounded <= 21'(imaginary_full >>> 14);
     end
 
     // saturate
