@@ -124,8 +124,9 @@ response     cause
 OKAY (0)     the access was done
 SLVERR (2)   ``WSTRB`` other than 0xF (nothing is written); a write to the
              active scenario bank while the sequencer runs; a write to a
-             read-only register; a table access during BIST; an access
-             cancelled by the core reset; an address with bits [1:0] not 0
+             read-only register; a table access or a ``CONTROL`` write
+             during BIST; an access cancelled by the core reset; an address
+             with bits [1:0] not 0
 DECERR (3)   an address outside the map, whatever its alignment and strobes; a
              read returns 0
 ===========  ====================================================================
@@ -187,13 +188,16 @@ offset  name               type  reset       fields
   effect at the next update; while it is stopped it takes effect at once.
 - Writing ``SEQ_RUN`` = 1 starts the sequencer at step 0 of the active bank,
   with the first update in the cycle after the write takes effect. Writing 0
-  stops it after the update under way. BIST start and the core reset clear
-  ``SEQ_RUN``.
+  stops it after the update under way. Writing 1 while the sequencer runs
+  has no effect. BIST start and the core reset clear ``SEQ_RUN``.
+- A ``CONTROL`` write while BIST is busy (``STATUS`` bit 3 is 1) gets SLVERR
+  and has no effect. The sequencer is therefore still stopped when BIST ends.
 - A refused COMMAND write does nothing at all, so a SWAP in the same word as
   a refused APPLY is not done either. RESTART without APPLY does nothing.
 - ``STATUS`` bits [15:8] give the step that the current or next update plays.
   A start or a swap sets them to 0. A swap that is still pending when the
-  sequencer stops takes effect at the stop.
+  sequencer stops takes effect at the stop. With ``SEQ_LENGTH`` lowered to
+  the current step or below, the step wraps to 0 after the next update.
 - ``GAIN_AZ`` and ``GAIN_EL`` are shadow registers like the channel
   parameters. They read back the written value.
 - The BIST fail flags are numbered 3 * channel + {0: delay, 1: fading,
@@ -258,8 +262,8 @@ BIST and traffic                       BIST holds the channels and stops the seq
                                        and the outputs are invalid after that. An
                                        update under way is cut short: shadow writes
                                        already made stay, and no apply follows. Host
-                                       table accesses get SLVERR. Registers stay
-                                       accessible.
+                                       table accesses and ``CONTROL`` writes get
+                                       SLVERR. Every other register access is served.
 AXI read and write in one cycle        the write goes first
 =====================================  ===================================================
 

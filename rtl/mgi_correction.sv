@@ -162,9 +162,16 @@ module mgi_correction (
   always_ff @(posedge stage_clk[7])
     sum_delay_7 <= sum_delay_6;
 
+  // The output register alone is cleared by the reset. The stages before it are flushed
+  // with zeros while their gates stand open during reset, but only after out_valid falls.
   always_ff @(posedge stage_clk[8]) begin
-    out_data[0] <= sum_delay_7[0];
-    out_data[1] <= sum_delay_7[1];
+    if (!rst_n) begin
+      out_data[0] <= '0;
+      out_data[1] <= '0;
+    end else begin
+      out_data[0] <= sum_delay_7[0];
+      out_data[1] <= sum_delay_7[1];
+    end
   end
 
   // DIFFERENCE OUTPUTS
@@ -242,8 +249,13 @@ module mgi_correction (
 
     // saturate
     always_ff @(posedge stage_clk[8]) begin
-      out_data[2 + 2 * out] <= sat16($signed(real_rounded));
-      out_data[3 + 2 * out] <= sat16($signed(imaginary_rounded));
+      if (!rst_n) begin
+        out_data[2 + 2 * out] <= '0;
+        out_data[3 + 2 * out] <= '0;
+      end else begin
+        out_data[2 + 2 * out] <= sat16($signed(real_rounded));
+        out_data[3 + 2 * out] <= sat16($signed(imaginary_rounded));
+      end
     end
   end
 
