@@ -189,16 +189,15 @@ four table entries in registers, indexed by the two low bits of the entry
 number, and fetches eight cycles ahead of its accumulator. The rate limit of
 a quarter of an entry per cycle means that the index moves at most once in
 four cycles, so one read per frame keeps the four entries ahead of the
-interpolation. While a restart is armed, the tap fetches entries 0 to 3
-instead, so that they are in place at the first sample.
+interpolation. The channel also keeps a copy of entries 0 to 3, which is
+written together with the table. A restart loads this copy into every tap,
+so the fetch serves the running accumulator while the restart is armed.
 
-The formula above holds exactly at every input time, with two exceptions.
+The formula above holds exactly at every input time, with one exception.
 For 16 cycles after a change of the fade rate or a write of the fading
 table, the coefficient is taken from the entries held at the time and is
-not specified. After a restart is armed, the first valid target sample must
-come at least 32 cycles later, or the first coefficients are not specified
-either. Host software therefore programs fade rates and tables while the
-channel is idle.
+not specified. Host software therefore programs fade rates and tables while
+the channel is idle.
 
 Restart
 ~~~~~~~
@@ -606,7 +605,9 @@ image pipeline        ``u_chN.u_image.u_gate``                         a valid i
 tap interpolation     ``u_chN.g_tap[t].u_tap.u_coef_gate``             as the phase ramp
 tap parameters        ``u_chN.g_tap[t].u_tap.u_param_gate``            an apply reaches stage 4
 tap pipeline          ``u_chN.g_tap[t].u_tap.u_tap_gate``              a valid tap word is in stages 5 to 8
-tap fetch lines       ``u_chN.g_tap[t].u_tap.g_line[k].u_gate``        the frame's fetch for line ``k`` returns
+tap fetch lines       ``u_chN.g_tap[t].u_tap.g_line[k].u_gate``        the frame's fetch for line ``k`` returns,
+                                                                       or a restart loads the lines
+restart entries       ``u_chN.u_fade_port.g_restart[k].u_gate``        the host writes fading entry ``k``
 monopulse parameters  ``u_chN.u_monopulse.u_param_gate``               an apply reaches stage 9
 monopulse pipeline    ``u_chN.u_monopulse.u_gate``                     a valid word is in stages 9 to 11
 shadow registers      ``u_chN.u_regs.g_shadow[k].u_gate``              the host writes word ``k``

@@ -391,8 +391,8 @@ def idle_gap_case(taps):
 
 def restart_case(taps):
     # Taps right behind the image at the highest fade rate use entries 0 to 4
-    # within 16 cycles of the restart, which only the fetch while the restart
-    # was armed can have loaded. The angles lie on the entries that the taps pass.
+    # within 16 cycles of the restart, where they read the copy of entries 0 to 3
+    # that the restart loads. The angles lie on the entries that the taps pass.
     noise = Noise(0x100C)
     setups = []
     for channel, (delay, offset, rate, angle) in enumerate(zip((0, 1, 0, 2), (1, 1, 2, 1),

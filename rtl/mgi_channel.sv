@@ -75,13 +75,14 @@ module mgi_channel #(
   logic                          fade_done;
   logic [31:0]                   fade_rdata;
 
-  logic [3:0]                    frame;
+  logic [1:0]                    frame;
   logic [DIFFUSE_TAPS-1:0][7:0]  fetch_entry;
   logic [DIFFUSE_TAPS-1:0]       line_load;
   logic [7:0]                    line_entry;
   logic                          fade_en;
   logic                          fade_write;
   logic [7:0]                    fade_addr;
+  logic [3:0][31:0]              restart_word;
 
   logic                          delay_write_en;
   logic [7:0]                    delay_write_addr;
@@ -243,6 +244,8 @@ module mgi_channel #(
   ) u_fade_port (
     .clk          (clk),
     .rst_n          (reset_n),
+    .early_rst_n  (rst_n),
+    .test_enable  (test_enable),
     .mbist_hold   (mbist_hold),
     .frame        (frame),
     .fetch_entry  (fetch_entry),
@@ -251,7 +254,9 @@ module mgi_channel #(
     .host_pending (fade_pending),
     .host_write   (table_write),
     .host_addr    (table_addr),
+    .host_wdata   (table_wdata),
     .host_done    (fade_done),
+    .restart_word (restart_word),
     .ram_en       (fade_en),
     .ram_write    (fade_write),
     .ram_addr     (fade_addr)
@@ -393,13 +398,13 @@ module mgi_channel #(
       .early_rst_n   (rst_n),
       .test_enable (test_enable),
       .restart     (restart),
-      .armed       (armed),
       .fade_rate   (fade_rate[t]),
       .frame       (frame),
       .fetch_entry (fetch_entry[t]),
       .line_load   (line_load[t]),
       .line_entry  (line_entry),
       .line_data   (fade_rdata),
+      .restart_word (restart_word),
       .param_load  (apply_stage[4]),
       .tap_offset  (tap_offset[t]),
       .tap_enable  (tap_enable[t]),

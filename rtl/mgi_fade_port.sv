@@ -1,11 +1,13 @@
-// Slot frame and request register of the fading table port.
+// Slot frame, request register and restart entries of the fading table port.
 module mgi_fade_port #(
   parameter int DIFFUSE_TAPS = 1
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         early_rst_n,
+  input  logic                         test_enable,
   input  logic                         mbist_hold,
-  output logic [3:0]                   frame,
+  output logic [1:0]                   frame,
 
   input  logic [DIFFUSE_TAPS-1:0][7:0] fetch_entry,
   output logic [DIFFUSE_TAPS-1:0]      line_load,
@@ -14,7 +16,9 @@ module mgi_fade_port #(
   input  logic                         host_pending,
   input  logic                         host_write,
   input  logic [7:0]                   host_addr,
+  input  logic [31:0]                  host_wdata,
   output logic                         host_done,
+  output logic [3:0][31:0]             restart_word,
 
   output logic                         ram_en,
   output logic                         ram_write,
@@ -34,18 +38,16 @@ module mgi_fade_port #(
   logic [1:0][7:0] return_entry;
 
   // SLOT FRAME
-  // Bits 1:0 number the slot and bits 3:2 the frame. The frame picks the entry
-  // fetched while a restart is armed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame <= '0;
     end else begin
-      frame <= frame + 4'd1;
+      frame <= frame + 2'd1;
     end
   end
 
   // REQUEST FOR THE NEXT SLOT
-  assign next_slot  = frame[1:0] + 2'd1;
+  assign next_slot  = frame + 2'd1;
   assign tap_slot   = 32'(next_slot) < DIFFUSE_TAPS;
   assign host_start = next_slot[1] & host_pending & ~host_issued;
 
@@ -101,5 +103,33 @@ module mgi_fade_port #(
 
   assign line_entry = return_entry[1];
   assign host_done  = (host_access & ram_write) | host_returning[1];
+
+  // RESTART ENTRIES
+  // Entries 0 to 3 are copied from every write that reaches the SRAM, so that a restart
+  // needs no fetch. The copies have no reset, because reset does not set the table either.
+  // Their gates open during reset like every other, and the write term keeps them unchanged.
+  for (genvar k = 0; k < 4; k++) begin : g_restart
+    logic        entry_write;
+    logic        entry_clk;
+    logic [31:0] word;
+
+    assign entry_write = ram_en & ram_write & ~mbist_hold & (ram_addr == 8'(k));
+
+    mgi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .flush       (~early_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        word <= host_wdata;
+      end
+    end
+
+    assign restart_word[k] = word;
+  end
 
 endmodule

@@ -8,13 +8,13 @@ module mgi_fading_tap #(
   input  logic                test_enable,
 
   input  logic                restart,
-  input  logic                armed,
   input  logic [14:0]         fade_rate,
-  input  logic [3:0]          frame,
+  input  logic [1:0]          frame,
   output logic [7:0]          fetch_entry,
   input  logic                line_load,
   input  logic [7:0]          line_entry,
   input  logic [31:0]         line_data,
+  input  logic [3:0][31:0]    restart_word,
 
   input  logic                param_load,
   input  logic [3:0]          tap_offset,
@@ -36,6 +36,9 @@ module mgi_fading_tap #(
   logic        beyond_present;
   logic        fetch_taken;
   logic [1:0]  last_line;         // line loaded by the last fetch
+  logic [3:1]  restart_stage;     // restart one to three cycles back
+  logic        line_copy;
+  logic        line_hold;
   logic [3:0][7:0]  line_tag;
   logic [3:0][31:0] line_word;
 
@@ -103,12 +106,10 @@ module mgi_fading_tap #(
   assign beyond         = ahead + 8'd1;
   assign ahead_present  = line_tag[ahead[1:0]] == ahead;
   assign beyond_present = line_tag[beyond[1:0]] == beyond;
-  assign fetch_taken    = frame[1:0] == 2'(SLOT + 3);
+  assign fetch_taken    = frame == 2'(SLOT + 3);
 
   always_comb begin
-    if (armed) begin
-      fetch_entry = {6'b0, frame[3:2]};
-    end else if (!beyond_present) begin
+    if (!beyond_present) begin
       fetch_entry = beyond;
     end else if (!ahead_present) begin
       fetch_entry = ahead;
@@ -127,10 +128,24 @@ module mgi_fading_tap #(
     end
   end
 
+  // RESTART COPY
+  // The lines take entries 0 to 3 one cycle after the restart, when the last coefficient
+  // of the running accumulator has been read. Fetches issued before the restart return in
+  // the three cycles after it and are dropped, so that they cannot evict those entries.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_stage <= '0;
+    end else begin
+      restart_stage <= {restart_stage[2:1], restart};
+    end
+  end
+
+  assign line_copy = restart_stage[1];
+  assign line_hold = |restart_stage;
+
   // ENTRY LINES
-  // Tags reset to entries 0 to 3 with zero data. Reset leaves the restart armed, and the
-  // armed fetch loads those entries again. Each line has its own clock gate, which opens
-  // for a load into it and during reset.
+  // Tags reset to entries 0 to 3 with zero data. Each line has its own clock gate, which
+  // opens for a load into it, for the restart copy and during reset.
   for (genvar k = 0; k < 4; k++) begin : g_line
     logic        line_clk;
     logic [7:0]  tag;
@@ -138,7 +153,7 @@ module mgi_fading_tap #(
 
     mgi_clock_gate u_gate (
       .clk         (clk),
-      .enable      (line_load & (line_entry[1:0] == 2'(k))),
+      .enable      ((line_load & ~line_hold & (line_entry[1:0] == 2'(k))) | line_copy),
       .flush       (~early_rst_n),
       .test_enable (test_enable),
       .gated_clk   (line_clk)
@@ -148,6 +163,9 @@ module mgi_fading_tap #(
       if (!rst_n) begin
         tag  <= 8'(k);
         word <= '0;
+      end else if (line_copy) begin
+        tag  <= 8'(k);
+        word <= restart_word[k];
       end else begin
         tag  <= line_entry;
         word <= line_data;
