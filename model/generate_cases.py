@@ -38,6 +38,7 @@ END_MARKER = "ffff00000000"
 TAIL = 330               # idle lines after the last target, over 254 + 16
 APPLY_MARGIN = 128       # cycles from the apply to the first stimulus line, with room
 RESTART_WINDOW = 16      # fading coefficient not specified this long after a restart
+REARM_CLEARANCE = 64     # idle lines after a stimulus apply, 32 for the restart and 32 for the bus
 PREFETCH_ENTRIES = 4
 FILES = ("config.hex", "stim.hex", "expect.hex")
 
@@ -104,6 +105,7 @@ class Case:
     stimulus: list
     config_cycles: int = 0
     restart_window_exact: bool = False
+    rearm_lines: tuple = ()
 
 
 def fade_table(noise, low, high):
@@ -416,6 +418,39 @@ def restart_case(taps):
     return Case(setups, (0x3C00, 0x0500), (0x4200, -0x0300), finish(stimulus), restart_window_exact=True)
 
 
+def restart_rearm_case(taps):
+    # A restart armed with no target leaves the taps on their running accumulators
+    # while the tail of the delay line plays, and the first sample after the arm
+    # restarts them. The second arm falls while the tail of the second burst plays.
+    noise = Noise(0x100D)
+    setups = [
+        Setup(120, 5, 0x4000, noise.pair(-0x7FFF, 0x7FFF), 0x00400000, 0x4000, 0x4000, 0x4000,
+              [Tap(16, True, 0x2000), Tap(4, True, 0x1000)], fade_table(noise, -0x8000, 0x7FFF)),
+    ]
+    for delay, taps_used in ((0, (Tap(1, True, 0x4000), Tap(9, True, 0x0800))),
+                             (254, (Tap(16, True, 0x0100), Tap(2, True, 0x3000))),
+                             (37, (Tap(7, True, 0x3FFF), Tap(12, True, 0x0400)))):
+        setups.append(Setup(
+            delay,
+            noise.integer(0, 255),
+            noise.large(0x1000, 0x3000),
+            noise.pair(-0x5000, 0x5000),
+            noise.integer(0, 0xFFFFFFFF),
+            noise.large(0x0800, 0x2000),
+            noise.large(0x0800, 0x2000),
+            noise.large(0x0800, 0x2000),
+            list(taps_used),
+            fade_table(noise, -0x8000, 0x7FFF),
+        ))
+    stimulus = idle_lines(1146)
+    for channel in range(CHANNELS):
+        place(stimulus, channel, 0, [noise.pair(-2048, 2047) for _ in range(300)])
+        place(stimulus, channel, 700, [noise.pair(-2048, 2047) for _ in range(200)])
+        place(stimulus, channel, 996, [noise.pair(-2048, 2047) for _ in range(150)])
+    return Case(setups, (0x4000, 0), (0x4000, 0), finish(stimulus), restart_window_exact=True,
+                rearm_lines=(300, 900))
+
+
 CASES = {
     "workload": workload_case,
     "virus": virus_case,
@@ -430,6 +465,7 @@ CASES = {
     "sparse_bursts": sparse_bursts_case,
     "idle_gap_d200": idle_gap_case,
     "restart_prefetch": restart_case,
+    "restart_rearm": restart_rearm_case,
 }
 
 
@@ -444,6 +480,15 @@ def check_saturation(channel_outputs, outputs):
                     raise AssertionError(f"limits_saturation: {level} {name}[{part}] does not saturate both ways")
 
 
+def check_rearm_lines(name, case):
+    # The bench writes COMMAND from the marked line on, so the arm lands a bus
+    # transfer later. No target may come before the arm or within 32 cycles of it.
+    for line in case.rearm_lines:
+        window = case.stimulus[line : line + REARM_CLEARANCE]
+        if len(window) < REARM_CLEARANCE or any(target[0] for row in window for target in row):
+            raise AssertionError(f"{name}: a target comes within {REARM_CLEARANCE} lines of the apply in line {line}")
+
+
 def check_case(name, case, outputs):
     tail = case.stimulus[-300:]
     if any(target[0] for line in tail for target in line):
@@ -454,8 +499,8 @@ def check_case(name, case, outputs):
 
 # FILES
 
-def stim_line(targets):
-    value = 1 << 100
+def stim_line(targets, rearm=False):
+    value = 1 << 100 | int(rearm) << 101
     for t, (valid, i, q) in enumerate(targets):
         value |= ((int(valid) << 24) | ((i & 0xFFF) << 12) | (q & 0xFFF)) << (25 * t)
     return f"{value:026x}"
@@ -481,9 +526,12 @@ def build(name, taps):
             raise AssertionError(f"{name}: write {address:#06x} not answered OKAY")
     model.write(COMMAND, COMMAND_APPLY | COMMAND_RESTART)
 
+    check_rearm_lines(name, case)
     outputs = []
     channel_outputs = []
-    for targets in case.stimulus:
+    for line, targets in enumerate(case.stimulus):
+        if line in case.rearm_lines:
+            model.write(COMMAND, COMMAND_APPLY | COMMAND_RESTART)
         outputs.append(model.step(targets))
         channel_outputs.append(model.channel_outputs)
     check_case(name, case, outputs)
@@ -494,7 +542,8 @@ def build(name, taps):
 
     return {
         "config.hex": [f"{address:04x}{data:08x}" for address, data in writes] + [END_MARKER],
-        "stim.hex": [stim_line(targets) for targets in case.stimulus] + ["0" * 26],
+        "stim.hex": [stim_line(targets, line in case.rearm_lines) for line, targets in enumerate(case.stimulus)]
+        + ["0" * 26],
         "expect.hex": [expect_line(output) for output in outputs],
     }
 

@@ -278,6 +278,17 @@ def test_restart_rearmed_by_apply():
     assert target.phase == 0
 
 
+def test_rearm_leaves_fade_running():
+    fade = {k: (100 * k, -50 * k) for k in range(256)}
+    target = channel(delay=3, fade=fade, tap_words=(tap_word(2, rate=0x2000),))
+    drive(target, {0: (2000, 0)}, 1)
+    target.apply(restart=True)
+    outputs = drive(target, {}, 10)
+    assert outputs[4].sum == (30, -16)
+    assert target.fade[0] == 10 * 0x2000
+    assert target.restart_armed
+
+
 def test_elevation_slopes_separate():
     target = channel(amplitude=UNITY, refl=(0x1000, 0), slope_el_direct=UNITY, slope_el_image=-0x2000)
     output = target.step(True, 1000, -500)

@@ -261,7 +261,7 @@ module newberg_mgi_tb;
     endcase
   end
 
-  function automatic void drive_targets(logic [100:0] line);
+  function automatic void drive_targets(logic [101:0] line);
     for (int t = 0; t < 4; t++) begin
       tgt_valid[t] = line[25 * t + 24];
       tgt_i[t] = line[25 * t + 12 +: 12];
@@ -279,6 +279,15 @@ module newberg_mgi_tb;
     if (cycle >= quiet_from && cycle <= quiet_to) begin
       if (dut_sample == '0) pass(quiet_group);
       else fail(quiet_group, $sformatf("output not invalid and zero: %s", sample_text(dut_sample)));
+    end
+  end
+
+  // ZERO DATA WHEN INVALID
+  // Every functional cycle after the first reset, through later resets too
+  always @(sample_event) begin
+    if (reset_monitor_armed && !test_mode && !out_valid) begin
+      if (dut_sample[95:0] == '0) pass("zero when invalid");
+      else fail("zero when invalid", $sformatf("out_valid 0 with data: %s", sample_text(dut_sample)));
     end
   end
 
@@ -1075,16 +1084,35 @@ module newberg_mgi_tb;
   typedef enum int {WINDOW_NONE, WINDOW_SUSTAINED, WINDOW_WHOLE} power_window_t;
 
   logic [47:0]  config_memory [CONFIG_DEPTH];
-  logic [100:0] stim_memory [STIM_DEPTH];
+  logic [101:0] stim_memory [STIM_DEPTH];
   logic [99:0]  expect_memory [STIM_DEPTH];
 
-  function automatic bit all_targets_valid(logic [100:0] line);
+  function automatic bit all_targets_valid(logic [101:0] line);
     return line[24] && line[49] && line[74] && line[99];
   endfunction
 
-  function automatic bit any_target_valid(logic [100:0] line);
+  function automatic bit any_target_valid(logic [101:0] line);
     return line[24] || line[49] || line[74] || line[99];
   endfunction
+
+  // Bit 101 of a stimulus line writes COMMAND = APPLY | RESTART from that line on.
+  // The arm must be in place 32 cycles before the next target, and the write
+  // response comes after the apply strobe.
+  bit     rearm_open = 1'b0;
+  longint rearm_deadline = NEVER;
+  string  rearm_group = "";
+
+  task automatic stimulus_rearm();
+    logic [1:0] resp;
+    bit done;
+    axi_write(ADDR_COMMAND, CMD_APPLY | CMD_RESTART, resp, done);
+    check(rearm_group, done && resp == RESP_OKAY, $sformatf("COMMAND apply in the stimulus answered %s",
+          answer(done, resp)));
+    check(rearm_group, write_response_cycle <= rearm_deadline,
+          $sformatf("COMMAND apply answered in cycle %0d, after cycle %0d, which is 32 cycles before the next target",
+          write_response_cycle, rearm_deadline));
+    rearm_open = 1'b0;
+  endtask
 
   task automatic run_case(input string name, input bit measure, input power_window_t window);
     string directory;
@@ -1165,6 +1193,18 @@ module newberg_mgi_tb;
       if (c < stim_lines) drive_targets(stim_memory[c]);
       else drive_targets('0);
       if (c < stim_lines && first_input < 0 && any_target_valid(stim_memory[c])) first_input = c;
+      if (c < stim_lines && stim_memory[c][101]) begin
+        int next_target;
+        next_target = c + 1;
+        while (next_target < stim_lines && !any_target_valid(stim_memory[next_target])) next_target++;
+        check(group, !rearm_open, $sformatf("stimulus line %0d asks for an apply while one is under way", c));
+        rearm_open = 1'b1;
+        rearm_deadline = cycle + next_target - c - 32;
+        rearm_group = group;
+        fork
+          stimulus_rearm();
+        join_none
+      end
       @(sample_event);
       if (c < LATENCY) continue;
       got = dut_sample;
@@ -1186,6 +1226,7 @@ module newberg_mgi_tb;
     end
     if (mismatches > 5) $display("case %s: %0d mismatching samples in all", name, mismatches);
     quiet_from = NEVER;
+    while (rearm_open) @(drive_event);
 
     // Longest window in which every target is valid
     best_start = 0;
@@ -2176,6 +2217,102 @@ module newberg_mgi_tb;
       else fail("image after bist", $sformatf("input time %0d: expected %s, got %s", m, sample_text(expected),
                 sample_text(dut_sample)));
     end
+
+    bist_with_run_request();
+  endtask
+
+  // SEQ_RUN written while BIST runs must not start the sequencer on the banks
+  // that BIST has overwritten.
+  localparam int BIST_STEPS = 4;
+  localparam int BIST_PERIOD = 256;
+
+  task automatic bist_with_run_request();
+    logic [3:0] captured;
+    logic [31:0] shifted;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] words [4];
+    logic [1:0] resp;
+    bit done;
+    bit finished;
+    longint start_cycle;
+    longint done_cycle;
+
+    // Banks loaded, sequencer stopped, host parameters playing
+    traffic = TRAFFIC_IDLE;
+    wait_cycles(40);
+    default_settings();
+    for (int c = 0; c < 4; c++) words[c] = initial_word(c);
+    configure_steady(words, 0, "run request setup");
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < BIST_STEPS; s++)
+        for (int c = 0; c < 4; c++) begin
+          host_write(scenario_address(b, 4 * s + c), step_word(b, s, c), "run request setup");
+          host_write(scenario_address(b, 4 * s + c) + 4, 32'h0, "run request setup");
+        end
+    host_write(ADDR_SEQ_LENGTH, BIST_STEPS, "run request setup");
+    host_write(ADDR_UPDATE_PERIOD, BIST_PERIOD, "run request setup");
+    host_expect(ADDR_STATUS, 32'h0, "run request setup", 32'h0000_0001);
+    traffic = TRAFFIC_CONSTANT;
+    wait_cycles(64);
+    steady_group = "no apply after bist";
+    steady_expected = steady_value(words);
+    check(steady_group, steady_expected.valid && steady_expected[95:0] != '0, "steady setting gives no output");
+    steady_from = cycle;
+    steady_to = cycle + 40;
+    wait_cycles(48);
+
+    // BIST start, then SEQ_RUN = 1 while it runs
+    jtag_shift_ir(IR_MBIST_CTRL, captured);
+    jtag_shift_dr(1, 32'h1, shifted);
+    start_cycle = jtag_update_cycle;
+    jtag_shift_dr(1, 32'h0, shifted);
+    wait_until(start_cycle + 300);
+    host_read(ADDR_BIST_STATUS, data, "run request during bist");
+    check("run request during bist", data[17], $sformatf("BIST_STATUS %h when SEQ_RUN was written", data));
+    axi_write(ADDR_CONTROL, 32'h1, resp, done);
+    $display("mbist: SEQ_RUN = 1 written during BIST answered %s", answer(done, resp));
+
+    // Wait for done
+    finished = 1'b0;
+    done_cycle = NEVER;
+    for (int k = 0; k < 2000 && !finished; k++) begin
+      host_read(ADDR_BIST_STATUS, data, "run request during bist");
+      finished = data[16];
+      done_cycle = read_response_cycle;
+    end
+    check("run request during bist", finished && data[17:16] == 2'b01 && data[13:0] == 14'h0,
+          $sformatf("BIST_STATUS %h at the end of the wait", data));
+    if (!finished) return;
+
+    // Stopped at done and for four update periods after it
+    steady_expected = steady_value(words);
+    steady_from = done_cycle + 64;
+    steady_to = done_cycle + 64 + 4 * BIST_PERIOD + 128;
+    host_expect(ADDR_CONTROL, 32'h0, "sequencer stopped after bist");
+    host_read(ADDR_STATUS, status, "sequencer stopped after bist");
+    check("sequencer stopped after bist", status[0] == 1'b0 && status[5:3] == 3'b010,
+          $sformatf("STATUS %h after BIST", status));
+    for (int k = 0; k < 4; k++) begin
+      wait_cycles(BIST_PERIOD);
+      host_read(ADDR_STATUS, data, "sequencer stopped after bist");
+      check("sequencer stopped after bist", data[0] == 1'b0 && data[15:8] == status[15:8],
+            $sformatf("STATUS %h %0d cycles after BIST, %h at its end", data, cycle - done_cycle, status));
+    end
+    wait_until(steady_to + 1);
+    for (int c = 0; c < 4; c++) begin
+      host_expect(channel_address(c, CH_SCEN_LO), model_read(channel_address(c, CH_SCEN_LO)),
+                  "no sequencer write after bist");
+      host_expect(channel_address(c, CH_SCEN_HI), model_read(channel_address(c, CH_SCEN_HI)),
+                  "no sequencer write after bist");
+    end
+
+    // The stopped sequencer leaves both banks to the host
+    for (int b = 0; b < 2; b++) begin
+      host_write(scenario_address(b, 0), step_word(b, 0, 0), "banks after bist");
+      host_expect(scenario_address(b, 0), step_word(b, 0, 0), "banks after bist");
+    end
+    host_expect(ADDR_CONTROL, 32'h0, "sequencer stopped after bist");
   endtask
 
   // RUN: JTAG
@@ -2485,6 +2622,46 @@ module newberg_mgi_tb;
     check(group, !valid_lost, "out_valid fell again while every target was valid");
   endtask
 
+  // The data parts must follow out_valid to 0 in the reset, which the zero
+  // monitor checks in every cycle. This only makes sure the reset meets valid data.
+  task automatic reset_under_steady_traffic(input string group);
+    logic [31:0] words [4];
+    longint first_invalid;
+    longint valid_again;
+    default_settings();
+    for (int c = 0; c < 4; c++) begin
+      words[c] = {16'h4000, initial_word(c)[15:8], 8'h00};
+      constant_i[c] = 12'(1000 + c);
+      constant_q[c] = -12'sd500;
+    end
+    configure_steady(words, 10, group);
+    traffic = TRAFFIC_CONSTANT;
+    wait_cycles(80);
+    @(sample_event);
+    check(group, dut_sample.valid && dut_sample[95:0] != '0, $sformatf("no valid output before the reset: %s",
+          sample_text(dut_sample)));
+
+    first_invalid = NEVER;
+    valid_again = NEVER;
+    @(drive_event);
+    assert_core_reset();
+    for (int k = 1; k <= 32 + 3 * LATENCY; k++) begin
+      @(sample_event);
+      if (!out_valid && first_invalid == NEVER) first_invalid = cycle;
+      if (out_valid && first_invalid != NEVER && valid_again == NEVER) valid_again = cycle;
+      @(drive_event);
+      if (k == 32) begin
+        release_core_reset();
+        model_reset();
+      end
+    end
+    check(group, first_invalid <= core_release_cycle, "out_valid stayed 1 through the core reset");
+    check(group, valid_again != NEVER, "out_valid did not return after the core reset");
+    traffic = TRAFFIC_IDLE;
+    default_settings();
+    wait_cycles(40);
+  endtask
+
   task automatic run_resets();
     logic [31:0] words [4];
     logic [1:0] resp;
@@ -2499,6 +2676,9 @@ module newberg_mgi_tb;
     jtag_step(1'b0, 1'b0, data[0]);
     detect_taps();
     load_known_tables("reset setup");
+
+    // Core reset alone with every target valid
+    reset_under_steady_traffic("core reset under steady traffic");
 
     // Core reset alone, sequencer running
     random_phase(16, 1'b1, "reset setup");
@@ -2887,7 +3067,7 @@ module newberg_mgi_tb;
       "limits": begin
         watchdog_cycles = 80000;
         names = '{"limits_d0", "limits_d254", "limits_d255", "limits_tap1", "limits_tap16", "limits_saturation",
-                  "restart_prefetch"};
+                  "restart_prefetch", "restart_rearm"};
         run_cases(names);
       end
       "sparse": begin
