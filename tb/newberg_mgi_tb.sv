@@ -2232,8 +2232,6 @@ module newberg_mgi_tb;
     logic [31:0] data;
     logic [31:0] status;
     logic [31:0] words [4];
-    logic [1:0] resp;
-    bit done;
     bit finished;
     longint start_cycle;
     longint done_cycle;
@@ -2262,7 +2260,7 @@ module newberg_mgi_tb;
     steady_to = cycle + 40;
     wait_cycles(48);
 
-    // BIST start, then SEQ_RUN = 1 while it runs
+    // BIST start, then CONTROL writes while it runs
     jtag_shift_ir(IR_MBIST_CTRL, captured);
     jtag_shift_dr(1, 32'h1, shifted);
     start_cycle = jtag_update_cycle;
@@ -2270,8 +2268,13 @@ module newberg_mgi_tb;
     wait_until(start_cycle + 300);
     host_read(ADDR_BIST_STATUS, data, "run request during bist");
     check("run request during bist", data[17], $sformatf("BIST_STATUS %h when SEQ_RUN was written", data));
-    axi_write(ADDR_CONTROL, 32'h1, resp, done);
-    $display("mbist: SEQ_RUN = 1 written during BIST answered %s", answer(done, resp));
+    expect_write_response(ADDR_CONTROL, 32'h0, RESP_SLVERR, "run request during bist");
+    expect_write_response(ADDR_CONTROL, 32'h1, RESP_SLVERR, "run request during bist");
+    host_expect(ADDR_CONTROL, 32'h0, "run request during bist");
+    host_expect(ADDR_STATUS, 32'h08, "run request during bist", 32'h0000_0039);
+    host_write(ADDR_UPDATE_PERIOD, BIST_PERIOD + 1, "registers during bist");
+    host_expect(ADDR_UPDATE_PERIOD, BIST_PERIOD + 1, "registers during bist");
+    host_write(ADDR_UPDATE_PERIOD, BIST_PERIOD, "registers during bist");
 
     // Wait for done
     finished = 1'b0;
