@@ -736,3 +736,80 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        shape, no ports). Not yet run on a clean-checkout build: neither
        clean-checkout run finished its top, so no own check and no bad
        case ran on either
+
+Faults found after RTL freeze
+-----------------------------
+
+Cases worked through the specification against the RTL and the layout after
+the first sign-off runs. Each RTL fault has a bench test that fails on the
+RTL before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - F1
+     - high
+     - An apply with restart during an image tail, with no target after
+       it: while the restart was armed, each tap fetched entries 0 to 3
+       into the four lines that its running accumulator still read, so
+       every tap word of the tail broke the fading formula (input time
+       2697 of a two-tap case read sum (16921, -19253) against (19159,
+       -19426)). Without that fetch, the first coefficients after a
+       restart would be wrong instead.
+     - The fading port keeps its own copy of entries 0 to 3, written with
+       the table. A restart loads it into every tap's lines, and the fetch
+       always serves the running accumulator. The 32-cycle exception after
+       an arm is gone.
+     - bench ``limits``, case ``restart_rearm``
+     - fails on the RTL before the fix (case ``restart_rearm``: sum
+       17501,5738 against 14723,3984 at stimulus line 313) and passes after
+   * - F2
+     - medium
+     - A core reset in mid-traffic: ``out_valid`` fell in cycle a + 5, but
+       the output data parts kept their last values until a + 14, because
+       only the valid bits of the combiner and the correction had a reset.
+     - The correction's output register is cleared by the reset. The stages
+       before it are flushed with zeros while their gates stand open during
+       the 32-cycle minimum reset.
+     - bench ``resets``, monitor of the output data while ``out_valid`` is 0
+     - fails on the RTL before the fix (sum 25139,-19057 with
+       ``out_valid`` 0) and passes after
+   * - F3
+     - high
+     - ``CONTROL`` = 1 written during BIST set ``SEQ_RUN`` again after the
+       BIST start had cleared it, so the sequencer ran on the destroyed
+       banks once BIST ended (the case of R4 by another path).
+     - A ``CONTROL`` write during BIST gets SLVERR and has no effect, as a
+       table access does.
+     - bench ``mbist``, second BIST with a ``CONTROL`` write
+     - fails on the RTL before the fix (the ``CONTROL`` write answered
+       OKAY and ``STATUS`` read 0x9 during BIST) and passes after
+   * - F4
+     - high
+     - VSS was the outermost TopMetal2 strap on both edges, so the chip grid
+       could not reach VDD at any tap, while sign-off fed VDD on the inner
+       strap.
+     - The outer strap is opened at each tap, and a VDD stub runs through
+       the gap to the die edge. Sign-off's sources sit at the edge.
+     - ``make supply-taps`` (fails on the grid before the fix); sign-off
+       ``ir``, ``drc``, ``check-topmetal2``
+     - ``make supply-taps`` fails on the grid before the fix ("the north
+       tap at 743.68 um reaches only VSS") and passes on the floorplan
+       after it; sign-off of the new layout not yet run
+   * - F5
+     - medium
+     - No tolerance was given for the skew between the ``clk`` and
+       ``axi_clk`` pins, and the views hold no path between the two
+       clocks, so chip timing cannot check it.
+     - The func constraints keep 0.15 ns more uncertainty on each side of
+       the paths between the two clocks, and the integration notes give
+       the tolerance from the layout.
+     - ``make clock-pin-skew``; sign-off ``slack``
+     - sign-off of the new layout not yet run
