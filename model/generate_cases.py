@@ -38,7 +38,7 @@ END_MARKER = "ffff00000000"
 TAIL = 330               # idle lines after the last target, over 254 + 16
 APPLY_MARGIN = 128       # cycles from the apply to the first stimulus line, with room
 RESTART_WINDOW = 16      # fading coefficient not specified this long after a restart
-REARM_CLEARANCE = 64     # idle lines after a stimulus apply, 32 for the restart and 32 for the bus
+APPLY_SPACING = 64       # lines between stimulus applies, over the bus time and the 16-cycle hold
 PREFETCH_ENTRIES = 4
 FILES = ("config.hex", "stim.hex", "expect.hex")
 
@@ -451,6 +451,40 @@ def restart_rearm_case(taps):
                 rearm_lines=(300, 900))
 
 
+def restart_gap_case(taps):
+    # Every arm is followed by each channel's first sample after 0 to 31 cycles,
+    # and every channel meets every gap once. Arms alternate between a channel
+    # 2 tail that is still playing and stopped delay lines.
+    noise = Noise(0x100E)
+    setups = []
+    for delay, taps_used in ((0, (Tap(1, True, 0x4000), Tap(6, True, 0x2000))),
+                             (2, (Tap(1, True, 0x3FFF), Tap(14, True, 0x1000))),
+                             (120, (Tap(16, True, 0x2000), Tap(3, True, 0x4000))),
+                             (30, (Tap(2, True, 0x4000), Tap(9, True, 0x0C00)))):
+        setups.append(Setup(
+            delay,
+            noise.integer(0, 255),
+            noise.large(0x1000, 0x3000),
+            noise.pair(-0x5000, 0x5000),
+            noise.integer(0, 0xFFFFFFFF),
+            noise.large(0x0800, 0x2000),
+            noise.large(0x0800, 0x2000),
+            noise.large(0x0800, 0x2000),
+            list(taps_used),
+            fade_table(noise, -0x8000, 0x7FFF),
+        ))
+    gaps = (0, 1, 3, 8, 11, 31)
+    arms = (160, 340, 760, 940, 1360, 1540)
+    stimulus = idle_lines(arms[-1] + max(gaps) + 60)
+    for channel in range(CHANNELS):
+        place(stimulus, channel, 0, [noise.pair(-2048, 2047) for _ in range(100)])
+        for k, line in enumerate(arms):
+            start = line + gaps[(k + channel) % len(gaps)]
+            place(stimulus, channel, start, [noise.pair(-2048, 2047) for _ in range(60)])
+    return Case(setups, (0x4000, 0), (0x4000, 0), finish(stimulus), restart_window_exact=True,
+                rearm_lines=arms)
+
+
 CASES = {
     "workload": workload_case,
     "virus": virus_case,
@@ -466,6 +500,7 @@ CASES = {
     "idle_gap_d200": idle_gap_case,
     "restart_prefetch": restart_case,
     "restart_rearm": restart_rearm_case,
+    "restart_gap": restart_gap_case,
 }
 
 
@@ -481,12 +516,14 @@ def check_saturation(channel_outputs, outputs):
 
 
 def check_rearm_lines(name, case):
-    # The bench writes COMMAND from the marked line on, so the arm lands a bus
-    # transfer later. No target may come before the arm or within 32 cycles of it.
+    # The bench starts each write early enough for the apply to land on its
+    # line, and it can do that only on lines of one parity of axi_clk.
+    previous = 0
     for line in case.rearm_lines:
-        window = case.stimulus[line : line + REARM_CLEARANCE]
-        if len(window) < REARM_CLEARANCE or any(target[0] for row in window for target in row):
-            raise AssertionError(f"{name}: a target comes within {REARM_CLEARANCE} lines of the apply in line {line}")
+        if line % 2 or line - previous < APPLY_SPACING or line >= len(case.stimulus):
+            raise AssertionError(f"{name}: the apply in line {line} is odd, out of range or within "
+                                 f"{APPLY_SPACING} lines of the previous one")
+        previous = line
 
 
 def check_case(name, case, outputs):

@@ -1095,23 +1095,87 @@ module newberg_mgi_tb;
     return line[24] || line[49] || line[74] || line[99];
   endfunction
 
-  // Bit 101 of a stimulus line writes COMMAND = APPLY | RESTART from that line on.
-  // The arm must be in place 32 cycles before the next target, and the write
-  // response comes after the apply strobe.
+  // Bit 101 of a stimulus line asks for COMMAND = APPLY | RESTART landing in
+  // that line's cycle. The port timing gives only that the strobe comes before
+  // the response, so the lead from the start of the write to the apply is
+  // measured at the outputs once per run. A write that starts off its cycle or
+  // is answered after another latency than in the measurement fails.
+  int     apply_lead = -1;
+  int     apply_answer = -1;
   bit     rearm_open = 1'b0;
-  longint rearm_deadline = NEVER;
+  longint rearm_start = NEVER;
+  int     rearm_line = 0;
   string  rearm_group = "";
 
   task automatic stimulus_rearm();
     logic [1:0] resp;
     bit done;
     axi_write(ADDR_COMMAND, CMD_APPLY | CMD_RESTART, resp, done);
-    check(rearm_group, done && resp == RESP_OKAY, $sformatf("COMMAND apply in the stimulus answered %s",
-          answer(done, resp)));
-    check(rearm_group, write_response_cycle <= rearm_deadline,
-          $sformatf("COMMAND apply answered in cycle %0d, after cycle %0d, which is 32 cycles before the next target",
-          write_response_cycle, rearm_deadline));
+    check(rearm_group, done && resp == RESP_OKAY, $sformatf("COMMAND apply for stimulus line %0d answered %s",
+          rearm_line, answer(done, resp)));
+    check(rearm_group, access_start_cycle == rearm_start,
+          $sformatf("COMMAND apply for stimulus line %0d started in cycle %0d, not %0d", rearm_line,
+          access_start_cycle, rearm_start));
+    check(rearm_group, done && write_response_cycle - access_start_cycle == apply_answer,
+          $sformatf("COMMAND apply for stimulus line %0d answered after %0d cycles, not %0d as measured",
+          rearm_line, write_response_cycle - access_start_cycle, apply_answer));
     rearm_open = 1'b0;
+  endtask
+
+  // The gain correction changes for the input time of the apply, so the first
+  // output with the new gain gives the apply's cycle at the target ports.
+  task automatic measure_apply_lead(input string group);
+    logic [31:0] words [4];
+    sample_t old_value;
+    sample_t new_value;
+    sample_t got;
+    longint first_new;
+    longint start;
+    int mixed;
+    logic [1:0] resp;
+    bit done;
+
+    reset_everything(40);
+    model_reset();
+    default_settings();
+    for (int c = 0; c < 4; c++) words[c] = initial_word(c);
+    configure_steady(words, 3, group);
+    traffic = TRAFFIC_CONSTANT;
+    wait_cycles(80);
+    old_value = steady_value(words);
+    gain_az_setting = 32'hF300_2E00;
+    host_write(ADDR_GAIN_AZ, gain_az_setting, group);
+    new_value = steady_value(words);
+    check(group, new_value != old_value, "old and new gain give the same output");
+    wait_cycles(40);
+
+    first_new = NEVER;
+    mixed = 0;
+    write_response_cycle = NEVER;
+    fork
+      axi_write(ADDR_COMMAND, CMD_APPLY | CMD_RESTART, resp, done);
+      begin
+        while (write_response_cycle == NEVER || cycle < write_response_cycle + LATENCY + 8) begin
+          @(sample_event);
+          got = dut_sample;
+          if (got == new_value && first_new == NEVER) first_new = cycle;
+          else if (got != old_value && got != new_value) mixed++;
+          else if (got == old_value && first_new != NEVER) mixed++;
+        end
+      end
+    join
+    start = access_start_cycle;
+    check(group, done && resp == RESP_OKAY, $sformatf("COMMAND apply answered %s", answer(done, resp)));
+    check(group, mixed == 0, $sformatf("%0d samples neither wholly old nor new around the apply", mixed));
+    check(group, first_new != NEVER && first_new - LATENCY > start,
+          $sformatf("new gain first seen in cycle %0d for a write started in cycle %0d", first_new, start));
+    if (first_new != NEVER && first_new - LATENCY > start) begin
+      apply_lead = int'(first_new - LATENCY - start);
+      apply_answer = int'(write_response_cycle - start);
+      $display("apply lands %0d cycles after the write starts and is answered after %0d", apply_lead, apply_answer);
+    end
+    traffic = TRAFFIC_IDLE;
+    default_settings();
   endtask
 
   task automatic run_case(input string name, input bit measure, input power_window_t window);
@@ -1119,6 +1183,7 @@ module newberg_mgi_tb;
     string group;
     int config_lines;
     int stim_lines;
+    int applies;
     int first_input;
     int first_output;
     int run_start;
@@ -1164,6 +1229,15 @@ module newberg_mgi_tb;
       end
     if (config_lines < 0 || stim_lines == 0) return;
 
+    // Apply timing
+    applies = 0;
+    for (int k = 0; k < stim_lines; k++) applies += int'(stim_memory[k][101]);
+    if (applies > 0 && apply_lead < 0) measure_apply_lead("apply timing");
+    if (applies > 0 && apply_lead < 0) begin
+      fail(group, "the apply timing is not known, so the stimulus applies cannot be placed");
+      return;
+    end
+
     // Reset and configuration
     reset_everything(40);
     traffic = TRAFFIC_MANUAL;
@@ -1180,6 +1254,10 @@ module newberg_mgi_tb;
     axi_write(ADDR_COMMAND, CMD_APPLY | CMD_RESTART, resp, done);
     check(group, done && resp == RESP_OKAY, $sformatf("COMMAND apply answered %s", answer(done, resp)));
     wait_cycles(64);
+
+    // Every stimulus apply is on an even line, so line 0 goes where the lead
+    // puts those writes on an axi_clk edge
+    if (applies > 0 && (cycle + 1 - apply_lead) % 2 == 0) wait_cycles(1);
     quiet_to = cycle + LATENCY;
 
     // Stimulus and comparison
@@ -1193,13 +1271,15 @@ module newberg_mgi_tb;
       if (c < stim_lines) drive_targets(stim_memory[c]);
       else drive_targets('0);
       if (c < stim_lines && first_input < 0 && any_target_valid(stim_memory[c])) first_input = c;
-      if (c < stim_lines && stim_memory[c][101]) begin
-        int next_target;
-        next_target = c + 1;
-        while (next_target < stim_lines && !any_target_valid(stim_memory[next_target])) next_target++;
-        check(group, !rearm_open, $sformatf("stimulus line %0d asks for an apply while one is under way", c));
+      if (c < stim_lines && stim_memory[c][101])
+        check(group, rearm_start + apply_lead == cycle,
+              $sformatf("stimulus line %0d asks for an apply that was not started in time", c));
+      if (applies > 0 && c + apply_lead + 1 < stim_lines && stim_memory[c + apply_lead + 1][101]) begin
+        check(group, !rearm_open, $sformatf("stimulus line %0d asks for an apply while one is under way",
+              c + apply_lead + 1));
         rearm_open = 1'b1;
-        rearm_deadline = cycle + next_target - c - 32;
+        rearm_line = c + apply_lead + 1;
+        rearm_start = cycle + 1;
         rearm_group = group;
         fork
           stimulus_rearm();
@@ -3068,9 +3148,9 @@ module newberg_mgi_tb;
         run_case("idle", 1'b0, WINDOW_WHOLE);
       end
       "limits": begin
-        watchdog_cycles = 80000;
+        watchdog_cycles = 100000;
         names = '{"limits_d0", "limits_d254", "limits_d255", "limits_tap1", "limits_tap16", "limits_saturation",
-                  "restart_prefetch", "restart_rearm"};
+                  "restart_prefetch", "restart_rearm", "restart_gap"};
         run_cases(names);
       end
       "sparse": begin
