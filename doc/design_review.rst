@@ -767,7 +767,8 @@ RTL before its fix.
        the table. A restart loads it into every tap's lines, and the fetch
        always serves the running accumulator. The 32-cycle exception after
        an arm is gone.
-     - bench ``limits``, case ``restart_rearm``
+     - bench ``limits``, cases ``restart_rearm`` and ``restart_gap`` (first
+       samples 0 to 31 cycles after the arm)
      - fails on the RTL before the fix (case ``restart_rearm``: sum
        17501,5738 against 14723,3984 at stimulus line 313) and passes after
    * - F2
