@@ -803,7 +803,8 @@ RTL before its fix.
        ``ir``, ``drc``, ``check-topmetal2``
      - ``make supply-taps`` fails on the grid before the fix ("the north
        tap at 743.68 um reaches only VSS") and passes on the floorplan
-       after it; sign-off of the new layout not yet run
+       after it; release run 3's floorplan opened all five taps, but its
+       top had no sign-off, so IR and DRC at the new taps are not known
    * - F5
      - medium
      - No tolerance was given for the skew between the ``clk`` and
@@ -813,4 +814,4 @@ RTL before its fix.
        the paths between the two clocks, and the integration notes give
        the tolerance from the layout.
      - ``make clock-pin-skew``; sign-off ``slack``
-     - sign-off of the new layout not yet run
+     - not measured: release run 3's top did not reach its ECO

@@ -129,3 +129,8 @@ signoff_mgi_channel_16,da83376,mgi_channel,signoff,0.242,,0.027,,0,784879,53762,
 newberg_mgi_eco_19,9c35922,newberg_mgi,eco,0.043,,0.009,,0,,,"routed repair (eco_hold.tcl with ECO_ROUTED_SETUP_MARGIN 0.3) on newberg_mgi_eco_18, 6 threads, 11 min: 9 SRAM input buffers, 1 flop sized up for its load, 13 buffers and 46 cells sized up; changed nets routed 1,191 to 0 markers in 4 passes; diode round 2 diodes, 25 to 0 markers; setup +0.043 ns and hold +0.009 ns at fast on its own extraction, no slew, load or antenna net. Two earlier tries at 0.1 ns: DRT-0352 in the diode round, then -0.073 ns with 9 slews and 1 load"
 signoff_newberg_mgi_13p,9c35922,newberg_mgi,signoff,0.195,,0.009,,0,,,"--only slack,electrical,antenna,routing,clocks (6 threads) on newberg_mgi_eco_19: setup +0.195 ns at slow, hold +0.009 ns; slack and antenna fail only on their pending rows with nothing under them; electrical 1 load (u_scen_ram0 A_DOUT[18] 64.06 fF against 64); routing and clocks pass. Rerun with the rows updated: slack and antenna pass, electrical open"
 signoff_newberg_mgi_12,5200e12,newberg_mgi,signoff,-0.317,,,,,,,"whole run with --record (8 threads) on newberg_mgi_eco_18, started 07:36 UTC, not ended at landing (DRC decks still running after two hours): printed setup -0.317 ns at slow (6 of 6,108 endpoints, u_regs/state[2] into u_axi/bresp[0]), 9 slews at bank 0's A_BIST_DIN (0.631 ns), 1 load (328.8 fF), 1 antenna net; hold, clocks, routing, IR (VDD 0.17% VSS 0.20%), power, bench, coverage, mutants, gatesim, equiv, rtl pass; DRC, LVS and record not known"
+mgi_channel_route_15,9a3c59d,mgi_channel,route,0.05,,0.10,,0,,,"release run 3 (runs/release_3.rst), clean checkout, 10 threads: first layout with the fading port's copy of entries 0 to 3; global route 3.02 m, setup -2.00 ns before its repair; detailed route 18,252 to 0 markers in 42 min"
+mgi_channel_eco_14,9a3c59d,mgi_channel,eco,0.141,,0.060,,0,,,"ECO of mgi_channel_route_15 in release run 3: before -0.071 ns setup and -0.075 ns hold at fast; 723 cells changed; full detailed route 18,450 to 0 markers, no antenna net; routed hold repair to +0.060 ns at fast on its own extraction"
+signoff_mgi_channel_17,9a3c59d,mgi_channel,signoff,0.081,,0.060,,0,801260,54574,"whole run in release run 3 on mgi_channel_eco_14: SIGNOFF FAIL only on record (cell area, setup and timed endpoints moved by the RTL change); DRC, LVS, IR 0.098%, power 87.8 mW, clock skew 0.456 ns, bench, coverage, mutants 90% and 95%, gatesim, equiv pass"
+newberg_mgi_route_15,9a3c59d,newberg_mgi,grt,-2.11,,-0.39,553,,,,"release run 3 top: global route 553 overflowing gcell edges (219 Metal3, 329 Metal5), 3.83 m; setup -1.30 ns before the repair, -0.17 ns after, -2.11 ns once the changed nets were routed again; host interface, sequencer and configuration master placed from x 2,221 um; base detailed route not ended when the session closed"
+signoff_mgi_channel_17r,9a3c59d,mgi_channel,signoff,0.081,,0.060,,,801259,54574,"--only size,placement,slack,constrained --record on mgi_channel_eco_14: renews the partition's rows of runs/signoff.csv (cell area, setup, hold, synthesized cells, timed endpoints)"

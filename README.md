@@ -24,59 +24,58 @@ its reflection and fading tables stacked at the west edge above it.
 The design is **not signed off**, and release 1.0 has not been made. No
 `make signoff` from a clean checkout has yet finished both levels.
 
-The partition has passed sign-off once: `signoff_mgi_channel_16` is SIGNOFF
-PASS, a whole run on the ECO of `mgi_channel_route_14`
-(`runs/mgi_channel_route_14.rst`). Its tree hook now gives every group of
-sinks that hangs far from its leaf a buffer of its own, which took the worst
-register clock pin from 199.9 ps to 64.7 ps at the typical corner; setup is
-+0.242 ns at slow and hold +0.027 ns at fast. That layout was built in a
-worktree from the placement of release run 2, not from a clean checkout.
-The last clean-checkout partition run (`signoff_mgi_channel_14`, commit
-`055afe6`, partition only) met setup and hold with the routed hold repair
-and failed only on `clocks` (30 pins over 150 ps) and its stale `slack`
-row.
+The current RTL and grid carry the repairs of design review F1 to F5: each
+diffuse tap restarts from a copy of fading entries 0 to 3 instead of
+fetching them while the restart is armed, the output register is cleared by
+the core reset, a `CONTROL` write during BIST is refused, VDD reaches the
+die edge through the outer TopMetal2 strap at every supply tap, and the
+func constraints reserve 0.15 ns of skew between the `clk` and `axi_clk`
+pins. Every layout figure from before commit `7df4fdd` is of the earlier
+RTL and grid.
 
-The top's ECO finishes again. In release run 2 (`runs/release_2.rst`) it
-had started 1.5 ns below its estimate and its detailed route did not end,
-because the AXI pins beside scenario bank 1 pulled the host interface apart
-across the bank. With the AXI pins below the bank and a buffer at the
-`axi_clk` pin, the top's global route has no overflow and its ECO ends with
-no marker (`runs/newberg_mgi_route_14.rst`).
+Release run 3 (`runs/release_3.rst`) is the first clean-checkout
+`make signoff` of this design, at `9a3c59d`. Its partition
+(`signoff_mgi_channel_17`) passes every sign-off check except `record`,
+which failed because the repairs moved the recorded figures (cell area
+801,260 against 784,880 um2, 540 more timed endpoints, setup +0.081 ns
+against +0.242 ns). Setup is +0.081 ns at slow and hold +0.060 ns at fast,
+IR drop 0.098%, and the bench, coverage, mutants, gate simulation,
+equivalence, DRC and LVS pass. The partition's rows of `runs/signoff.csv`
+were renewed from that database with `--record`.
+Its top was still in detailed routing when this was written, and its
+global route is back at 553 overflowing gcell edges and 3.83 m of wire,
+with the host interface spread west along the strip, so the top has no
+layout or sign-off on the current design.
 
-On that layout (`newberg_mgi_eco_18`, sign-off `signoff_newberg_mgi_12`)
-setup missed by 0.317 ns at slow on six host-interface paths, and nine
-slews, one load and one antenna net were left. A repair of slew, load and
-setup on the routed ECO, which routes only the nets that it changes, now
-follows the top's ECO (`flow/common/eco_hold.tcl`). On its result
-(`newberg_mgi_eco_19`) sign-off's timing, electrical, antenna, routing and
-clock checks (`signoff_newberg_mgi_13p`, not a whole run) read setup
-+0.195 ns at slow and hold +0.009 ns at fast, with one miss left: a load of
-64.06 fF against 64 at bank 0's `A_DOUT[18]`. The top was built in a
-worktree on release run 2's synthesis and partition views, so it is not a
-hand-off layout either, and no own check has run on it.
+The last top layouts (`newberg_mgi_eco_18` and `_19`, on the earlier RTL,
+built in a worktree on release run 2's synthesis and partition views) had
+an ECO that ended with no marker, and sign-off's timing, electrical,
+antenna, routing and clock checks on `_19` (`signoff_newberg_mgi_13p`, not
+a whole run) read setup +0.195 ns at slow and hold +0.009 ns at fast, with
+one load of 64.06 fF against 64 at bank 0's `A_DOUT[18]`
+(`runs/newberg_mgi_route_14.rst`).
 
 The RTL is frozen (see the specification's section RTL freeze); the changes
 after the freeze are the gating of idle register groups (L5), the correction
-unit's pipeline (L8) and the registered gate flush (L13), each with its
-reason in the design review.
+unit's pipeline (L8), the registered gate flush (L13) and the repairs F1 to
+F3, each with its reason in the design review.
 
 ![The top after its ECO](doc/images/newberg_mgi_eco.png)
 
-The top of `newberg_mgi_eco_18` after its ECO, drawn the same way from the
+The top of `newberg_mgi_eco_18` (earlier RTL and grid) after its ECO, drawn the same way from the
 routed database. The host interface now fills the east end under bank 1.
 
 ## Targets and results
 
-Sign-off figures are from the partition's `signoff_mgi_channel_16` (a whole
-run on `mgi_channel_eco_13`, SIGNOFF PASS) and from the top's
+The partition's sign-off figures are from `signoff_mgi_channel_17`, the
+whole run of release run 3 on the current design. The top has no layout of
+the current design, so its rows are from the earlier RTL and grid:
 `signoff_newberg_mgi_12` (a whole run on `newberg_mgi_eco_18` whose DRC and
-LVS had not ended when this was written) and
-`signoff_newberg_mgi_13p` (timing, electrical, antennas, routing and clocks
-on `newberg_mgi_eco_19`, the same layout after its routed repair); each row
-names its run. The own checks have not run on these layouts, so their rows
-are still those of the finished ECOs `mgi_channel_eco_7` and
-`newberg_mgi_eco_14` (sign-off `signoff_mgi_channel_9` and
-`signoff_newberg_mgi_11`, commit `5382abb`). All runs are listed in
+LVS had not ended) and `signoff_newberg_mgi_13p` (timing, electrical,
+antennas, routing and clocks on `newberg_mgi_eco_19`). The own checks have
+not run on any of these layouts, so their rows are still those of the
+finished ECOs `mgi_channel_eco_7` and `newberg_mgi_eco_14` (sign-off
+`signoff_mgi_channel_9` and `signoff_newberg_mgi_11`, commit `5382abb`). All runs are listed in
 `runs/runs.csv`. The outline is the frozen one (die 4,462.08 x 1,769.04 um,
 partition 1,092.00 x 1,515.78 um). Timing is at slow_1p08V_125C and
 fast_1p32V_m40C, with 5% OCV, 0.21 ns of setup uncertainty, and the kit's RC
@@ -93,22 +92,22 @@ they had read the top's setup 0.34 ns better.
 | mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20; top 27 of 30 and 16 of 20 (90% and 80%); the survivors and why no port shows them are in `runs/mutants.rst` | `signoff` mutants |
 | bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
-| setup and hold, every mode, slow and fast | met | partition setup +0.242 ns at slow, hold +0.027 ns at fast (`signoff_mgi_channel_16`); top setup +0.195 ns at slow, hold +0.009 ns at fast after the routed repair (`signoff_newberg_mgi_13p`), -0.317 ns setup on 6 host-interface paths before it (`signoff_newberg_mgi_12`) | `signoff` slack |
+| setup and hold, every mode, slow and fast | met | partition setup +0.081 ns at slow, hold +0.060 ns at fast (`signoff_mgi_channel_17`); top setup +0.195 ns at slow, hold +0.009 ns at fast after the routed repair (`signoff_newberg_mgi_13p`), -0.317 ns setup on 6 host-interface paths before it (`signoff_newberg_mgi_12`) | `signoff` slack |
 | flat timing over both levels | met | func setup -0.642 ns slow (the same path), hold +0.096 ns slow and +0.032 ns fast; shift setup met, same hold | `make check-flat-timing` |
 | core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.421 ns and 0.664 ns (slow), 1.963 ns and 0.346 ns (fast) | `make check-clock-arrival` |
 | partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.627 ns, skew 0.452 ns (slow); 0.728 ns and 0.224 ns (fast) | `make check-clock-arrival` |
 | partition clock pins (plan) | within 0.1 ns | 0.212 ns apart (slow), 0.122 ns (fast); the top registers stand -0.122 to +0.331 ns from the partitions' pins plus insertion (slow) | `make check-clock-arrival` |
-| static IR drop at the virus power | 0.5% partition, 1.1% top | partition VDD 0.091% (1.09 mV), VSS 0.090% (`signoff_mgi_channel_16`); top VDD 0.17% (2.07 mV), VSS 0.20% (2.44 mV) (`signoff_newberg_mgi_12`), against 0.82% and 1.012% on `newberg_mgi_eco_14` (`signoff_newberg_mgi_11ir`); that fall is not yet explained (see What is open) | `signoff` ir |
+| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.098% (1.175 mV) on the worse rail (`signoff_mgi_channel_17`); top VDD 0.17% (2.07 mV), VSS 0.20% (2.44 mV) (`signoff_newberg_mgi_12`), against 0.82% and 1.012% on `newberg_mgi_eco_14` (`signoff_newberg_mgi_11ir`); that fall is not yet explained (see What is open) | `signoff` ir |
 | idle power | at most 15% of full load | 10.4% (33.7 of 324.0 mW, typical corner) | `make check-power` |
 | virus power | at least the sustained workload's | 108.6% (351.7 mW) | `make check-power` |
 | BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes, done after 5,386 cycles | `make check-netlist-bist` |
 | scan shift through every chain | every chain, final netlists | partition 4 chains of 833 and 834; top 4 chains of 3,961 and 3,965 and one of 92; all pass | `make check-scan-LEVEL` |
-| routing | clean | no marker and no open at either level (`signoff_mgi_channel_16`, `signoff_newberg_mgi_13p`) | `signoff` routing |
-| antennas | clean | partition clean (`signoff_mgi_channel_16`); top clean after the routed repair (`signoff_newberg_mgi_13p`), one net before it | `signoff` antenna |
-| DRC and LVS | clean | partition clean (`signoff_mgi_channel_16`); top clean on `newberg_mgi_eco_14` (`signoff_newberg_mgi_11drc`), not known on `newberg_mgi_eco_18` or `_19` | `signoff` drc, lvs |
+| routing | clean | no marker and no open at either level (`signoff_mgi_channel_17`, `signoff_newberg_mgi_13p`) | `signoff` routing |
+| antennas | clean | partition clean (`signoff_mgi_channel_17`); top clean after the routed repair (`signoff_newberg_mgi_13p`), one net before it | `signoff` antenna |
+| DRC and LVS | clean | partition clean (`signoff_mgi_channel_17`); top clean on `newberg_mgi_eco_14` (`signoff_newberg_mgi_11drc`), not known on `newberg_mgi_eco_18` or `_19` | `signoff` drc, lvs |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) | `make check-topmetal2` |
 | utilization of own area | 52% partition, 54% top at the start | partition 53.4% start and 59.1% final; top 57.2% start and 67.0% final | `make check-utilization` |
-| partition cells (synthesized) | at most 81,000 (1.5 times 54,000) | 53,762 | `signoff` size |
+| partition cells (synthesized) | at most 81,000 (1.5 times 54,000) | 54,574 | `signoff` size |
 
 The maps of the drop at the virus power are in `doc/images`: `ir_before_*`
 from the first grids (`runs/signoff_1.rst`) and `ir_after_*` from
@@ -127,32 +126,34 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure,
 and the closure classes C1 to C12 in the design review say what was tried.
 In short:
 
-- No `make signoff` from a clean checkout has yet finished both levels. The
-  layouts that pass or nearly pass (`mgi_channel_eco_13`,
-  `newberg_mgi_eco_19`) were built in worktrees from release run 2's
-  placement, synthesis and partition views, and the top has not yet been
-  built on the views of the partition with the leaf buffers. A whole run
-  takes about five and a half hours on 15 cores (partition 1.7 h, top flow
-  1 h, top ECO 1.7 h with its routed repair, top sign-off 1.5 h).
-- Top: one load of 64.06 fF against 64 at bank 0's `A_DOUT[18]`, on a net
-  that got a diode in the routed repair's antenna round. No whole sign-off
-  of `newberg_mgi_eco_19` ran, so its IR drop and power are read on
-  `newberg_mgi_eco_18` only, and DRC and LVS of the top are not known for
-  either layout. The top's rows of `runs/signoff.csv` are not renewed, so
-  its `record` will fail until a whole run renews them.
+- Release run 3 did not finish its top within its session. Its top's
+  global route has 553 overflowing gcell edges and setup -2.11 ns on the
+  estimate after the repair, because the host interface, sequencer and
+  configuration master were placed from x = 2,221 um eastwards instead of
+  under bank 1; why the placement moved them has not been traced. A whole
+  run takes about six hours on 15 cores (partition 2.9 h to its ECO, its
+  sign-off beside the top's flow, top ECO about 1.7 h, top sign-off 1.5 to
+  2 h).
+- The clk/axi_clk pin skew that the layout tolerates (`make
+  clock-pin-skew`), the IR drop fed at the new supply taps, and DRC of the
+  VDD stubs have not been measured on a top layout.
+- Top, earlier RTL: one load of 64.06 fF against 64 at bank 0's
+  `A_DOUT[18]` (`newberg_mgi_eco_19`); DRC and LVS of the top not known for
+  `newberg_mgi_eco_18` or `_19`. The top's rows of `runs/signoff.csv` are
+  not renewed.
 - Top IR drop fell from 0.82% and 1.012% (`signoff_newberg_mgi_11ir`) to
-  0.17% and 0.20% (`signoff_newberg_mgi_12`). Sign-off notes that the
-  partitions' power is only what their Liberty views state; whether the
-  earlier run counted the partitions and this one does not has not been
-  checked, so the new figure is not relied on.
+  0.17% and 0.20% (`signoff_newberg_mgi_12`, a worktree run). Sign-off adds
+  to each partition the power of that partition's own sign-off run; a
+  worktree with no partition run beside it would leave that power out,
+  which would explain the fall, but this was not checked, and the figure is
+  not relied on.
 - The top ECO's full route still costs setup after its repair (+0.248 ns
   on its estimates, -0.317 ns once routed, L10), which the routed repair now
   takes back, and one pass of its second antenna round took 25.6 minutes
   under the output pins (C10).
-- Partition skew: 0.549 ns at slow against the plan's 0.3 ns, and the
-  insertion 1.97 ns against 1.4 ns (C1). Sign-off `clocks` passes.
-- Partition hold at fast is +0.027 ns on sign-off's extraction where the
-  routed repair read +0.061 ns on its own.
+- Partition skew: 0.456 ns at slow against the plan's 0.3 ns, and the
+  insertion 2.12 ns against 1.4 ns (C1, `signoff_mgi_channel_17`).
+  Sign-off `clocks` passes.
 - The partition's timing views carry one arc for each output (C3), and the
   top's ECO keeps its 0.84 derate of the partitions' early delays.
 - The own checks (flat timing, clock arrival, BIST, scan, power ratio,
@@ -195,6 +196,8 @@ the bad cases on which the own checks must fail.
 | `make signoff-early` | early sign-off of both levels |
 | `make picture` | the placement pictures in `doc/images` |
 | `make picture-finished` | the picture of the top after its ECO, `doc/images/newberg_mgi_eco.png`, from its finished database |
+| `make supply-taps` | the top's IR sources for its sign-off configuration, printed from the grid of its floorplan; fails where a rail cannot reach the die edge at a supply tap |
+| `make clock-pin-skew` | the skew between the `clk` and `axi_clk` pins that the finished top tolerates, early and late, at slow and fast, from flat timing of the paths between the two clocks |
 | `make strip-crossings` | nets across vertical cuts of the top's north strip, by group, from a routed or globally routed database |
 | `make pin-table` | the top's pin table, `doc/generated/newberg_mgi_pins.rst`, from the routed database `PIN_DATABASE` of the run `PIN_RUN`; fails on a port without a pin or a pin off the die edge |
 | `make read-views` | the top's LEF and `CORNER`'s Liberty view in `VIEWS_DIR` read back in a wrapper of their own and timed with the func SDC: each port group's budget and slack, and the window of neighbour clock arrivals (`VIEWS_RUN` names the run) |
