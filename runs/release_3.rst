@@ -153,7 +153,10 @@ C8. The host interface, sequencer and configuration master have their 10%,
 50% and 90% points at x = 2,221, 3,250 and 3,440 um in the placement, so
 they do not sit at the east end under bank 1 as in route_13 (3,869 to
 4,444 um, measured on the host interface alone), and the strip carries
-their nets again. Why the placement moved them west has not been traced.
+their nets again. Global placement is timing-driven (worst slack -0.39 ns in its timing
+iterations), and both the reserved ``clk``/``axi_clk`` uncertainty of F5 and
+the new partition views change the paths that it weighs. Which of them moved
+these units west has not been traced.
 The output register's reset (F2) adds 96 reset terms and the fading port's
 copy (F1) about 130 flops per partition, neither near the strip.
 
