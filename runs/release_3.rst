@@ -16,9 +16,8 @@ was moved forward twice while the partition was still in its flow, to
 the bench, the reference model, the vector cases and documents, none of
 which is an input of a flow stage, so every database is what a clean
 checkout of ``9a3c59d`` builds, and the partition's sign-off read the bench
-of ``9a3c59d``. The run was still in the top's detailed route when this
-record was written, and the session that ran it ended before the top's ECO,
-so the top has no sign-off from this run.
+of ``9a3c59d``. The run was stopped during the top's base detailed route,
+so the top has no sign-off from it.
 
 Timeline
 --------
@@ -56,8 +55,9 @@ Timeline
    * - base detailed route
      - top
      - 00:03
-     - not ended
-     -
+     - 00:37
+     - 48,756 markers after the first pass (37,611 in release run 2); the
+       run was stopped here, since its ECO could not end within the session
 
 Partition
 ---------

@@ -42,7 +42,7 @@ against +0.242 ns). Setup is +0.081 ns at slow and hold +0.060 ns at fast,
 IR drop 0.098%, and the bench, coverage, mutants, gate simulation,
 equivalence, DRC and LVS pass. The partition's rows of `runs/signoff.csv`
 were renewed from that database with `--record`.
-Its top was still in detailed routing when this was written, and its
+Its top was stopped in detailed routing, and its
 global route is back at 553 overflowing gcell edges and 3.83 m of wire,
 with the host interface spread west along the strip, so the top has no
 layout or sign-off on the current design.
@@ -126,7 +126,8 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure,
 and the closure classes C1 to C12 in the design review say what was tried.
 In short:
 
-- Release run 3 did not finish its top within its session. Its top's
+- Release run 3 was stopped in its top's base detailed route (48,756
+  markers after the first pass), since the ECO could not end in time. Its top's
   global route has 553 overflowing gcell edges and setup -2.11 ns on the
   estimate after the repair, because the host interface, sequencer and
   configuration master were placed from x = 2,221 um eastwards instead of
