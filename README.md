@@ -41,11 +41,10 @@ which failed because the repairs moved the recorded figures (cell area
 against +0.242 ns). Setup is +0.081 ns at slow and hold +0.060 ns at fast,
 IR drop 0.098%, and the bench, coverage, mutants, gate simulation,
 equivalence, DRC and LVS pass. The partition's rows of `runs/signoff.csv`
-were renewed from that database with `--record`.
-Its top was stopped in detailed routing, and its
-global route is back at 553 overflowing gcell edges and 3.83 m of wire,
-with the host interface spread west along the strip, so the top has no
-layout or sign-off on the current design.
+were renewed from that database with `--record`. Its top was stopped in
+detailed routing, and its global route is back at 553 overflowing gcell
+edges and 3.83 m of wire, with the host interface spread west along the
+strip, so the top has no layout or sign-off on the current design.
 
 The last top layouts (`newberg_mgi_eco_18` and `_19`, on the earlier RTL,
 built in a worktree on release run 2's synthesis and partition views) had
@@ -127,11 +126,13 @@ and the closure classes C1 to C12 in the design review say what was tried.
 In short:
 
 - Release run 3 was stopped in its top's base detailed route (48,756
-  markers after the first pass), since the ECO could not end in time. Its top's
-  global route has 553 overflowing gcell edges and setup -2.11 ns on the
-  estimate after the repair, because the host interface, sequencer and
+  markers after the first pass), since the ECO could not end in time. The
+  top's global route has 553 overflowing gcell edges and setup -2.11 ns on
+  the estimate after the repair, because the host interface, sequencer and
   configuration master were placed from x = 2,221 um eastwards instead of
-  under bank 1; why the placement moved them has not been traced. A whole
+  under bank 1. The placement is timing-driven, and the reserved pin skew
+  (F5) and the new partition views both change what it weighs; which one
+  moved them has not been traced. A whole
   run takes about six hours on 15 cores (partition 2.9 h to its ECO, its
   sign-off beside the top's flow, top ECO about 1.7 h, top sign-off 1.5 to
   2 h).
