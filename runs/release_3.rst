@@ -154,9 +154,27 @@ C8. The host interface, sequencer and configuration master have their 10%,
 they do not sit at the east end under bank 1 as in route_13 (3,869 to
 4,444 um, measured on the host interface alone), and the strip carries
 their nets again. Global placement is timing-driven (worst slack -0.39 ns in its timing
-iterations), and both the reserved ``clk``/``axi_clk`` uncertainty of F5 and
-the new partition views change the paths that it weighs. Which of them moved
-these units west has not been traced.
+iterations). To test whether the reserved ``clk``/``axi_clk`` uncertainty of
+F5 moved these units, the top was placed again on the same synthesis and
+partition views with the four ``set_clock_uncertainty -from`` lines left out
+of the func constraints (worktree, 4 threads, not committed). Points at 10%,
+50% and 90% of each unit's cells after detailed placement, in um:
+
+========  ==========================  ==========================
+unit      with the reservation        without it
+========  ==========================  ==========================
+u_axi     2,415  3,174  4,447         3,609  4,236  4,444
+u_regs    3,139  3,222  3,379         3,215  3,293  3,440
+u_cfg     1,070  2,340  3,399         1,091  2,347  3,405
+u_seq     3,198  3,344  3,436         3,269  3,369  3,456
+========  ==========================  ==========================
+
+The reservation pulls the AXI slave, which owns most of the paths between
+the two clocks, from its pins under bank 1 towards the registers and the
+sequencer. The other units barely move. A placement that does not weigh the
+reservation (for example the flow's placement constraints without it, with
+the repairs after placement reading it again) is the next step, and has not
+been tried.
 The output register's reset (F2) adds 96 reset terms and the fading port's
 copy (F1) about 130 flops per partition, neither near the strip.
 

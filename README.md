@@ -130,9 +130,11 @@ In short:
   top's global route has 553 overflowing gcell edges and setup -2.11 ns on
   the estimate after the repair, because the host interface, sequencer and
   configuration master were placed from x = 2,221 um eastwards instead of
-  under bank 1. The placement is timing-driven, and the reserved pin skew
-  (F5) and the new partition views both change what it weighs; which one
-  moved them has not been traced. A whole
+  under bank 1. Placed again without the reserved pin skew of F5, the AXI
+  slave's median cell moves from x = 3,174 um back to 4,236 um, under its
+  pins, so the timing-driven placement weighs the reservation and pulls
+  the slave west. Placing without it and repairing with it has not been
+  tried. A whole
   run takes about six hours on 15 cores (partition 2.9 h to its ECO, its
   sign-off beside the top's flow, top ECO about 1.7 h, top sign-off 1.5 to
   2 h).
