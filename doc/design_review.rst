@@ -814,4 +814,6 @@ RTL before its fix.
        the paths between the two clocks, and the integration notes give
        the tolerance from the layout.
      - ``make clock-pin-skew``; sign-off ``slack``
-     - not measured: release run 3's top did not reach its ECO
+     - not measured: release run 3's top did not reach its ECO. Its
+       timing-driven placement pulled the AXI slave west, away from its
+       pins, because of the reservation (``runs/release_3.rst``)
