@@ -85,7 +85,13 @@ The recorded figures were those of ``mgi_channel_eco_13`` on the earlier
 RTL. The fading port's copy of entries 0 to 3 adds the flops and endpoints,
 and the new layout's worst setup path is another, so the rows were renewed
 on the same database (``signoff run --only size,placement,slack,constrained
---record``).
+--record``). A whole sign-off run on the same database then read::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mgi_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+(``signoff_mgi_channel_18``, 8 threads, after the run was stopped). It is
+not part of the make signoff run.
 
 .. list-table::
    :header-rows: 1

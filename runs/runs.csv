@@ -134,3 +134,4 @@ mgi_channel_eco_14,9a3c59d,mgi_channel,eco,0.141,,0.060,,0,,,"ECO of mgi_channel
 signoff_mgi_channel_17,9a3c59d,mgi_channel,signoff,0.081,,0.060,,0,801260,54574,"whole run in release run 3 on mgi_channel_eco_14: SIGNOFF FAIL only on record (cell area, setup and timed endpoints moved by the RTL change); DRC, LVS, IR 0.098%, power 87.8 mW, clock skew 0.456 ns, bench, coverage, mutants 90% and 95%, gatesim, equiv pass"
 newberg_mgi_route_15,9a3c59d,newberg_mgi,grt,-2.11,,-0.39,553,,,,"release run 3 top: global route 553 overflowing gcell edges (219 Metal3, 329 Metal5), 3.83 m; setup -1.30 ns before the repair, -0.17 ns after, -2.11 ns once the changed nets were routed again; host interface, sequencer and configuration master placed from x 2,221 um; base detailed route not ended when the session closed"
 signoff_mgi_channel_17r,9a3c59d,mgi_channel,signoff,0.081,,0.060,,,801259,54574,"--only size,placement,slack,constrained --record on mgi_channel_eco_14: renews the partition's rows of runs/signoff.csv (cell area, setup, hold, synthesized cells, timed endpoints)"
+signoff_mgi_channel_18,9a3c59d,mgi_channel,signoff,0.081,,0.060,,0,801259,54574,"whole run (8 threads) on mgi_channel_eco_14 of release run 3 after the record was renewed: SIGNOFF PASS mgi_channel, 30 passed; not a make signoff of both levels"

@@ -41,7 +41,9 @@ which failed because the repairs moved the recorded figures (cell area
 against +0.242 ns). Setup is +0.081 ns at slow and hold +0.060 ns at fast,
 IR drop 0.098%, and the bench, coverage, mutants, gate simulation,
 equivalence, DRC and LVS pass. The partition's rows of `runs/signoff.csv`
-were renewed from that database with `--record`. Its top was stopped in
+were renewed from that database with `--record`, and a whole sign-off run
+on the same database then gave SIGNOFF PASS (`signoff_mgi_channel_18`,
+30 passed). Its top was stopped in
 detailed routing, and its global route is back at 553 overflowing gcell
 edges and 3.83 m of wire, with the host interface spread west along the
 strip, so the top has no layout or sign-off on the current design.
