@@ -24,15 +24,20 @@ config_files = flow/$(1)/config.mk flow/common/ihp.mk flow/common/outline.mk con
 floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl %/correction_map.tcl %/cts_balance.tcl %/cts_partition_depth.tcl %/global_route.tcl %/timing_view.tcl %/eco_loads.tcl,$(wildcard flow/$(1)/*.tcl)) \
   $(filter-out %/clock_leaves.tcl %/cts_repair.tcl %/global_route.tcl %/global_route_stage.tcl %/eco.tcl %/eco_hold.tcl %/eco_nets.tcl %/rebuffer_chains.tcl %/sram_pins.tcl,$(wildcard flow/common/*.tcl))
 
-# Views of the partition that the top reads: from its ECO once it is finished,
-# from the base variant's placement or tree before that. PARTITION_STAGE =
-# 3_place or 4_cts gives the top earlier views. It is set here, before the
-# top's stage rules expand ABSTRACT_FILES: set further down, it was still
-# empty there, and a clean build looked for the views in the base variant.
+# Views of the partition that the top reads. The top's flow, up to its routed
+# base and that base's extraction, reads them from the partition's routed base
+# (6_final of the base variant), so it runs beside the partition's ECO. The
+# top's ECO, its hand-off views and its sign-off read the finished partition's
+# views, written from the partition's ECO. PARTITION_STAGE = 3_place or 4_cts
+# gives the top's flow earlier views, on placement estimates. It is set here,
+# before the top's stage rules expand ABSTRACT_FILES: set further down, it was
+# still empty there.
 PARTITION_STAGE ?= 6_final
-ABSTRACT = $(if $(filter 6_final,$(PARTITION_STAGE)),$(call finished,mgi_channel),$(call results,mgi_channel))
-ABSTRACT_FILES = $(ABSTRACT)/mgi_channel.lef $(ABSTRACT)/mgi_channel_slow.lib \
-  $(ABSTRACT)/mgi_channel_fast.lib $(ABSTRACT)/mgi_channel_typ.lib
+ABSTRACT = $(call results,mgi_channel)
+FINISHED_ABSTRACT = $(call finished,mgi_channel)
+abstract_files = $(1)/mgi_channel.lef $(1)/mgi_channel_slow.lib $(1)/mgi_channel_fast.lib $(1)/mgi_channel_typ.lib
+ABSTRACT_FILES = $(call abstract_files,$(ABSTRACT))
+FINISHED_ABSTRACT_FILES = $(call abstract_files,$(FINISHED_ABSTRACT))
 
 .PHONY: all ci signoff signoff-levels own-checks signoff-early check-floorplan check-placed test-checks
 all: place-mgi_channel place-newberg_mgi
@@ -123,8 +128,8 @@ $(eval $(call level_rules,newberg_mgi,abstract-mgi_channel,$(ABSTRACT_FILES)))
 # LEVEL.sdc the flow's own.
 VIEWS = build/views
 .PHONY: views-mgi_channel views-newberg_mgi
-views-mgi_channel: eco-mgi_channel abstract-mgi_channel
-views-newberg_mgi: eco-newberg_mgi
+views-mgi_channel: eco-mgi_channel finished-abstract-mgi_channel
+views-newberg_mgi: eco-newberg_mgi finished-abstract-mgi_channel
 views-mgi_channel views-newberg_mgi:
 	mkdir -p $(VIEWS)/$(@:views-%=%)
 	ODB=$(call finished,$(@:views-%=%))/6_final.odb VIEWS=$(VIEWS)/$(@:views-%=%) \
@@ -137,14 +142,14 @@ views-mgi_channel views-newberg_mgi:
 	  cp constraints/$(@:views-%=%)_$$mode.sdc $(VIEWS)/$(@:views-%=%)/$(@:views-%=%)_$$mode.sdc || exit 1; \
 	done
 	if [ $(@:views-%=%) = mgi_channel ]; then \
-	  cp $(ABSTRACT)/mgi_channel_*.lib $(ABSTRACT)/mgi_channel.lef $(VIEWS)/mgi_channel/; \
+	  cp $(FINISHED_ABSTRACT)/mgi_channel_*.lib $(FINISHED_ABSTRACT)/mgi_channel.lef $(VIEWS)/mgi_channel/; \
 	  for corner in slow fast; do \
-	    cp $(ABSTRACT)/6_final_$$corner.spef $(VIEWS)/mgi_channel/mgi_channel_$$corner.spef || exit 1; \
+	    cp $(FINISHED_ABSTRACT)/6_final_$$corner.spef $(VIEWS)/mgi_channel/mgi_channel_$$corner.spef || exit 1; \
 	  done; \
 	else \
 	  for corner in slow fast typ; do \
 	    CORNER=$$corner ODB=$(call finished,newberg_mgi)/6_final.odb SPEF=$(call finished,newberg_mgi)/6_final.spef \
-	      PARTITION_VIEWS=$(ABSTRACT) VIEWS=$(VIEWS)/newberg_mgi \
+	      PARTITION_VIEWS=$(FINISHED_ABSTRACT) VIEWS=$(VIEWS)/newberg_mgi \
 	      openroad -no_init -threads $(NUM_CORES) -exit flow/newberg_mgi/timing_view.tcl || exit 1; \
 	  done; \
 	  for corner in slow fast; do \
@@ -154,20 +159,27 @@ views-mgi_channel views-newberg_mgi:
 	cp $(VIEWS)/$(@:views-%=%)/$(@:views-%=%).spef $(VIEWS)/$(@:views-%=%)/$(@:views-%=%)_typ.spef
 
 # PARTITION VIEWS
-# PARTITION_STAGE is set with the views' folder above.
+# PARTITION_STAGE is set with the views' folders above. Each view is written
+# from the database of its stage, with that stage's extraction where it has one.
 partition_target = $(if $(filter 3_place,$(PARTITION_STAGE)),place,$(if \
-  $(filter 4_cts,$(PARTITION_STAGE)),cts,eco))-mgi_channel
+  $(filter 4_cts,$(PARTITION_STAGE)),cts,final))-mgi_channel
 partition_spef = $(if $(filter 6_final,$(PARTITION_STAGE)),$(ABSTRACT)/6_final.spef)
-.PHONY: abstract-mgi_channel
+abstract_views = sh -c 'for corner in slow fast typ; do \
+    CORNER=$$corner ODB=$(1)/$(2).odb SPEF=$(3) VIEWS=$(1) CLOCK_TREE=$(4) \
+      openroad -no_init -threads $(NUM_CORES) -exit flow/mgi_channel/abstract.tcl || exit 1; \
+  done && python3 scripts/abstract_lef.py $(1)/mgi_channel.lef'
+.PHONY: abstract-mgi_channel finished-abstract-mgi_channel
 abstract-mgi_channel: $(partition_target)
 	$(call stage,mgi_channel) --stage abstract --after $(patsubst %-mgi_channel,%,$(partition_target)) \
 	  --inputs flow/mgi_channel/abstract.tcl scripts/abstract_lef.py constraints/mgi_channel_func.sdc \
 	  --outputs $(ABSTRACT_FILES) -- \
-	  sh -c 'for corner in slow fast typ; do \
-	    CORNER=$$corner ODB=$(ABSTRACT)/$(PARTITION_STAGE).odb SPEF=$(partition_spef) VIEWS=$(ABSTRACT) \
-	      CLOCK_TREE=$(if $(filter 3_place,$(PARTITION_STAGE)),0,1) \
-	      openroad -no_init -threads $(NUM_CORES) -exit flow/mgi_channel/abstract.tcl || exit 1; \
-	  done && python3 scripts/abstract_lef.py $(ABSTRACT)/mgi_channel.lef'
+	  $(call abstract_views,$(ABSTRACT),$(PARTITION_STAGE),$(partition_spef),$(if $(filter 3_place,$(PARTITION_STAGE)),0,1))
+
+finished-abstract-mgi_channel: eco-mgi_channel
+	$(call stage,mgi_channel) --stage finished_abstract --after eco \
+	  --inputs flow/mgi_channel/abstract.tcl scripts/abstract_lef.py constraints/mgi_channel_func.sdc \
+	  --outputs $(FINISHED_ABSTRACT_FILES) -- \
+	  $(call abstract_views,$(FINISHED_ABSTRACT),6_final,$(FINISHED_ABSTRACT)/6_final.spef,1)
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, the partition first because the top reads its
@@ -319,7 +331,7 @@ picture-finished:
 	ODB=$(call finished,newberg_mgi)/6_final.odb DEF=build/picture/newberg_mgi_eco.def \
 	  openroad -no_init -exit scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/newberg_mgi_eco.def doc/images/newberg_mgi_eco.png \
-	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(ABSTRACT)/mgi_channel.lef
+	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(FINISHED_ABSTRACT)/mgi_channel.lef
 
 picture: place-mgi_channel place-newberg_mgi
 	mkdir -p build/picture

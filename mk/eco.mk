@@ -4,7 +4,10 @@
 # variant eco beside base. The variant's own 6_final.sdc is written by the ECO,
 # because the flow's copy of it starts from 5_route.sdc, which this variant has not.
 eco_results = $(WORK)/results/ihp-sg13g2/$(1)/eco
-eco_orfs = $(call orfs,$(1)) FLOW_VARIANT=eco
+# The ECO reads the finished partition's views, where the flow before it read
+# those of the partition's routed base (the last assignment on make's command
+# line wins).
+eco_orfs = $(call orfs,$(1)) FLOW_VARIANT=eco PARTITION_VIEWS=$(PROJECT_ROOT)/$(FINISHED_ABSTRACT)
 
 # Each ECO reads sign-off's extraction of each corner, taken from the routed
 # database before the ECO. Only the parasitics are taken from that run.
@@ -24,8 +27,8 @@ parasitics-$(1): final-$(1)
 	  signoff run signoff/$(1)_routed.toml -j $(NUM_CORES) --only parasitics \
 	    --out build/signoff/$(1).routed
 
-eco-$(1): parasitics-$(1)
-	$$(call stage,$(1)) --stage eco --after parasitics --inputs $$(call config_files,$(1)) flow/common/route.mk \
+eco-$(1): parasitics-$(1) $(3)
+	$$(call stage,$(1)) --stage eco --after parasitics --inputs $$(call config_files,$(1)) flow/common/route.mk $(4) \
 	  flow/common/cts.mk flow/common/eco.tcl flow/common/eco_nets.tcl flow/common/eco_hold.tcl \
 	  flow/common/clock_leaves.tcl flow/common/sram_pins.tcl \
 	  $$(wildcard flow/$(1)/eco_loads.tcl flow/$(1)/cts_partition_depth.tcl) \
@@ -42,6 +45,7 @@ eco-$(1): parasitics-$(1)
 endef
 
 # The partition balances its clock leaves in the ECO, so no buffer goes on
-# one of its register clock pins there.
+# one of its register clock pins there. The top's ECO waits for the finished
+# partition's views.
 $(eval $(call eco_rules,mgi_channel,ECO_CLOCK_PIN_BUFFERS=0))
-$(eval $(call eco_rules,newberg_mgi))
+$(eval $(call eco_rules,newberg_mgi,,finished-abstract-mgi_channel,$(FINISHED_ABSTRACT_FILES)))
