@@ -182,11 +182,12 @@ finished-abstract-mgi_channel: eco-mgi_channel
 	  $(call abstract_views,$(FINISHED_ABSTRACT),6_final,$(FINISHED_ABSTRACT)/6_final.spef,1)
 
 # SIGN-OFF
-# Every level is rebuilt to GDS, the partition first because the top reads its
-# views. The partition's run must stay in build/signoff/mgi_channel, where the
-# top's check of its levels finds it. The partition's sign-off runs while the
-# top is built, and the own checks beside the top's sign-off, so one run from
-# a clean checkout fits in a working day. Every check runs, whatever fails
+# Every level is rebuilt to GDS. The top's flow starts once the partition's
+# base is routed and runs beside the partition's ECO; the top's ECO waits for
+# the finished partition. The partition's run must stay in
+# build/signoff/mgi_channel, where the top's check of its levels finds it. The
+# partition's sign-off runs beside the top's ECO, and the own checks beside
+# the top's sign-off. Every check runs, whatever fails
 # (make -k), each sign-off run leaves its exit code beside its folder, and the
 # target fails if any of them or any own check failed. SIGNOFF_JOBS is the
 # number of make jobs side by side; each flow or sign-off run takes
