@@ -135,3 +135,4 @@ signoff_mgi_channel_17,9a3c59d,mgi_channel,signoff,0.081,,0.060,,0,801260,54574,
 newberg_mgi_route_15,9a3c59d,newberg_mgi,grt,-2.11,,-0.39,553,,,,"release run 3 top: global route 553 overflowing gcell edges (219 Metal3, 329 Metal5), 3.83 m; setup -1.30 ns before the repair, -0.17 ns after, -2.11 ns once the changed nets were routed again; host interface, sequencer and configuration master placed from x 2,221 um; base detailed route not ended when the session closed"
 signoff_mgi_channel_17r,9a3c59d,mgi_channel,signoff,0.081,,0.060,,,801259,54574,"--only size,placement,slack,constrained --record on mgi_channel_eco_14: renews the partition's rows of runs/signoff.csv (cell area, setup, hold, synthesized cells, timed endpoints)"
 signoff_mgi_channel_18,9a3c59d,mgi_channel,signoff,0.081,,0.060,,0,801259,54574,"whole run (8 threads) on mgi_channel_eco_14 of release run 3 after the record was renewed: SIGNOFF PASS mgi_channel, 30 passed; not a make signoff of both levels"
+newberg_mgi_route_16,592f4f1,newberg_mgi,grt,0.10,,0.02,0,,,,"worktree, 4 threads, on the partition's tree views (PARTITION_STAGE=4_cts) of release run 4: placed without the reserved clk/axi_clk skew, AXI slave median x 4,230 um (3,174 in newberg_mgi_route_15), setup +0.16 ns after the placement repair; tree repair with the reservation -0.39 to +0.10 ns; global route no overflow, 3.12 m, setup +0.10 ns and hold +0.02 ns after its repair"
