@@ -282,34 +282,6 @@ if {[env_var_exists_and_non_empty REBUFFER_CHAIN_LIMIT]} {
   report_slack "after the chain removal"
 }
 
-# ORPHANED CELLS
-# A repair stopped by GRT-0703 in the middle of a buffer removal left that
-# buffer in place with none of its pins connected (hold15304 in the
-# partition), which sign-off's structure check fails as undriven. Such cells
-# are taken out.
-set orphans {}
-foreach inst [$block getInsts] {
-  set signals 0
-  set connected 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    incr signals
-    if {[$iterm getNet] ne "NULL"} {
-      set connected 1
-      break
-    }
-  }
-  if {$signals > 0 && !$connected} {
-    lappend orphans $inst
-  }
-}
-foreach inst $orphans {
-  puts "ECO took out [$inst getName], which had no signal pin connected"
-  odb::dbInst_destroy $inst
-}
-
 # SLEW AFTER THE REPAIR
 # The hold repair puts its delay cells at the driver end of a net. In the
 # partition five of them drove 200 um of wire into the delay SRAM's A_DIN
@@ -609,6 +581,36 @@ if {$antenna_violations > 0} {
 }
 if {![design_is_routed]} {
   error "The ECO left unrouted nets"
+}
+
+# ORPHANED CELLS
+# A repair stopped by GRT-0703 in the middle of a buffer removal left that
+# buffer in place with none of its pins connected (hold15304 in the
+# partition), which sign-off's structure check fails as undriven. Such cells
+# are taken out once the resizer has done its last repair: taken out before
+# the slew repair after the hold repair, one (u_delay_ram/place15223) stopped
+# that repair with ORD-2018, "Pin is not ITerm or BTerm or modITerm".
+set orphans {}
+foreach inst [$block getInsts] {
+  set signals 0
+  set connected 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    incr signals
+    if {[$iterm getNet] ne "NULL"} {
+      set connected 1
+      break
+    }
+  }
+  if {$signals > 0 && !$connected} {
+    lappend orphans $inst
+  }
+}
+foreach inst $orphans {
+  puts "ECO took out [$inst getName], which had no signal pin connected"
+  odb::dbInst_destroy $inst
 }
 
 # FILL
