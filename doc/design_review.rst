@@ -812,7 +812,9 @@ RTL before its fix.
        clocks, so chip timing cannot check it.
      - The func constraints keep 0.15 ns more uncertainty on each side of
        the paths between the two clocks, and the integration notes give
-       the tolerance from the layout.
+       the tolerance from the layout. The flow places without the
+       reservation, which drew the AXI slave away from its pins, and
+       repairs with it from the clock tree on.
      - ``make clock-pin-skew``; sign-off ``slack``
      - not measured: release run 3's top did not reach its ECO. Its
        timing-driven placement pulled the AXI slave west, away from its

@@ -45,7 +45,12 @@ eco-$(1): parasitics-$(1) $(3)
 endef
 
 # The partition balances its clock leaves in the ECO, so no buffer goes on
-# one of its register clock pins there. The top's ECO waits for the finished
-# partition's views.
-$(eval $(call eco_rules,mgi_channel,ECO_CLOCK_PIN_BUFFERS=0))
+# one of its register clock pins there. In release run 4 its full route left
+# setup at -0.252 ns and 17 slews, most behind one sg13g2_buf_1 of the ECO's
+# fanout repair, so it repairs slew, load and setup on the routed ECO too, to
+# 0.2 ns, since that repair times its new nets on placement estimates. The
+# setting is given here rather than in the partition's config.mk, which every
+# stage of its flow reads. The top's ECO waits for the finished partition's
+# views.
+$(eval $(call eco_rules,mgi_channel,ECO_CLOCK_PIN_BUFFERS=0 ECO_ROUTED_SETUP_MARGIN=0.2))
 $(eval $(call eco_rules,newberg_mgi,,finished-abstract-mgi_channel,$(FINISHED_ABSTRACT_FILES)))

@@ -76,7 +76,11 @@ if {$setup_margin ne ""} {
   # slews at bank 0's BIST data pins and the one load of newberg_mgi_eco_18
   # looked clean, and it left them. Each SRAM input over its slew limit on the
   # extraction gets a buffer beside the pin, and each driver over its load
-  # limit one drive strength more.
+  # limit one drive strength more. In release run 4 the partition's ECO left
+  # a sg13g2_buf_1 of its fanout repair driving 190 fF with 1.21 ns of slew
+  # into a multiplier, and four hold and placement buffers over 1.0 ns, so
+  # the driver of any other pin over its slew limit also gets one drive
+  # strength more.
   set fixed [dict create]
   foreach check {-max_slew -max_capacitance} {
     sta::redirect_string_begin
@@ -105,6 +109,33 @@ if {$setup_margin ne ""} {
           && [llength [get_lib_cells -quiet */$stem[expr {$drive * 2}]]] > 0} {
         replace_cell [get_cells -of_objects $pin] $stem[expr {$drive * 2}]
         puts "ECO hold: sized [$inst getName] up to $stem[expr {$drive * 2}] for its load"
+      } elseif {$check eq "-max_slew"} {
+        set driver $iterm
+        if {![$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+          set driver ""
+          if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+              if {[$other isOutputSignal]} {
+                set driver $other
+                break
+              }
+            }
+          }
+        }
+        if {$driver eq ""} {
+          continue
+        }
+        set driver_inst [$driver getInst]
+        set driver_name [$driver_inst getName]
+        if {[dict exists $fixed "driver $driver_name"]
+            || ![regexp {^(sg13g2_\w+_)([0-9]+)$} [[$driver_inst getMaster] getName] -> stem drive]
+            || [llength [get_lib_cells -quiet */$stem[expr {$drive * 2}]]] == 0} {
+          continue
+        }
+        dict set fixed "driver $driver_name" 1
+        replace_cell [sta::find_instance $driver_name] $stem[expr {$drive * 2}]
+        puts "ECO hold: sized $driver_name up to $stem[expr {$drive * 2}] for the slew at $pin_name"
       }
     }
   }
