@@ -136,3 +136,8 @@ newberg_mgi_route_15,9a3c59d,newberg_mgi,grt,-2.11,,-0.39,553,,,,"release run 3 
 signoff_mgi_channel_17r,9a3c59d,mgi_channel,signoff,0.081,,0.060,,,801259,54574,"--only size,placement,slack,constrained --record on mgi_channel_eco_14: renews the partition's rows of runs/signoff.csv (cell area, setup, hold, synthesized cells, timed endpoints)"
 signoff_mgi_channel_18,9a3c59d,mgi_channel,signoff,0.081,,0.060,,0,801259,54574,"whole run (8 threads) on mgi_channel_eco_14 of release run 3 after the record was renewed: SIGNOFF PASS mgi_channel, 30 passed; not a make signoff of both levels"
 newberg_mgi_route_16,592f4f1,newberg_mgi,grt,0.10,,0.02,0,,,,"worktree, 4 threads, on the partition's tree views (PARTITION_STAGE=4_cts) of release run 4: placed without the reserved clk/axi_clk skew, AXI slave median x 4,230 um (3,174 in newberg_mgi_route_15), setup +0.16 ns after the placement repair; tree repair with the reservation -0.39 to +0.10 ns; global route no overflow, 3.12 m, setup +0.10 ns and hold +0.02 ns after its repair"
+mgi_channel_route_16,592f4f1,mgi_channel,route,0.05,,0.10,,0,,,"release run 4 (runs/release_4.rst), clean checkout, 10 threads: inputs of every partition stage as in release run 3, on another machine; global route 3.02 m, setup -2.09 ns before its repair (-2.00 in release run 3); detailed route 18,462 markers to none in 24 min"
+mgi_channel_eco_15,592f4f1,mgi_channel,eco,,,,,,,,"ECO of mgi_channel_route_16: a repair stopped by GRT-0703 left u_delay_ram/place15223 with no signal pin connected; the orphan removal took it out before the slew repair after the hold repair, which stopped with ORD-2018; the orphan removal now runs after detailed routing (6382f61)"
+mgi_channel_eco_16,6382f61,mgi_channel,eco,-0.252,,0.060,,0,,,"ECO of mgi_channel_route_16 with the orphan removal after routing: before -0.149 ns setup and -0.094 ns hold at slow; full detailed route to none; routed hold repair to +0.060 ns at fast; setup -0.252 ns at slow and 68 slews on its own extraction, a sg13g2_buf_1 of the ECO's fanout repair driving 190 fF with 1.21 ns; 1 antenna net"
+mgi_channel_eco_17,b3ad3da,mgi_channel,eco,-0.358,,0.063,,0,,,"ECO again with the routed repair of slew, load and setup to 0.2 ns and drivers over the slew limit sized up: this run's full route read -0.358 ns before that repair; the repair met 0.242 ns on placement estimates and read -0.358 ns and 24 slews once routed, on the path from sample_q_1[9] through five buffers of 140 to 220 fF into the direct path's multiplier; the hand-off of release run 4"
+newberg_mgi_route_17,592f4f1,newberg_mgi,route,0.09,,0.09,0,5,,,"release run 4 top on the partition's routed base (mgi_channel_route_16): AXI slave median x 4,245 um; placement repair +0.12 ns; tree repair with the reservation -1.44 to -0.07 ns, hold -0.46 ns; global route no overflow, 3.13 m, setup and hold +0.09 ns after its repair; base detailed route 22,780 to 5 markers in its 6 passes (22 min)"
