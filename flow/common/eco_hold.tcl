@@ -139,6 +139,15 @@ if {$setup_margin ne ""} {
       }
     }
   }
+  # SETUP ON THE EXTRACTION
+  # Sizing keeps every net's extracted wire, so setup is first repaired by
+  # sizing alone on the extraction. In release run 4 the partition's repair
+  # on placement estimates met 0.242 ns there and read -0.358 ns once
+  # routed, on a register output through five buffers of 140 to 220 fF into
+  # the direct path's multiplier. Sizing alone on the finished ECO and its
+  # extraction, in a session outside the flow, took two of those buffers up
+  # and read +0.126 ns.
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_pin_swap -verbose
   est::set_parasitics_src placement
   repair_design_helper
   repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_buffer_removal -verbose
