@@ -141,3 +141,4 @@ mgi_channel_eco_15,592f4f1,mgi_channel,eco,,,,,,,,"ECO of mgi_channel_route_16: 
 mgi_channel_eco_16,6382f61,mgi_channel,eco,-0.252,,0.060,,0,,,"ECO of mgi_channel_route_16 with the orphan removal after routing: before -0.149 ns setup and -0.094 ns hold at slow; full detailed route to none; routed hold repair to +0.060 ns at fast; setup -0.252 ns at slow and 68 slews on its own extraction, a sg13g2_buf_1 of the ECO's fanout repair driving 190 fF with 1.21 ns; 1 antenna net"
 mgi_channel_eco_17,b3ad3da,mgi_channel,eco,-0.358,,0.063,,0,,,"ECO again with the routed repair of slew, load and setup to 0.2 ns and drivers over the slew limit sized up: this run's full route read -0.358 ns before that repair; the repair met 0.242 ns on placement estimates and read -0.358 ns and 24 slews once routed, on the path from sample_q_1[9] through five buffers of 140 to 220 fF into the direct path's multiplier; the hand-off of release run 4"
 newberg_mgi_route_17,592f4f1,newberg_mgi,route,0.09,,0.09,0,5,,,"release run 4 top on the partition's routed base (mgi_channel_route_16): AXI slave median x 4,245 um; placement repair +0.12 ns; tree repair with the reservation -1.44 to -0.07 ns, hold -0.46 ns; global route no overflow, 3.13 m, setup and hold +0.09 ns after its repair; base detailed route 22,780 to 5 markers in its 6 passes (22 min)"
+signoff_mgi_channel_19,b3ad3da,mgi_channel,signoff,-0.358,,0.069,,0,801691,54574,"whole run in release run 4 on mgi_channel_eco_17: SIGNOFF FAIL on slack (setup -0.358 ns at slow, 7 of 7,233 endpoints, -1.567 ns in all, sample_q_1[9] into u_direct_path/u_multiply_im/product_high[18]) and on record (that setup against +0.081 ns); DRC, LVS, antenna, routing, electrical, clocks (skew 0.480 ns, insertion 2.07 ns, clock pin slew 73.2 ps), IR 0.094% (1.131 mV), power 87.8 mW, bench, coverage, mutants 90% and 95%, gatesim, equiv pass; hold +0.069 ns at fast"
