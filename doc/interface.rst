@@ -189,7 +189,10 @@ offset  name               type  reset       fields
 - Writing ``SEQ_RUN`` = 1 starts the sequencer at step 0 of the active bank,
   with the first update in the cycle after the write takes effect. Writing 0
   stops it after the update under way. Writing 1 while the sequencer runs
-  has no effect. BIST start and the core reset clear ``SEQ_RUN``.
+  has no effect, except while it still finishes an update after a write of
+  0: then the write cancels the stop, and since the timer stands still while
+  ``SEQ_RUN`` is 0, the next update comes that much later. BIST start and the
+  core reset clear ``SEQ_RUN``.
 - A ``CONTROL`` write while BIST is busy (``STATUS`` bit 3 is 1) gets SLVERR
   and has no effect. The sequencer is therefore still stopped when BIST ends.
 - A refused COMMAND write does nothing at all, so a SWAP in the same word as
