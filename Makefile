@@ -304,7 +304,21 @@ include $(wildcard mk/*.mk)
 # its floorplan, and fails where a rail cannot reach the die edge at a tap.
 .PHONY: supply-taps
 supply-taps: floorplan-newberg_mgi
-	ODB=$(call results,newberg_mgi)/2_floorplan.odb openroad -no_init -exit scripts/supply_taps.tcl
+	ODB=$(call results,newberg_mgi)/2_floorplan.odb openroad -no_init -exit scripts/supply_taps.tcl \
+	  > $(WORK)/supply_taps.log 2>&1; status=$$?; cat $(WORK)/supply_taps.log; test $$status -eq 0
+	grep '^sources\.' signoff/newberg_mgi.toml > $(WORK)/supply_taps.toml
+	grep '^sources\.' $(WORK)/supply_taps.log | diff $(WORK)/supply_taps.toml -
+
+# Its bad case: VSS stubs that stop 2 um short of the north edge.
+.PHONY: test-supply-taps
+test-supply-taps: floorplan-newberg_mgi
+	mkdir -p $(WORK)/tests
+	ODB=$(call results,newberg_mgi)/2_floorplan.odb OUT=$(WORK)/tests/short_stub.odb \
+	  openroad -no_init -exit tests/cases/supply_taps/short_stub.tcl
+	! ODB=$(WORK)/tests/short_stub.odb openroad -no_init -exit scripts/supply_taps.tcl \
+	  > $(WORK)/tests/supply_taps.log 2>&1
+	grep -q 'FAIL VSS at x 773.68 um on the north edge stops 2.00 um short of the die edge' \
+	  $(WORK)/tests/supply_taps.log
 
 # IR MAPS
 # Drawn from the node voltages of sign-off's static analysis at the virus load.

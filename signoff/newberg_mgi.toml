@@ -79,7 +79,7 @@ reason = "the flow swaps in scan flops as the netlist is read and stitches chain
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 sources.VDD = [["TopMetal2", 743.68, 1764.04], ["TopMetal2", 2231.04, 1764.04], ["TopMetal2", 3718.40, 1764.04], ["TopMetal2", 1115.52, 5.00], ["TopMetal2", 3346.56, 5.00]]
-sources.VSS = [["TopMetal2", 773.68, 1755.24], ["TopMetal2", 2261.04, 1755.24], ["TopMetal2", 3748.40, 1755.24], ["TopMetal2", 1145.52, 8.78], ["TopMetal2", 3376.56, 8.78]]
+sources.VSS = [["TopMetal2", 773.68, 1764.04], ["TopMetal2", 2261.04, 1764.04], ["TopMetal2", 3748.40, 1764.04], ["TopMetal2", 1145.52, 5.00], ["TopMetal2", 3376.56, 5.00]]
 
 # BIST compare in the SRAM collars
 [[coverage.exclude]]

@@ -90,4 +90,134 @@ if {$widened != 6} {
 }
 puts "Widened $widened channel straps on TopMetal1"
 
+# PIN EXTENSIONS
+# A partition pin whose end no strap of its own rail crosses is extended on
+# TopMetal1 to the nearest such strap beyond the end. The partitions' VSS pins
+# stop short of the south edge's VSS strap, so the south taps fed them only
+# through the channels, and drop analysis read 1.27% on VSS against 0.97% on
+# VDD. The partition's view blocks Metal1 to Metal5 only. An extension that
+# would pass within 5 um of TopMetal1 that it does not overlap is left out.
+set top_metal [[ord::get_db_tech] findLayer TopMetal2]
+set lower_metal [[ord::get_db_tech] findLayer TopMetal1]
+set clearance [ord::microns_to_dbu 5.0]
+set end_reach [ord::microns_to_dbu 16.0]
+set extended 0
+set blocked 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+  set straps {}
+  set via_shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [$via getTopLayer] eq $top_metal} {
+          lappend via_shapes [list [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}] $via]
+        }
+      } elseif {[$box getTechLayer] eq $top_metal} {
+        lappend straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set lower_shapes {}
+  foreach rail [list $net $other] {
+    foreach swire [$rail getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $lower_metal} {
+          lappend lower_shapes [list [expr {$rail eq $net}] $box]
+        }
+      }
+    }
+  }
+  set wire [odb::dbSWire_create $net ROUTED]
+
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mgi_channel"} {
+      continue
+    }
+    set pins {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $lower_metal && [$box xMin] >= [[$inst getBBox] xMin] \
+            && [$box xMax] <= [[$inst getBBox] xMax] && [$box yMin] >= [[$inst getBBox] yMin] \
+            && [$box yMax] <= [[$inst getBBox] yMax]} {
+          lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach pin [lsort -unique $pins] {
+      lassign $pin x1 y1 x2 y2
+      foreach end {south north} {
+        # Straps of the rail across the pin, at its end and beyond it
+        set reached 0
+        set target {}
+        foreach strap $straps {
+          lassign $strap strap_bottom strap_top strap_left strap_right
+          if {$strap_left > $x1 || $strap_right < $x2} {
+            continue
+          }
+          if {$end eq "south"} {
+            if {$strap_top > $y1 && $strap_bottom < $y1 + $end_reach} {
+              set reached 1
+            } elseif {$strap_top <= $y1 && ($target eq "" || $strap_top > [lindex $target 1])} {
+              set target $strap
+            }
+          } else {
+            if {$strap_bottom < $y2 && $strap_top > $y2 - $end_reach} {
+              set reached 1
+            } elseif {$strap_bottom >= $y2 && ($target eq "" || $strap_bottom < [lindex $target 0])} {
+              set target $strap
+            }
+          }
+        }
+        if {$reached || $target eq ""} {
+          continue
+        }
+        lassign $target strap_bottom strap_top
+        if {$end eq "south"} {
+          set extension [list $x1 $strap_bottom $x2 $y1]
+        } else {
+          set extension [list $x1 $y2 $x2 $strap_top]
+        }
+        lassign $extension ex1 ey1 ex2 ey2
+        set clear 1
+        foreach item $lower_shapes {
+          lassign $item own box
+          if {[$box xMax] <= $ex1 - $clearance || [$box xMin] >= $ex2 + $clearance \
+              || [$box yMax] <= $ey1 - $clearance || [$box yMin] >= $ey2 + $clearance} {
+            continue
+          }
+          if {$own && [$box xMax] > $ex1 && [$box xMin] < $ex2 && [$box yMax] >= $ey1 && [$box yMin] <= $ey2} {
+            continue
+          }
+          set clear 0
+          break
+        }
+        if {!$clear} {
+          incr blocked
+          continue
+        }
+        set via ""
+        foreach shape $via_shapes {
+          if {[lindex $shape 0] == $x2 - $x1 && [lindex $shape 1] == $strap_top - $strap_bottom} {
+            set via [lindex $shape 2]
+            break
+          }
+        }
+        if {$via eq ""} {
+          utl::error FLW 917 "No TopVia2 of $net_name fits a partition pin on a strap"
+        }
+        odb::dbSBox_create $wire $lower_metal $ex1 $ey1 $ex2 $ey2 STRIPE
+        odb::dbSBox_create $wire $via [expr {($x1 + $x2) / 2}] [expr {($strap_bottom + $strap_top) / 2}] STRIPE
+        incr extended
+      }
+    }
+  }
+}
+if {$extended == 0} {
+  utl::error FLW 918 "No partition pin was extended to a strap of its rail"
+}
+puts "Extended $extended partition pins on TopMetal1, $blocked left out beside other TopMetal1"
+
 source $::env(PROJECT_ROOT)/flow/newberg_mgi/supply_taps.tcl
