@@ -193,7 +193,8 @@ finished-abstract-mgi_channel: eco-mgi_channel
 # number of make jobs side by side; each flow or sign-off run takes
 # NUM_CORES threads.
 OWN_CHECKS = check-scan-mgi_channel check-scan-newberg_mgi check-reset-states check-netlist-bist \
-  check-power check-flat-timing check-clock-arrival check-utilization check-topmetal2 check-idle-gates
+  check-power check-flat-timing check-clock-arrival check-utilization check-topmetal2 check-idle-gates \
+  supply-taps
 SIGNOFF_JOBS ?= 3
 SIGNOFF_OUT = build/signoff
 
@@ -237,7 +238,8 @@ own-checks: $(OWN_CHECKS)
 # reads the views that make views-newberg_mgi wrote, and test-checks the
 # partition's placement.
 OWN_CHECK_FAULTS = test-netlist-bist-fault test-power-fault test-scan-fault test-reset-states-fault \
-  test-idle-gates-fault test-layout-checks test-pin-table-fault test-read-views-fault test-checks
+  test-idle-gates-fault test-layout-checks test-pin-table-fault test-read-views-fault test-checks \
+  test-supply-taps
 .PHONY: own-check-faults
 own-check-faults: $(OWN_CHECK_FAULTS)
 
@@ -300,8 +302,9 @@ ci: model-test bench check-placed-mgi_channel check-floorplan-mgi_channel signof
 include $(wildcard mk/*.mk)
 
 # SUPPLY TAPS
-# Prints the top's IR sources for its sign-off configuration from the grid of
-# its floorplan, and fails where a rail cannot reach the die edge at a tap.
+# Prints the top's IR sources from the grid of its floorplan, and fails where
+# a rail's shape at a tap stops short of the die edge or the sources differ
+# from the sign-off configuration.
 .PHONY: supply-taps
 supply-taps: floorplan-newberg_mgi
 	ODB=$(call results,newberg_mgi)/2_floorplan.odb openroad -no_init -exit scripts/supply_taps.tcl \

@@ -819,3 +819,24 @@ RTL before its fix.
      - not measured: release run 3's top did not reach its ECO. Its
        timing-driven placement pulled the AXI slave west, away from its
        pins, because of the reservation (``runs/release_3.rst``)
+   * - F6
+     - high
+     - The VSS taps lay on the outer strap, 8.80 um inside the north edge
+       and 3.78 um inside the south edge, so no chip line from outside the
+       die could reach them, and sign-off fed VSS where none arrives. The
+       supply-tap check took the outermost shape at each tap without asking
+       whether it reached the edge. The gaps of F4 also split the VSS strap,
+       so each VSS tap fed it one way only.
+     - A 16 um VSS stub from the strap to the edge at each VSS tap, with
+       sign-off's sources 5 um inside the edge. A TopMetal1 bridge under
+       each gap joins the strap again, and the partitions' VSS pins are
+       extended on TopMetal1 to the south strap. The check fails where a
+       rail's shape at a tap stops short of the edge.
+     - ``make supply-taps``, ``make test-supply-taps``; sign-off ``ir``,
+       ``drc``, ``check-topmetal2``
+     - ``make supply-taps`` fails on release run 4's floorplan (10 faults,
+       "VSS at x 3748.40 um on the north edge stops 8.80 um short of the
+       die edge") and passes on the new one. Drop analysis of release run
+       4's routed top with the grid edited in memory read VSS 1.83% with
+       the stubs alone, 1.27% with the bridges and 0.92% with the pin
+       extensions (limit 1.1%)

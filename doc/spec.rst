@@ -510,9 +510,17 @@ the top.
   south ends, and one VSS strap the strip's TopMetal1 and the partitions' VSS
   pins at their north ends. The six TopMetal1 straps in the channels run the
   full height and are 10 um wide.
+- The partition's view blocks Metal1 to Metal5 only. A partition pin whose
+  end no strap of its own rail crosses is therefore extended on TopMetal1 to
+  the nearest such strap, unless it would pass within 5 um of other
+  TopMetal1. This takes the partitions' VSS pins down to the south edge's
+  VSS strap, which they stop short of.
 - Supply taps: five per rail on TopMetal2, fixed by the chip grid. Three are
   on the north edge at 1/6, 1/2 and 5/6 of the width, and two on the south
-  edge at 1/4 and 3/4.
+  edge at 1/4 and 3/4, with VSS 30 um east of VDD. Each rail has a 16 um
+  stub to the die edge at each tap. The VDD stub passes through a gap in the
+  outer VSS strap, and a TopMetal1 bridge under the gap joins the two parts
+  of that strap, so that each VSS tap feeds its strap both ways.
 
 Clock tree
 ~~~~~~~~~~

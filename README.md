@@ -203,7 +203,7 @@ the bad cases on which the own checks must fail.
 | `make signoff-early` | early sign-off of both levels |
 | `make picture` | the placement pictures in `doc/images` |
 | `make picture-finished` | the picture of the top after its ECO, `doc/images/newberg_mgi_eco.png`, from its finished database |
-| `make supply-taps` | the top's IR sources for its sign-off configuration, printed from the grid of its floorplan; fails where a rail cannot reach the die edge at a supply tap |
+| `make supply-taps` | the top's IR sources, printed from the grid of its floorplan; fails where a rail's shape at a supply tap stops short of the die edge, or where the sources differ from the sign-off configuration (bad case: `make test-supply-taps`) |
 | `make clock-pin-skew` | the skew between the `clk` and `axi_clk` pins that the finished top tolerates, early and late, at slow and fast, from flat timing of the paths between the two clocks |
 | `make strip-crossings` | nets across vertical cuts of the top's north strip, by group, from a routed or globally routed database |
 | `make pin-table` | the top's pin table, `doc/generated/newberg_mgi_pins.rst`, from the routed database `PIN_DATABASE` of the run `PIN_RUN`; fails on a port without a pin or a pin off the die edge |
