@@ -71,6 +71,12 @@ global_route -start_incremental -allow_congestion
 set cells_before [cell_states]
 set pins_before [net_states]
 if {$setup_margin ne ""} {
+  # The repair times its new nets on placement estimates, which read a routed
+  # load up to a third low. In release run 4 a sg13g2_buf_1 of this repair
+  # drove 321.7 fF against its 300 fF once the top was routed, and one of the
+  # partition's ECO drove 190 fF with 1.21 ns of slew, so it inserts none.
+  set_dont_use [get_lib_cells */sg13g2_buf_1]
+
   # SLEW AND LOAD ON THE EXTRACTION
   # repair_design judges nets on their placement estimates, where the nine
   # slews at bank 0's BIST data pins and the one load of newberg_mgi_eco_18
