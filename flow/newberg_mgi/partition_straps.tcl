@@ -130,7 +130,7 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  set wire [odb::dbSWire_create $net ROUTED]
+  set wire ""
 
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "mgi_channel"} {
@@ -207,6 +207,10 @@ foreach net_name {VDD VSS} {
         }
         if {$via eq ""} {
           utl::error FLW 917 "No TopVia2 of $net_name fits a partition pin on a strap"
+        }
+        # An empty special wire would be written to DEF as a bare ROUTED
+        if {$wire eq ""} {
+          set wire [odb::dbSWire_create $net ROUTED]
         }
         odb::dbSBox_create $wire $lower_metal $ex1 $ey1 $ex2 $ey2 STRIPE
         odb::dbSBox_create $wire $via [expr {($x1 + $x2) / 2}] [expr {($strap_bottom + $strap_top) / 2}] STRIPE

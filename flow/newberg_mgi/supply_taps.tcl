@@ -92,6 +92,11 @@ proc clear_lower_metal {net layer edge x1 y1 x2 y2} {
       odb::dbSBox_create $swire $layer $kx1 $ky1 $kx2 $ky2 STRIPE
     }
   }
+  foreach swire [lsort -unique [lmap item $kept {lindex $item 0}]] {
+    if {[llength [$swire getWires]] == 0} {
+      odb::dbSWire_destroy $swire
+    }
+  }
   return [llength $shapes]
 }
 
