@@ -142,3 +142,7 @@ mgi_channel_eco_16,6382f61,mgi_channel,eco,-0.252,,0.060,,0,,,"ECO of mgi_channe
 mgi_channel_eco_17,b3ad3da,mgi_channel,eco,-0.358,,0.063,,0,,,"ECO again with the routed repair of slew, load and setup to 0.2 ns and drivers over the slew limit sized up: this run's full route read -0.358 ns before that repair; the repair met 0.242 ns on placement estimates and read -0.358 ns and 24 slews once routed, on the path from sample_q_1[9] through five buffers of 140 to 220 fF into the direct path's multiplier; the hand-off of release run 4"
 newberg_mgi_route_17,592f4f1,newberg_mgi,route,0.09,,0.09,0,5,,,"release run 4 top on the partition's routed base (mgi_channel_route_16): AXI slave median x 4,245 um; placement repair +0.12 ns; tree repair with the reservation -1.44 to -0.07 ns, hold -0.46 ns; global route no overflow, 3.13 m, setup and hold +0.09 ns after its repair; base detailed route 22,780 to 5 markers in its 6 passes (22 min)"
 signoff_mgi_channel_19,b3ad3da,mgi_channel,signoff,-0.358,,0.069,,0,801691,54574,"whole run in release run 4 on mgi_channel_eco_17: SIGNOFF FAIL on slack (setup -0.358 ns at slow, 7 of 7,233 endpoints, -1.567 ns in all, sample_q_1[9] into u_direct_path/u_multiply_im/product_high[18]) and on record (that setup against +0.081 ns); DRC, LVS, antenna, routing, electrical, clocks (skew 0.480 ns, insertion 2.07 ns, clock pin slew 73.2 ps), IR 0.094% (1.131 mV), power 87.8 mW, bench, coverage, mutants 90% and 95%, gatesim, equiv pass; hold +0.069 ns at fast"
+newberg_mgi_eco_20,b3ad3da,newberg_mgi,eco,-0.054,,0.015,,0,,,"release run 4 top ECO of newberg_mgi_route_17 on mgi_channel_eco_17's views: before -0.773 ns setup and -0.002 ns hold on sign-off's extraction; repair +0.193 ns on estimates; full detailed route to no marker; routed repair 62 cells, no antenna net; its own extraction -0.054 ns on one endpoint, hold +0.015 ns, no slew, one load (fanout14487, a sg13g2_buf_1 of the routed repair)"
+signoff_newberg_mgi_14,b3ad3da,newberg_mgi,signoff,0.137,,0.015,,0,481511,23538,"whole run in release run 4 on newberg_mgi_eco_20: SIGNOFF FAIL on ir (VDD 0.970%, VSS 1.771% against 1.1% at u_ch0), electrical (fanout14487/X 321.7 fF against 300 fF), levels (partition FAIL) and record; setup +0.137 ns slow, hold +0.015 ns fast, DRC, LVS, antenna, routing, clocks, power 407.8 mW, bench, coverage, mutants, gatesim, equiv pass"
+mgi_channel_eco_18,1a4c9ea,mgi_channel,eco,0.208,,0.062,,0,,,"ECO of mgi_channel_route_16 again with the routed repair sizing on the extraction first and no sg13g2_buf_1 among its new cells: before -0.149 ns setup and -0.094 ns hold; full route -0.315 ns and 60 slews before the routed repair; after it +0.208 ns setup, hold +0.062 ns at fast, 8 slews on its own extraction; no marker, no antenna net"
+signoff_mgi_channel_20,1a4c9ea,mgi_channel,signoff,0.300,,0.062,,0,801373,54574,"whole run on mgi_channel_eco_18: SIGNOFF FAIL on record only (setup +0.300 ns against +0.081 ns recorded); every other check passes: no slew or load over (worst A_MEN 0.479 ns), IR VDD 0.073% VSS 0.096% (1.15 mV), power 87.7 mW, port skew 0.151 ns at slow, DRC, LVS, antenna, routing, bench, coverage, mutants, gatesim, equiv"
