@@ -146,3 +146,6 @@ newberg_mgi_eco_20,b3ad3da,newberg_mgi,eco,-0.054,,0.015,,0,,,"release run 4 top
 signoff_newberg_mgi_14,b3ad3da,newberg_mgi,signoff,0.137,,0.015,,0,481511,23538,"whole run in release run 4 on newberg_mgi_eco_20: SIGNOFF FAIL on ir (VDD 0.970%, VSS 1.771% against 1.1% at u_ch0), electrical (fanout14487/X 321.7 fF against 300 fF), levels (partition FAIL) and record; setup +0.137 ns slow, hold +0.015 ns fast, DRC, LVS, antenna, routing, clocks, power 407.8 mW, bench, coverage, mutants, gatesim, equiv pass"
 mgi_channel_eco_18,1a4c9ea,mgi_channel,eco,0.208,,0.062,,0,,,"ECO of mgi_channel_route_16 again with the routed repair sizing on the extraction first and no sg13g2_buf_1 among its new cells: before -0.149 ns setup and -0.094 ns hold; full route -0.315 ns and 60 slews before the routed repair; after it +0.208 ns setup, hold +0.062 ns at fast, 8 slews on its own extraction; no marker, no antenna net"
 signoff_mgi_channel_20,1a4c9ea,mgi_channel,signoff,0.300,,0.062,,0,801373,54574,"whole run on mgi_channel_eco_18: SIGNOFF FAIL on record only (setup +0.300 ns against +0.081 ns recorded); every other check passes: no slew or load over (worst A_MEN 0.479 ns), IR VDD 0.073% VSS 0.096% (1.15 mV), power 87.7 mW, port skew 0.151 ns at slow, DRC, LVS, antenna, routing, bench, coverage, mutants, gatesim, equiv"
+signoff_mgi_channel_21,ececeba,mgi_channel,signoff,0.300,,0.062,,0,801373,54574,"whole run on mgi_channel_eco_18 with the partition's figures of runs/signoff.csv renewed from signoff_mgi_channel_20: SIGNOFF PASS mgi_channel, 30 passed"
+newberg_mgi_route_18,e2bfa72,newberg_mgi,route,0.09,,0.09,0,8,,,"release run 5 top with the grid of design review F6 (stubs of both rails at the die edge, TopMetal1 bridges under the gaps, 62 partition VSS pins extended to the south strap) on mgi_channel_route_16's views: placement, tree and global route as newberg_mgi_route_17 (no overflow, 3.13 m, setup and hold +0.09 ns after the repair); base detailed route to 8 markers"
+newberg_mgi_eco_21,e2bfa72,newberg_mgi,eco,-0.060,,-0.024,,0,,,"ECO of newberg_mgi_route_18 on mgi_channel_eco_18's views: before -0.829 ns setup, -0.020 ns hold at fast; 646 cells changed, +0.105 ns on estimates; full route to no marker and no antenna net; routed repair (no sg13g2_buf_1) took setup from -0.406 to -0.060 ns on one endpoint and buffered one SRAM input; hold -0.024 ns at slow on one endpoint (the top sets no routed hold margin); one load over, at bank 0's A_DOUT[54]"
