@@ -103,17 +103,22 @@ set clearance [ord::microns_to_dbu 5.0]
 set end_reach [ord::microns_to_dbu 16.0]
 set extended 0
 set blocked 0
+set shared_vias 0
+# TopVia2 space (TV2.b)
+set via_clearance [ord::microns_to_dbu 1.06]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
   set straps {}
   set via_shapes {}
+  set strap_vias {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
         set via [$box getBlockVia]
         if {$via ne "NULL" && [$via getTopLayer] eq $top_metal} {
           lappend via_shapes [list [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}] $via]
+          lappend strap_vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       } elseif {[$box getTechLayer] eq $top_metal} {
         lappend straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
@@ -213,8 +218,26 @@ foreach net_name {VDD VSS} {
           set wire [odb::dbSWire_create $net ROUTED]
         }
         odb::dbSBox_create $wire $lower_metal $ex1 $ey1 $ex2 $ey2 STRIPE
-        odb::dbSBox_create $wire $via [expr {($x1 + $x2) / 2}] [expr {($strap_bottom + $strap_top) / 2}] STRIPE
         incr extended
+
+        # Where the extension runs over a strap of TopMetal1 that already has
+        # its TopVia2 array there, the two arrays would overlap and break the
+        # cut width and spacing (TV2.a, TV2.b), so that array serves both.
+        set shared 0
+        foreach item $strap_vias {
+          lassign $item vx1 vy1 vx2 vy2
+          if {$vx2 > $x1 - $via_clearance && $vx1 < $x2 + $via_clearance
+              && $vy2 > $strap_bottom && $vy1 < $strap_top} {
+            set shared 1
+            break
+          }
+        }
+        if {$shared} {
+          incr shared_vias
+          continue
+        }
+        odb::dbSBox_create $wire $via [expr {($x1 + $x2) / 2}] [expr {($strap_bottom + $strap_top) / 2}] STRIPE
+        lappend strap_vias [list $x1 $strap_bottom $x2 $strap_top]
       }
     }
   }
@@ -222,6 +245,6 @@ foreach net_name {VDD VSS} {
 if {$extended == 0} {
   utl::error FLW 918 "No partition pin was extended to a strap of its rail"
 }
-puts "Extended $extended partition pins on TopMetal1, $blocked left out beside other TopMetal1"
+puts "Extended $extended partition pins on TopMetal1 ($shared_vias on the TopVia2 array of a strap below), $blocked left out beside other TopMetal1"
 
 source $::env(PROJECT_ROOT)/flow/newberg_mgi/supply_taps.tcl
