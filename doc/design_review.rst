@@ -803,8 +803,9 @@ RTL before its fix.
        ``ir``, ``drc``, ``check-topmetal2``
      - ``make supply-taps`` fails on the grid before the fix ("the north
        tap at 743.68 um reaches only VSS") and passes on the floorplan
-       after it; release run 3's floorplan opened all five taps, but its
-       top had no sign-off, so IR and DRC at the new taps are not known
+       after it. Fed at the stubs, VDD read 0.970% in release run 4
+       (``signoff_newberg_mgi_14``, DRC clean) and 0.97% in release run 5
+       (``signoff_newberg_mgi_15``), against 1.1%
    * - F5
      - medium
      - No tolerance was given for the skew between the ``clk`` and
@@ -816,9 +817,11 @@ RTL before its fix.
        reservation, which drew the AXI slave away from its pins, and
        repairs with it from the clock tree on.
      - ``make clock-pin-skew``; sign-off ``slack``
-     - not measured: release run 3's top did not reach its ECO. Its
-       timing-driven placement pulled the AXI slave west, away from its
-       pins, because of the reservation (``runs/release_3.rst``)
+     - ``make clock-pin-skew`` on ``newberg_mgi_eco_21`` (release run 5):
+       ``axi_clk`` may be 0.211 ns late and 0.264 ns early at fast, 0.496 ns
+       and 0.772 ns at slow; the integration notes give the fast figures as
+       the tolerance. Placement without the reservation kept the AXI slave
+       under its pins (median x 4,245 um in release run 4)
    * - F6
      - high
      - The VSS taps lay on the outer strap, 8.80 um inside the north edge
@@ -839,4 +842,10 @@ RTL before its fix.
        die edge") and passes on the new one. Drop analysis of release run
        4's routed top with the grid edited in memory read VSS 1.83% with
        the stubs alone, 1.27% with the bridges and 0.92% with the pin
-       extensions (limit 1.1%)
+       extensions (limit 1.1%). Release run 5 built it
+       (``newberg_mgi_eco_21``): sign-off read VSS 0.94% and VDD 0.97%
+       (``signoff_newberg_mgi_15``), and ``make check-topmetal2``
+       found no TM2.bR violation on its GDS. Its DRC failed with 240 TopVia2 markers where pin
+       extensions put their own array beside a band strap's on the south
+       strap. Since ``13861cf`` an extension shares that array. No layout
+       of that commit has been built

@@ -149,3 +149,5 @@ signoff_mgi_channel_20,1a4c9ea,mgi_channel,signoff,0.300,,0.062,,0,801373,54574,
 signoff_mgi_channel_21,ececeba,mgi_channel,signoff,0.300,,0.062,,0,801373,54574,"whole run on mgi_channel_eco_18 with the partition's figures of runs/signoff.csv renewed from signoff_mgi_channel_20: SIGNOFF PASS mgi_channel, 30 passed"
 newberg_mgi_route_18,e2bfa72,newberg_mgi,route,0.09,,0.09,0,8,,,"release run 5 top with the grid of design review F6 (stubs of both rails at the die edge, TopMetal1 bridges under the gaps, 62 partition VSS pins extended to the south strap) on mgi_channel_route_16's views: placement, tree and global route as newberg_mgi_route_17 (no overflow, 3.13 m, setup and hold +0.09 ns after the repair); base detailed route to 8 markers"
 newberg_mgi_eco_21,e2bfa72,newberg_mgi,eco,-0.060,,-0.024,,0,,,"ECO of newberg_mgi_route_18 on mgi_channel_eco_18's views: before -0.829 ns setup, -0.020 ns hold at fast; 646 cells changed, +0.105 ns on estimates; full route to no marker and no antenna net; routed repair (no sg13g2_buf_1) took setup from -0.406 to -0.060 ns on one endpoint and buffered one SRAM input; hold -0.024 ns at slow on one endpoint (the top sets no routed hold margin); one load over, at bank 0's A_DOUT[54]"
+signoff_newberg_mgi_15,ececeba,newberg_mgi,signoff,-0.060,,-0.024,,240,481320,23538,"whole run in release run 5 on newberg_mgi_eco_21: SIGNOFF FAIL on slack (setup -0.060 ns at slow on 1 of 6,108 endpoints in the correction unit; hold -0.024 ns at slow on 1 endpoint in the BIST controller), electrical (bank 0's A_DOUT[54] 67.55 fF against 64), drc (128 TV2.a and 112 TV2.b at the pin extensions' TopVia2 arrays on the south VSS strap) and record; IR VDD 0.97% (11.7 mV) and VSS 0.94% (11.3 mV) fed at the supply taps, power 407.4 mW, LVS, routing, antenna, clocks, levels, bench, coverage, mutants 90% and 75%, gatesim, equiv pass"
+own_checks_release_5,ececeba,newberg_mgi,own,-0.060,,-0.024,,,,,"own checks on mgi_channel_eco_18 and newberg_mgi_eco_21: scan, reset states, netlist BIST (5,386 cycles), power ratio (idle 11.2%, virus 108.2%), utilization, TM2.bR pass; flat timing fails at slow on the top's two paths; flat clock arrival fails at slow (skew 0.751 ns against 0.7, insertion 4.700 ns; fast 0.342 and 2.074 ns); make clock-pin-skew: axi_clk late by up to 0.211 ns and early by up to 0.264 ns at fast, 0.496 and 0.772 ns at slow"

@@ -21,40 +21,40 @@ picture is drawn by `scripts/layout_picture.py` (`make picture`);
 `doc/images` also holds the partition, with its delay line in the south and
 its reflection and fading tables stacked at the west edge above it.
 
-The design is **not signed off**, and release 1.0 has not been made. No
-`make signoff` from a clean checkout has yet finished both levels.
+The design is **not signed off**, and release 1.0 has not been made. The
+partition `mgi_channel` is SIGNOFF PASS on its current layout; the top
+`newberg_mgi` is SIGNOFF FAIL on two timing misses, one load and DRC at its
+new supply grid.
 
-The current RTL and grid carry the repairs of design review F1 to F5: each
-diffuse tap restarts from a copy of fading entries 0 to 3 instead of
-fetching them while the restart is armed, the output register is cleared by
-the core reset, a `CONTROL` write during BIST is refused, VDD reaches the
-die edge through the outer TopMetal2 strap at every supply tap, and the
-func constraints reserve 0.15 ns of skew between the `clk` and `axi_clk`
-pins. Every layout figure from before commit `7df4fdd` is of the earlier
-RTL and grid.
+The RTL and grid carry the repairs of design review F1 to F6: each diffuse
+tap restarts from a copy of fading entries 0 to 3, the output register is
+cleared by the core reset, a `CONTROL` write during BIST is refused, both
+rails reach the die edge on TopMetal2 at every supply tap (with the opened
+VSS strap bridged on TopMetal1 and the partitions' VSS pins extended to the
+south strap), and the func constraints reserve 0.15 ns of skew between the
+`clk` and `axi_clk` pins. The routed ECO repair now sizes for setup on the
+extraction first and inserts no sg13g2_buf_1.
 
-Release run 3 (`runs/release_3.rst`) is the first clean-checkout
-`make signoff` of this design, at `9a3c59d`. Its partition
-(`signoff_mgi_channel_17`) passes every sign-off check except `record`,
-which failed because the repairs moved the recorded figures (cell area
-801,260 against 784,880 um2, 540 more timed endpoints, setup +0.081 ns
-against +0.242 ns). Setup is +0.081 ns at slow and hold +0.060 ns at fast,
-IR drop 0.098%, and the bench, coverage, mutants, gate simulation,
-equivalence, DRC and LVS pass. The partition's rows of `runs/signoff.csv`
-were renewed from that database with `--record`, and a whole sign-off run
-on the same database then gave SIGNOFF PASS (`signoff_mgi_channel_18`,
-30 passed). Its top was stopped in
-detailed routing, and its global route is back at 553 overflowing gcell
-edges and 3.83 m of wire, with the host interface spread west along the
-strip, so the top has no layout or sign-off on the current design.
+Release run 5 (`runs/release_5.rst`) built the current layout of both
+levels. It ran in a fresh clone on release run 4's build folder, so the
+partition's routed base and the top's synthesis were kept by their content
+keys and everything that the changes reach ran again. It is therefore not a
+clean-checkout `make signoff`.
 
-The last top layouts (`newberg_mgi_eco_18` and `_19`, on the earlier RTL,
-built in a worktree on release run 2's synthesis and partition views) had
-an ECO that ended with no marker, and sign-off's timing, electrical,
-antenna, routing and clock checks on `_19` (`signoff_newberg_mgi_13p`, not
-a whole run) read setup +0.195 ns at slow and hold +0.009 ns at fast, with
-one load of 64.06 fF against 64 at bank 0's `A_DOUT[18]`
-(`runs/newberg_mgi_route_14.rst`).
+- Partition (`mgi_channel_eco_18`): SIGNOFF PASS, 30 checks passed
+  (`signoff_mgi_channel_21`, after `signoff_mgi_channel_20` had failed only
+  on its recorded setup figure). Setup +0.300 ns at slow, hold +0.062 ns at
+  fast, IR drop 0.096%, power 87.7 mW, DRC, LVS, bench, coverage 100% and
+  100%, mutants 90% and 95%.
+- Top (`newberg_mgi_eco_21`, `signoff_newberg_mgi_15`): SIGNOFF FAIL.
+  Setup misses by 0.060 ns at slow on one correction-unit path, hold by
+  0.024 ns at slow on one BIST-controller path, and bank 0's `A_DOUT[54]`
+  drives 67.55 fF against 64 fF. The drop at the new supply taps is VDD
+  0.97% and VSS 0.94% against 1.1% (1.771% on VSS in release run 4 before
+  the fix of F6). DRC found 240 TopVia2 markers on the south VSS strap,
+  which the grid script has since mended (`13861cf`, not yet laid out).
+  LVS, routing, antennas, clocks, power, the bench, coverage, mutants, gate
+  simulation and equivalence pass.
 
 The RTL is frozen (see the specification's section RTL freeze); the changes
 after the freeze are the gating of idle register groups (L5), the correction
@@ -63,57 +63,51 @@ F3, each with its reason in the design review.
 
 ![The top after its ECO](doc/images/newberg_mgi_eco.png)
 
-The top of `newberg_mgi_eco_18` (earlier RTL and grid) after its ECO, drawn the same way from the
-routed database. The host interface now fills the east end under bank 1.
+The top of `newberg_mgi_eco_21` after its ECO, drawn the same way from the
+routed database. The host interface fills the east end under bank 1.
 
 ## Targets and results
 
-The partition's sign-off figures are from `signoff_mgi_channel_17`, the
-whole run of release run 3 on the current design. The top has no layout of
-the current design, so its rows are from the earlier RTL and grid:
-`signoff_newberg_mgi_12` (a whole run on `newberg_mgi_eco_18` whose DRC and
-LVS had not ended) and `signoff_newberg_mgi_13p` (timing, electrical,
-antennas, routing and clocks on `newberg_mgi_eco_19`). The own checks have
-not run on any of these layouts, so their rows are still those of the
-finished ECOs `mgi_channel_eco_7` and `newberg_mgi_eco_14` (sign-off
-`signoff_mgi_channel_9` and `signoff_newberg_mgi_11`, commit `5382abb`). All runs are listed in
-`runs/runs.csv`. The outline is the frozen one (die 4,462.08 x 1,769.04 um,
-partition 1,092.00 x 1,515.78 um). Timing is at slow_1p08V_125C and
-fast_1p32V_m40C, with 5% OCV, 0.21 ns of setup uncertainty, and the kit's RC
-corners (capacitance 1.12 times at slow and 0.88 times at fast). The flat
-checks were timed at those RC corners after the run; at nominal capacitance
-they had read the top's setup 0.34 ns better.
+Figures are from release run 5: the partition's sign-off
+`signoff_mgi_channel_21`, the top's `signoff_newberg_mgi_15`, and the own
+checks on both finished ECOs (`mgi_channel_eco_18`, `newberg_mgi_eco_21`).
+All runs are listed in `runs/runs.csv`. The outline is the frozen one (die
+4,462.08 x 1,769.04 um, partition 1,092.00 x 1,515.78 um). Timing is at
+slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV, 0.21 ns of setup
+uncertainty, and the kit's RC corners (capacitance 1.12 times at slow and
+0.88 times at fast).
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | one sample per cycle on every stream | 100% (`bench_throughput_pct`) | `signoff` bench |
 | latency beyond the image delay | at most 24 cycles, equal in all channels | 20 cycles (`bench_latency_cycles`) | `signoff` bench |
 | bench on the RTL | every run passes, at both levels | 14 of 14 as `dut.u_ch0` to `u_ch3`, 16 of 16 at the top | `signoff` bench |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 99.57% and 99.17% | `signoff` coverage |
-| mutants | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20; top 27 of 30 and 16 of 20 (90% and 80%); the survivors and why no port shows them are in `runs/mutants.rst` | `signoff` mutants |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.58% and 99.18% | `signoff` coverage |
+| mutants | 85% of all, 70% of control | partition 27 of 30 and 19 of 20 (90% and 95%); top 27 of 30 and 15 of 20 (90% and 75%); the survivors and why no port shows them are in `runs/mutants.rst` | `signoff` mutants |
 | bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
-| setup and hold, every mode, slow and fast | met | partition setup +0.081 ns at slow, hold +0.060 ns at fast (`signoff_mgi_channel_17`); top setup +0.195 ns at slow, hold +0.009 ns at fast after the routed repair (`signoff_newberg_mgi_13p`), -0.317 ns setup on 6 host-interface paths before it (`signoff_newberg_mgi_12`) | `signoff` slack |
-| flat timing over both levels | met | func setup -0.642 ns slow (the same path), hold +0.096 ns slow and +0.032 ns fast; shift setup met, same hold | `make check-flat-timing` |
-| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.421 ns and 0.664 ns (slow), 1.963 ns and 0.346 ns (fast) | `make check-clock-arrival` |
-| partition insertion (plan) | 1.4 +/- 0.15 ns, skew 0.3 ns | mean 1.627 ns, skew 0.452 ns (slow); 0.728 ns and 0.224 ns (fast) | `make check-clock-arrival` |
-| partition clock pins (plan) | within 0.1 ns | 0.212 ns apart (slow), 0.122 ns (fast); the top registers stand -0.122 to +0.331 ns from the partitions' pins plus insertion (slow) | `make check-clock-arrival` |
-| static IR drop at the virus power | 0.5% partition, 1.1% top | partition 0.098% (1.175 mV) on the worse rail (`signoff_mgi_channel_17`); top VDD 0.17% (2.07 mV), VSS 0.20% (2.44 mV) (`signoff_newberg_mgi_12`), against 0.82% and 1.012% on `newberg_mgi_eco_14` (`signoff_newberg_mgi_11ir`); that fall is not yet explained (see What is open) | `signoff` ir |
-| idle power | at most 15% of full load | 10.4% (33.7 of 324.0 mW, typical corner) | `make check-power` |
-| virus power | at least the sustained workload's | 108.6% (351.7 mW) | `make check-power` |
+| setup and hold, every mode, slow and fast | met | partition setup +0.300 ns at slow, hold +0.062 ns at fast; top setup -0.060 ns at slow on one correction-unit path, hold -0.024 ns at slow on one BIST-controller path, +0.015 ns at fast | `signoff` slack |
+| flat timing over both levels | met | func setup -0.060 ns and hold -0.024 ns at slow (the top's two paths above), setup +2.619 ns and hold +0.015 ns at fast; shift hold -0.024 ns at slow (the same path), met at fast | `make check-flat-timing` |
+| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.700 ns and 0.751 ns at slow (fails), 2.074 ns and 0.342 ns at fast; inside each partition 1.825 ns from its pin with 0.624 ns of skew at slow, against the plan's 1.4 ns and 0.3 ns | `make check-clock-arrival` |
+| `clk` to `axi_clk` pin skew | given for the chip | `axi_clk` up to 0.211 ns late and 0.264 ns early (fast; 0.496 and 0.772 ns at slow) | `make clock-pin-skew` |
+| static IR drop at the virus power | 0.5% partition, 1.1% top | partition VDD 0.073%, VSS 0.096% (1.15 mV); top fed at the supply taps VDD 0.97% (11.7 mV), VSS 0.94% (11.3 mV) | `signoff` ir |
+| supply taps | both rails on TopMetal2 at the die edge, 5 taps each | every tap reaches the edge; sources match the sign-off configuration | `make supply-taps` |
+| power at the virus load | (for the IR budget) | partition 87.7 mW, top 407.4 mW | `signoff` power |
+| idle power | at most 15% of full load | 11.2% (37.5 of 333.4 mW, typical corner) | `make check-power` |
+| virus power | at least the sustained workload's | 108.2% (360.7 mW) | `make check-power` |
 | BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes, done after 5,386 cycles | `make check-netlist-bist` |
-| scan shift through every chain | every chain, final netlists | partition 4 chains of 833 and 834; top 4 chains of 3,961 and 3,965 and one of 92; all pass | `make check-scan-LEVEL` |
-| routing | clean | no marker and no open at either level (`signoff_mgi_channel_17`, `signoff_newberg_mgi_13p`) | `signoff` routing |
-| antennas | clean | partition clean (`signoff_mgi_channel_17`); top clean after the routed repair (`signoff_newberg_mgi_13p`), one net before it | `signoff` antenna |
-| DRC and LVS | clean | partition clean (`signoff_mgi_channel_17`); top clean on `newberg_mgi_eco_14` (`signoff_newberg_mgi_11drc`), not known on `newberg_mgi_eco_18` or `_19` | `signoff` drc, lvs |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation (69 straps) | `make check-topmetal2` |
-| utilization of own area | 52% partition, 54% top at the start | partition 53.4% start and 59.1% final; top 57.2% start and 67.0% final | `make check-utilization` |
+| scan shift through every chain | every chain, final netlists | partition 4 chains of 866 and 867; top 4 chains of 4,093 and 4,097 and one of 92; all pass | `make check-scan-LEVEL` |
+| routing, antennas | clean | no marker, no open, no antenna net at either level | `signoff` routing, antenna |
+| electrical | no slew, load or fanout over | partition clean; top one load over (bank 0's `A_DOUT[54]`, 67.55 fF against 64) | `signoff` electrical |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC 240 TopVia2 markers on the south VSS strap (mended in the grid script, not yet laid out) | `signoff` drc, lvs |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation on the top's GDS | `make check-topmetal2` |
+| utilization of own area | 52% partition, 54% top at the start | partition 54.3% start and 60.8% final; top 57.2% start and 68.2% final | `make check-utilization` |
 | partition cells (synthesized) | at most 81,000 (1.5 times 54,000) | 54,574 | `signoff` size |
 
-The maps of the drop at the virus power are in `doc/images`: `ir_before_*`
-from the first grids (`runs/signoff_1.rst`) and `ir_after_*` from
-`signoff_mgi_channel_7` and `signoff_newberg_mgi_6`, both drawn by
-`scripts/ir_map.py` from the sign-off run's `ir` folder.
+The maps of the drop at the virus power are in `doc/images`:
+`ir_before_*` from the first grids (`runs/signoff_1.rst`) and `ir_after_*`
+from `signoff_mgi_channel_21` and `signoff_newberg_mgi_15`, both drawn by
+`scripts/ir_map.py` (`make ir-maps`) from the sign-off run's `ir` folder.
 
 `DIFFUSE_TAPS` is 1. At one tap the partition synthesizes to about 52,000
 logic cells, and two taps add about 10,500 more, so one tap is the value
@@ -124,47 +118,35 @@ full-adder cell.
 ## What is open
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure,
-and the closure classes C1 to C12 in the design review say what was tried.
-In short:
+and the closure classes C1 to C12 and the faults F1 to F6 in the design
+review say what was tried. In short:
 
-- Release run 3 was stopped in its top's base detailed route (48,756
-  markers after the first pass), since the ECO could not end in time. The
-  top's global route has 553 overflowing gcell edges and setup -2.11 ns on
-  the estimate after the repair, because the host interface, sequencer and
-  configuration master were placed from x = 2,221 um eastwards instead of
-  under bank 1. Placed again without the reserved pin skew of F5, the AXI
-  slave's median cell moves from x = 3,174 um back to 4,236 um, under its
-  pins, so the timing-driven placement weighs the reservation and pulls
-  the slave west. Placing without it and repairing with it has not been
-  tried. A whole
-  run takes about six hours on 15 cores (partition 2.9 h to its ECO, its
-  sign-off beside the top's flow, top ECO about 1.7 h, top sign-off 1.5 to
-  2 h).
-- The clk/axi_clk pin skew that the layout tolerates (`make
-  clock-pin-skew`), the IR drop fed at the new supply taps, and DRC of the
-  VDD stubs have not been measured on a top layout.
-- Top, earlier RTL: one load of 64.06 fF against 64 at bank 0's
-  `A_DOUT[18]` (`newberg_mgi_eco_19`); DRC and LVS of the top not known for
-  `newberg_mgi_eco_18` or `_19`. The top's rows of `runs/signoff.csv` are
-  not renewed.
-- Top IR drop fell from 0.82% and 1.012% (`signoff_newberg_mgi_11ir`) to
-  0.17% and 0.20% (`signoff_newberg_mgi_12`, a worktree run). Sign-off adds
-  to each partition the power of that partition's own sign-off run; a
-  worktree with no partition run beside it would leave that power out,
-  which would explain the fall, but this was not checked, and the figure is
-  not relied on.
-- The top ECO's full route still costs setup after its repair (+0.248 ns
-  on its estimates, -0.317 ns once routed, L10), which the routed repair now
-  takes back, and one pass of its second antenna round took 25.6 minutes
-  under the output pins (C10).
-- Partition skew: 0.456 ns at slow against the plan's 0.3 ns, and the
-  insertion 2.12 ns against 1.4 ns (C1, `signoff_mgi_channel_17`).
-  Sign-off `clocks` passes.
+- The top misses setup by 0.060 ns and hold by 0.024 ns at slow, one
+  endpoint each (`newberg_mgi:slack`), and bank 0's `A_DOUT[54]` drives
+  67.55 fF against 64 fF (`newberg_mgi:electrical`). The routed repair
+  sizes kit cells only, buffers no SRAM output, and the top sets no routed
+  hold margin.
+- The top's DRC fails on 240 TopVia2 markers, where pin extensions put
+  their own array beside a band strap's on the south VSS strap
+  (`newberg_mgi:drc`). Since `13861cf` an extension shares the strap's
+  array, and the floorplan of that commit has no two arrays closer than
+  1.06 um, but no layout of it has been built or signed off.
+- Release run 5 reused release run 4's build folder (see
+  `runs/release_5.rst`). No clean-checkout `make signoff` has finished both
+  levels of the current design. From the stage times of these two runs one
+  should take about 4 h on 15 cores: the partition to its routed base
+  40 min, its ECO 45 min with the top's base beside it, the top's ECO
+  50 min, then the top's sign-off (1 h) and the own checks (1.8 h) side by
+  side.
+- Flat core-clock skew is 0.751 ns at slow against 0.7 ns (`make
+  check-clock-arrival`), and 0.624 ns of it lies inside each partition,
+  whose insertion is 1.825 ns from its pin against the plan's 1.4 ns (C1).
+  Sign-off's `clocks` passes at both levels.
 - The partition's timing views carry one arc for each output (C3), and the
-  top's ECO keeps its 0.84 derate of the partitions' early delays.
-- The own checks (flat timing, clock arrival, BIST, scan, power ratio,
-  utilization, TopMetal2, idle gates) and their bad cases ran last on
-  `newberg_mgi_eco_14` and `mgi_channel_eco_7` (C12).
+  top's ECO keeps its 0.84 derate of the partitions' early delays. The
+  read-back windows of the integration notes are from
+  `newberg_mgi_views_11` and were not measured again.
+- The own checks' bad cases did not run in release run 5.
 - The diodes at the partitions' edges were not checked with a stricter
   antenna deck.
 - Mutants that survive the bench (`runs/mutants.rst`): four change only how
