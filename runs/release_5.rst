@@ -59,6 +59,10 @@ stage that the changes reach ran again.
      - ``ececeba``
      - ``make clock-pin-skew NUM_CORES=4``
      - the pin skew tolerance on the finished levels
+   * - 21:09
+     - ``ececeba``
+     - ``make supply-taps``
+     - the supply-tap check on the top's floorplan
 
 Partition
 ---------
@@ -118,6 +122,7 @@ release run 4), 0.624 ns of it inside each partition. ``make
 clock-pin-skew`` gives ``axi_clk`` up to 0.211 ns late and 0.264 ns early
 at fast, and 0.496 ns and 0.772 ns at slow.
 
-Not run: the own checks' bad cases, the views and their read-back. The idle
-gate and supply-tap checks were still running when these records were
-written.
+``make supply-taps``, run by hand at 21:09 on the run's floorplan, passed
+and matched the sign-off configuration. The idle gate check was still
+running when these records were written, so its result is not recorded.
+Not run: the own checks' bad cases, the views and their read-back.

@@ -91,7 +91,7 @@ uncertainty, and the kit's RC corners (capacitance 1.12 times at slow and
 | core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.700 ns and 0.751 ns at slow (fails), 2.074 ns and 0.342 ns at fast; inside each partition 1.825 ns from its pin with 0.624 ns of skew at slow, against the plan's 1.4 ns and 0.3 ns | `make check-clock-arrival` |
 | `clk` to `axi_clk` pin skew | given for the chip | `axi_clk` up to 0.211 ns late and 0.264 ns early (fast; 0.496 and 0.772 ns at slow) | `make clock-pin-skew` |
 | static IR drop at the virus power | 0.5% partition, 1.1% top | partition VDD 0.073%, VSS 0.096% (1.15 mV); top fed at the supply taps VDD 0.97% (11.7 mV), VSS 0.94% (11.3 mV) | `signoff` ir |
-| supply taps | both rails on TopMetal2 at the die edge, 5 taps each | every tap reaches the edge; sources match the sign-off configuration | `make supply-taps` |
+| supply taps | both rails on TopMetal2 at the die edge, 5 taps each | every tap reaches the edge; sources match the sign-off configuration (fails on release run 4's grid) | `make supply-taps` |
 | power at the virus load | (for the IR budget) | partition 87.7 mW, top 407.4 mW | `signoff` power |
 | idle power | at most 15% of full load | 11.2% (37.5 of 333.4 mW, typical corner) | `make check-power` |
 | virus power | at least the sustained workload's | 108.2% (360.7 mW) | `make check-power` |
@@ -146,7 +146,8 @@ review say what was tried. In short:
   top's ECO keeps its 0.84 derate of the partitions' early delays. The
   read-back windows of the integration notes are from
   `newberg_mgi_views_11` and were not measured again.
-- The own checks' bad cases did not run in release run 5.
+- The own checks' bad cases did not run in release run 5, and its idle-gate
+  check had not ended when these records were written.
 - The diodes at the partitions' edges were not checked with a stricter
   antenna deck.
 - Mutants that survive the bench (`runs/mutants.rst`): four change only how
