@@ -41,6 +41,8 @@ eco-$(1): parasitics-$(1) $(3)
 	      RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	    timeout $(ECO_TIME_LIMIT)m $$(call eco_orfs,$(1)) $(2) \
 	      RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run && \
+	    $(foreach round,$(5),timeout $(ECO_TIME_LIMIT)m $$(call eco_orfs,$(1)) $(2) \
+	      RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_$(round) run && ) \
 	    $$(call eco_orfs,$(1)) do-6_report do-gds'
 endef
 
@@ -53,4 +55,9 @@ endef
 # stage of its flow reads. The top's ECO waits for the finished partition's
 # views.
 $(eval $(call eco_rules,mgi_channel,ECO_CLOCK_PIN_BUFFERS=0 ECO_ROUTED_SETUP_MARGIN=0.2))
-$(eval $(call eco_rules,newberg_mgi,,finished-abstract-mgi_channel,$(FINISHED_ABSTRACT_FILES)))
+#
+# The top repairs hold on its routed ECO to 0.05 ns, and runs the routed
+# repair a second time on the first round's route and extraction, since that
+# route can take back part of the first round's sizing on a long net. The
+# second round does nothing where no miss is left.
+$(eval $(call eco_rules,newberg_mgi,ECO_ROUTED_HOLD_MARGIN=0.05,finished-abstract-mgi_channel,$(FINISHED_ABSTRACT_FILES) mk/eco.mk,2))

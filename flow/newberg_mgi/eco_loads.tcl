@@ -274,6 +274,37 @@ dict for {driver_name net} [violating_drivers] {
 }
 puts "ECO sized $sized drivers and buffered $buffered nets over their limits"
 
+# SRAM OUTPUTS NEAR THEIR LIMIT
+# The full route below routes every net again, and an SRAM output, which
+# cannot be sized, may then pass its 64 fF load limit. Each one above three
+# quarters of that on the extraction gets a buffer beside its pin.
+set sram_load_limit 0.048
+set sram_buffered 0
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_net -digits 4 [get_full_name $net]
+    set report [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([0-9.]+)-([0-9.]+)} $report -> low high]} {
+      error "ECO: no capacitance reported for net [get_full_name $net] at [get_full_name $pin]"
+    }
+    if {$high <= $sram_load_limit} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name load_buffer -net_name load_buffered
+    puts [format "ECO buffered %s beside %s, %.1f fF" [get_full_name $net] [get_full_name $pin] [expr {$high * 1000}]]
+    incr sram_buffered
+  }
+}
+puts "ECO buffered $sram_buffered SRAM outputs above [expr {$sram_load_limit * 1000}] fF"
+
 # SRAM INPUTS ON LONG NETS
 # Each bit of a scenario bank's write data goes to two pins of its 64-bit
 # SRAM, about 430 um apart, from one cell. In newberg_mgi_eco_14 the
