@@ -129,7 +129,7 @@ $(eval $(call level_rules,newberg_mgi,abstract-mgi_channel,$(ABSTRACT_FILES)))
 VIEWS = build/views
 .PHONY: views-mgi_channel views-newberg_mgi
 views-mgi_channel: eco-mgi_channel finished-abstract-mgi_channel
-views-newberg_mgi: eco-newberg_mgi finished-abstract-mgi_channel
+views-newberg_mgi: eco-outputs-newberg_mgi finished-abstract-mgi_channel
 views-mgi_channel views-newberg_mgi:
 	mkdir -p $(VIEWS)/$(@:views-%=%)
 	ODB=$(call finished,$(@:views-%=%))/6_final.odb VIEWS=$(VIEWS)/$(@:views-%=%) \
@@ -217,12 +217,12 @@ signoff-run-mgi_channel: eco-mgi_channel
 	signoff run signoff/mgi_channel.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mgi_channel; \
 	  echo $$? > $(SIGNOFF_OUT)/mgi_channel.exit
 
-signoff-run-newberg_mgi: eco-newberg_mgi signoff-run-mgi_channel
+signoff-run-newberg_mgi: eco-outputs-newberg_mgi signoff-run-mgi_channel
 	signoff run signoff/newberg_mgi.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/newberg_mgi; \
 	  echo $$? > $(SIGNOFF_OUT)/newberg_mgi.exit
 
 # The own checks read the finished levels and never build them.
-own-checks-finished: eco-mgi_channel eco-newberg_mgi
+own-checks-finished: eco-mgi_channel eco-outputs-newberg_mgi
 	$(MAKE) --no-print-directory -k own-checks
 
 signoff-levels:
