@@ -178,6 +178,7 @@ the bad cases on which the own checks must fail.
 | `make synth-LEVEL` ... `make final-LEVEL` | the flow of `mgi_channel` or `newberg_mgi` by stage: synth, floorplan, gpl, place, cts, route, final (GDS) |
 | `make parasitics-LEVEL` | sign-off's extraction of the routed level at each corner, the input of its ECO |
 | `make eco-LEVEL` | setup, hold, slew, load, clock-pin and antenna repair on the routed database with sign-off's extraction, as the variant `eco`, which is the level's hand-off; then each level repairs once more on the routed ECO and its extraction (`flow/common/eco_hold.tcl`): the partition hold, slew, load and setup, the top the same in two rounds, the second on the first's route |
+| `make eco-outputs-newberg_mgi` | the top's last stage on its finished ECO: each SRAM output above 56 fF on the ECO's extraction gets a buffer beside its pin, and the level is finished again in place (`flow/newberg_mgi/eco_outputs.tcl`); the top's views, sign-off and own checks wait for it |
 | `make abstract-mgi_channel` | the partition's LEF and its Liberty views, one corner a session, from its routed base, which the top's flow reads (`PARTITION_STAGE` = `3_place` or `4_cts` for earlier views) |
 | `make finished-abstract-mgi_channel` | the same views from the partition's ECO, which the top's ECO, its sign-off and the hand-off views read |
 | `make views-LEVEL` | hand-off views in `build/views/LEVEL`: database, GDS, LVS netlist, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode |
