@@ -657,7 +657,12 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        (``signoff_newberg_mgi_12``); the routed repair after the ECO then
        read +0.195 ns at slow and hold +0.009 ns at fast
        (``newberg_mgi_eco_19``, ``signoff_newberg_mgi_13p``,
-       ``runs/newberg_mgi_route_14.rst``). Not yet in a clean-checkout run
+       ``runs/newberg_mgi_route_14.rst``). In release run 6 the routed
+       repair ran twice with a 0.05 ns hold margin, since the first round's
+       own route had left a register driving 187 fF at -0.060 ns in release
+       run 5: setup +0.303 ns at slow and hold +0.058 ns at fast
+       (``signoff_newberg_mgi_17``, ``runs/release_6.rst``). Not yet in a
+       clean-checkout run
    * - C9
      - medium
      - 110 antenna nets, 50 slews, 8 loads, 3 clock roots at fanout 16 and
@@ -680,8 +685,13 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        ``A_BIST_DIN`` and one load; the routed repair buffers SRAM inputs
        over their slew limit on the extraction and takes one diode round,
        and left only 64.06 fF against 64 at bank 0's ``A_DOUT[18]``
-       (``signoff_newberg_mgi_13p``); open until the top of a
-       clean-checkout run is signed off
+       (``signoff_newberg_mgi_13p``). The ECO now buffers each SRAM output
+       above 48 fF on the routed base (17 in release run 6), and a last
+       stage each one above 56 fF on the finished ECO, since the full route
+       took ``A_DOUT[26]`` to 64.51 fF (``signoff_newberg_mgi_16``); the
+       output stage's layout has no slew, load or fanout over
+       (``signoff_newberg_mgi_17``). Open until the top of a clean-checkout
+       run is signed off
    * - C10
      - high
      - The top's ECO stalled in its antenna round's detailed route.
@@ -817,10 +827,11 @@ RTL before its fix.
        reservation, which drew the AXI slave away from its pins, and
        repairs with it from the clock tree on.
      - ``make clock-pin-skew``; sign-off ``slack``
-     - ``make clock-pin-skew`` on ``newberg_mgi_eco_21`` (release run 5):
-       ``axi_clk`` may be 0.211 ns late and 0.264 ns early at fast, 0.496 ns
-       and 0.772 ns at slow; the integration notes give the fast figures as
-       the tolerance. Placement without the reservation kept the AXI slave
+     - ``make clock-pin-skew`` on ``newberg_mgi_eco_23`` (release run 6):
+       ``axi_clk`` may be 0.253 ns late and 0.245 ns early at fast, 0.648 ns
+       and 0.733 ns at slow (0.211, 0.264, 0.496 and 0.772 ns on
+       ``newberg_mgi_eco_21``); the integration notes give the fast figures
+       as the tolerance. Placement without the reservation kept the AXI slave
        under its pins (median x 4,245 um in release run 4)
    * - F6
      - high
@@ -833,8 +844,9 @@ RTL before its fix.
      - A 16 um VSS stub from the strap to the edge at each VSS tap, with
        sign-off's sources 5 um inside the edge. A TopMetal1 bridge under
        each gap joins the strap again, and the partitions' VSS pins are
-       extended on TopMetal1 to the south strap. The check fails where a
-       rail's shape at a tap stops short of the edge.
+       extended on TopMetal1 to the south strap; where an extension runs
+       over a strap it shares that strap's TopVia2 array. The check fails
+       where a rail's shape at a tap stops short of the edge.
      - ``make supply-taps``, ``make test-supply-taps``; sign-off ``ir``,
        ``drc``, ``check-topmetal2``
      - ``make supply-taps`` fails on release run 4's floorplan (10 faults,
@@ -845,7 +857,9 @@ RTL before its fix.
        extensions (limit 1.1%). Release run 5 built it
        (``newberg_mgi_eco_21``): sign-off read VSS 0.94% and VDD 0.97%
        (``signoff_newberg_mgi_15``), and ``make check-topmetal2``
-       found no TM2.bR violation on its GDS. Its DRC failed with 240 TopVia2 markers where pin
-       extensions put their own array beside a band strap's on the south
-       strap. Since ``13861cf`` an extension shares that array. No layout
-       of that commit has been built
+       found no TM2.bR violation on its GDS, but its DRC failed with 240
+       TopVia2 markers (TV2.a, TV2.b) where pin extensions put their own
+       array 0 to 2.5 um from a band strap's on the south strap. With the
+       shared arrays, release run 6 (``newberg_mgi_eco_22``,
+       ``signoff_newberg_mgi_16``) was DRC clean and read VDD 0.97% and VSS
+       0.95%

@@ -514,7 +514,9 @@ the top.
   end no strap of its own rail crosses is therefore extended on TopMetal1 to
   the nearest such strap, unless it would pass within 5 um of other
   TopMetal1. This takes the partitions' VSS pins down to the south edge's
-  VSS strap, which they stop short of.
+  VSS strap, which they stop short of. Where an extension runs over a
+  strap of its rail, it joins it through that strap's own TopVia2 array,
+  since a second array beside it breaks the TopVia2 width and space rules.
 - Supply taps: five per rail on TopMetal2, fixed by the chip grid. Three are
   on the north edge at 1/6, 1/2 and 5/6 of the width, and two on the south
   edge at 1/4 and 3/4, with VSS 30 um east of VDD. Each rail has a 16 um

@@ -19,7 +19,7 @@ newberg_mgi,bench_latency_cycles,20
 newberg_mgi,bench_power_from_ns,120762
 newberg_mgi,bench_power_to_ns,134900
 newberg_mgi,bench_throughput_pct,100
-newberg_mgi,cell_area_um2,481769
+newberg_mgi,cell_area_um2,481798
 newberg_mgi,core_area_um2,7.85141e+06
 newberg_mgi,die_area_um2,7.8936e+06
 newberg_mgi,excepted_endpoints,68
@@ -27,8 +27,8 @@ newberg_mgi,exceptions,16
 newberg_mgi,hold_slack_ns,0.057732
 newberg_mgi,max_delays_ns,7.14
 newberg_mgi,period_ns,7.14
-newberg_mgi,power_mw,407.429
+newberg_mgi,power_mw,407.43
 newberg_mgi,setup_slack_ns,0.302763
 newberg_mgi,synth_cells,23538
 newberg_mgi,timed_endpoints,12543
-newberg_mgi,wire_length_um,2.72578e+06
+newberg_mgi,wire_length_um,2.72582e+06

@@ -21,40 +21,36 @@ picture is drawn by `scripts/layout_picture.py` (`make picture`);
 `doc/images` also holds the partition, with its delay line in the south and
 its reflection and fading tables stacked at the west edge above it.
 
-The design is **not signed off**, and release 1.0 has not been made. The
-partition `mgi_channel` is SIGNOFF PASS on its current layout; the top
-`newberg_mgi` is SIGNOFF FAIL on two timing misses, one load and DRC at its
-new supply grid.
+Both levels are SIGNOFF PASS on their current layouts: the partition
+`mgi_channel` (`mgi_channel_eco_18`, `signoff_mgi_channel_21`) and the top
+`newberg_mgi` (`newberg_mgi_eco_23`, `signoff_newberg_mgi_17`). Release 1.0
+has not been made: no clean-checkout `make signoff` has run on the current
+design, flat core-clock skew misses the specification's 0.7 ns, and some
+own checks ran on the top's layout before its last stage (see What is open).
 
 The RTL and grid carry the repairs of design review F1 to F6: each diffuse
 tap restarts from a copy of fading entries 0 to 3, the output register is
 cleared by the core reset, a `CONTROL` write during BIST is refused, both
 rails reach the die edge on TopMetal2 at every supply tap (with the opened
 VSS strap bridged on TopMetal1 and the partitions' VSS pins extended to the
-south strap), and the func constraints reserve 0.15 ns of skew between the
-`clk` and `axi_clk` pins. The routed ECO repair now sizes for setup on the
-extraction first and inserts no sg13g2_buf_1.
+south strap, sharing the straps' TopVia2 arrays), and the func constraints
+reserve 0.15 ns of skew between the `clk` and `axi_clk` pins.
 
-Release run 5 (`runs/release_5.rst`) built the current layout of both
-levels. It ran in a fresh clone on release run 4's build folder, so the
-partition's routed base and the top's synthesis were kept by their content
-keys and everything that the changes reach ran again. It is therefore not a
-clean-checkout `make signoff`.
+The partition's layout is from release run 5 (`runs/release_5.rst`); release
+run 6 (`runs/release_6.rst`) laid the top out again. Both ran in a clone on
+the build folder of the run before, so stages whose inputs had not changed
+were kept by their content keys; neither is a clean-checkout `make signoff`.
 
-- Partition (`mgi_channel_eco_18`): SIGNOFF PASS, 30 checks passed
-  (`signoff_mgi_channel_21`, after `signoff_mgi_channel_20` had failed only
-  on its recorded setup figure). Setup +0.300 ns at slow, hold +0.062 ns at
-  fast, IR drop 0.096%, power 87.7 mW, DRC, LVS, bench, coverage 100% and
-  100%, mutants 90% and 95%.
-- Top (`newberg_mgi_eco_21`, `signoff_newberg_mgi_15`): SIGNOFF FAIL.
-  Setup misses by 0.060 ns at slow on one correction-unit path, hold by
-  0.024 ns at slow on one BIST-controller path, and bank 0's `A_DOUT[54]`
-  drives 67.55 fF against 64 fF. The drop at the new supply taps is VDD
-  0.97% and VSS 0.94% against 1.1% (1.771% on VSS in release run 4 before
-  the fix of F6). DRC found 240 TopVia2 markers on the south VSS strap,
-  which the grid script has since mended (`13861cf`, not yet laid out).
-  LVS, routing, antennas, clocks, power, the bench, coverage, mutants, gate
-  simulation and equivalence pass.
+- Partition (`mgi_channel_eco_18`, `signoff_mgi_channel_21`): SIGNOFF PASS,
+  30 checks passed. Setup +0.300 ns at slow, hold +0.062 ns at fast, IR drop
+  0.096%, power 87.7 mW.
+- Top (`newberg_mgi_eco_23`, `signoff_newberg_mgi_17`): SIGNOFF PASS.
+  Setup +0.303 ns at slow, hold +0.058 ns at fast, no slew, load or fanout
+  over, DRC and LVS clean, IR drop VDD 0.97% and VSS 0.95% fed at the supply
+  taps against 1.1%, power 407.4 mW. The ECO buffers every SRAM output near
+  its load limit, repairs setup and hold twice on its routed extraction, and
+  a last stage buffers the SRAM outputs that its full route pushed near the
+  limit (`make eco-outputs-newberg_mgi`).
 
 The RTL is frozen (see the specification's section RTL freeze); the changes
 after the freeze are the gating of idle register groups (L5), the correction
@@ -63,14 +59,17 @@ F3, each with its reason in the design review.
 
 ![The top after its ECO](doc/images/newberg_mgi_eco.png)
 
-The top of `newberg_mgi_eco_21` after its ECO, drawn the same way from the
+The top of `newberg_mgi_eco_23` after its ECO, drawn the same way from the
 routed database. The host interface fills the east end under bank 1.
 
 ## Targets and results
 
-Figures are from release run 5: the partition's sign-off
-`signoff_mgi_channel_21`, the top's `signoff_newberg_mgi_15`, and the own
-checks on both finished ECOs (`mgi_channel_eco_18`, `newberg_mgi_eco_21`).
+Figures are from the partition's sign-off `signoff_mgi_channel_21`
+(release run 5) and the top's `signoff_newberg_mgi_17` (release run 6).
+The own checks on the layout ran on both finished levels
+(`mgi_channel_eco_18`, `newberg_mgi_eco_23`); those on the netlists (scan,
+reset states, BIST, power ratio) ran on the top's layout before its output
+stage (`newberg_mgi_eco_22`, two buffers fewer), as marked.
 All runs are listed in `runs/runs.csv`. The outline is the frozen one (die
 4,462.08 x 1,769.04 um, partition 1,092.00 x 1,515.78 um). Timing is at
 slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV, 0.21 ns of setup
@@ -86,27 +85,27 @@ uncertainty, and the kit's RC corners (capacitance 1.12 times at slow and
 | mutants | 85% of all, 70% of control | partition 27 of 30 and 19 of 20 (90% and 95%); top 27 of 30 and 15 of 20 (90% and 75%); the survivors and why no port shows them are in `runs/mutants.rst` | `signoff` mutants |
 | bench on the netlists | every run from random starts | passes at both levels | `signoff` gatesim |
 | equivalence, RTL against netlist, structure, crossings | pass | pass at both levels | `signoff` |
-| setup and hold, every mode, slow and fast | met | partition setup +0.300 ns at slow, hold +0.062 ns at fast; top setup -0.060 ns at slow on one correction-unit path, hold -0.024 ns at slow on one BIST-controller path, +0.015 ns at fast | `signoff` slack |
-| flat timing over both levels | met | func setup -0.060 ns and hold -0.024 ns at slow (the top's two paths above), setup +2.619 ns and hold +0.015 ns at fast; shift hold -0.024 ns at slow (the same path), met at fast | `make check-flat-timing` |
-| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.700 ns and 0.751 ns at slow (fails), 2.074 ns and 0.342 ns at fast; inside each partition 1.825 ns from its pin with 0.624 ns of skew at slow, against the plan's 1.4 ns and 0.3 ns | `make check-clock-arrival` |
-| `clk` to `axi_clk` pin skew | given for the chip | `axi_clk` up to 0.211 ns late and 0.264 ns early (fast; 0.496 and 0.772 ns at slow) | `make clock-pin-skew` |
-| static IR drop at the virus power | 0.5% partition, 1.1% top | partition VDD 0.073%, VSS 0.096% (1.15 mV); top fed at the supply taps VDD 0.97% (11.7 mV), VSS 0.94% (11.3 mV) | `signoff` ir |
+| setup and hold, every mode, slow and fast | met | partition setup +0.300 ns at slow, hold +0.062 ns at fast; top setup +0.303 ns at slow, hold +0.058 ns at fast (+0.127 ns at slow) | `signoff` slack |
+| flat timing over both levels | met | func setup +0.103 ns and hold +0.127 ns at slow, setup +2.669 ns and hold +0.058 ns at fast; shift setup +5.318 ns and hold +0.127 ns at slow, met at fast | `make check-flat-timing` |
+| core-clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.703 ns and 0.740 ns at slow (fails), 2.082 ns and 0.347 ns at fast; inside each partition 1.825 ns from its pin with 0.624 ns of skew at slow, against the plan's 1.4 ns and 0.3 ns | `make check-clock-arrival` |
+| `clk` to `axi_clk` pin skew | given for the chip | `axi_clk` up to 0.253 ns late and 0.245 ns early (fast; 0.648 and 0.733 ns at slow) | `make clock-pin-skew` |
+| static IR drop at the virus power | 0.5% partition, 1.1% top | partition VDD 0.073%, VSS 0.096% (1.15 mV); top fed at the supply taps VDD 0.97% (11.7 mV), VSS 0.95% (11.4 mV) | `signoff` ir |
 | supply taps | both rails on TopMetal2 at the die edge, 5 taps each | every tap reaches the edge; sources match the sign-off configuration (fails on release run 4's grid) | `make supply-taps` |
 | power at the virus load | (for the IR budget) | partition 87.7 mW, top 407.4 mW | `signoff` power |
-| idle power | at most 15% of full load | 11.2% (37.5 of 333.4 mW, typical corner) | `make check-power` |
-| virus power | at least the sustained workload's | 108.2% (360.7 mW) | `make check-power` |
-| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes, done after 5,386 cycles | `make check-netlist-bist` |
-| scan shift through every chain | every chain, final netlists | partition 4 chains of 866 and 867; top 4 chains of 4,093 and 4,097 and one of 92; all pass | `make check-scan-LEVEL` |
+| idle power | at most 15% of full load | 11.2% (37.5 of 333.4 mW, typical corner) | `make check-power` (`newberg_mgi_eco_22`) |
+| virus power | at least the sustained workload's | 108.2% (360.7 mW) | `make check-power` (`newberg_mgi_eco_22`) |
+| BIST through the TAP on the final netlists | passes on all 14 SRAMs | passes, done after 5,386 cycles | `make check-netlist-bist` (`newberg_mgi_eco_22`) |
+| scan shift through every chain | every chain, final netlists | partition 4 chains of 866 and 867; top 4 chains of 4,093 and 4,097 and one of 92; all pass | `make check-scan-LEVEL` (`newberg_mgi_eco_22`) |
 | routing, antennas | clean | no marker, no open, no antenna net at either level | `signoff` routing, antenna |
-| electrical | no slew, load or fanout over | partition clean; top one load over (bank 0's `A_DOUT[54]`, 67.55 fF against 64) | `signoff` electrical |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC 240 TopVia2 markers on the south VSS strap (mended in the grid script, not yet laid out) | `signoff` drc, lvs |
+| electrical | no slew, load or fanout over | clean at both levels; the top's least capacitance margin is 12.2 fF (`u_regs/place10378`, 287.8 of 300 fF at slow) | `signoff` electrical |
+| DRC and LVS | clean | clean at both levels | `signoff` drc, lvs |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation on the top's GDS | `make check-topmetal2` |
 | utilization of own area | 52% partition, 54% top at the start | partition 54.3% start and 60.8% final; top 57.2% start and 68.2% final | `make check-utilization` |
 | partition cells (synthesized) | at most 81,000 (1.5 times 54,000) | 54,574 | `signoff` size |
 
 The maps of the drop at the virus power are in `doc/images`:
 `ir_before_*` from the first grids (`runs/signoff_1.rst`) and `ir_after_*`
-from `signoff_mgi_channel_21` and `signoff_newberg_mgi_15`, both drawn by
+from `signoff_mgi_channel_21` and `signoff_newberg_mgi_17`, both drawn by
 `scripts/ir_map.py` (`make ir-maps`) from the sign-off run's `ir` folder.
 
 `DIFFUSE_TAPS` is 1. At one tap the partition synthesizes to about 52,000
@@ -117,37 +116,35 @@ full-adder cell.
 
 ## What is open
 
-Every miss of the sign-off runs stands in `signoff/pending` with its figure,
-and the closure classes C1 to C12 and the faults F1 to F6 in the design
-review say what was tried. In short:
+Every miss stands in `signoff/pending` with its figure, and the closure
+classes C1 to C12 and the faults F1 to F6 in the design review say what was
+tried. In short:
 
-- The top misses setup by 0.060 ns and hold by 0.024 ns at slow, one
-  endpoint each (`newberg_mgi:slack`), and bank 0's `A_DOUT[54]` drives
-  67.55 fF against 64 fF (`newberg_mgi:electrical`). The routed repair
-  sizes kit cells only, buffers no SRAM output, and the top sets no routed
-  hold margin.
-- The top's DRC fails on 240 TopVia2 markers, where pin extensions put
-  their own array beside a band strap's on the south VSS strap
-  (`newberg_mgi:drc`). Since `13861cf` an extension shares the strap's
-  array, and the floorplan of that commit has no two arrays closer than
-  1.06 um, but no layout of it has been built or signed off.
-- Release run 5 reused release run 4's build folder (see
-  `runs/release_5.rst`). No clean-checkout `make signoff` has finished both
-  levels of the current design. From the stage times of these two runs one
-  should take about 4 h on 15 cores: the partition to its routed base
-  40 min, its ECO 45 min with the top's base beside it, the top's ECO
-  50 min, then the top's sign-off (1 h) and the own checks (1.8 h) side by
-  side.
-- Flat core-clock skew is 0.751 ns at slow against 0.7 ns (`make
-  check-clock-arrival`), and 0.624 ns of it lies inside each partition,
-  whose insertion is 1.825 ns from its pin against the plan's 1.4 ns (C1).
+- Flat core-clock skew is 0.740 ns at slow against the specification's
+  0.7 ns (`make check-clock-arrival` on `newberg_mgi_eco_23`,
+  `flat_clock_skew`), and 0.624 ns of it lies inside each partition, whose
+  insertion is 1.825 ns from its pin against the plan's 1.4 ns (C1).
   Sign-off's `clocks` passes at both levels.
+- Release runs 5 and 6 reused the build folder of the run before (see
+  their records). No clean-checkout `make signoff` has finished both levels
+  of the current design. From the stage times of these runs one should take
+  about 4 h on 15 cores: the partition to its routed base 40 min, its ECO
+  45 min with the top's base beside it, the top's ECO 60 min with both
+  routed rounds and the output stage, then the top's sign-off (1 h) and the
+  own checks (2 h) side by side.
+- The own checks on the netlists (scan, reset states, BIST, power ratio)
+  ran on `newberg_mgi_eco_22`, before the output stage added two buffers at
+  SRAM outputs; those on the layout ran on `newberg_mgi_eco_23`. The
+  idle-gate check passed in release run 4 on the same RTL and bench
+  (`runs/release_4.rst`); in release run 6 its Verilator build ran past its
+  3,600 s limit beside the layout runs, and its second run, beside the
+  last sign-off, had not ended when these records were written. The own checks' bad cases
+  and the hand-off views with their read-back were not run in release runs
+  5 and 6.
 - The partition's timing views carry one arc for each output (C3), and the
   top's ECO keeps its 0.84 derate of the partitions' early delays. The
   read-back windows of the integration notes are from
   `newberg_mgi_views_11` and were not measured again.
-- The own checks' bad cases did not run in release run 5, and its idle-gate
-  check had not ended when these records were written.
 - The diodes at the partitions' edges were not checked with a stricter
   antenna deck.
 - Mutants that survive the bench (`runs/mutants.rst`): four change only how
