@@ -154,7 +154,7 @@ clock-pin-skew``, 02:17 onwards):
   early at fast, 0.648 ns and 0.733 ns at slow.
 
 The idle-gate check failed at 23:05 on its own time limit ("build ran past
-3600 s", Verilator's C++ build with 3 threads beside the top's flow); its
-second run, in the own checks with 4 threads, had not ended when these
-records were written. It passed in release run 4 (commit ``b3ad3da``) on
+3600 s", Verilator's C++ build with 3 threads beside the top's flow), and
+again at 03:40 in the own checks with 4 threads beside both sign-offs. It
+passed in release run 4 (commit ``b3ad3da``) on
 the same RTL and bench. Not run: the own checks' bad cases, the views and their read-back.

@@ -137,8 +137,9 @@ tried. In short:
   SRAM outputs; those on the layout ran on `newberg_mgi_eco_23`. The
   idle-gate check passed in release run 4 on the same RTL and bench
   (`runs/release_4.rst`); in release run 6 its Verilator build ran past its
-  3,600 s limit beside the layout runs, and its second run, beside the
-  last sign-off, had not ended when these records were written. The own checks' bad cases
+  3,600 s limit twice, with 3 and then 4 threads beside the layout and
+  sign-off runs, so it stands failed for the current layout's release
+  run; its build needs a quiet machine or a longer limit. The own checks' bad cases
   and the hand-off views with their read-back were not run in release runs
   5 and 6.
 - The partition's timing views carry one arc for each output (C3), and the
