@@ -98,7 +98,9 @@ apply in the cycle of a register write's ``cfg_sel`` copies the value from
 before the write.
 
 ``rst_n`` is registered at the pin, so the registers leave reset in the
-second cycle with ``rst_n`` high. In the first such cycle the master starts
+second cycle with ``rst_n`` high. An access cut by the reset before its
+``cfg_ack`` has no effect, and a table write is acknowledged at the edge at
+which it reaches the SRAM. In the first such cycle the master starts
 no access and no apply, and no target is taken. ``mbist_hold`` acts in the
 cycle in which it is high.
 
@@ -199,7 +201,8 @@ offset  name               type  reset       fields
   a refused APPLY is not done either. RESTART without APPLY does nothing.
 - ``STATUS`` bits [15:8] give the step that the current or next update plays.
   A start or a swap sets them to 0. A swap that is still pending when the
-  sequencer stops takes effect at the stop. With ``SEQ_LENGTH`` lowered to
+  sequencer stops takes effect at the stop, so no ``STATUS`` read shows bit 0
+  at 0 with bit 2 at 1. With ``SEQ_LENGTH`` lowered to
   the current step or below, the step wraps to 0 after the next update.
 - ``GAIN_AZ`` and ``GAIN_EL`` are shadow registers like the channel
   parameters. They read back the written value.

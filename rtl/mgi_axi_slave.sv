@@ -78,7 +78,10 @@ module mgi_axi_slave (
 
   // REQUEST AND RESPONSE
   // A transfer accepted at the edge where the core reset is first seen is answered here
-  // with SLVERR and never reaches clk.
+  // with SLVERR and never reaches clk. A request outstanding in the core reset is
+  // answered here with SLVERR only while the clk side has not taken it up, since the
+  // clk side starts nothing from the cycle in which core_in_reset rises; one taken up
+  // is answered by the clk side, which says whether it took effect.
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       request <= 1'b0;
@@ -102,7 +105,7 @@ module mgi_axi_slave (
         rdata <= 32'd0;
       end
 
-      if (request && (host_answer || core_in_reset)) begin
+      if (request && (host_answer || (core_in_reset && !host_busy))) begin
         request <= 1'b0;
         if (request_write) begin
           bvalid <= 1'b1;

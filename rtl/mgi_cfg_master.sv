@@ -94,15 +94,14 @@ module mgi_cfg_master (
   end
 
   // ACKNOWLEDGE STAGE
+  // No reset, because the host registers still wait for the acknowledge of an access
+  // that a channel completes in the cycles after the core reset reaches this stage.
+  // The channels' acknowledges are 0 while they are in reset.
   logic [3:0]       ack_q;
   logic [3:0][31:0] rdata_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      ack_q <= 4'd0;
-    else
-      ack_q <= cfg_ack;
-  end
+  always_ff @(posedge clk)
+    ack_q <= cfg_ack;
 
   // REQUEST
   // One request register serves all four channels, since a channel samples the

@@ -173,15 +173,16 @@ module mgi_channel_regs #(
   end
 
   // ACKNOWLEDGE
-  // The read data clocks in a response cycle and in the next, which clears it.
-  assign response = register_access | refl_ready | fade_done;
+  // A table write is acknowledged at the edge at which it reaches the SRAM, and the
+  // acknowledge register has no reset of its own, since every term of the response
+  // comes from reset registers. An access is therefore acknowledged exactly when it
+  // takes effect, also at the edge at which the reset clears the channel, and one that
+  // the reset clears first has no effect. The read data clocks in a response cycle and
+  // in the next, which clears it, and its gate stands open in reset, which clears it too.
+  assign response = register_access | (refl_en & table_write) | (refl_ready & ~table_write) | fade_done;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_ack <= 1'b0;
-    end else begin
-      cfg_ack <= response;
-    end
+    cfg_ack <= response;
   end
 
   mgi_clock_gate u_response_gate (
@@ -193,18 +194,14 @@ module mgi_channel_regs #(
   );
 
   always_ff @(posedge response_clk) begin
-    if (!rst_n) begin
-      cfg_rdata <= '0;
+    if (register_access && !cfg_write) begin
+      cfg_rdata <= register_rdata;
+    end else if (refl_ready && !table_write && !refl_to_shadow) begin
+      cfg_rdata <= refl_rdata;
+    end else if (fade_done && !table_write) begin
+      cfg_rdata <= fade_rdata;
     end else begin
-      if (register_access && !cfg_write) begin
-        cfg_rdata <= register_rdata;
-      end else if (refl_ready && !table_write && !refl_to_shadow) begin
-        cfg_rdata <= refl_rdata;
-      end else if (fade_done && !table_write) begin
-        cfg_rdata <= fade_rdata;
-      end else begin
-        cfg_rdata <= '0;
-      end
+      cfg_rdata <= '0;
     end
   end
 

@@ -4,6 +4,7 @@ module mgi_host_regs (
   input  logic        rst_n,
   input  logic        early_rst_n,
   input  logic        test_enable,
+  input  logic        core_in_reset,      // from the core reset synchronizer, ahead of rst_n
 
   // request from the AXI slave, held until answered
   input  logic        request,
@@ -145,7 +146,7 @@ module mgi_host_regs (
   logic command_refused;
   logic control_refused;
 
-  assign top_write = state == IDLE && request && select_top && !unaligned && !strobe_error && request_write;
+  assign top_write = state == IDLE && request && !core_in_reset && select_top && !unaligned && !strobe_error && request_write;
   assign writable = offset == REG_CONTROL || offset == REG_COMMAND || offset == REG_UPDATE_PERIOD
                  || offset == REG_SEQ_LENGTH || offset == REG_GAIN_AZ || offset == REG_GAIN_EL;
   assign command_apply = request_wdata[0];
@@ -193,15 +194,33 @@ module mgi_host_regs (
   assign cfg_address = channel_offset;
   assign cfg_wdata = request_wdata;
   assign cfg_restart = request_wdata[1];
-  assign cfg_request = state == CHANNEL && !granted && !(channel_table && bist_busy);
-  assign cfg_apply = state == APPLY;
+  assign cfg_request = state == CHANNEL && !granted && !(channel_table && bist_busy) && !core_in_reset;
+  assign cfg_apply = state == APPLY && !core_in_reset;
 
   assign scen_write = request_write;
   assign scen_bank = request_address[11];
   assign scen_word = request_address[10:3];
   assign scen_half = request_address[2];
   assign scen_wdata = request_wdata;
-  assign scen_request = state == SCENARIO && !granted && !scenario_refused;
+  assign scen_request = state == SCENARIO && !granted && !scenario_refused && !core_in_reset;
+
+  // CHANNEL CUT
+  // From the cycle in which core_in_reset rises nothing new starts, and the AXI slave
+  // answers SLVERR for a request not yet taken up. A channel access already issued
+  // may still take effect: a channel registers rst_n at its pin, so its registers
+  // are cleared at the second edge after rst_n falls there and can complete an access
+  // at that edge, whose acknowledge reaches cfg_done one cycle later. rst_n here falls
+  // with the pin, so cfg_done has come by the third cycle after it or never. Until
+  // then the access and its answer are held through the reset.
+  logic [2:0] reset_history;
+  logic       channel_cut;
+  logic       hold;
+
+  always_ff @(posedge clk)
+    reset_history <= {reset_history[1:0], rst_n};
+
+  assign channel_cut = !reset_history[2];
+  assign hold = request && ((state == CHANNEL && granted) || state == ANSWER);
 
   // TRANSFER
   logic       finish;
@@ -214,7 +233,7 @@ module mgi_host_regs (
     finish_rdata = 32'd0;
     case (state)
       IDLE: begin
-        if (request) begin
+        if (request && !core_in_reset) begin
           if (!select_top && !select_scenario && !select_channel) begin
             finish = 1'b1;
             finish_resp = DECERR;
@@ -256,6 +275,9 @@ module mgi_host_regs (
         end else if (granted && cfg_done) begin
           finish = 1'b1;
           finish_rdata = request_write ? 32'd0 : cfg_rdata;
+        end else if (granted && channel_cut) begin
+          finish = 1'b1;
+          finish_resp = SLVERR;
         end
       end
 
@@ -280,9 +302,10 @@ module mgi_host_regs (
   end
 
   // An access that finishes after the request has fallen, which only an AXI reset causes,
-  // goes back to idle without an answer.
+  // goes back to idle without an answer. The core reset clears everything but a held
+  // access and its answer.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && !hold) begin
       state <= IDLE;
       granted <= 1'b0;
     end else begin
@@ -295,7 +318,7 @@ module mgi_host_regs (
         else
           state <= IDLE;
         granted <= 1'b0;
-      end else if (state == IDLE && request) begin
+      end else if (state == IDLE && request && !core_in_reset) begin
         if (select_top)
           state <= APPLY;
         else if (select_scenario)
@@ -319,12 +342,12 @@ module mgi_host_regs (
   );
 
   always_ff @(posedge answer_clk) begin
-    if (!rst_n) begin
-      answer_resp <= OKAY;
-      answer_rdata <= 32'd0;
-    end else begin
+    if (finish) begin
       answer_resp <= finish_resp;
       answer_rdata <= finish_rdata;
+    end else if (!rst_n && !hold) begin
+      answer_resp <= OKAY;
+      answer_rdata <= 32'd0;
     end
   end
 

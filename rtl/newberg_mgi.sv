@@ -176,6 +176,7 @@ module newberg_mgi (
     .rst_n               (core_rst_n),
     .early_rst_n         (core_stage_n),
     .test_enable         (test_enable),
+    .core_in_reset       (core_in_reset),
     .request             (request),
     .request_write       (request_write),
     .request_address     (request_address),
