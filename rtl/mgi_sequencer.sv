@@ -141,10 +141,18 @@ module mgi_sequencer (
 
   // BANK AND STEP
   // A swap asked for while running waits for the next update. One still pending when
-  // the sequencer stops is carried out then.
+  // the sequencer stops, or asked for in the cycle of the stop, is carried out at the
+  // edge at which running falls, so that no cycle shows the sequencer stopped with a
+  // swap pending. It stops at the end of the update after a write of 0, at a write of
+  // 0 while idle and at BIST start.
+  logic run_next;
+  logic stopping;
   logic swap_now;
 
-  assign swap_now = (swap_request && !running) || (swap_pending && (update_start || !running));
+  assign run_next = !bist_stop && (control_write ? control_run : seq_run);
+  assign stopping = running && !run_next && (bist_stop || update_end || (state == IDLE && !update_start));
+  assign swap_now = (swap_request && !running) || (swap_pending && update_start)
+                 || ((swap_request || swap_pending) && stopping);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,7 +160,7 @@ module mgi_sequencer (
       swap_pending <= 1'b0;
       step <= 6'd0;
     end else begin
-      if (swap_request && running)
+      if (swap_request && running && !stopping)
         swap_pending <= 1'b1;
       else if (swap_now)
         swap_pending <= 1'b0;
