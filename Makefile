@@ -21,7 +21,7 @@ stage = python3 scripts/flow_stage.py --work $(WORK) --level $(1)
 rtl_files = $(shell python3 scripts/design_files.py $(DESIGNS)/$(1).json 2>/dev/null)
 config_files = flow/$(1)/config.mk flow/common/ihp.mk flow/common/outline.mk constraints/$(1)_func.sdc \
   constraints/$(1)_flow.sdc
-floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl %/correction_map.tcl %/cts_balance.tcl %/cts_partition_depth.tcl %/global_route.tcl %/timing_view.tcl %/eco_loads.tcl %/eco_outputs.tcl,$(wildcard flow/$(1)/*.tcl)) \
+floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl %/correction_map.tcl %/cts_balance.tcl %/cts_partition_depth.tcl %/global_route.tcl %/timing_view.tcl %/eco_loads.tcl %/eco_outputs.tcl %/routed_leaves.tcl,$(wildcard flow/$(1)/*.tcl)) \
   $(filter-out %/clock_leaves.tcl %/cts_repair.tcl %/global_route.tcl %/global_route_stage.tcl %/eco.tcl %/eco_hold.tcl %/eco_nets.tcl %/rebuffer_chains.tcl %/sram_pins.tcl,$(wildcard flow/common/*.tcl))
 
 # Views of the partition that the top reads. The top's flow, up to its routed

@@ -31,7 +31,7 @@ eco-$(1): parasitics-$(1) $(3)
 	$$(call stage,$(1)) --stage eco --after parasitics --inputs $$(call config_files,$(1)) flow/common/route.mk $(4) \
 	  flow/common/cts.mk flow/common/eco.tcl flow/common/eco_nets.tcl flow/common/eco_hold.tcl \
 	  flow/common/clock_leaves.tcl flow/common/sram_pins.tcl \
-	  $$(wildcard flow/$(1)/eco_loads.tcl flow/$(1)/cts_partition_depth.tcl) \
+	  $$(wildcard flow/$(1)/eco_loads.tcl flow/$(1)/routed_leaves.tcl flow/$(1)/cts_partition_depth.tcl) \
 	  --outputs $$(call eco_results,$(1))/6_final.odb $$(call eco_results,$(1))/6_final.gds \
 	  $$(call eco_results,$(1))/6_final.v $$(call eco_results,$(1))/6_final.spef \
 	  $$(call eco_results,$(1))/6_final.sdc -- \

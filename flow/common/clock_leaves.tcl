@@ -37,6 +37,25 @@ proc leaf_sinks {} {
   return $leaves
 }
 
+proc sink_times {leaves corner} {
+  set times {}
+  dict for {leaf pins} $leaves {
+    lappend times {*}[lmap pin $pins {sink_arrival $pin $corner}]
+  }
+  return $times
+}
+
+proc report_leaves {when leaves} {
+  sta::worst_slack_cmd max
+  foreach corner {slow fast} {
+    set times [sink_times $leaves $corner]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "ECO clock sinks %s, %s: %d from %.3f to %.3f ns, mean %.3f, skew %.3f ns" $when $corner \
+      [llength $times] $low $high [mean $times] [expr {$high - $low}]]
+  }
+}
+
 # A leaf drives sinks only. Where a branch buffer of the tree drives sinks
 # beside other buffers, those sinks get a leaf buffer of their own, so that
 # their delay can be set apart from the branch.

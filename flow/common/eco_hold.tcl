@@ -50,6 +50,11 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 report_slack "hold, routed"
+
+# A level may balance its clock leaves on the extraction ahead of the hold
+# repair (flow/mgi_channel/routed_leaves.tcl).
+set leaf_balance $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/routed_leaves.tcl
+set balance_leaves [file exists $leaf_balance]
 set misses 0
 if {$hold_margin ne ""} {
   incr misses [sta::endpoint_violation_count min]
@@ -58,7 +63,7 @@ if {$setup_margin ne ""} {
   incr misses [expr {[sta::endpoint_violation_count max] + [sta::max_slew_violation_count]
     + [sta::max_capacitance_violation_count]}]
 }
-if {$misses == 0} {
+if {$misses == 0 && !$balance_leaves} {
   puts "ECO hold: nothing to repair on the routed level"
   exit
 }
@@ -159,6 +164,12 @@ if {$setup_margin ne ""} {
   repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_buffer_removal -verbose
 }
 est::set_parasitics_src placement
+if {$balance_leaves} {
+  source $leaf_balance
+  if {$setup_margin ne ""} {
+    repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_buffer_removal -verbose
+  }
+}
 if {$hold_margin ne ""} {
   repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 }

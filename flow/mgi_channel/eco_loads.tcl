@@ -16,25 +16,6 @@ set leaf_late_tolerance 0.08
 set leaf_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set leaf_fanout_limit 8
 
-proc sink_times {leaves corner} {
-  set times {}
-  dict for {leaf pins} $leaves {
-    lappend times {*}[lmap pin $pins {sink_arrival $pin $corner}]
-  }
-  return $times
-}
-
-proc report_leaves {when leaves} {
-  sta::worst_slack_cmd max
-  foreach corner {slow fast} {
-    set times [sink_times $leaves $corner]
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    puts [format "ECO clock sinks %s, %s: %d from %.3f to %.3f ns, mean %.3f, skew %.3f ns" $when $corner \
-      [llength $times] $low $high [mean $times] [expr {$high - $low}]]
-  }
-}
-
 proc leaf_mean {means leaves} {
   return [mean [lmap leaf $leaves {dict get $means $leaf}]]
 }
