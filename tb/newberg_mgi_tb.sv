@@ -2128,6 +2128,229 @@ module newberg_mgi_tb;
             wrapped ? "wrapped" : "did not wrap"));
     end
     host_write(ADDR_CONTROL, 32'h0, "long sequence");
+    wait_cycles(300);
+
+    stop_with_swap(120, "stop with swap pending");
+    bist_stop_with_swap("stop by bist start");
+  endtask
+
+  // STOP WITH A SWAP PENDING
+  sample_t watched_sample = '0;
+  longint  sample_change_cycle = NEVER;
+
+  always @(sample_event) begin
+    if (dut_sample != watched_sample) sample_change_cycle = cycle;
+    watched_sample = dut_sample;
+  end
+
+  // Bank and step that the outputs show, or -1
+  function automatic void shown_step(output int bank, output int step);
+    bank = -1;
+    step = -1;
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < SEQUENCE_STEPS; s++)
+        if (dut_sample == bank_step_value(b, s)) begin
+          bank = b;
+          step = s;
+        end
+  endfunction
+
+  // Reads STATUS back to back until it has shown the sequencer stopped four times.
+  // No read may show a swap pending once the sequencer is stopped.
+  task automatic poll_stop(input string group, output logic [31:0] stopped, output int running_reads);
+    logic [31:0] data;
+    int stopped_reads;
+    longint deadline;
+    stopped = 32'hFFFF_FFFF;
+    running_reads = 0;
+    stopped_reads = 0;
+    deadline = cycle + 400;
+    while (stopped_reads < 4 && cycle < deadline) begin
+      host_read(ADDR_STATUS, data, group);
+      check(group, data[0] || !data[2], $sformatf("STATUS %h: stopped with a swap pending", data));
+      if (data[0]) begin
+        running_reads++;
+      end else begin
+        if (stopped_reads == 0) stopped = data;
+        check(group, (data & 32'hFFFF_FF07) == (stopped & 32'hFFFF_FF07),
+              $sformatf("STATUS %h after %h, both stopped", data, stopped));
+        stopped_reads++;
+      end
+    end
+    check(group, stopped_reads > 0, "the sequencer did not stop within 400 cycles");
+  endtask
+
+  // CONTROL = 0 in an update or between updates, shortly after a SWAP. A swap
+  // still pending at the stop must be done by the first read that shows it
+  // stopped, with the step back at 0.
+  int update_span = -1;
+
+  task automatic stop_with_swap(input int stops, input string group);
+    logic [31:0] status;
+    logic [31:0] stopped;
+    bit old_bank;
+    longint started;
+    longint swap_at;
+    int period;
+    int running_reads;
+    int bank;
+    int step;
+    int in_update;
+    int between_updates;
+    int pending_at_stop;
+    int early;
+
+    configure_sequencer(group);
+    traffic = TRAFFIC_CONSTANT;
+    wait_cycles(LATENCY + 20);
+
+    // Cycles from the response to SEQ_RUN = 1 to the first apply
+    host_write(ADDR_CONTROL, 32'h1, group);
+    started = write_response_cycle;
+    wait_cycles(LATENCY + 150);
+    update_span = int'(sample_change_cycle - LATENCY - started);
+    host_write(ADDR_CONTROL, 32'h0, group);
+    poll_stop(group, stopped, running_reads);
+    $display("%s: the first update applies %0d cycles after the response to SEQ_RUN = 1", group, update_span);
+    check(group, update_span > 16 && update_span < 150, $sformatf("first apply %0d cycles after the start",
+          update_span));
+
+    // Two stops in three come early in the second update, with the first STATUS
+    // read one cycle later than in the stop before, and with a period of either
+    // parity after every ten of them. The polls then sample every cycle around
+    // the end of the update, on both clk phases of the AXI transfers.
+    in_update = 0;
+    between_updates = 0;
+    pending_at_stop = 0;
+    early = 0;
+    for (int n = 0; n < stops; n++) begin
+      period = 256 + $urandom_range(63);
+      if (n % 3 != 2) period = (period & ~1) | (early / 10) % 2;
+      host_write(ADDR_UPDATE_PERIOD, period, group);
+      host_read(ADDR_STATUS, status, group);
+      old_bank = status[1];
+      check(group, status[2:0] == {1'b0, old_bank, 1'b0}, $sformatf("STATUS %h before the start", status));
+      host_write(ADDR_CONTROL, 32'h1, group);
+      started = write_response_cycle;
+
+      if (n % 3 != 2) begin
+        wait_until(started + period);
+        host_write(ADDR_COMMAND, CMD_SWAP, group);
+        host_write(ADDR_CONTROL, 32'h0, group);
+        wait_until(started + period + update_span - 30 + early % 10);
+        early++;
+      end else begin
+        if ($urandom_range(1)) swap_at = started + $urandom_range(2) * period + $urandom_range(update_span / 2);
+        else swap_at = started + update_span + $urandom_range(2 * period - update_span);
+        wait_until(swap_at);
+        host_write(ADDR_COMMAND, CMD_SWAP, group);
+        if ($urandom_range(1)) begin
+          host_read(ADDR_STATUS, status, group);
+          check(group, status[0] && (status[2:1] == {1'b1, old_bank} || status[2:1] == {1'b0, !old_bank}),
+                $sformatf("STATUS %h after a swap from bank %0d while running", status, old_bank));
+        end
+        wait_cycles($urandom_range(24));
+        host_write(ADDR_CONTROL, 32'h0, group);
+      end
+      poll_stop(group, stopped, running_reads);
+
+      // The last step played tells whether an update took the swap
+      wait_cycles(LATENCY + 40);
+      shown_step(bank, step);
+      check(group, bank >= 0, $sformatf("outputs show no step: %s", sample_text(dut_sample)));
+      check(group, stopped[2:0] == {1'b0, !old_bank, 1'b0},
+            $sformatf("first STATUS after the stop %h, one swap from bank %0d", stopped, old_bank));
+      if (bank == int'(old_bank)) begin
+        check(group, stopped[15:8] == 8'd0, $sformatf("first STATUS after the stop %h, swap done at the stop",
+              stopped));
+        pending_at_stop++;
+      end
+      if (running_reads > 0) in_update++;
+      else between_updates++;
+      bank_active = !old_bank;
+    end
+    $display("%s: %0d stops at the end of an update, %0d at the write, %0d with the swap pending", group, in_update,
+             between_updates, pending_at_stop);
+    check(group, in_update > 0 && between_updates > 0 && pending_at_stop > 0, "not every kind of stop was reached");
+  endtask
+
+  // BIST start bit shifted in and held in Pause-DR, so that Update-DR comes
+  // three TCK cycles after the release
+  task automatic jtag_park_start();
+    logic tdo;
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b1, 1'b1, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic jtag_release_start();
+    logic tdo;
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_update_cycle = cycle;
+  endtask
+
+  // BIST start stops the sequencer too. The first start falls in the first
+  // update, which then writes channel 0 but not channel 3, and the second one
+  // between updates.
+  task automatic bist_stop_with_swap(input string group);
+    localparam logic [31:0] MARKER = 32'h0BAD_2100;
+    logic [3:0] captured;
+    logic [31:0] shifted;
+    logic [31:0] status;
+    logic [31:0] stopped;
+    logic [31:0] last_shadow;
+    bit old_bank;
+    longint started;
+    int running_reads;
+    bit finished;
+
+    jtag_start(24.93);
+    jtag_step(1'b0, 1'b0, captured[0]);
+    jtag_shift_ir(IR_MBIST_CTRL, captured);
+    for (int n = 0; n < 2; n++) begin
+      jtag_park_start();
+      host_write(ADDR_UPDATE_PERIOD, 319, group);
+      host_write(channel_address(3, CH_SCEN_LO), MARKER, group);
+      host_read(ADDR_STATUS, status, group);
+      old_bank = status[1];
+      host_write(ADDR_CONTROL, 32'h1, group);
+      started = write_response_cycle;
+      if (n == 1) begin
+        wait_until(started + update_span + 40);
+        host_write(ADDR_COMMAND, CMD_SWAP, group);
+        host_read(ADDR_STATUS, status, group);
+        check(group, status[2:0] == {1'b1, old_bank, 1'b1}, $sformatf("STATUS %h after a swap between updates",
+              status));
+      end
+      fork
+        begin
+          if (n == 0 && (update_span + 10) / 2 > 28) wait_cycles((update_span + 10) / 2 - 28);
+          jtag_release_start();
+        end
+        begin
+          if (n == 0) host_write(ADDR_COMMAND, CMD_SWAP, group);
+          poll_stop(group, stopped, running_reads);
+        end
+      join
+      check(group, stopped[2:0] == {1'b0, !old_bank, 1'b0} && stopped[15:8] == 8'd0,
+            $sformatf("first STATUS after BIST start %h, swap from bank %0d pending", stopped, old_bank));
+      bank_active = !old_bank;
+      host_read(channel_address(3, CH_SCEN_LO), last_shadow, group);
+      check(group, (last_shadow == MARKER) == (n == 0), $sformatf("BIST started %0d cycles after SEQ_RUN = 1, %s",
+            jtag_update_cycle - started, n == 0 ? "after the first update" : "in the first update"));
+
+      jtag_shift_dr(1, 32'h0, shifted);
+      finished = 1'b0;
+      for (int k = 0; k < 2000 && !finished; k++) begin
+        host_read(ADDR_BIST_STATUS, status, group);
+        finished = status[16];
+      end
+      check(group, finished, "BIST did not finish");
+    end
   endtask
 
   // RUN: MBIST
@@ -2630,6 +2853,9 @@ module newberg_mgi_tb;
         if (done && resp == RESP_OKAY)
           check(group, data == written, $sformatf("offset %0d: entry %h after a write of %h answered OKAY", offset,
                 data, written));
+        else if (done && resp == RESP_SLVERR)
+          check(group, data == old_entry, $sformatf("offset %0d: entry %h after a write of %h answered SLVERR, not %h",
+                offset, data, written, old_entry));
         else
           check(group, data == written || data == old_entry, $sformatf("offset %0d: entry %h, neither %h nor %h",
                 offset, data, old_entry, written));
@@ -2663,6 +2889,130 @@ module newberg_mgi_tb;
       $display("%s: %s takes %0d cycles, %0d of the cut transfers answered SLVERR", group, kinds[k].name(), length,
                sweep_slverr);
     end
+  endtask
+
+  // TABLE WRITES CUT BY THE CORE RESET
+  typedef enum int {CUT_REFL, CUT_FADE, CUT_BANK0, CUT_BANK1} cut_table_t;
+
+  logic [31:0] cut_entry [logic [15:0]];
+  int          cut_count = 0;
+  int          cut_slverr = 0;
+
+  // A scenario bank write alternates between the two halves of its word
+  function automatic logic [15:0] cut_address(cut_table_t table_kind, int offset);
+    case (table_kind)
+      CUT_REFL: return refl_address(3, 8'h60);
+      CUT_FADE: return fade_address(2, 8'h61);
+      CUT_BANK0: return scenario_address(0, 8'h3A) + 16'(4 * (offset & 1));
+      default: return scenario_address(1, 8'h5C) + 16'(4 * (offset & 1));
+    endcase
+  endfunction
+
+  // The other half of a scenario word, or the address itself for a channel table
+  function automatic logic [15:0] cut_partner(logic [15:0] addr);
+    return is_channel_address(addr) ? addr : addr ^ 16'h0004;
+  endfunction
+
+  // The answer must tell what happened to the word: OKAY leaves the new value,
+  // SLVERR the old one. The fading slots restart with the reset, so the four
+  // phases move a write against them by 2 cycles, and the next write by a reset
+  // one cycle longer than the minimum.
+  task automatic table_write_cut(input cut_table_t table_kind, input int offset, input int phase, input string group);
+    logic [15:0] addr;
+    logic [15:0] partner;
+    logic [31:0] written;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    longint t0;
+    bit after_release;
+    string name;
+
+    cut_count++;
+    name = $sformatf("%s offset %0d phase %0d", table_kind.name(), offset, phase);
+    addr = cut_address(table_kind, offset);
+    partner = cut_partner(addr);
+    written = {16'(cut_count), 16'($urandom)} ^ 32'h1BDF_A871;
+    if (written == cut_entry[addr]) written = ~written;
+    t0 = cycle + 8 + 2 * (phase % 2);
+    if (t0 % 2 == 0) t0++;
+    fork
+      begin
+        wait_until(t0 - 1);
+        axi_write(addr, written, resp, done);
+      end
+      begin
+        wait_until(t0 + offset - 1);
+        @(drive_event);
+        assert_core_reset();
+        repeat (32 + phase / 2) @(drive_event);
+        release_core_reset();
+      end
+    join
+    after_release = write_accept_cycle != NEVER && write_accept_cycle > core_release_cycle;
+    model_reset();
+
+    // Response
+    check(group, done, $sformatf("%s: write of %h to %h got no response", name, written, addr));
+    if (done && after_release)
+      check(group, resp == RESP_OKAY, $sformatf("%s: write accepted after the reset answered %s", name,
+            resp_name(resp)));
+    else if (done)
+      check(group, resp == RESP_OKAY || resp == RESP_SLVERR, $sformatf("%s: write answered %s", name,
+            resp_name(resp)));
+    if (done && resp == RESP_SLVERR) cut_slverr++;
+
+    // Effect
+    host_read(addr, data, group);
+    if (done && resp == RESP_OKAY)
+      check(group, data == written, $sformatf("%s: %h reads %h after a write of %h answered OKAY", name, addr,
+            data, written));
+    else if (done && resp == RESP_SLVERR)
+      check(group, data == cut_entry[addr], $sformatf("%s: %h reads %h after a write of %h answered SLVERR, not %h",
+            name, addr, data, written, cut_entry[addr]));
+    cut_entry[addr] = data;
+    if (partner != addr) host_expect(partner, cut_entry[partner], group);
+  endtask
+
+  // Banks and tables loaded, sequencer stopped, every target valid
+  task automatic sweep_table_cuts(input string group);
+    cut_table_t tables [4] = '{CUT_REFL, CUT_FADE, CUT_BANK0, CUT_BANK1};
+    logic [15:0] addr;
+    logic [1:0] resp;
+    bit done;
+    int length;
+
+    host_write(ADDR_CONTROL, 32'h0, "reset setup");
+    for (int b = 0; b < 2; b++)
+      for (int w = 0; w < 12; w++) begin
+        host_write(scenario_address(b, w), step_word(b, w % SEQUENCE_STEPS, w / SEQUENCE_STEPS), "reset setup");
+        host_write(scenario_address(b, w) + 4, 32'h0, "reset setup");
+      end
+    random_valid_pct = 100;
+    traffic = TRAFFIC_RANDOM;
+
+    foreach (tables[k]) begin
+      for (int half = 0; half < 2; half++) begin
+        addr = cut_address(tables[k], half);
+        cut_entry[addr] = 32'h5A5A_0000 + 32'(16 * k + half);
+        host_write(addr, cut_entry[addr], "reset setup");
+      end
+      length = 0;
+      for (int half = 0; half < 2; half++) begin
+        axi_write(cut_address(tables[k], half), cut_entry[cut_address(tables[k], half)], resp, done);
+        check(group, done && resp == RESP_OKAY, $sformatf("%s without a reset answered %s", tables[k].name(),
+              answer(done, resp)));
+        if (int'(write_response_cycle - access_start_cycle) > length)
+          length = int'(write_response_cycle - access_start_cycle);
+      end
+      cut_slverr = 0;
+      for (int phase = 0; phase < (tables[k] == CUT_FADE ? 4 : 1); phase++)
+        for (int offset = -3; offset <= length + 16; offset++) table_write_cut(tables[k], offset, phase, group);
+      $display("%s: %s write takes %0d cycles, %0d of the cut writes answered SLVERR", group, tables[k].name(), length,
+               cut_slverr);
+    end
+    traffic = TRAFFIC_IDLE;
+    random_valid_pct = 70;
   endtask
 
   task automatic first_access_after_reset(input string group);
@@ -2895,6 +3245,10 @@ module newberg_mgi_tb;
     random_phase(8, 1'b0, "reset setup");
     sweep_resets(RESET_ALL, "all resets in transfer");
     check_registers("registers after all resets");
+
+    // Table writes cut by the core reset alone
+    sweep_table_cuts("table write cut by core reset");
+    check_registers("registers after core reset");
     traffic = TRAFFIC_IDLE;
     wait_cycles(40);
     check("one response per transfer", pending_writes == 0 && pending_reads == 0, "transfers left without a response");
@@ -3163,7 +3517,7 @@ module newberg_mgi_tb;
         run_axi();
       end
       "scenario": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 140000;
         run_scenario();
       end
       "mbist": begin
