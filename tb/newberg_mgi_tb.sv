@@ -2891,7 +2891,7 @@ module newberg_mgi_tb;
     end
   endtask
 
-  // TABLE WRITES CUT BY THE CORE RESET
+  // TABLE ACCESSES CUT BY THE CORE RESET
   typedef enum int {CUT_REFL, CUT_FADE, CUT_BANK0, CUT_BANK1} cut_table_t;
 
   logic [31:0] cut_entry [logic [15:0]];
@@ -2974,10 +2974,60 @@ module newberg_mgi_tb;
     if (partner != addr) host_expect(partner, cut_entry[partner], group);
   endtask
 
+  // A read leaves the word alone, so the answer is the word or SLVERR. The
+  // time-out is short so that a read lost in the reset fails here at once.
+  task automatic table_read_cut(input cut_table_t table_kind, input int offset, input string group);
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    longint t0;
+    bit after_release;
+    int saved_timeout;
+    string name;
+
+    name = $sformatf("%s read offset %0d", table_kind.name(), offset);
+    addr = cut_address(table_kind, offset);
+    saved_timeout = axi_timeout;
+    axi_timeout = 200;
+    t0 = cycle + 8;
+    if (t0 % 2 == 0) t0++;
+    fork
+      begin
+        wait_until(t0 - 1);
+        axi_read(addr, data, resp, done);
+      end
+      begin
+        wait_until(t0 + offset - 1);
+        pulse_core_reset();
+      end
+    join
+    axi_timeout = saved_timeout;
+    after_release = read_accept_cycle != NEVER && read_accept_cycle > core_release_cycle;
+    model_reset();
+
+    // Response
+    check(group, done, $sformatf("%s: read of %h got no response", name, addr));
+    if (done && after_release)
+      check(group, resp == RESP_OKAY, $sformatf("%s: read accepted after the reset answered %s", name,
+            resp_name(resp)));
+    else if (done)
+      check(group, resp == RESP_OKAY || resp == RESP_SLVERR, $sformatf("%s: read answered %s", name,
+            resp_name(resp)));
+    if (done && resp == RESP_OKAY)
+      check(group, data == cut_entry[addr], $sformatf("%s: %h read %h with OKAY, not %h", name, addr, data,
+            cut_entry[addr]));
+    if (done && resp == RESP_SLVERR) cut_slverr++;
+
+    // Word and the next access
+    host_expect(addr, cut_entry[addr], group);
+  endtask
+
   // Banks and tables loaded, sequencer stopped, every target valid
   task automatic sweep_table_cuts(input string group);
     cut_table_t tables [4] = '{CUT_REFL, CUT_FADE, CUT_BANK0, CUT_BANK1};
     logic [15:0] addr;
+    logic [31:0] data;
     logic [1:0] resp;
     bit done;
     int length;
@@ -3010,9 +3060,176 @@ module newberg_mgi_tb;
         for (int offset = -3; offset <= length + 16; offset++) table_write_cut(tables[k], offset, phase, group);
       $display("%s: %s write takes %0d cycles, %0d of the cut writes answered SLVERR", group, tables[k].name(), length,
                cut_slverr);
+
+      // Scenario bank reads
+      if (tables[k] == CUT_BANK0 || tables[k] == CUT_BANK1) begin
+        length = 0;
+        for (int half = 0; half < 2; half++) begin
+          addr = cut_address(tables[k], half);
+          axi_read(addr, data, resp, done);
+          check(group, done && resp == RESP_OKAY && data == cut_entry[addr], $sformatf(
+                "%s read without a reset: expected %h, got %h (%s)", tables[k].name(), cut_entry[addr], data,
+                answer(done, resp)));
+          if (int'(read_response_cycle - access_start_cycle) > length)
+            length = int'(read_response_cycle - access_start_cycle);
+        end
+        cut_slverr = 0;
+        for (int offset = -3; offset <= length + 16; offset++) table_read_cut(tables[k], offset, group);
+        $display("%s: %s read takes %0d cycles, %0d of the cut reads answered SLVERR", group, tables[k].name(),
+                 length, cut_slverr);
+      end
     end
     traffic = TRAFFIC_IDLE;
     random_valid_pct = 70;
+  endtask
+
+  // CHANNEL ACCESSES LEFT WAITING BY THE AXI RESET
+  localparam int UPDATE_CYCLES = 256;
+
+  logic [31:0] held_slope_el = 32'h2C1D_0E5F;
+  logic [31:0] held_slope_az = 32'h0000_3A71;
+
+  // Back-to-back reads of a channel register over three update periods. The
+  // read that waits longest was offered closest after an update began.
+  task automatic find_update_phase(input string group, output longint start, output int latency);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    longint end_cycle;
+    int shortest;
+
+    start = NEVER;
+    latency = 0;
+    shortest = 1 << 30;
+    end_cycle = cycle + 3 * UPDATE_CYCLES;
+    while (cycle < end_cycle) begin
+      axi_read(channel_address(1, CH_SLOPE_EL), data, resp, done);
+      check(group, done && resp == RESP_OKAY && data == held_slope_el, $sformatf(
+            "SLOPE_EL read without a reset: expected %h, got %h (%s)", held_slope_el, data, answer(done, resp)));
+      if (int'(read_response_cycle - access_start_cycle) > latency) begin
+        latency = int'(read_response_cycle - access_start_cycle);
+        start = access_start_cycle;
+      end
+      if (int'(read_response_cycle - access_start_cycle) < shortest)
+        shortest = int'(read_response_cycle - access_start_cycle);
+    end
+    $display("%s: channel read takes %0d to %0d cycles", group, shortest, latency);
+    check(group, latency > shortest + 30, $sformatf("no channel read waited for an update: %0d to %0d cycles",
+          shortest, latency));
+  endtask
+
+  // A channel read or write offered as an update begins, an AXI reset of the
+  // minimum length from offset cycles after its acceptance, and then a top
+  // register read or write. The cut access may or may not take effect and gets
+  // no answer after the reset; the next one must be served as if alone.
+  task automatic axi_cut_behind_update(input longint phase, input int latency, input int offset, input bit cut_write,
+                                       input bit next_write, input string group, output bit busy_at_release);
+    logic [15:0] cut_addr;
+    logic [31:0] cut_data;
+    logic [31:0] old_slope_az;
+    logic [31:0] gain;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    longint t0;
+    longint accepted;
+    string name;
+
+    name = $sformatf("%s then %s, offset %0d", cut_write ? "SLOPE_AZ write" : "SLOPE_EL read",
+                     next_write ? "GAIN_AZ write" : "UPDATE_PERIOD read", offset);
+    cut_addr = cut_write ? channel_address(2, CH_SLOPE_AZ) : channel_address(1, CH_SLOPE_EL);
+    old_slope_az = held_slope_az;
+    cut_data = {16'h0, 16'($urandom)};
+    if (cut_data == old_slope_az) cut_data = cut_data ^ 32'h0000_8001;
+    t0 = phase;
+    while (t0 < cycle + 8) t0 += UPDATE_CYCLES;
+    accepted = NEVER;
+    busy_at_release = 1'b0;
+
+    fork
+      begin
+        wait_until(t0 - 1);
+        if (cut_write) axi_write(cut_addr, cut_data, resp, done);
+        else axi_read(cut_addr, data, resp, done);
+      end
+      begin
+        wait_until(t0);
+        while (accepted == NEVER && cycle < t0 + 40) begin
+          @(drive_event);
+          accepted = cut_write ? write_accept_cycle : read_accept_cycle;
+        end
+        repeat (offset) @(drive_event);
+        pulse_axi_reset();
+      end
+    join
+
+    // Cut access
+    check(group, accepted != NEVER, $sformatf("%s: access offered in cycle %0d not accepted", name, t0));
+    if (done)
+      check(group, resp == RESP_OKAY && (cut_write || data == held_slope_el), $sformatf(
+            "%s: cut access answered %s with %h", name, resp_name(resp), data));
+    busy_at_release = accepted != NEVER && axi_release_cycle + 4 < access_start_cycle + latency;
+
+    // Next access
+    if (next_write) begin
+      gain = $urandom;
+      axi_write(ADDR_GAIN_AZ, gain, resp, done);
+      check(group, done && resp == RESP_OKAY, $sformatf("%s: GAIN_AZ write answered %s", name, answer(done, resp)));
+      if (done && resp == RESP_OKAY) model_write(ADDR_GAIN_AZ, gain);
+      host_expect(ADDR_GAIN_AZ, gain, group);
+    end else begin
+      axi_read(ADDR_UPDATE_PERIOD, data, resp, done);
+      check(group, done && resp == RESP_OKAY && data == UPDATE_CYCLES, $sformatf(
+            "%s: UPDATE_PERIOD read answered %s with %h", name, answer(done, resp), data));
+    end
+
+    // Effect of the cut access
+    if (cut_write) begin
+      host_read(cut_addr, data, group);
+      check(group, data == old_slope_az || data == cut_data, $sformatf("%s: SLOPE_AZ reads %h, neither %h nor %h",
+            name, data, old_slope_az, cut_data));
+      held_slope_az = data;
+    end else begin
+      host_expect(cut_addr, held_slope_el, group);
+    end
+  endtask
+
+  // Sequencer running at the shortest period, so that every update holds the
+  // configuration bus for a good part of it
+  task automatic sweep_axi_cuts_behind_update(input string group);
+    longint phase;
+    int latency;
+    int busy [4];
+    int trials;
+    bit busy_at_release;
+
+    traffic = TRAFFIC_IDLE;
+    host_write(channel_address(1, CH_SLOPE_EL), held_slope_el, "reset setup");
+    host_write(channel_address(2, CH_SLOPE_AZ), held_slope_az, "reset setup");
+    host_write(ADDR_SEQ_LENGTH, 32'h4, "reset setup");
+    host_write(ADDR_UPDATE_PERIOD, UPDATE_CYCLES, "reset setup");
+    host_write(ADDR_CONTROL, 32'h1, "reset setup");
+    find_update_phase(group, phase, latency);
+
+    busy = '{default: 0};
+    trials = 0;
+    for (int offset = 0; offset <= 27; offset += 3)
+      for (int kind = 0; kind < 4; kind++) begin
+        axi_cut_behind_update(phase, latency, offset, kind[0], kind[1], group, busy_at_release);
+        if (busy_at_release) busy[kind]++;
+        trials++;
+      end
+    $display("%s: %0d cut accesses, %0d %0d %0d %0d of each kind released while still waiting", group, trials,
+             busy[0], busy[1], busy[2], busy[3]);
+    foreach (busy[kind])
+      check(group, busy[kind] > 0, $sformatf("kind %0d: no AXI reset ended while the channel access still waited",
+            kind));
+
+    // The sequencer has rewritten the channels' scenario registers
+    pulse_core_reset();
+    model_reset();
+    held_slope_az = 32'h0;
+    held_slope_el = 32'h0;
   endtask
 
   task automatic first_access_after_reset(input string group);
@@ -3246,8 +3463,12 @@ module newberg_mgi_tb;
     sweep_resets(RESET_ALL, "all resets in transfer");
     check_registers("registers after all resets");
 
-    // Table writes cut by the core reset alone
-    sweep_table_cuts("table write cut by core reset");
+    // Table accesses cut by the core reset alone
+    sweep_table_cuts("table access cut by core reset");
+    check_registers("registers after core reset");
+
+    // AXI reset alone while a channel access waits behind an update
+    sweep_axi_cuts_behind_update("access after axi reset behind update");
     check_registers("registers after core reset");
     traffic = TRAFFIC_IDLE;
     wait_cycles(40);
