@@ -863,3 +863,43 @@ RTL before its fix.
        shared arrays, release run 6 (``newberg_mgi_eco_22``,
        ``signoff_newberg_mgi_16``) was DRC clean and read VDD 0.97% and VSS
        0.95%
+   * - F7
+     - high
+     - A table write cut by ``rst_n`` alone was answered SLVERR and still
+       landed. With a reflection entry at A, a write of B to 0x7580 and
+       ``rst_n`` low two cycles after AWVALID, the write got SLVERR and the
+       entry read B after the release. The slave answered SLVERR as soon as
+       ``core_in_reset`` rose, while the configuration master and the
+       partition, which see the reset two and three cycles later, went on
+       with the access. Fading entries and both scenario banks did the same
+       for cuts 2 to 13 cycles after the write.
+     - The host registers start nothing once ``core_in_reset`` is set. A
+       channel access already issued is held until its ``cfg_ack`` has come
+       or can no longer come, and is answered OKAY or SLVERR by that. The
+       partition acknowledges a table write at the edge at which it reaches
+       the SRAM, and ``cfg_ack`` and ``cfg_rdata`` have no reset, so an
+       access cut before its ``cfg_ack`` has no effect (interface, Partition
+       ports).
+     - bench ``resets``, group "table access cut by core reset" (every cut
+       from 3 cycles before the write to 16 cycles after its answer, on each
+       table and bank, and the same for bank reads), and the SLVERR check of
+       "core reset in transfer"
+     - fails on the RTL before the fix ("CUT_REFL offset 2 phase 0: 7580
+       reads 1bd9c30f after a write of 1bd9c30f answered SLVERR") and with
+       the partition's register file of that RTL alone (fading entry at
+       offset 4), and passes after it at both levels
+   * - F8
+     - medium
+     - A swap pending when the sequencer stopped took effect one edge after
+       ``running`` fell, so one ``STATUS`` read showed 0x00000204 (stopped,
+       swap pending, old bank at step 2) before 0x00000002. A host that
+       polls bit 0 and then loads the idle bank could load the bank about
+       to become active.
+     - The swap goes with the stop itself, at the end of the update after a
+       write of 0, at a write of 0 while idle and at BIST start, also when
+       the swap is asked for in the cycle of the stop.
+     - bench ``scenario``, groups "stop with swap pending" (120 stops, most
+       timed into the end of an update, ``STATUS`` read back to back) and
+       "stop by bist start"
+     - fails on the RTL before the fix ("STATUS 00000204: stopped with a
+       swap pending") and passes after it at both levels

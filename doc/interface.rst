@@ -98,11 +98,11 @@ apply in the cycle of a register write's ``cfg_sel`` copies the value from
 before the write.
 
 ``rst_n`` is registered at the pin, so the registers leave reset in the
-second cycle with ``rst_n`` high. An access cut by the reset before its
-``cfg_ack`` has no effect, and a table write is acknowledged at the edge at
-which it reaches the SRAM. In the first such cycle the master starts
-no access and no apply, and no target is taken. ``mbist_hold`` acts in the
-cycle in which it is high.
+second cycle with ``rst_n`` high. In the first such cycle the master starts
+no access and no apply, and no target is taken. An access cut by the reset
+before its ``cfg_ack`` has no effect, and a table write is acknowledged at
+the edge at which it reaches the SRAM. ``mbist_hold`` acts in the cycle in
+which it is high.
 
 The BIST word for an operation is all ``mbist_data`` on the solid background.
 On the checkerboard it is 0x5555... when ``mbist_data`` equals the address's

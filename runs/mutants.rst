@@ -1,9 +1,12 @@
 Mutants that survive the bench
 ==============================
 
-Sign-off's mutant check passes at both levels (top 28 of 30 and 15 of 20
-control mutants, partition 28 of 30 and 20 of 20, at commit ``4b51077``).
-Every survivor was run again outside sign-off: a copy of the bench against
+Sign-off's mutant check passes at both levels on the current RTL (top 26
+of 30 and 15 of 20 control mutants at ``ebcc8f0``, partition 27 of 30 and 19
+of 20 at ``949cc01``; see the last section). Sign-off draws a new sample
+whenever the RTL changes, so the numbers in the sections before it belong to
+the draws of earlier RTL. At commit ``4b51077`` the top caught 28 of 30 and
+15 of 20 and the partition 28 of 30 and 20 of 20. Every survivor was run again outside sign-off: a copy of the bench against
 sign-off's mutated netlist logged every top port in every cycle (outputs,
 AXI, TDO and its enable, ``scan_out``) for all eleven bench runs and one
 stress run, from all-zero and all-one starts. The stress run had bursts with
@@ -121,3 +124,69 @@ gate open. A flush flop stuck at 0 leaves its group's registers uncleared
 during reset until the group's first valid sample loads them, and a gate held
 open only costs power. No port has been shown to see either, and they are
 listed here as weaknesses, not traced further.
+
+Mutants of the fault repairs F7 and F8
+--------------------------------------
+
+The repairs of design review F7 and F8 changed the RTL, so sign-off drew a
+new sample at the top. The bench of ``949cc01`` caught 25 of 30 and 15 of 20
+(83.3%, below the 85% bar; CI run of that commit in a fresh clone). The
+survivors were 2, 7, 10, 13 and 23 (all) and 91, 92, 95, 99 and 103
+(control). Two tests went into the ``resets`` run at ``ebcc8f0``: scenario
+bank reads cut by ``rst_n`` alone at every offset, and an AXI reset alone
+while a channel access waits behind an update, followed by a top register
+access. With them the bench caught 26 of 30 and 15 of 20 (86.7% and 75%,
+``signoff run --only lock,design,bench,coverage,mutants`` at ``ebcc8f0``),
+coverage 99.58% of lines and 99.18% of branches. The partition's draw
+caught 27 of 30 and 19 of 20 at ``949cc01``.
+
+Each of the two targets was run by hand in a copy of the tree with the one
+line changed: mutant 23 fails the new AXI reset group ("SLOPE_EL read then
+UPDATE_PERIOD read, offset 0: UPDATE_PERIOD read answered OKAY with
+00000000"), and mutant 2 passes all 16 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - mutant
+     - change
+     - why the bench cannot see it
+   * - 2 (top)
+     - ``state == CHANNEL`` stuck at 1 in ``u_regs.hold``, so a granted
+       scenario bank access is held through the core reset too
+     - A bank write finishes in the cycle of its grant, so only a read can
+       be held. The latest grant comes in the cycle before
+       ``core_in_reset`` rises, and the read data returns two edges later,
+       at the first edge that sees ``rst_n`` low. The design then answers
+       SLVERR and the mutant OKAY with the stored word. The specification
+       allows both for a read, which leaves the word alone.
+   * - 7 (top)
+     - bank 0's BIST fail flag never sets (``u_scen_ram0.check_read``)
+     - As for mutant 7 above: the kit's SRAM model never returns a wrong
+       word to a BIST read.
+   * - 10 (top)
+     - ``u_ch0``'s tap line gate ``flush_held`` stuck at 0
+     - As for the flush mutants above: the line registers are loaded by
+       the group's first valid sample before any reader uses them.
+   * - 13 (top)
+     - ``u_ch1``'s phase ramp quadrant reset value
+     - As for mutant 12 above: the stage is flushed before a valid word
+       reaches the output.
+   * - 91, 103 (top)
+     - ``u_ch0``'s ``line_busy`` held by a stuck term, ``u_ch1``'s gap
+       counter never counts
+     - Only how often clocks run while idle changes, as for the idle-power
+       mutants above; ``make check-idle-gates`` covers this kind.
+   * - 92 (top)
+     - ``u_ch2``'s monopulse gate flush held on by a stuck
+       ``early_rst_n``
+     - The gate only stands open; only power changes.
+   * - 95 (top)
+     - ``u_ch0``'s tap line gate test enable loses ``test_mode``
+     - As for mutant 96 above: it differs only with ``test_mode`` = 1 and
+       ``scan_en`` = 0.
+   * - 99 (top)
+     - ``u_ch0.u_delay_ram``'s BIST compare pipeline loses its reset
+     - As for mutant 99 above: the pipeline is refilled with zeros in the
+       32-cycle reset.
