@@ -51,7 +51,8 @@ def main():
 
     # BUILD
     # The kit's Verilog cell model is used for the gate, so the latch behaves as the
-    # kit describes it. Splitting and -O1 keep the C++ build to minutes.
+    # kit describes it. Splitting and -O1 keep most files to minutes; the file
+    # that holds the bench's processes is not split and takes about an hour.
     executable = os.path.join(arguments.build, "obj", "bench")
     if os.path.exists(executable):
         os.remove(executable)
