@@ -21,7 +21,7 @@ stage = python3 scripts/flow_stage.py --work $(WORK) --level $(1)
 rtl_files = $(shell python3 scripts/design_files.py $(DESIGNS)/$(1).json 2>/dev/null)
 config_files = flow/$(1)/config.mk flow/common/ihp.mk flow/common/outline.mk constraints/$(1)_func.sdc \
   constraints/$(1)_flow.sdc
-floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl %/correction_map.tcl %/cts_balance.tcl %/cts_partition_depth.tcl %/global_route.tcl %/timing_view.tcl %/eco_loads.tcl %/eco_outputs.tcl %/routed_leaves.tcl,$(wildcard flow/$(1)/*.tcl)) \
+floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl %/correction_map.tcl %/cts_balance.tcl %/cts_partition_depth.tcl %/global_route.tcl %/timing_view.tcl %/eco_loads.tcl %/eco_outputs.tcl %/routed_leaves.tcl %/eco_antennas.tcl,$(wildcard flow/$(1)/*.tcl)) \
   $(filter-out %/clock_leaves.tcl %/cts_repair.tcl %/global_route.tcl %/global_route_stage.tcl %/eco.tcl %/eco_hold.tcl %/eco_nets.tcl %/rebuffer_chains.tcl %/sram_pins.tcl,$(wildcard flow/common/*.tcl))
 
 # Views of the partition that the top reads. The top's flow, up to its routed
@@ -128,7 +128,7 @@ $(eval $(call level_rules,newberg_mgi,abstract-mgi_channel,$(ABSTRACT_FILES)))
 # LEVEL.sdc the flow's own.
 VIEWS = build/views
 .PHONY: views-mgi_channel views-newberg_mgi
-views-mgi_channel: eco-mgi_channel finished-abstract-mgi_channel
+views-mgi_channel: eco-antennas-mgi_channel finished-abstract-mgi_channel
 views-newberg_mgi: eco-outputs-newberg_mgi finished-abstract-mgi_channel
 views-mgi_channel views-newberg_mgi:
 	mkdir -p $(VIEWS)/$(@:views-%=%)
@@ -175,8 +175,8 @@ abstract-mgi_channel: $(partition_target)
 	  --outputs $(ABSTRACT_FILES) -- \
 	  $(call abstract_views,$(ABSTRACT),$(PARTITION_STAGE),$(partition_spef),$(if $(filter 3_place,$(PARTITION_STAGE)),0,1))
 
-finished-abstract-mgi_channel: eco-mgi_channel
-	$(call stage,mgi_channel) --stage finished_abstract --after eco \
+finished-abstract-mgi_channel: eco-antennas-mgi_channel
+	$(call stage,mgi_channel) --stage finished_abstract --after eco_antennas \
 	  --inputs flow/mgi_channel/abstract.tcl scripts/abstract_lef.py constraints/mgi_channel_func.sdc \
 	  --outputs $(FINISHED_ABSTRACT_FILES) -- \
 	  $(call abstract_views,$(FINISHED_ABSTRACT),6_final,$(FINISHED_ABSTRACT)/6_final.spef,1)
@@ -212,7 +212,7 @@ signoff-all: signoff-run-mgi_channel signoff-run-newberg_mgi own-checks-finished
 
 # A failed sign-off run must not stop the runs after it, so its recipe
 # succeeds and writes the exit code, which the signoff target reads.
-signoff-run-mgi_channel: eco-mgi_channel
+signoff-run-mgi_channel: eco-antennas-mgi_channel
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/mgi_channel.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mgi_channel; \
 	  echo $$? > $(SIGNOFF_OUT)/mgi_channel.exit
@@ -222,7 +222,7 @@ signoff-run-newberg_mgi: eco-outputs-newberg_mgi signoff-run-mgi_channel
 	  echo $$? > $(SIGNOFF_OUT)/newberg_mgi.exit
 
 # The own checks read the finished levels and never build them.
-own-checks-finished: eco-mgi_channel eco-outputs-newberg_mgi
+own-checks-finished: eco-antennas-mgi_channel eco-outputs-newberg_mgi
 	$(MAKE) --no-print-directory -k own-checks
 
 signoff-levels:
