@@ -22,7 +22,7 @@ rtl_files = $(shell python3 scripts/design_files.py $(DESIGNS)/$(1).json 2>/dev/
 config_files = flow/$(1)/config.mk flow/common/ihp.mk flow/common/outline.mk constraints/$(1)_func.sdc \
   constraints/$(1)_flow.sdc
 floorplan_files = $(filter-out %/abstract.tcl %/blackbox.tcl %/correction_map.tcl %/cts_balance.tcl %/cts_partition_depth.tcl %/global_route.tcl %/timing_view.tcl %/eco_loads.tcl %/eco_outputs.tcl %/routed_leaves.tcl %/eco_antennas.tcl,$(wildcard flow/$(1)/*.tcl)) \
-  $(filter-out %/clock_leaves.tcl %/cts_repair.tcl %/global_route.tcl %/global_route_stage.tcl %/eco.tcl %/eco_hold.tcl %/eco_nets.tcl %/rebuffer_chains.tcl %/sram_pins.tcl,$(wildcard flow/common/*.tcl))
+  $(filter-out %/clock_leaves.tcl %/cts_repair.tcl %/global_route.tcl %/global_route_stage.tcl %/eco.tcl %/eco_antennas.tcl %/eco_hold.tcl %/eco_nets.tcl %/rebuffer_chains.tcl %/sram_pins.tcl,$(wildcard flow/common/*.tcl))
 
 # Views of the partition that the top reads. The top's flow, up to its routed
 # base and that base's extraction, reads them from the partition's routed base
@@ -129,7 +129,7 @@ $(eval $(call level_rules,newberg_mgi,abstract-mgi_channel,$(ABSTRACT_FILES)))
 VIEWS = build/views
 .PHONY: views-mgi_channel views-newberg_mgi
 views-mgi_channel: eco-antennas-mgi_channel finished-abstract-mgi_channel
-views-newberg_mgi: eco-outputs-newberg_mgi finished-abstract-mgi_channel
+views-newberg_mgi: eco-antennas-newberg_mgi finished-abstract-mgi_channel
 views-mgi_channel views-newberg_mgi:
 	mkdir -p $(VIEWS)/$(@:views-%=%)
 	ODB=$(call finished,$(@:views-%=%))/6_final.odb VIEWS=$(VIEWS)/$(@:views-%=%) \
@@ -217,12 +217,12 @@ signoff-run-mgi_channel: eco-antennas-mgi_channel
 	signoff run signoff/mgi_channel.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mgi_channel; \
 	  echo $$? > $(SIGNOFF_OUT)/mgi_channel.exit
 
-signoff-run-newberg_mgi: eco-outputs-newberg_mgi signoff-run-mgi_channel
+signoff-run-newberg_mgi: eco-antennas-newberg_mgi signoff-run-mgi_channel
 	signoff run signoff/newberg_mgi.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/newberg_mgi; \
 	  echo $$? > $(SIGNOFF_OUT)/newberg_mgi.exit
 
 # The own checks read the finished levels and never build them.
-own-checks-finished: eco-antennas-mgi_channel eco-outputs-newberg_mgi
+own-checks-finished: eco-antennas-mgi_channel eco-antennas-newberg_mgi
 	$(MAKE) --no-print-directory -k own-checks
 
 signoff-levels:

@@ -1,8 +1,7 @@
 # SRAM OUTPUT LOADS
-# The top's last ECO stage, on its finished ECO: SRAM outputs near their load
-# limit get a buffer beside the pin, and the level is finished again in place
-# (flow/newberg_mgi/eco_outputs.tcl). Everything that reads the top's finished
-# database waits for it.
+# A stage of the top on its finished ECO: SRAM outputs near their load limit
+# get a buffer beside the pin, and the level is finished again in place
+# (flow/newberg_mgi/eco_outputs.tcl). The antenna stage follows it.
 .PHONY: eco-outputs-newberg_mgi
 eco-outputs-newberg_mgi: eco-newberg_mgi
 	$(call stage,newberg_mgi) --stage eco_outputs --after eco --inputs flow/newberg_mgi/eco_outputs.tcl \

@@ -74,9 +74,10 @@ detailed_route {*}[eco_route_args 6_eco_outputs_drc.rpt]
 set violations [drt::detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_outputs_antennas.log]
 puts "ECO outputs: detailed routing left $violations markers and $antenna_violations antenna nets"
-if {$violations > 0 || $antenna_violations > 0} {
+# An antenna net is left to the antenna stage that follows this one.
+if {$violations > 0} {
   orfs_write_db $::env(RESULTS_DIR)/6_eco_outputs_markers.odb
-  error "ECO outputs left $violations markers and $antenna_violations antenna nets"
+  error "ECO outputs left $violations markers"
 }
 if {![design_is_routed]} {
   error "ECO outputs left unrouted nets"

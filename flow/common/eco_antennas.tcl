@@ -1,13 +1,15 @@
 # ANTENNA GATES ON THE ROUTED ECO
-# The routed repair ends with one diode round, which can leave a net over an
-# antenna ratio: in release run 8 the test enable of seven clock gates kept
-# 536.9 against 200 on Metal3 at one sg13g2_slgcp_1 (gate area 0.181 um2),
-# with a diode already on another part of the net. This stage runs on the
-# finished ECO. Each gate pin that still breaks a rule is taken off its net by
-# an sg13g2_buf_8 beside it, whose input has four times that gate area
+# The last stage of each level, on its finished ECO. The routed repair ends
+# with one diode round, which can leave a net over an antenna ratio, such as
+# the test enable of seven clock gates at 536.9 against 200 on Metal3 at one
+# sg13g2_slgcp_1 (gate area 0.181 um2) with a diode already on another part of
+# the net. Each gate pin that still breaks a rule is taken off its net by an
+# sg13g2_buf_8 beside it, whose input has four times that gate area
 # (0.725 um2), so the wire that reached the pin now charges the larger gate.
 # Only the changed nets are routed again. A diode round follows if a net is
 # still over, and the stage fails if a marker or an antenna net is left.
+# Where no net breaks a rule, the stage changes nothing and leaves a flag that
+# tells its make rule to keep the finished files as they are.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # LOAD
@@ -57,8 +59,11 @@ proc violating_pins {report} {
 set report $::env(REPORTS_DIR)/6_eco_antennas_before.log
 set antenna_nets [check_antennas -report_file $report]
 puts "ECO antennas: $antenna_nets antenna nets on the finished ECO"
+set unchanged $::env(RESULTS_DIR)/6_eco_antennas.unchanged
+file delete $unchanged
 if {$antenna_nets == 0} {
   puts "ECO antennas: nothing to repair"
+  close [open $unchanged w]
   exit
 }
 set pins [violating_pins $report]
