@@ -513,7 +513,17 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        ``clocks`` then passes, worst clock pin 64.7 ps at typical
        (``signoff_mgi_channel_15``); the skew inside the partition is
        still 0.549 ns at slow against the plan's 0.3 ns, and the insertion
-       1.97 ns against 1.4 ns, so the plan's window stays open
+       1.97 ns against 1.4 ns, so the plan's window stays open. On the
+       delivered ``mgi_channel_eco_18`` the flat check reads 0.624 ns
+       inside each partition, with an insertion of 1.825 ns from its pin
+       (F9). With the routed leaf balance of F9, ``mgi_channel_eco_22``
+       (release run 9) reads 0.369 ns at slow on the ECO's own extraction,
+       and ``make check-clock-arrival-partition`` 0.327 ns at slow and
+       0.207 ns at fast, with an insertion of 1.685 ns from its pin
+       (1.546 to 1.872 ns) against the plan's 1.4 +/- 0.15 ns
+       (``clock_arrival_partition_release_9``). The skew meets the plan's
+       0.3 ns at fast but not at slow, and the insertion stays above the
+       plan's window
    * - C2
      - medium
      - Partition setup -0.179 ns from ``u_regs/amplitude`` into the direct
@@ -589,11 +599,16 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        clock port driven as at the top (it read 0.34 ns long before).
      - ``runs/newberg_mgi_cts_11.rst``, ``runs/newberg_mgi_eco_14.rst``;
        ``make check-clock-arrival``, ``make check-flat-timing``
-     - met on ``newberg_mgi_eco_14`` at the kit's RC corners: flat skew
-       0.664 ns slow and 0.346 ns fast, insertion 4.421 ns, top registers
-       -0.12 to +0.33 ns from the partitions' pins plus insertion, flat hold
-       +0.096 ns slow and +0.032 ns fast; the partition pins stand 0.212 ns
-       apart against 0.1 ns
+     - open. It was met on ``newberg_mgi_eco_14`` at the kit's RC
+       corners: flat skew 0.664 ns slow and 0.346 ns fast, insertion
+       4.421 ns, top registers -0.12 to +0.33 ns from the partitions' pins
+       plus insertion, flat hold +0.096 ns slow and +0.032 ns fast; the
+       partition pins stood 0.212 ns apart against 0.1 ns. The delivered
+       ``newberg_mgi_eco_23`` on ``mgi_channel_eco_18`` misses it: 0.740 ns
+       at slow, 0.347 ns at fast, insertion 4.703 ns (F9). No finished
+       layout of the current design has a flat figure yet; the top ECO of
+       release run 9 read 0.596 ns at slow before its routed repair rounds
+       (``clock_arrival_flat_release_9``)
    * - C6
      - high
      - The core reset reached the gate enables (L10, L13).
@@ -662,7 +677,15 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        own route had left a register driving 187 fF at -0.060 ns in release
        run 5: setup +0.303 ns at slow and hold +0.058 ns at fast
        (``signoff_newberg_mgi_17``, ``runs/release_6.rst``). Not yet in a
-       clean-checkout run
+       clean-checkout run. On the current RTL the host-interface paths
+       came back: release run 7's top met func setup after its first
+       routed round (+0.03 ns), but release run 9's ECO
+       (``newberg_mgi_eco_27``) read -1.274 ns in func at slow after its
+       full route (``flat_timing_release_9``), from
+       ``u_axi/request_address[13]`` through ``u_regs``' address decode
+       into ``u_seq/timer[8]``, on two unbuffered nets of 240 and 267 fF
+       (1.24 and 2.60 ns of slew), and its first routed round reached
+       -0.829 ns on placement estimates before the run was stopped
    * - C9
      - medium
      - 110 antenna nets, 50 slews, 8 loads, 3 clock roots at fanout 16 and
@@ -743,9 +766,11 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        scan links; the two unreset outputs; the open direct-path gate;
        TM2.bR at 4 um, the tight flat SDC, the cut SPEF, the tight skew
        limit, the utilization bar; the pin off the edge, the pin without a
-       shape, no ports). Not yet run on a clean-checkout build: neither
-       clean-checkout run finished its top, so no own check and no bad
-       case ran on either
+       shape, no ports). Not yet run on a clean-checkout build: no
+       clean-checkout run has finished its top, so no own check on a
+       layout and no bad case on one ran on any. The idle-gate check, which
+       reads the RTL, passed and failed on its bad case in release run 9
+       (``idle_gates_release_9``, ``idle_gates_fault_release_9``)
 
 Faults found after RTL freeze
 -----------------------------
@@ -887,7 +912,13 @@ RTL before its fix.
      - fails on the RTL before the fix ("CUT_REFL offset 2 phase 0: 7580
        reads 1bd9c30f after a write of 1bd9c30f answered SLVERR") and with
        the partition's register file of that RTL alone (fading entry at
-       offset 4), and passes after it at both levels
+       offset 4), and passes after it at both levels. Layout: the
+       delivered top ``newberg_mgi_eco_23`` and partition
+       ``mgi_channel_eco_18`` predate the fix. The partition of release
+       run 9 carries its partition part and is SIGNOFF PASS
+       (``mgi_channel_eco_22``, ``signoff_mgi_channel_25``, with
+       equivalence, gate-level simulation and bench on its netlist); no
+       top carrying it has finished
    * - F8
      - medium
      - A swap pending when the sequencer stopped took effect one edge after
@@ -902,4 +933,60 @@ RTL before its fix.
        timed into the end of an update, ``STATUS`` read back to back) and
        "stop by bist start"
      - fails on the RTL before the fix ("STATUS 00000204: stopped with a
-       swap pending") and passes after it at both levels
+       swap pending") and passes after it at both levels. Layout: the
+       sequencer is in the top alone, and the delivered top
+       ``newberg_mgi_eco_23`` predates the fix; no top carrying it has
+       finished
+   * - F9
+     - high
+     - Flat core-clock skew 0.740 ns at slow against 0.7 ns on
+       ``newberg_mgi_eco_23`` with ``mgi_channel_eco_18``, 0.624 ns of it
+       inside each partition, although ``newberg_mgi_eco_14`` had met it
+       (C5). The partition's ECO balanced its clock leaves before its full
+       route, on placement estimates of the changed nets; on sign-off's
+       extraction the delay cells ahead of the two table SRAMs' clocks came
+       out 0.35 to 0.4 ns late and ten phase-ramp registers 0.08 ns early.
+     - The routed repair balances the leaves once more on the routed ECO's
+       own extraction (``flow/mgi_channel/routed_leaves.tcl``): every leaf
+       whose mean arrival at slow lies more than 0.15 ns from the median of
+       all sinks is moved inside, a late one by faster cells in the chain
+       ahead of it, an early one by a delay cell or a weaker leaf buffer.
+     - ``make check-clock-arrival``; sign-off ``clocks`` at both levels
+     - open. On the partition the repair holds: in release run 9 the
+       routed leaf balance took the sinks of ``mgi_channel_eco_22`` to
+       1.772 to 2.141 ns (0.369 ns at slow, 0.197 ns at fast, the ECO's own
+       extraction), and ``signoff_mgi_channel_25`` passes ``clocks`` with
+       a clock skew of 0.297 ns and a port-register skew of 0.175 ns at
+       slow; the flat check's partition scope reads 0.327 ns at slow and
+       0.207 ns at fast on it (``clock_arrival_partition_release_9``),
+       against 0.624 ns on ``mgi_channel_eco_18``. No top finished on it
+       within the run. On the top ECO's database after its full route,
+       before its routed repair rounds and with the ECO's own extraction,
+       ``make check-clock-arrival`` reads 0.596 ns at slow and 0.232 ns at
+       fast, insertion 4.521 ns (``clock_arrival_flat_release_9``); no
+       finished layout of the current design has a figure, and the
+       delivered layout still reads 0.740 ns
+   * - F10
+     - medium
+     - The partition's routed repair left one antenna net:
+       the test enable of seven clock gates (``net17791``) read 536.9
+       against 200 on Metal3 at ``u_image/u_param_gate``'s
+       ``sg13g2_slgcp_1``, although a diode sat on another part of the net,
+       and ``signoff_mgi_channel_23`` failed on ``antenna`` alone. The top's
+       ECO ``newberg_mgi_eco_26`` ended its antenna rounds with one antenna
+       net too, and the SRAM output stage after it failed on any antenna net
+       once it had routed a buffer, so that net would have stopped the
+       stage or reached sign-off.
+     - A last stage on the finished ECO of each level (``make
+       eco-antennas-LEVEL``, ``flow/common/eco_antennas.tcl``; the top's
+       after its SRAM output stage) takes each gate pin that still breaks a
+       rule off its net with an ``sg13g2_buf_8`` beside it, whose input has
+       four times the gate area, routes the changed nets, and fails on any
+       marker or antenna net left. The level's views are written after it.
+     - sign-off ``antenna`` at both levels
+     - partition: the stage buffered that one pin and left no marker and
+       no antenna net (``mgi_channel_eco_21``); ``signoff_mgi_channel_24``
+       passes ``antenna`` and every other check (release run 8). In
+       release run 9 it found no net to repair on ``mgi_channel_eco_22``,
+       and ``signoff_mgi_channel_25`` passes. Top: not yet run, since no
+       top ECO of the current design has finished

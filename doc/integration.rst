@@ -3,14 +3,19 @@ Integration notes
 
 Newberg-MGI is delivered as one hardened block, ``newberg_mgi``, which holds
 four placed copies of the hardened channel partition ``mgi_channel``. These
-notes list what the chip must provide around it and what it gets from us.
+notes list what the chip must provide around it and what it gets from the block.
 
-The block is not signed off yet, and no release database exists. Every
-figure below names the run that made it. Unless stated otherwise the
-figures are from the routed top of ``newberg_mgi_route_11`` before its ECO,
-which was built on the partition's views of ``mgi_channel_route_10`` before
-the partition's ECO. The release will move them, so they are to be read
-again from its database and views.
+The delivered layout is the top ``newberg_mgi_eco_23`` (commit ``8d94609``)
+on the partition ``mgi_channel_eco_18`` (commit ``1a4c9ea``), both SIGNOFF
+PASS (``signoff_newberg_mgi_17``, ``signoff_mgi_channel_21``). It was built
+before the repairs F7 and F8 of the design review, which change the AXI
+slave's answer to a transfer cut by the core reset and the sequencer's
+stop; see Known limitations for what a chip team sees of them. No top of
+the current design has finished, so no database of it exists. Every figure
+below names the run that made it. Figures from a run before the delivered
+layout (``newberg_mgi_route_11`` and its views ``newberg_mgi_views_11``, the
+top's ``newberg_mgi_eco_18``, the partition's ``mgi_channel_route_10`` and ``mgi_channel_eco_5``) say so,
+and are to be read again from the release's database and views.
 
 Views
 -----
@@ -61,16 +66,16 @@ ECO therefore repairs hold with the partitions' delays derated to 0.84 for
 early paths. A chip team that times the block on these views should keep
 the same allowance, or time it flat.
 
-We read the views back as a chip team would (``make read-views``). A fresh
+``make read-views`` reads the views back as a chip team would. A fresh
 OpenROAD session reads only the kit's cell and SRAM libraries and LEF, the
 top's LEF and one corner's Liberty view, wraps the block in a netlist of its
 own and times it with the block's functional SDC. It fails on a missing
 view, a pin that is in only one of LEF and Liberty, a port without a timing
-arc or a constrained path, and a negative slack. No ECO of the current RTL
-exists yet, so we wrote the top's LEF and Liberty views with the views
-rule's own scripts from ``newberg_mgi_route_11`` and sign-off's extraction
-of it (``signoff_newberg_mgi_10``). On these views all 333 signal pins agree
-and every corner passes.
+arc or a constrained path, and a negative slack. The views it has read
+were written with the views rule's own scripts from ``newberg_mgi_route_11``
+and sign-off's extraction of it (``signoff_newberg_mgi_10``): on them all
+333 signal pins agree and every corner passes. The views of the delivered
+layout have not been read back.
 
 Pins
 ----
@@ -135,7 +140,7 @@ block's pin) in which every port budget of that clock is met. It judges the
 ports at the centre of the window, whose half width is the margin left to
 the chip's own skew.
 
-We also timed the layout itself in the same way (``newberg_mgi_views_11``).
+The layout itself was timed in the same way (``newberg_mgi_views_11``).
 Its windows are narrower at some ends, because the views' input checks are
 slightly optimistic and their ``rst_n`` arcs include a test-mode path (see
 the limitations). The neighbours must arrive within both, which is the
@@ -236,7 +241,7 @@ reset              domain       path from the pin                           mini
 ``jtag_trst_n``    ``tck``      none, clears the TAP at once                100 ns
 =================  ===========  ==========================================  =============
 
-We expect the chip to start the block as follows:
+The chip is expected to start the block as follows:
 
 - run ``clk`` and ``axi_clk``, and hold ``test_mode`` and ``scan_en`` at 0;
 - assert ``rst_n`` and ``axi_aresetn`` together for at least 32 ``clk``
@@ -370,7 +375,7 @@ BYPASS       0b1111  1          every other code selects it too
 
 The fail flags are numbered 3 x channel + 0 for the delay line, + 1 for the
 fading table and + 2 for the reflection table, and 12 and 13 for scenario
-banks 0 and 1. The procedure that our netlist bench runs is:
+banks 0 and 1. The procedure that the netlist bench runs is:
 
 - reset the block as above and take the TAP to Run-Test/Idle;
 - shift MBIST_CTRL into the instruction register (Capture-IR reads 0b0001);
@@ -383,7 +388,7 @@ banks 0 and 1. The procedure that our netlist bench runs is:
 The march is ten accesses a word on each of two backgrounds, 5,120 cycles
 for a 256-word SRAM, plus the start synchronizer, one cycle each to enable
 and to settle, and 8 cycles of drain, within the 5,200 cycles of ``clk``
-that the specification allows. Our bench first reads done 5,386 ``clk``
+that the specification allows. The bench first reads done 5,386 ``clk``
 cycles after its Update-DR, on the netlists of ``newberg_mgi_route_11`` and
 the partition's ECO ``mgi_channel_eco_5`` (``make check-netlist-bist``).
 That count also holds the TAP's shifts after the start, the done flag's
@@ -404,13 +409,23 @@ Known limitations
 -----------------
 
 Each miss stands in the pending list under the key given here. These notes
-describe ``newberg_mgi_eco_23``, which is SIGNOFF PASS
-(``signoff_newberg_mgi_17``).
+describe ``newberg_mgi_eco_23`` on ``mgi_channel_eco_18``, which is SIGNOFF
+PASS (``signoff_newberg_mgi_17``, ``signoff_mgi_channel_21``).
 
+- The delivered layout lacks the repairs F7 and F8 of the design review. A
+  table, fading-table or scenario-bank write that ``rst_n`` alone cuts
+  after the block has accepted it can be answered SLVERR and still land in
+  the table, so after a core reset in the middle of host traffic the host
+  must read back or rewrite the tables it was loading. One ``STATUS`` read
+  can show the sequencer stopped with a swap still pending (bit 0 at 0 with
+  bit 2 at 1, such as 0x00000204) before the swap takes effect one cycle
+  later, so a host that polls bit 0 for the stop must read ``STATUS`` again
+  until bit 2 is 0 before it loads the idle bank.
 - Flat core-clock skew is 0.740 ns at slow against 0.7 ns
-  (``flat_clock_skew``), most of it inside the partitions. The neighbour
-  clock windows under Clocks are from ``newberg_mgi_views_11`` and were not
-  measured again.
+  (``flat_clock_skew``), 0.624 ns of it inside the partitions; 0.347 ns at
+  fast, insertion 4.703 ns at slow. The neighbour clock windows under
+  Clocks are from ``newberg_mgi_views_11`` and were not measured again on
+  the delivered layout.
 - The views' setup and hold checks of the inputs are up to 0.42 ns
   optimistic on setup and 0.24 ns on hold against the layout they were
   written from (``axi_*`` inputs at slow, ``newberg_mgi_views_11``). The

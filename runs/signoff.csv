@@ -3,18 +3,18 @@ mgi_channel,bench_latency_cycles,20
 mgi_channel,bench_power_from_ns,120762
 mgi_channel,bench_power_to_ns,134900
 mgi_channel,bench_throughput_pct,100
-mgi_channel,cell_area_um2,795219
+mgi_channel,cell_area_um2,795798
 mgi_channel,core_area_um2,1.63974e+06
 mgi_channel,die_area_um2,1.65523e+06
 mgi_channel,excepted_endpoints,0
 mgi_channel,exceptions,4
-mgi_channel,hold_slack_ns,0.061262
+mgi_channel,hold_slack_ns,0.0631
 mgi_channel,period_ns,7.14
-mgi_channel,power_mw,84.9197
-mgi_channel,setup_slack_ns,0.253064
+mgi_channel,power_mw,85.2425
+mgi_channel,setup_slack_ns,0.1721
 mgi_channel,synth_cells,54624
 mgi_channel,timed_endpoints,14736
-mgi_channel,wire_length_um,2.11302e+06
+mgi_channel,wire_length_um,2.11529e+06
 newberg_mgi,bench_latency_cycles,20
 newberg_mgi,bench_power_from_ns,120762
 newberg_mgi,bench_power_to_ns,134900

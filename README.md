@@ -21,41 +21,55 @@ picture is drawn by `scripts/layout_picture.py` (`make picture`);
 `doc/images` also holds the partition, with its delay line in the south and
 its reflection and fading tables stacked at the west edge above it.
 
-Both levels are SIGNOFF PASS on their current layouts: the partition
-`mgi_channel` (`mgi_channel_eco_18`, `signoff_mgi_channel_21`) and the top
-`newberg_mgi` (`newberg_mgi_eco_23`, `signoff_newberg_mgi_17`). Release 1.0
-has not been made: no clean-checkout `make signoff` has run on the current
-design, flat core-clock skew misses the specification's 0.7 ns, and some
-own checks ran on the top's layout before its last stage (see What is open).
+The delivered layout is the top `newberg_mgi_eco_23` of `8d94609` on the
+partition `mgi_channel_eco_18` of `1a4c9ea`, both SIGNOFF PASS
+(`signoff_newberg_mgi_17`, `signoff_mgi_channel_21`; release runs 5 and 6).
+It was built before the repairs F7 to F10 of the design review, so it lacks
+F7 and F8: a table write cut by the core reset alone can be answered SLVERR
+and still land, and one `STATUS` read can show the sequencer stopped with a
+swap still pending (see the integration notes, Known limitations). Its flat
+core-clock skew misses the specification's 0.7 ns (0.740 ns at slow).
 
-The RTL and grid carry the repairs of design review F1 to F6: each diffuse
-tap restarts from a copy of fading entries 0 to 3, the output register is
-cleared by the core reset, a `CONTROL` write during BIST is refused, both
-rails reach the die edge on TopMetal2 at every supply tap (with the opened
-VSS strap bridged on TopMetal1 and the partitions' VSS pins extended to the
-south strap, sharing the straps' TopVia2 arrays), and the func constraints
-reserve 0.15 ns of skew between the `clk` and `axi_clk` pins.
+Release run 9 (`runs/release_9.rst`) laid out the current design from an
+empty build folder. Its partition `mgi_channel_eco_22` is SIGNOFF PASS
+(`signoff_mgi_channel_25`); its top `newberg_mgi_eco_27` did not finish within the time the run
+had (see What is open). Release 1.0 has not been made.
 
-The partition's layout is from release run 5 (`runs/release_5.rst`); release
-run 6 (`runs/release_6.rst`) laid the top out again. Both ran in a clone on
-the build folder of the run before, so stages whose inputs had not changed
-were kept by their content keys; neither is a clean-checkout `make signoff`.
+The RTL, grid and flow carry the repairs of design review F1 to F10: each
+diffuse tap restarts from a copy of fading entries 0 to 3, the output
+register is cleared by the core reset, a `CONTROL` write during BIST is
+refused, both rails reach the die edge on TopMetal2 at every supply tap
+(with the opened VSS strap bridged on TopMetal1 and the partitions' VSS pins
+extended to the south strap, sharing the straps' TopVia2 arrays), the func
+constraints reserve 0.15 ns of skew between the `clk` and `axi_clk` pins, a
+transfer cut by the core reset is answered by what happened to the word
+(OKAY with the new word or SLVERR with the old one), a swap pending at a
+stop takes effect at the stop, the partition balances its clock leaves once
+more on its routed ECO's extraction, and a last stage of each level takes
+gate pins that still break an antenna rule off their nets.
 
-- Partition (`mgi_channel_eco_18`, `signoff_mgi_channel_21`): SIGNOFF PASS,
-  30 checks passed. Setup +0.300 ns at slow, hold +0.062 ns at fast, IR drop
-  0.096%, power 87.7 mW.
-- Top (`newberg_mgi_eco_23`, `signoff_newberg_mgi_17`): SIGNOFF PASS.
-  Setup +0.303 ns at slow, hold +0.058 ns at fast, no slew, load or fanout
-  over, DRC and LVS clean, IR drop VDD 0.97% and VSS 0.95% fed at the supply
-  taps against 1.1%, power 407.4 mW. The ECO buffers every SRAM output near
-  its load limit, repairs setup and hold twice on its routed extraction, and
-  a last stage buffers the SRAM outputs that its full route pushed near the
-  limit (`make eco-outputs-newberg_mgi`).
+- Delivered partition (`mgi_channel_eco_18`, `signoff_mgi_channel_21`):
+  SIGNOFF PASS, 30 checks passed. Setup +0.300 ns at slow, hold +0.062 ns
+  at fast, IR drop 0.096%, power 87.7 mW.
+- Delivered top (`newberg_mgi_eco_23`, `signoff_newberg_mgi_17`): SIGNOFF
+  PASS. Setup +0.303 ns at slow, hold +0.058 ns at fast, no slew, load or
+  fanout over, DRC and LVS clean, IR drop VDD 0.97% and VSS 0.95% fed at
+  the supply taps against 1.1%, power 407.4 mW.
+- Partition of the current design (`mgi_channel_eco_22`,
+  `signoff_mgi_channel_25`, release run 9): SIGNOFF PASS, 30 checks
+  passed. Setup +0.172 ns at slow, hold +0.063 ns at fast, IR drop VDD
+  0.098% and VSS 0.091%, power 85.2 mW, clock skew 0.297 ns and
+  port-register skew 0.175 ns at slow. The routed repair balanced the clock
+  leaves on the ECO's extraction; the antenna stage found no net to repair.
+- Top of the current design (`newberg_mgi_eco_27`, release run 9): not
+  finished. Its ECO ended its full route and antenna rounds with no marker
+  and no antenna net, and was stopped in its first routed repair round, so
+  it has no sign-off.
 
 The RTL is frozen (see the specification's section RTL freeze); the changes
 after the freeze are the gating of idle register groups (L5), the correction
 unit's pipeline (L8), the registered gate flush (L13) and the repairs F1 to
-F3, each with its reason in the design review.
+F3, F7 and F8, each with its reason in the design review.
 
 ![The top after its ECO](doc/images/newberg_mgi_eco.png)
 
@@ -64,12 +78,17 @@ routed database. The host interface fills the east end under bank 1.
 
 ## Targets and results
 
-Figures are from the partition's sign-off `signoff_mgi_channel_21`
-(release run 5) and the top's `signoff_newberg_mgi_17` (release run 6).
-The own checks on the layout ran on both finished levels
-(`mgi_channel_eco_18`, `newberg_mgi_eco_23`); those on the netlists (scan,
-reset states, BIST, power ratio) ran on the top's layout before its output
-stage (`newberg_mgi_eco_22`, two buffers fewer), as marked.
+Figures are of the delivered layout, which lacks F7 and F8: the
+partition's sign-off `signoff_mgi_channel_21` (release run 5, on
+`mgi_channel_eco_18`) and the top's `signoff_newberg_mgi_17` (release run
+6, on `newberg_mgi_eco_23`). The own checks on the layout ran on both
+finished levels (`mgi_channel_eco_18`, `newberg_mgi_eco_23`); those on the
+netlists (scan, reset states, BIST, power ratio) ran on the top's layout
+before its output stage (`newberg_mgi_eco_22`, two buffers fewer), as
+marked. The partition of the current design (`signoff_mgi_channel_25`,
+release run 9) is in the partition bullet above; its figures are the
+partition's rows of `runs/signoff.csv`, against which sign-off's record
+check compares, while the top's rows are still those of release run 6.
 All runs are listed in `runs/runs.csv`. The outline is the frozen one (die
 4,462.08 x 1,769.04 um, partition 1,092.00 x 1,515.78 um). Timing is at
 slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV, 0.21 ns of setup
@@ -117,31 +136,44 @@ full-adder cell.
 ## What is open
 
 Every miss stands in `signoff/pending` with its figure, and the closure
-classes C1 to C12 and the faults F1 to F6 in the design review say what was
+classes C1 to C12 and the faults F1 to F10 in the design review say what was
 tried. In short:
 
-- Flat core-clock skew is 0.740 ns at slow against the specification's
-  0.7 ns (`make check-clock-arrival` on `newberg_mgi_eco_23`,
-  `flat_clock_skew`), and 0.624 ns of it lies inside each partition, whose
-  insertion is 1.825 ns from its pin against the plan's 1.4 ns (C1).
-  Sign-off's `clocks` passes at both levels.
-- Release runs 5 and 6 reused the build folder of the run before (see
-  their records). No clean-checkout `make signoff` has finished both levels
-  of the current design. From the stage times of these runs one should take
-  about 4 h on 15 cores: the partition to its routed base 40 min, its ECO
-  45 min with the top's base beside it, the top's ECO 60 min with both
-  routed rounds and the output stage, then the top's sign-off (1 h) and the
-  own checks (2 h) side by side.
+- No layout of the current design has finished at the top. Release run 9
+  signed off the partition of the current RTL (`signoff_mgi_channel_25`);
+  its top ECO `newberg_mgi_eco_27` reached its first routed repair round
+  and was stopped there for lack of time. That ECO misses func setup by 1.274 ns
+  at slow after its full route (`make check-flat-timing` on its database),
+  from `u_axi/request_address[13]` (`axi_clk`) through the address decode of
+  `u_regs` into `u_seq/timer[8]` (`clk`), on two long nets of 240 and 267 fF
+  with 1.2 and 2.6 ns of slew; its first routed round brought it to -0.829
+  ns on placement estimates. Release run 7's top had met func setup after its
+  first round on the same RTL. So the delivered layout lacks F7 and F8, and
+  the top's sign-off, the own checks, the hand-off views and their
+  read-back, the pin table, the IR maps and the integration notes' figures
+  have not been made on a layout of the current design. From the stage times
+  of release run 9 on this machine, a whole `make signoff` takes about 8 h:
+  the partition to its routed base 1 h, its ECO 1.5 h with the top's base
+  beside it, the top's ECO over 3 h beside the partition's sign-off, then
+  the top's stages after it and its sign-off.
+- Flat core-clock skew is 0.740 ns at slow on the delivered layout against
+  the specification's 0.7 ns (`make check-clock-arrival` on
+  `newberg_mgi_eco_23`, `flat_clock_skew`), 0.624 ns of it inside each
+  partition, whose insertion is 1.825 ns from its pin against the plan's
+  1.4 ns (C1, C5, F9). With the routed leaf balance of F9, the partition
+  of release run 9 reads 0.327 ns at slow and 0.207 ns at fast inside
+  itself, with an insertion of 1.685 ns from its pin (`make
+  check-clock-arrival-partition`). Over both levels, on the top ECO's
+  database after its full route and before its routed repair rounds, the
+  check reads 0.596 ns at slow and 0.232 ns at fast, insertion 4.521 ns;
+  no finished layout of the current design has been checked. Sign-off's `clocks`
+  passes at both levels of the delivered layout.
 - The own checks on the netlists (scan, reset states, BIST, power ratio)
   ran on `newberg_mgi_eco_22`, before the output stage added two buffers at
   SRAM outputs; those on the layout ran on `newberg_mgi_eco_23`. The
-  idle-gate check passed in release run 4 on the same RTL and bench
-  (`runs/release_4.rst`); in release run 6 its Verilator build ran past its
-  3,600 s limit twice, with 3 and then 4 threads beside the layout and
-  sign-off runs, so it stands failed for the current layout's release
-  run; its build needs a quiet machine or a longer limit. The own checks' bad cases
-  and the hand-off views with their read-back were not run in release runs
-  5 and 6.
+  idle-gate check reads the RTL: it passed and failed on its bad case in
+  release run 9 on the current RTL. The other bad cases and the hand-off
+  views with their read-back did not run on the delivered layout.
 - The partition's timing views carry one arc for each output (C3), and the
   top's ECO keeps its 0.84 derate of the partitions' early delays. The
   read-back windows of the integration notes are from
@@ -151,6 +183,13 @@ tried. In short:
 - Mutants that survive the bench (`runs/mutants.rst`): four change only how
   often clocks run while idle; sign-off's bench may not look inside the
   design, so `make check-idle-gates` covers them as an own check.
+- The four ECO scripts (`eco.tcl`, `eco_hold.tcl`, `eco_outputs.tcl`,
+  `eco_antennas.tcl`) each write out the same finishing steps (fill,
+  extraction, SPEF for each corner, slack report) and the same handling of
+  markers and antenna nets, and `eco_hold.tcl` reads the violators of
+  `report_check_types -max_slew` with the same expression as `eco.tcl`. Joining them into shared procedures changes
+  the inputs of every ECO stage, so it waits for a layout run that can take
+  it.
 
 ## Using the repository
 
@@ -176,7 +215,8 @@ the bad cases on which the own checks must fail.
 | `make synth-LEVEL` ... `make final-LEVEL` | the flow of `mgi_channel` or `newberg_mgi` by stage: synth, floorplan, gpl, place, cts, route, final (GDS) |
 | `make parasitics-LEVEL` | sign-off's extraction of the routed level at each corner, the input of its ECO |
 | `make eco-LEVEL` | setup, hold, slew, load, clock-pin and antenna repair on the routed database with sign-off's extraction, as the variant `eco`, which is the level's hand-off; then each level repairs once more on the routed ECO and its extraction (`flow/common/eco_hold.tcl`): the partition hold, slew, load and setup, the top the same in two rounds, the second on the first's route |
-| `make eco-outputs-newberg_mgi` | the top's last stage on its finished ECO: each SRAM output above 56 fF on the ECO's extraction gets a buffer beside its pin, and the level is finished again in place (`flow/newberg_mgi/eco_outputs.tcl`); the top's views, sign-off and own checks wait for it |
+| `make eco-antennas-LEVEL` | the last stage of each level on its finished ECO (the top's after `eco-outputs-newberg_mgi`): each gate pin that still breaks an antenna rule is taken off its net by an `sg13g2_buf_8` beside it (four times the gate area), the changed nets are routed again, and the level is finished again in place (`flow/common/eco_antennas.tcl`); where no net breaks a rule, the finished files stay as they are; the level's views, sign-off and own checks, and the top's ECO, wait for the partition's |
+| `make eco-outputs-newberg_mgi` | a stage of the top on its finished ECO: each SRAM output above 56 fF on the ECO's extraction gets a buffer beside its pin, and the level is finished again in place (`flow/newberg_mgi/eco_outputs.tcl`); antenna nets are left to the antenna stage after it |
 | `make abstract-mgi_channel` | the partition's LEF and its Liberty views, one corner a session, from its routed base, which the top's flow reads (`PARTITION_STAGE` = `3_place` or `4_cts` for earlier views) |
 | `make finished-abstract-mgi_channel` | the same views from the partition's ECO, which the top's ECO, its sign-off and the hand-off views read |
 | `make views-LEVEL` | hand-off views in `build/views/LEVEL`: database, GDS, LVS netlist, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode |
