@@ -12,7 +12,7 @@ before the first sign-off that reads the bench: ``949cc01`` at 14:58 and
 runs had finished and before the top's sign-off. Neither changes an input of
 a layout stage.
 
-The session ended at 18:35 during the report step of the partition's ECO,
+Every run was cut off at 18:35, during the report step of the partition's ECO,
 which had finished its ECO and its routed repair. That step and the GDS were
 run again at 20:08 under ``scripts/flow_stage.py`` with the stage's own
 inputs and key, so that the stage's key was written as if in one go, and
@@ -42,7 +42,7 @@ content key.
    * - 12-30 18:35
      -
      -
-     - the session ended; every run stopped
+     - every run was cut off
    * - 12-30 20:08
      - ``949cc01``
      - ``flow_stage.py --stage eco`` with the last step of the stage's
@@ -67,8 +67,8 @@ content key.
    * - 12-30 22:30
      -
      -
-     - the session ended during the top ECO's second routed round; every
-       run stopped, and the machine was replaced before the next session,
+     - every run was cut off during the top ECO's second routed round,
+       and the machine was replaced before the next run,
        so nothing of the build folder remains
 
 Partition
@@ -119,7 +119,7 @@ buffered; 657 cells changed. The full route ended with no marker, and after
 its antenna rounds the flow read setup -0.650 ns (78 endpoints) and hold
 +0.044 ns. The first routed round changed 148 cells with no marker: setup
 -0.793 ns on the flow's constraints, hold +0.050 ns at fast. The second
-round had changed 113 cells when the session ended.
+round had changed 113 cells when the run was cut off.
 
 Every one of the flow's worst setup paths after the full route is a test
 mode path: ``rst_n`` through the test-mode bypass of

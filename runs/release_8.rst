@@ -66,8 +66,8 @@ after it took the partition from that stage.
    * - 12-31
      -
      -
-     - the session ended during the top ECO's first routed round; every
-       run stopped, and the machine was replaced before the next session,
+     - every run was cut off during the top ECO's first routed round,
+       and the machine was replaced before the next run,
        so nothing of the build folder remains
 
 Partition
@@ -137,7 +137,7 @@ targets of 2.387 ns at slow and 1.021 ns at fast. It buffered 15 SRAM
 outputs over 48 fF and 177 SRAM inputs, and changed 1,015 cells. The full
 route and the antenna rounds ended with no marker and one antenna net, at
 setup -1.061 ns at slow and hold -0.033 ns at slow and -0.014 ns at fast on
-the flow's constraints. The session ended during the first routed repair
+the flow's constraints. The run was cut off during the first routed repair
 round.
 
 Result
