@@ -294,7 +294,7 @@ bench-newberg_mgi bench-mgi_channel:
 	  --out build/signoff/$(@:bench-%=%).bench
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench check-placed-mgi_channel check-floorplan-mgi_channel signoff-early-mgi_channel \
+ci: model-test bench test-bench-faults check-placed-mgi_channel check-floorplan-mgi_channel signoff-early-mgi_channel \
   signoff-early-newberg_mgi test-checks check-reset-states test-reset-states-fault
 
 # OWN CHECKS

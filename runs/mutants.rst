@@ -190,3 +190,40 @@ UPDATE_PERIOD read, offset 0: UPDATE_PERIOD read answered OKAY with
      - ``u_ch0.u_delay_ram``'s BIST compare pipeline loses its reset
      - As for mutant 99 above: the pipeline is refilled with zeros in the
        32-cycle reset.
+
+A lost reset of the BIST march element
+--------------------------------------
+
+With ``element <= 3'd0`` taken out of the BIST controller's reset
+(``rtl/mgi_mbist_ctrl.sv``), every bench run still passed at ``6e8656e``.
+No run cut a BIST with the core reset, and the bench starts from zeros, so
+the element was 0 at every start. In the design the next start after such a
+cut runs the whole March C- from ``up(w0)``. In the fault it resumes at the
+element where the cut fell, on memory contents that the cut left half
+rewritten.
+
+The ``mbist`` run now ends with a cut. BIST is started through the TAP, the
+core reset is pulsed for 32 cycles 1,600 cycles later (in the first
+background's ``down(r0,w1)``), and ``BIST_STATUS`` must then read 0. A second
+start must run the whole test and pass. Its done may not come before 5,120
+cycles (2 backgrounds, 10 operations on each of 256 words, one operation per
+cycle on a single-port SRAM), BIST may not still be busy after 5,203 cycles,
+``BIST_STATUS`` must show no fail flag and ``MBIST_STAT`` must read 0x0003.
+
+=====================  =======================  =====================  =========
+design                 done after second start  fail flags             result
+=====================  =======================  =====================  =========
+RTL                    5,128 to 5,142 cycles    none                   PASS
+``element`` not reset  3,338 to 3,352 cycles    all 14 (``0x3FFF``)    FAIL
+=====================  =======================  =====================  =========
+
+Both rows come from the bench built outside sign-off with
+``scripts/bench_run.py`` (the RTL) and ``make test-bench-faults`` (the
+fault), which applies ``tests/cases/bench_faults/mbist_element_no_reset.patch``
+to a copy of the controller and requires the ``mbist`` run to fail on the
+length of the second test. CI runs that target. The cut adds about 7,000
+cycles to the ``mbist`` run. In ``signoff_newberg_mgi_bench_10`` all 16
+bench items passed in 12.6 s of simulation over the eleven runs, and the
+mutant check caught 26 of 30 and 15 of 20 with the same survivors as at
+``ebcc8f0`` (2, 7, 10, 13, 91, 92, 95, 99, 103), coverage 99.58% of lines
+and 99.18% of branches.

@@ -2522,6 +2522,7 @@ module newberg_mgi_tb;
     end
 
     bist_with_run_request();
+    bist_cut_by_core_reset("bist after a cut");
   endtask
 
   // SEQ_RUN written while BIST runs must not start the sequencer on the banks
@@ -2619,6 +2620,71 @@ module newberg_mgi_tb;
       host_expect(scenario_address(b, 0), step_word(b, 0, 0), "banks after bist");
     end
     host_expect(ADDR_CONTROL, 32'h0, "sequencer stopped after bist");
+  endtask
+
+  // BIST CUT BY THE CORE RESET
+  // The cut falls in the first background's down(r0,w1), so the march state is
+  // far from its start. The next start must run the whole test, which cannot
+  // take fewer cycles than its 2 x 10 x 256 operations on a single-port SRAM.
+  localparam int BIST_CUT = 1600;
+  localparam int BIST_OPERATIONS = 5120;
+
+  task automatic bist_cut_by_core_reset(input string group);
+    logic [3:0] captured;
+    logic [31:0] shifted;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    longint start_cycle;
+    longint last_busy_accept;
+    longint done_response;
+
+    traffic = TRAFFIC_IDLE;
+    wait_cycles(40);
+    jtag_shift_ir(IR_MBIST_CTRL, captured);
+    jtag_shift_dr(1, 32'h1, shifted);
+    start_cycle = jtag_update_cycle;
+    jtag_shift_dr(1, 32'h0, shifted);
+    wait_until(start_cycle + BIST_CUT);
+    host_read(ADDR_BIST_STATUS, data, group);
+    check(group, data[17:16] == 2'b10, $sformatf("BIST_STATUS %h before the core reset", data));
+
+    pulse_core_reset();
+    model_reset();
+    wait_cycles(8);
+    host_expect(ADDR_BIST_STATUS, 32'h0, group);
+
+    // Second start
+    jtag_shift_dr(1, 32'h1, shifted);
+    start_cycle = jtag_update_cycle;
+    jtag_shift_dr(1, 32'h0, shifted);
+    last_busy_accept = start_cycle;
+    done_response = NEVER;
+    for (int k = 0; k < 2000; k++) begin
+      axi_read(ADDR_BIST_STATUS, data, resp, done);
+      if (!done || resp != RESP_OKAY) begin
+        fail(group, $sformatf("BIST_STATUS read answered %s", answer(done, resp)));
+        return;
+      end
+      if (data[16]) begin
+        done_response = read_response_cycle;
+        break;
+      end
+      last_busy_accept = read_accept_cycle;
+    end
+    check(group, done_response != NEVER, "BIST_STATUS never showed done after the second start");
+    if (done_response == NEVER) return;
+    $display("%s: done between %0d and %0d cycles after the second start", group, last_busy_accept - start_cycle,
+             done_response - start_cycle);
+    check(group, done_response - start_cycle > BIST_OPERATIONS,
+          $sformatf("BIST done %0d cycles after the second start, a whole test takes at least %0d",
+                    done_response - start_cycle, BIST_OPERATIONS));
+    check(group, last_busy_accept - start_cycle <= 5200 + 3,
+          $sformatf("BIST still busy %0d cycles after the second start", last_busy_accept - start_cycle));
+    check(group, data[17:16] == 2'b01 && data[13:0] == 14'h0, $sformatf("BIST_STATUS %h after the second start", data));
+    jtag_shift_ir(IR_MBIST_STAT, captured);
+    jtag_shift_dr(16, 32'h0, shifted);
+    check(group, shifted[15:0] == 16'h0003, $sformatf("MBIST_STAT %h after the second start", shifted[15:0]));
   endtask
 
   // RUN: JTAG
