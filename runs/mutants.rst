@@ -226,4 +226,6 @@ cycles to the ``mbist`` run. In ``signoff_newberg_mgi_bench_10`` all 16
 bench items passed in 12.6 s of simulation over the eleven runs, and the
 mutant check caught 26 of 30 and 15 of 20 with the same survivors as at
 ``ebcc8f0`` (2, 7, 10, 13, 91, 92, 95, 99, 103), coverage 99.58% of lines
-and 99.18% of branches.
+and 99.18% of branches. The partition's bench, the same testbench around
+``u_ch0``, passed 14 of 14 items in ``signoff_mgi_channel_bench_10`` and
+caught 27 of 30 and 19 of 20, as at ``949cc01``.
