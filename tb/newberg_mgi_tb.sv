@@ -2522,7 +2522,7 @@ module newberg_mgi_tb;
     end
 
     bist_with_run_request();
-    bist_cut_by_core_reset("bist after a cut");
+    foreach (BIST_CUTS[k]) bist_cut_by_core_reset("bist after a cut", BIST_CUTS[k]);
   endtask
 
   // SEQ_RUN written while BIST runs must not start the sequencer on the banks
@@ -2623,13 +2623,18 @@ module newberg_mgi_tb;
   endtask
 
   // BIST CUT BY THE CORE RESET
-  // The cut falls in the first background's down(r0,w1), so the march state is
-  // far from its start. The next start must run the whole test, which cannot
-  // take fewer cycles than its 2 x 10 x 256 operations on a single-port SRAM.
-  localparam int BIST_CUT = 1600;
+  // Each background has 2,560 operations, and down(r0,w1) runs from its 1,280th
+  // to its 1,792nd. The cuts fall there in the solid and in the checkerboard
+  // background, each on two neighbouring cycles, so that one cut of each pair
+  // falls on the read of 0 and the other on the write of 1. The march element,
+  // address, background, data bit and operation count then all differ from
+  // their reset values at some cut. The start after a cut must run the whole
+  // test, which cannot take fewer cycles than its 2 x 10 x 256 operations on a
+  // single-port SRAM.
+  localparam int BIST_CUTS [4] = '{1600, 1601, 4160, 4161};
   localparam int BIST_OPERATIONS = 5120;
 
-  task automatic bist_cut_by_core_reset(input string group);
+  task automatic bist_cut_by_core_reset(input string group, input int cut);
     logic [3:0] captured;
     logic [31:0] shifted;
     logic [31:0] data;
@@ -2639,16 +2644,20 @@ module newberg_mgi_tb;
     longint last_busy_accept;
     longint done_response;
 
+    group = $sformatf("%s at %0d", group, cut);
     traffic = TRAFFIC_IDLE;
     wait_cycles(40);
     jtag_shift_ir(IR_MBIST_CTRL, captured);
     jtag_shift_dr(1, 32'h1, shifted);
     start_cycle = jtag_update_cycle;
     jtag_shift_dr(1, 32'h0, shifted);
-    wait_until(start_cycle + BIST_CUT);
+    wait_until(start_cycle + cut - 200);
     host_read(ADDR_BIST_STATUS, data, group);
     check(group, data[17:16] == 2'b10, $sformatf("BIST_STATUS %h before the core reset", data));
 
+    // The reset is asserted at a fixed clk cycle after the start, not at an
+    // axi_clk edge, so the two cuts of a pair fall on neighbouring operations.
+    wait_until(start_cycle + cut);
     pulse_core_reset();
     model_reset();
     wait_cycles(8);
@@ -3808,7 +3817,7 @@ module newberg_mgi_tb;
         run_scenario();
       end
       "mbist": begin
-        watchdog_cycles = 40000;
+        watchdog_cycles = 80000;
         run_mbist();
       end
       "jtag": begin

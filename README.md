@@ -208,7 +208,7 @@ check of the committed vector cases, the bench with mutants and coverage at
 both levels (`signoff run ... --only lock,design,bench,mutants,coverage`),
 the partition through placement with the floorplan and placement checks,
 `signoff run --early` at both levels, the four-state reset simulation, the
-bad cases on which the own checks must fail, and the bench's own bad case
+bad cases on which the own checks must fail, and the bench's own bad cases
 (`make test-bench-faults`).
 
 | target | does |
@@ -232,7 +232,7 @@ bad cases on which the own checks must fail, and the bench's own bad case
 | `make pin-table` | the top's pin table, `doc/generated/newberg_mgi_pins.rst`, from the routed database `PIN_DATABASE` of the run `PIN_RUN`; fails on a port without a pin or a pin off the die edge |
 | `make read-views` | the top's LEF and `CORNER`'s Liberty view in `VIEWS_DIR` read back in a wrapper of their own and timed with the func SDC: each port group's budget and slack, and the window of neighbour clock arrivals (`VIEWS_RUN` names the run) |
 | `make test-pin-table-fault`, `test-read-views-fault` | the bad cases of the two targets above |
-| `make test-bench-faults` | the top's bench built outside sign-off (Verilator, kit SRAM and cell models, `scripts/bench_run.py`) on a copy of the RTL whose BIST controller keeps its march element through the core reset; the `mbist` run must fail on the BIST started after a cut |
+| `make test-bench-faults` | the top's bench built outside sign-off (Verilator, kit SRAM and cell models, `scripts/bench_run.py`) on three copies of the RTL whose BIST controller keeps its march element, checkerboard bit or data bit through the core reset; the `mbist` run must fail on a BIST started after a cut |
 
 The own checks cover what `signoff` does not measure. Each fails when it
 cannot run, and each has a bad case on which it is shown failing.
