@@ -191,41 +191,53 @@ UPDATE_PERIOD read, offset 0: UPDATE_PERIOD read answered OKAY with
      - As for mutant 99 above: the pipeline is refilled with zeros in the
        32-cycle reset.
 
-A lost reset of the BIST march element
---------------------------------------
+Lost resets of the BIST march state
+-----------------------------------
 
-With ``element <= 3'd0`` taken out of the BIST controller's reset
-(``rtl/mgi_mbist_ctrl.sv``), every bench run still passed at ``6e8656e``.
-No run cut a BIST with the core reset, and the bench starts from zeros, so
-the element was 0 at every start. In the design the next start after such a
-cut runs the whole March C- from ``up(w0)``. In the fault it resumes at the
-element where the cut fell, on memory contents that the cut left half
-rewritten.
+Each of ``element <= 3'd0``, ``checkerboard <= 1'b0`` and ``data <= 1'b0``
+taken out of the BIST controller's reset (``rtl/mgi_mbist_ctrl.sv``) once
+passed every bench run. The bench starts from zeros, so a register that only
+the core reset clears shows only when a BIST is cut where it differs from its
+reset value. In the design the next start after a cut runs the whole March
+C- from ``up(w0)`` on the solid background.
 
-The ``mbist`` run now ends with a cut. BIST is started through the TAP, the
-core reset is pulsed for 32 cycles 1,600 cycles later (in the first
-background's ``down(r0,w1)``), and ``BIST_STATUS`` must then read 0. A second
-start must run the whole test and pass. Its done may not come before 5,120
-cycles (2 backgrounds, 10 operations on each of 256 words, one operation per
-cycle on a single-port SRAM), BIST may not still be busy after 5,203 cycles,
-``BIST_STATUS`` must show no fail flag and ``MBIST_STAT`` must read 0x0003.
+The ``mbist`` run therefore ends with four cuts. Each starts BIST through the
+TAP and pulses the core reset for 32 cycles at a fixed clk cycle after the
+start: 1,600 and 1,601 cycles, in the solid background's ``down(r0,w1)``, and
+4,160 and 4,161 cycles, in the same element of the checkerboard background.
+The two cuts of a pair fall on the read of 0 and on the write of 1, so the
+element, address, background, data bit and operation count each differ from
+their reset values at some cut. A copy of the controller that prints its
+state at the reset read element 3 and address 95 at every cut, data 0 and 1
+at each pair, and checkerboard 0 and then 1. After each cut ``BIST_STATUS``
+must read 0, and a second start must run the whole test and pass. Its done may
+not come before 5,120 cycles (2 backgrounds, 10 operations on each of 256
+words, one operation per cycle on a single-port SRAM), BIST may not still be
+busy after 5,203 cycles, ``BIST_STATUS`` must show no fail flag and
+``MBIST_STAT`` must read 0x0003.
 
-=====================  =======================  =====================  =========
-design                 done after second start  fail flags             result
-=====================  =======================  =====================  =========
-RTL                    5,128 to 5,142 cycles    none                   PASS
-``element`` not reset  3,338 to 3,352 cycles    all 14 (``0x3FFF``)    FAIL
-=====================  =======================  =====================  =========
+==========================  =========================  ======================================  ======
+design                      second start done after    first failing check                     result
+==========================  =========================  ======================================  ======
+RTL                         5,127 to 5,142 cycles      none                                    PASS
+``element`` not reset       3,352 cycles               cut at 1,600: length, flags ``0x3FFF``  FAIL
+``checkerboard`` not reset  2,581 cycles               cut at 4,160: length                    FAIL
+``data`` not reset          after the whole test       cut at 1,601: flags ``0x3FFF``,         FAIL
+                                                       ``MBIST_STAT`` 0xFFFD
+==========================  =========================  ======================================  ======
 
-Both rows come from the bench built outside sign-off with
+The rows come from the bench built outside sign-off with
 ``scripts/bench_run.py`` (the RTL) and ``make test-bench-faults`` (the
-fault), which applies ``tests/cases/bench_faults/mbist_element_no_reset.patch``
-to a copy of the controller and requires the ``mbist`` run to fail on the
-length of the second test. CI runs that target. The cut adds about 7,000
-cycles to the ``mbist`` run. In ``signoff_newberg_mgi_bench_10`` all 16
-bench items passed in 12.6 s of simulation over the eleven runs, and the
-mutant check caught 26 of 30 and 15 of 20 with the same survivors as at
-``ebcc8f0`` (2, 7, 10, 13, 91, 92, 95, 99, 103), coverage 99.58% of lines
-and 99.18% of branches. The partition's bench, the same testbench around
-``u_ch0``, passed 14 of 14 items in ``signoff_mgi_channel_bench_10`` and
-caught 27 of 30 and 19 of 20, as at ``949cc01``.
+faults), which applies each patch in ``tests/cases/bench_faults`` to a copy of
+the controller and requires the ``mbist`` run to fail on the check named
+above. CI runs that target. The cuts take the ``mbist`` run to about 52,000
+cycles.
+
+In ``signoff_newberg_mgi_bench_11`` (``0590390``) all 16 bench items passed
+in 10.5 s of simulation over the eleven runs, and the mutant check caught 26
+of 30 and 15 of 20 with the same survivors as at ``ebcc8f0`` (2, 7, 10, 13,
+91, 92, 95, 99, 103), coverage 99.58% of lines and 99.18% of branches. The
+partition's bench passed 14 of 14 items in ``signoff_mgi_channel_bench_11``
+and caught 27 of 30 and 19 of 20, as at ``949cc01``. The idle-gate check,
+which builds the same testbench but runs only its idle, workload and sparse
+runs, was not run again.
