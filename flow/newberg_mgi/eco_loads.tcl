@@ -357,3 +357,38 @@ set ::eco_route_adjustments {Metal3 0.1 Metal4-Metal5 0.05}
 set ::eco_antenna_rounds 3
 set ::eco_antenna_round_args {-diode_only}
 set ::eco_marker_rounds 1
+
+# HOST CROSSINGS
+# The paths from the AXI side at the east end into the register file and the
+# sequencer cross about 1 mm of the strip, on cells that no repair
+# strengthens while their slack is positive. On sign-off's extraction of
+# newberg_mgi_route_23 they read +0.42 ns, with a sg13g2_buf_2 driving
+# 272 fF, and the full route of newberg_mgi_eco_27 took one of them to
+# -1.274 ns on two unbuffered nets of 240 and 267 fF. Setup is therefore
+# repaired here once with 1 ns more uncertainty between clk and axi_clk than
+# the constraints give, and the constraints' values are put back before the
+# ECO's own repair, so that nothing tighter is timed or written later.
+set crossing_margin 1.0
+set file [open $::env(PROJECT_ROOT)/constraints/newberg_mgi_func.sdc]
+set func_sdc [read $file]
+close $file
+set crossings {}
+foreach {from to} {clk axi_clk axi_clk clk} {
+  if {![regexp "set_clock_uncertainty -from $from -to $to -setup (\[0-9.\]+)" $func_sdc -> value]} {
+    error "the functional constraints give no setup uncertainty from $from to $to"
+  }
+  lappend crossings $from $to $value
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {$value + $crossing_margin}]
+}
+est::set_parasitics_src placement
+report_slack "with the crossings tightened"
+if {[catch {repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose} message]} {
+  if {![string match *GRT-0703* $message]} {
+    error $message
+  }
+  puts "ECO crossing repair stopped with $message"
+}
+report_slack "after the crossing repair"
+foreach {from to value} $crossings {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup $value
+}
