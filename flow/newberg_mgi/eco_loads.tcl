@@ -380,8 +380,43 @@ foreach {from to} {clk axi_clk axi_clk clk} {
   lappend crossings $from $to $value
   set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {$value + $crossing_margin}]
 }
-est::set_parasitics_src placement
 report_slack "with the crossings tightened"
+
+# The repair alone gained only 0.16 ns there, leaving sg13g2_buf_2 cells
+# driving 330 to 362 fF of the crossing wires. Every cell on a failing
+# crossing path whose output slew is over 0.4 ns at the slow corner is
+# therefore sized up first, to four times its drive where the kit has it.
+set crossing_slew 0.4
+set sized [dict create]
+foreach {from to value} $crossings {
+  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -corner slow \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.3]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $crossing_slew} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[dict exists $sized [get_full_name $cell]] || [string match *dly* $master] || ![regexp {^(sg13g2_\w+_)([0-9]+)$} $master -> stem drive]} {
+        continue
+      }
+      foreach factor {4 2} {
+        set stronger $stem[expr {$drive * $factor}]
+        if {[llength [get_lib_cells -quiet */$stronger]] > 0} {
+          if {[replace_cell [get_full_name $cell] $stronger]} {
+            dict set sized [get_full_name $cell] $stronger
+          }
+          break
+        }
+      }
+    }
+  }
+}
+puts "ECO sized up [dict size $sized] cells on the crossings"
+
+est::set_parasitics_src placement
 if {[catch {repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose} message]} {
   if {![string match *GRT-0703* $message]} {
     error $message
