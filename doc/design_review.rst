@@ -685,7 +685,17 @@ owns them. Runs named here are in ``runs/runs.csv``, each with its record.
        ``u_axi/request_address[13]`` through ``u_regs``' address decode
        into ``u_seq/timer[8]``, on two unbuffered nets of 240 and 267 fF
        (1.24 and 2.60 ns of slew), and its first routed round reached
-       -0.829 ns on placement estimates before the run was stopped
+       -0.829 ns on placement estimates before the run was stopped. On
+       the routed base of ``newberg_mgi_route_23`` these crossings read
+       +0.42 ns on weak cells (a ``sg13g2_buf_2`` driving 272 fF), which
+       the ECO's repair, at its 0.3 ns margin, left alone. The top's ECO
+       hook now sizes up the slow drivers of the crossing paths and
+       repairs them once with 1 ns more uncertainty between ``clk`` and
+       ``axi_clk``; in a trial up to the ECO's legalization the worst
+       ``axi_clk`` to ``clk`` path read +1.08 ns and ``clk`` to
+       ``axi_clk`` +0.44 ns (``newberg_mgi_eco_28``,
+       ``runs/newberg_mgi_eco_28.rst``). No full route of the top with
+       the hook has finished
    * - C9
      - medium
      - 110 antenna nets, 50 slews, 8 loads, 3 clock roots at fanout 16 and

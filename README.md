@@ -139,23 +139,27 @@ Every miss stands in `signoff/pending` with its figure, and the closure
 classes C1 to C12 and the faults F1 to F10 in the design review say what was
 tried. In short:
 
-- No layout of the current design has finished at the top. Release run 9
-  signed off the partition of the current RTL (`signoff_mgi_channel_25`);
-  its top ECO `newberg_mgi_eco_27` reached its first routed repair round
-  and was stopped there for lack of time. That ECO misses func setup by 1.274 ns
-  at slow after its full route (`make check-flat-timing` on its database),
-  from `u_axi/request_address[13]` (`axi_clk`) through the address decode of
-  `u_regs` into `u_seq/timer[8]` (`clk`), on two long nets of 240 and 267 fF
-  with 1.2 and 2.6 ns of slew; its first routed round brought it to -0.829
-  ns on placement estimates. Release run 7's top had met func setup after its
-  first round on the same RTL. So the delivered layout lacks F7 and F8, and
-  the top's sign-off, the own checks, the hand-off views and their
-  read-back, the pin table, the IR maps and the integration notes' figures
-  have not been made on a layout of the current design. From the stage times
-  of release run 9 on this machine, a whole `make signoff` takes about 8 h:
-  the partition to its routed base 1 h, its ECO 1.5 h with the top's base
-  beside it, the top's ECO over 3 h beside the partition's sign-off, then
-  the top's stages after it and its sign-off.
+- No layout of the current design has finished at the top. Release run 9's
+  top ECO (`newberg_mgi_eco_27`) missed func setup by 1.274 ns at slow after
+  its full route, from `u_axi/request_address[13]` (`axi_clk`) through the
+  address decode of `u_regs` into `u_seq/timer[8]` (`clk`), on two long nets
+  of 240 and 267 fF. These paths between `axi_clk` and `clk` cross about
+  1 mm of the strip on weak cells that the repairs leave alone while their
+  slack is positive: on sign-off's extraction of the routed base
+  `newberg_mgi_route_23` they read +0.42 ns, with a `sg13g2_buf_2` driving
+  272 fF. The top's ECO hook now sizes up the slow drivers of these paths
+  and repairs them once with 1 ns more uncertainty between the two clocks.
+  In a trial of the ECO's steps up to its legalization the worst `axi_clk`
+  to `clk` path read +1.08 ns and the worst `clk` to `axi_clk` path
+  +0.44 ns (`runs/newberg_mgi_eco_28.rst`). No whole top ECO with the hook
+  has finished, so the delivered layout lacks F7 and F8, and the top's
+  sign-off, the own checks on both levels together, the hand-off views and
+  their read-back, the pin table, the IR maps and the integration notes'
+  figures have not been made on a layout of the current design. From the
+  stage times of release run 9 on this machine, a whole `make signoff`
+  takes about 8 h: the partition to its routed base 1 h, its ECO 1.5 h
+  with the top's base beside it, the top's ECO over 3 h beside the
+  partition's sign-off, then the top's stages after it and its sign-off.
 - Flat core-clock skew is 0.740 ns at slow on the delivered layout against
   the specification's 0.7 ns (`make check-clock-arrival` on
   `newberg_mgi_eco_23`, `flat_clock_skew`), 0.624 ns of it inside each
