@@ -32,8 +32,12 @@ core-clock skew misses the specification's 0.7 ns (0.740 ns at slow).
 
 Release run 9 (`runs/release_9.rst`) laid out the current design from an
 empty build folder. Its partition `mgi_channel_eco_22` is SIGNOFF PASS
-(`signoff_mgi_channel_25`); its top `newberg_mgi_eco_27` did not finish within the time the run
-had (see What is open). Release 1.0 has not been made.
+(`signoff_mgi_channel_25`); its top `newberg_mgi_eco_27` did not finish
+within the time the run had (see What is open). A later stage-by-stage build
+from an empty build folder signed off the partition again
+(`mgi_channel_eco_23`, `signoff_mgi_channel_26`) and routed the top's base
+(`newberg_mgi_route_23`); its top ECO has not finished. Release 1.0 has not
+been made.
 
 The RTL, grid and flow carry the repairs of design review F1 to F10: each
 diffuse tap restarts from a copy of fading entries 0 to 3, the output
@@ -55,16 +59,19 @@ gate pins that still break an antenna rule off their nets.
   PASS. Setup +0.303 ns at slow, hold +0.058 ns at fast, no slew, load or
   fanout over, DRC and LVS clean, IR drop VDD 0.97% and VSS 0.95% fed at
   the supply taps against 1.1%, power 407.4 mW.
-- Partition of the current design (`mgi_channel_eco_22`,
-  `signoff_mgi_channel_25`, release run 9): SIGNOFF PASS, 30 checks
-  passed. Setup +0.172 ns at slow, hold +0.063 ns at fast, IR drop VDD
-  0.098% and VSS 0.091%, power 85.2 mW, clock skew 0.297 ns and
-  port-register skew 0.175 ns at slow. The routed repair balanced the clock
-  leaves on the ECO's extraction; the antenna stage found no net to repair.
-- Top of the current design (`newberg_mgi_eco_27`, release run 9): not
-  finished. Its ECO ended its full route and antenna rounds with no marker
-  and no antenna net, and was stopped in its first routed repair round, so
-  it has no sign-off.
+- Partition of the current design (`mgi_channel_eco_23`,
+  `signoff_mgi_channel_26`, whose views the top's ECO reads): SIGNOFF PASS,
+  30 checks passed. Setup +0.064 ns at slow (an input port budget, `cfg_addr`
+  into `u_regs`), hold +0.091 ns at fast, IR drop VDD 0.100% and VSS
+  0.092%, power 85.2 mW, port-register skew 0.197 ns at slow, DRC and LVS
+  clean. Inside the partition `make check-clock-arrival-partition` reads a
+  skew of 0.348 ns at slow and 0.239 ns at fast, with an insertion of
+  1.669 ns from its pin. Release run 9's `mgi_channel_eco_22` passed too
+  (`signoff_mgi_channel_25`, setup +0.172 ns, hold +0.063 ns).
+- Top of the current design: not finished. Release run 9's ECO
+  (`newberg_mgi_eco_27`) ended its full route and antenna rounds with no
+  marker and no antenna net and was stopped in its first routed repair
+  round; no ECO with the host-crossing repair has finished.
 
 The RTL is frozen (see the specification's section RTL freeze); the changes
 after the freeze are the gating of idle register groups (L5), the correction
@@ -85,10 +92,11 @@ partition's sign-off `signoff_mgi_channel_21` (release run 5, on
 finished levels (`mgi_channel_eco_18`, `newberg_mgi_eco_23`); those on the
 netlists (scan, reset states, BIST, power ratio) ran on the top's layout
 before its output stage (`newberg_mgi_eco_22`, two buffers fewer), as
-marked. The partition of the current design (`signoff_mgi_channel_25`,
-release run 9) is in the partition bullet above; its figures are the
-partition's rows of `runs/signoff.csv`, against which sign-off's record
-check compares, while the top's rows are still those of release run 6.
+marked. The partition of the current design is in the partition bullet
+above. The partition's rows of `runs/signoff.csv`, against which sign-off's
+record check compares, are those of `signoff_mgi_channel_25` (release run
+9), and `signoff_mgi_channel_26` passed that check against them. The top's
+rows are still those of release run 6.
 All runs are listed in `runs/runs.csv`. The outline is the frozen one (die
 4,462.08 x 1,769.04 um, partition 1,092.00 x 1,515.78 um). Timing is at
 slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV, 0.21 ns of setup
